@@ -1,0 +1,487 @@
+===========================
+Sundial-RMSC specification
+===========================
+
+Sundial-RMSC (block ``rmsc``) converts the Tetra2 mosaic of a 200-megapixel
+sensor into a Bayer mosaic at full resolution. Frames arrive from the stacked
+DRAM as vertical stripes of 1,024 columns, two pixels per clock on the west
+edge, and the Bayer pixels leave two per clock on the east edge. The block is
+one flat ASAP7 hard macro with one clock, ``clk``, at 1.1 GHz (909 ps). Ten
+single-port SRAM macros hold the line buffer, the tensor column sums, the
+PDAF class table and the kernel table.
+
+This document fixes every number and rule of the function. The port formats,
+the packet format and the register map are in the interface description
+(doc/interface.rst), which you need alongside this one. The statement of work
+is the requirement; where this document is more precise than the
+architecture plan, this document holds.
+
+Overview
+========
+
+Each output pixel is a 16-tap weighted sum of the nearest source pixels of its
+Bayer color. The weights come from a kernel table entry chosen by the local
+structure of the image (orientation and coherence of the structure tensor)
+and by the pixel's place in its 4x4 color group. Before the sum, source
+pixels that the PDAF pattern marks as phase-detection pixels are replaced by
+the mean of the ordinary pixels of their group.
+
+.. table:: Units
+   :widths: 18 82
+
+   ==============  ==============================================================
+   Module          Function
+   ==============  ==============================================================
+   rmsc_ingress    input register, flag decode, stripe state, row and beat counters
+   rmsc_config     packet decode, table writes, registers and their shadow copies
+   rmsc_pdaf       class lookup of each incoming pixel in ``u_pdaf``
+   rmsc_linebuf    six line-buffer SRAMs, read and write-back schedule
+   rmsc_window     newest column, window registers, group means, tap-select muxes
+   rmsc_tensor     bin gradients, products, column sums in ``u_cs``, row sums, class
+   rmsc_ktable     kernel-table SRAMs ``u_kt0`` and ``u_kt1``
+   rmsc_interp     tap pipeline, two multiply-accumulates, rounding and clipping
+   rmsc_egress     east beat flags and the output register
+   ==============  ==============================================================
+
+The SRAMs, the clock gates and the reset input sit behind wrapper modules.
+
+Parameter ``TAPS``
+------------------
+
+``TAPS`` (package ``rmsc_pkg``) is the number of taps per output pixel. The
+statement of work allows 12 to 16. It changes the tap-select muxes, the tap
+pipeline and the multiply-accumulates, and nothing else.
+
+Coordinates
+===========
+
+Stripe coordinates
+------------------
+
+Stripe rows are counted from 0 at the beat that carries the frame flag. A
+stripe row is 1,024 columns, carried by 512 beats. Beat ``b`` of a row (0 to
+511) carries columns ``2b`` (pixel 0) and ``2b+1`` (pixel 1). ``R`` denotes
+the stripe row of the beat being received and ``b`` its beat index.
+
+A stripe has any height of 16 rows or more. The block is never told the height.
+
+Pattern coordinates
+-------------------
+
+The CFA and the PDAF pattern are placed by two registers, the row phase and
+the column phase (``ROW_PHASE`` and ``COL_PHASE``, each 0 to 62 and even).
+Stripe pixel (``s``, ``x``) has pattern coordinates
+
+* ``py = (s + ROW_PHASE) mod 64``
+* ``px = (x + COL_PHASE) mod 64``
+
+Both phases are even, so a stripe coordinate and its pattern coordinate have
+the same parity. The sequencer places stripe ``k`` at frame column
+``1010k - 8`` and pads the frame with 8 rows above, so it sets
+``COL_PHASE = (1010k - 8) mod 64`` and ``ROW_PHASE = 56`` for a frame whose
+first row is pattern row 0.
+
+Source CFA (Tetra2)
+-------------------
+
+The source mosaic has a period of 8x8 pixels made of four 4x4 same-color
+groups, G R over B G. With ``gy = (py mod 8) div 4`` and ``gx = (px mod 8) div 4``:
+
+====  ====  =====
+gy    gx    color
+====  ====  =====
+0     0     G
+0     1     R
+1     0     B
+1     1     G
+====  ====  =====
+
+A group is the 4x4 block of pixels whose pattern coordinates share
+``py div 4`` and ``px div 4``. Every pixel of a group has one color.
+
+Output CFA (Bayer)
+------------------
+
+The output mosaic is Bayer with G R over B G: the color at pattern
+coordinates (``py``, ``px``) is G where ``py`` and ``px`` have equal parity,
+R for even ``py`` and odd ``px``, and B for odd ``py`` and even ``px``.
+
+PDAF class and flags
+--------------------
+
+``u_pdaf`` holds a 2-bit class for each position of the 64x64 PDAF pattern
+(format in the interface description, section PDAF table). The class of
+stripe pixel (``s``, ``x``) is the entry at (``py``, ``px``). A pixel is
+*flagged* when its class is not 0. The block uses no other property of the
+class.
+
+Output region
+=============
+
+The block emits stripe columns 8 to 1017 (505 pairs per row) of stripe rows
+8 and up. Output row ``r`` is emitted while input row ``R = r + 7`` arrives, so
+the first output row comes with input row 15 and every later input row gives
+one output row. With the sequencer's padding (8 rows above, 7 below) a stripe
+of height ``H`` gives output rows 8 to ``H - 8``.
+
+The *pair* at output row ``r`` and column ``c`` (``c`` even, 8 to 1016) is the
+two output pixels at columns ``c`` and ``c+1``. Its *window* is rows ``r-8`` to
+``r+7`` and columns ``c-8`` to ``c+7``: the sixteen rows that the line buffer
+holds. The beat that completes the window is beat ``b = (c+6)/2`` of input row
+``R = r+7`` (beats 7 to 511). Every latency figure counts from that beat at the
+west pins to the pair at the east pins.
+
+Ingress
+=======
+
+Beats
+-----
+
+A beat with the valid bit low is ignored. A valid beat with the packet flag
+set is a *packet beat* and goes to configuration whatever its other flags. A
+valid beat with the packet flag clear is a *pixel beat*.
+
+Stripe state
+------------
+
+The ingress is in one of two states, *waiting* or *active*. Reset and every
+error leave it waiting. In the active state it counts the beats received in
+the current row (1 to 512) and the row ``R``.
+
+.. table:: Pixel beats and packet beats by state
+   :widths: 30 35 35
+
+   ===========================  ========================  ==================================
+   Beat                         Waiting                   Active
+   ===========================  ========================  ==================================
+   pixel, frame flag set        new stripe: row 0, beat 0  new stripe: row 0, beat 0
+   pixel, row flag, no frame    dropped                   row complete: next row, beat 0;
+                                                          else error, beat dropped
+   pixel, no flag               dropped                   row incomplete: next beat;
+                                                          else (513th beat) error, beat dropped
+   packet                       taken                     row complete: taken, stripe ends
+                                                          normally (waiting); else taken,
+                                                          error
+   ===========================  ========================  ==================================
+
+A frame flag always starts a new stripe, also in the middle of a row; the row
+flag of that beat is ignored. After an error, pixel beats are dropped and the
+east port stays idle until the next frame flag. Pairs whose completing beat
+came before the error or before a frame flag still leave at their fixed latency.
+
+An error is needed because a partial row would leave the column sums and the
+line buffer inconsistent for the rest of the stripe (design review R4).
+
+Line buffer
+===========
+
+Slots and words
+---------------
+
+Stripe row ``R`` lives in slot ``R mod 16``. Slot ``s`` is lane ``s mod 3`` of
+SRAM ``u_lb(s div 3)``, so ``u_lb5`` holds only slot 15, in lane 0. Word ``g``
+of an SRAM holds column group ``g`` (columns ``4g`` to ``4g+3``, beats ``2g``
+and ``2g+1``) of its three slots.
+
+A word is bit-sliced: with pixel index ``k = 4 * lane + m`` (``m`` the column
+within the group, 0 to 3), bit ``12 * n + k`` holds bit ``n`` of pixel ``k``
+(``n`` 0 to 9). Bits 120 to 127 are written as 0.
+
+Lanes 1 and 2 of ``u_lb5`` hold the flags of all sixteen slots for the word's
+four columns. The flag of slot ``s`` and column ``m`` has index
+``f = 4s + m`` and is stored at bit ``12 * (f div 8) + 4 + (f mod 8)``.
+
+Schedule
+--------
+
+Only pixel beats taken in the active state access the line buffer.
+
+* On an odd beat ``2g+1`` all six SRAMs read word ``(g+1) mod 256``. The read
+  word is captured in the read registers in the cycle after the read.
+* On an even beat ``2g`` the SRAM of the slot of group ``g-1`` writes that
+  group back: the word read for it, with the four new pixels of beats ``2g-2``
+  and ``2g-1`` in its lane. ``u_lb5`` writes the same group with the updated
+  flags of that slot. Group 255 of row ``R`` is written on beat 0 of row
+  ``R+1`` (into the slot of row ``R``). Beat 0 of row 0 writes nothing.
+
+An SRAM therefore sees at most one access per clock and none on a cycle
+without a pixel beat. Because the read data of a single-port SRAM is valid
+only in the cycle after the read (design review R2), each read word is held in
+a register until its group has been used, and the write-back word is held in
+registers of its own.
+
+Window and patch
+================
+
+Newest column
+-------------
+
+For each taken pixel beat the window unit forms the *newest column*: the two
+columns of the beat, sixteen rows each, from stripe row ``R-15`` (window row 0)
+to ``R`` (window row 15). Rows ``R-15`` to ``R-1`` come from the line buffer,
+row ``R`` from the beat. Each pixel carries its flag. In rows ``R < 15`` the
+rows before row 0 hold unspecified data, which no emitted pair uses.
+
+Window
+------
+
+The window of the pair completed by the beat is rows ``r-8`` to ``r+7`` and
+columns ``c-8`` to ``c+7``; window row ``i`` (0 to 15) is stripe row ``r-8+i``
+and window column ``j`` (0 to 15) is stripe column ``c-8+j``. The newest column
+is window columns 14 and 15. The window registers shift by two columns on each
+taken pixel beat.
+
+Patch
+-----
+
+The patch replaces each flagged tap pixel by the mean of the unflagged pixels
+of its group, rounded half up:
+
+``mean = floor((2 * S + n) / (2 * n))``
+
+where ``S`` is the sum and ``n`` (1 to 16) the number of the group's unflagged
+pixels. A group with no unflagged pixel keeps its own values. Unflagged tap
+pixels are never changed. The groups that the taps touch lie inside the
+window, because the taps lie within rows ``r-4`` to ``r+4`` and columns
+``c-4`` to ``c+5``. The tensor reads unpatched pixels.
+
+Structure tensor
+================
+
+Bins, gradients and products
+----------------------------
+
+A bin is the 2x2 pixels anchored at an even stripe row and an even stripe
+column: pixels ``p00`` (top left), ``p01``, ``p10``, ``p11`` (bottom right).
+A bin has one color, and every 2x2 output block owns one bin.
+
+* ``gx = (p01 + p11) - (p00 + p10)``
+* ``gy = (p10 + p11) - (p00 + p01)``
+
+The products are truncated to 18 bits:
+
+* ``pxx = (gx * gx) >> 4`` (unsigned, at most 261,632)
+* ``pyy = (gy * gy) >> 4`` (unsigned)
+* ``pxy = (gx * gy) >>> 5`` (signed, arithmetic shift, which rounds toward minus infinity)
+
+A bin with a flagged pixel contributes ``pxx = pyy = pxy = 0``.
+
+The block that a pair belongs to is anchored at the even row ``r0`` (``r`` or
+``r-1``) and column ``c``. Its tensor window is the 7x7 bins anchored at rows
+``r0-6`` to ``r0+6`` and columns ``c-6`` to ``c+6`` (even values only):
+
+* ``Sxx``, ``Syy``, ``Sxy`` are the sums of ``pxx``, ``pyy``, ``pxy`` over those 49 bins.
+
+``Sxx`` and ``Syy`` fit 24 bits unsigned and ``Sxy`` 24 bits signed.
+
+Column sums
+-----------
+
+Bin column ``j`` (0 to 511) holds stripe columns ``2j`` and ``2j+1``, the
+columns of beat ``j``. ``u_cs`` keeps for each bin column the three sums over
+7 bin rows, 21 bits each (``Sxx`` and ``Syy`` unsigned, ``Sxy`` two's
+complement). Word ``g`` holds bin columns ``2g`` (bits 62 to 0) and ``2g+1``
+(bits 125 to 63); within each half, ``Sxx`` is bits 20 to 0, ``Syy`` 41 to 21
+and ``Sxy`` 62 to 42. Bits 126 and 127 are written as 0.
+
+Bin row ``k`` holds stripe rows ``2k`` and ``2k+1``. On the second row of a bin
+row (odd ``R = 2k+1``), each taken beat updates the sums of its bin column:
+the newest bin (anchored at row ``R-1``) is added and the bin anchored at row
+``R-15`` (the bin row that leaves) is subtracted. Bin rows 0 to 6 subtract
+nothing, and bin row 0 overwrites the stored sums. On even rows ``u_cs`` is
+only read, which gives a block's second output row the same class as its
+first. Sums wrap modulo 2^21, and the true sums always fit.
+
+The reads come on odd beats (word ``g+1`` on beat ``2g+1``). On odd rows the
+updated bin columns of group ``g-2`` are written back on beat ``2g`` (groups
+254 and 255 on beats 0 and 2 of the next row). The write-back comes two
+groups behind because the updated sums of a group are ready later than a
+line-buffer write-back word.
+
+Row sums
+--------
+
+The row sums run across the beats of a row. On each taken beat the row-sum
+stage adds the column sums of the beat's bin column ``j`` and subtracts those
+of bin column ``j-7``, which a seven-deep register delay supplies. At beat 0 of
+a row the sums and the delay are cleared first, so a row never subtracts the
+previous row's column sums (design review R3). At beat ``b`` the row sums
+therefore cover bin columns ``b-6`` to ``b`` (those below 0 count as zero),
+which for the pair completed at beat ``b = (c+6)/2`` is its tensor window.
+Row sums are 24 bits.
+
+Classifier
+----------
+
+From the row sums:
+
+* ``A = Sxx - Syy`` (signed)
+* ``B = 4 * Sxy`` (signed; equal to ``2 * Sxy`` in the units of ``pxx``, because ``pxy`` is shifted one place further)
+* ``T = Sxx + Syy`` (unsigned)
+
+The orientation ``o`` (0 to 7) sorts the angle of (``A``, ``B``) into eight
+sectors of 45 degrees, centred on multiples of 45 degrees, using the fixed
+slopes 53/128 (tangent of 22.5 degrees) and 128/53. With ``a = |A|`` and
+``b = |B|``:
+
+================================  ======================
+Condition (first that holds)      ``o``
+================================  ======================
+``128 b < 53 a`` and ``A >= 0``   0
+``128 b < 53 a`` and ``A < 0``    4
+``128 a < 53 b`` and ``B >= 0``   2
+``128 a < 53 b`` and ``B < 0``    6
+``A >= 0`` and ``B >= 0``         1
+``A < 0`` and ``B >= 0``          3
+``A < 0`` and ``B < 0``           5
+``A >= 0`` and ``B < 0``          7
+================================  ======================
+
+The coherence bit ``h`` is 1 when both hold, computed exactly:
+
+* ``256 * (A*A + B*B) >= RATIO * T*T``
+* ``T >= FLOOR``
+
+``RATIO`` (8 bits, in units of 1/256) and ``FLOOR`` (16 bits) are registers.
+
+Kernel selection
+================
+
+The phase class of a pair is ``q = 2 * (py mod 4) + ((px mod 4) div 2)``, where
+(``py``, ``px``) are the pattern coordinates of the pair's pixel 0. The kernel
+entry index is
+
+``e = 16 * o + 8 * h + q`` (0 to 127)
+
+Entries 0 to 63 are in ``u_kt0`` and 64 to 127 in ``u_kt1`` (entry bit 6 picks
+the SRAM, the low six bits are the word address). An entry holds 16 signed
+8-bit weights for each pixel of the pair: weight ``t`` of pixel 0 in bits
+``8t+7`` to ``8t``, weight ``t`` of pixel 1 in bits ``128+8t+7`` to ``128+8t``.
+
+With ``TAPS`` below 16 only weights 0 to ``TAPS-1`` are used. A kernel entry
+must have weights ``TAPS`` to 15 equal to zero and weights 0 to ``TAPS-1``
+summing to 128, or flat fields are not preserved (design review R8).
+
+Taps
+====
+
+Tap rule
+--------
+
+For each output pixel the taps are the ``TAPS`` source pixels of the output
+pixel's Bayer color that lie nearest to it: sorted by squared Euclidean
+distance, ties broken in raster order (smaller row offset first, then smaller
+column offset). Tap ``t`` is the ``t``-th in that order. Because the
+sort is nearest first, the taps for a smaller ``TAPS`` are the first ones of
+the 16.
+
+The taps depend only on the pair's position in the 8x8 period,
+(``py mod 8``, ``(px mod 8) div 2``), 32 positions. The generator
+``model/gen_taps.py`` writes the table as ``rtl/rmsc_taps.svh`` (window row and
+column of each tap and its group) and the model reads the same generator. For
+every position and ``TAPS`` up to 16, the taps lie within rows ``r-4`` to
+``r+4`` and columns ``c-4`` to ``c+5``.
+
+Interpolation
+-------------
+
+Each output pixel is
+
+``out = clip((sum over t < TAPS of tap[t] * w[t] + 64) >> 7, 0, 1023)``
+
+where ``tap[t]`` is the patched 10-bit source pixel, ``w[t]`` the signed weight,
+``>>`` an arithmetic shift and ``clip`` saturates to the 10-bit range.
+
+Output
+======
+
+Each emitted pair leaves as one east beat with the valid bit set, pixel 0 in
+bits 9 to 0 and pixel 1 in bits 19 to 10. The row flag is set on the first
+pair of each output row (``c = 8``), and the frame flag on the first pair of
+the stripe (output row 8, ``c = 8``). The packet flag is always clear. In every
+cycle without an emitted pair the east port carries all zeros.
+
+Configuration
+=============
+
+Packet beats load the PDAF table, the kernel table and four registers; the
+format is in the interface description. Every packet beat is taken, in any
+state and in any cycle, including the cycle after a stripe's last pixel beat.
+
+The four registers are written into shadow copies, which take effect at the
+next frame flag. Each pair is processed with the register values in effect for
+its own stripe, so pairs in flight when a new stripe starts keep theirs. Table
+writes take effect at once. A kernel-table write always follows the last
+kernel read of the previous stripe, because an entry needs 17 packet beats and
+the last read comes 15 cycles after the last pixel beat. A PDAF write and a
+PDAF read are issued from the same pipeline stage, so they never share a cycle.
+
+Reset clears the registers (shadow and in effect) to their defaults and leaves
+the tables unchanged. The tables must be loaded after power-up and again after
+any scan session (design review R6).
+
+Pipeline and latency
+====================
+
+The pipeline has no stall and no back-pressure. Every stage after the input
+register advances on every clock with a valid bit. State that follows the
+image (the window registers, the row sums and their delay, the line-buffer
+and column-sum schedules) changes only on taken pixel beats. The latency is
+therefore the same for every pair.
+
+Stage ``Sn`` is the register loaded by the ``n``-th rising edge after the
+completing beat was on the west pins. An SRAM listed at a stage is clocked by
+that edge, with its inputs driven from the stage before, and its read word is
+captured at the next stage.
+
+.. table:: Pipeline stages
+   :widths: 14 56 30
+
+   =======  =================================================  ================
+   Stage    Work                                               Unit
+   =======  =================================================  ================
+   S1       input register                                     ingress
+   S2       beat decode, stripe state; ``u_pdaf`` read          ingress, pdaf
+   S3       PDAF word register                                 pdaf
+   S4       flags of the beat, write-back pixels; line-buffer  pdaf, linebuf
+            SRAM access
+   S5       read registers, newest column, window shift        linebuf, window
+   S6       tap select, group sums; bin gradients              window, tensor
+   S7       group means; products; ``u_cs`` access             window, tensor
+   S8       group means; column-sum update                     window, tensor
+   S9       patched taps; row-sum update                       window, tensor
+   S10-S13  classifier                                         tensor
+   S14      kernel address register                            ktable
+   S15      kernel SRAM read                                   ktable
+   S16      kernel data register                               ktable
+   S17-S20  multiply-accumulate, round and clip                interp
+   S21      output register                                    egress
+   =======  =================================================  ================
+
+The latency is 21 cycles, against the bound of 40 in the statement of work
+(Requirements). It is three cycles longer than the plan's 18 because the PDAF
+word of the first beat of a stripe can only be read after that beat arrives:
+a packet may rewrite the table or the phases in the cycle before it.
+
+Reset
+=====
+
+``rst_n`` is active low and synchronous to ``clk``. While it is low no port
+accepts a beat. Reset clears the stripe state (waiting), the packet state, the
+registers and every valid bit of the pipeline, so pairs in flight are lost and
+the east port carries zeros from the first cycle after the reset edge.
+Datapath registers and SRAM contents are not reset. A beat in the first cycle
+after reset ends is taken normally. After reset, pixel beats are dropped until
+a frame flag, and the registers must be sent again (design review R7).
+
+Clock gating and scan
+=====================
+
+Clock gates (``ICG`` cells with their test enable on ``scan_en``) cover the
+window shift registers, the sum registers, the tap pipeline and the
+configuration registers. Scan replaces every flip-flop with a scan flop after
+the floorplan and stitches eight chains, ``scan_in[n]`` to ``scan_out[n]``. In
+the RTL ``scan_out`` is tied low. Each SRAM wrapper holds ``ce_in`` low while
+``scan_en`` is high, so shifting cannot write the tables. Capture cycles can
+still write them, so a reset and a table load must follow scan before
+functional traffic.
