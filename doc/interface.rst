@@ -110,8 +110,8 @@ A header selects a target and an address. The data beats that follow fill the
 target's words from the least significant 16 bits up: a PDAF word takes 4 data
 beats and a kernel entry 16. When a word is complete it is written and the
 address advances by one, from 127 back to 0. For the register target each
-data beat writes one register and advances the index; indexes 4 and above
-are ignored.
+data beat writes one register and advances the index the same way; indexes 4
+to 127 are ignored.
 
 The header stays in effect until the next header, the next pixel beat (taken
 or dropped) or reset. Data beats with no header in effect are ignored, and so

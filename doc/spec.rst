@@ -466,11 +466,15 @@ a packet may rewrite the table or the phases in the cycle before it.
 Reset
 =====
 
-``rst_n`` is active low and synchronous to ``clk``. While it is low no port
-accepts a beat. Reset clears the stripe state (waiting), the packet state, the
-registers and every valid bit of the pipeline, so pairs in flight are lost and
-the east port carries zeros from the first cycle after the reset edge.
-Datapath registers and SRAM contents are not reset. A beat in the first cycle
+``rst_n`` is active low and synchronous to ``clk``. It passes one register
+(``rmsc_reset``) on its way to the control logic, so it acts one cycle after
+the input register. While it is low no port accepts a beat. Reset clears the
+stripe state (waiting), the packet state, the registers and every valid bit of
+the pipeline. A pair whose completing beat is on the west port in cycle ``n``
+is emitted only if ``rst_n`` is high in every cycle from ``n`` to ``n+19``;
+otherwise it is lost. If ``rst_n`` is low in cycle ``m``, the east port
+carries zeros from cycle ``m+2`` until new pairs arrive. Datapath registers and
+SRAM contents are not reset. A beat in the first cycle
 after reset ends is taken normally. After reset, pixel beats are dropped until
 a frame flag, and the registers must be sent again (design review R7).
 

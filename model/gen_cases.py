@@ -1,0 +1,536 @@
+#!/usr/bin/env python3
+"""Stripe cases for the testbench."""
+
+import argparse
+import math
+import random
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import rmsc_model as model  # noqa: E402
+
+GENERATOR = "model/gen_cases.py"
+CASE_LIMIT = 60000
+TOTAL_LIMIT = 450000
+TAIL_IDLE = 48
+
+
+# Pixel sources
+
+def clip(value):
+    return min(max(int(round(value)), 0), 1023)
+
+
+def flat(level):
+    return lambda s, x, rng: level
+
+
+def grating(angle, wavelength, amplitude, level=512, square=False):
+    """Sine or square wave whose gradient points at angle degrees (rows grow downward)."""
+    ca = math.cos(math.radians(angle))
+    sa = math.sin(math.radians(angle))
+
+    def source(s, x, rng):
+        wave = math.sin(2 * math.pi * (x * ca + s * sa) / wavelength)
+        if square:
+            wave = 1.0 if wave >= 0 else -1.0
+        return level + amplitude * wave
+    return source
+
+
+def noise(level, spread):
+    return lambda s, x, rng: rng.gauss(level, spread)
+
+
+def uniform_noise():
+    return lambda s, x, rng: rng.randint(0, 1023)
+
+
+def blocks(size, low, high):
+    return lambda s, x, rng: high if ((s // size) + (x // size)) % 2 else low
+
+
+def compose(height, segments, rng):
+    """Image of height rows; segments are (width, source) from left to right."""
+    assert sum(width for width, _ in segments) == model.WIDTH
+    image = []
+    for s in range(height):
+        row = []
+        for width, source in segments:
+            start = len(row)
+            row += [clip(source(s, start + k, rng)) for k in range(width)]
+        image.append(row)
+    return image
+
+
+def orientation_angle(o):
+    # the gradient angle whose doubled angle falls in the middle of sector o
+    return 22.5 * o
+
+
+# Tables
+
+def kernel_table(rng, taps, strength=1.0):
+    entries = []
+    for _ in range(model.KERNEL_ENTRIES):
+        pair = []
+        for _ in range(2):
+            if rng.random() < 0.5:
+                weights = [rng.randint(-int(48 * strength), int(72 * strength)) for _ in range(taps)]
+            else:
+                weights = [rng.randint(100, 127)] + [rng.randint(-int(30 * strength), int(20 * strength))
+                                                      for _ in range(taps - 1)]
+            while sum(weights) != 128:
+                t = rng.randrange(taps)
+                step = 1 if sum(weights) < 128 else -1
+                if -128 <= weights[t] + step <= 127:
+                    weights[t] += step
+            pair.append(weights + [0] * (16 - taps))
+        entries.append(model.pack_entry(*pair))
+    return entries
+
+
+def sparse_pdaf(rng):
+    classes = [[0] * 64 for _ in range(64)]
+    for top in range(0, 64, 16):
+        for left in range(0, 64, 16):
+            y = top + rng.randrange(14)
+            x = left + rng.randrange(14)
+            classes[y][x] = 1
+            classes[y + 2][x + 1] = 2
+            if rng.random() < 0.3:
+                classes[rng.randrange(64)][rng.randrange(64)] = 3
+    return classes
+
+
+def dense_pdaf(rng, density):
+    classes = [[rng.randint(1, 3) if rng.random() < density else 0 for _ in range(64)] for _ in range(64)]
+    for _ in range(12):
+        gy = 4 * rng.randrange(16)
+        gx = 4 * rng.randrange(16)
+        fill = rng.random()
+        for y in range(gy, gy + 4):
+            for x in range(gx, gx + 4):
+                # whole groups flagged, and groups with one or two ordinary pixels left
+                classes[y][x] = rng.randint(1, 3)
+        if fill < 0.4:
+            classes[gy + rng.randrange(4)][gx + rng.randrange(4)] = 0
+        elif fill < 0.6:
+            classes[gy][gx] = 0
+            classes[gy + 3][gx + 3] = 0
+    return classes
+
+
+# Case stream
+
+class Case:
+    def __init__(self, name, seed, taps):
+        self.name = name
+        self.taps = taps
+        self.rng = random.Random(seed)
+        self.cycles = []
+        self.marks = {}
+        self.idle_probability = 0.0
+        self.flat_levels = []
+
+    def mark(self, label):
+        self.marks[label] = len(self.cycles)
+
+    def put(self, word, rst_n=1):
+        if self.idle_probability and self.rng.random() < self.idle_probability:
+            draw = self.rng.random()
+            gap = 40 if draw < 0.01 else self.rng.choice((2, 3, 7)) if draw < 0.1 else 1
+            self.cycles += [(1, 0)] * gap
+        self.cycles.append((rst_n, word))
+
+    def send(self, words):
+        for word in words:
+            self.put(word)
+
+    def idle(self, count):
+        self.cycles += [(1, 0)] * count
+
+    def reset(self, count, junk=False):
+        for _ in range(count):
+            word = self.rng.randrange(1 << 24) | model.VALID if junk else 0
+            self.cycles.append((0, word))
+
+    def tables(self, pdaf_classes, kernel_entries):
+        self.send(model.table_packets(model.pack_pdaf(pdaf_classes), kernel_entries))
+
+    def registers(self, ratio, floor, row_phase, col_phase):
+        self.send(model.register_packets([ratio, floor, row_phase, col_phase]))
+
+    def rows(self, image, first_row=0, last_row=None, frame=True):
+        last_row = len(image) if last_row is None else last_row
+        for s in range(first_row, last_row):
+            self.row(image[s], frame and s == 0)
+
+    def row(self, pixels, frame=False, beats=model.ROW_BEATS, row_flag=True):
+        for beat in range(beats):
+            self.put(model.pixel_beat(pixels[2 * beat], pixels[2 * beat + 1],
+                                      frame=frame and beat == 0, row=row_flag and beat == 0))
+
+    def prologue(self, pdaf_classes, kernel_entries, registers):
+        self.reset(4)
+        self.idle(2)
+        self.tables(pdaf_classes, kernel_entries)
+        self.registers(*registers)
+
+
+def phases(rng):
+    return 2 * rng.randrange(32), 2 * rng.randrange(32)
+
+
+def rich_segments(rng, strong, weak, extra):
+    """Sixteen 64-column segments: eight orientations, then other textures."""
+    segments = []
+    for o in range(8):
+        angle = orientation_angle(o)
+        wavelength = rng.choice((10, 14, 18, 24))
+        amplitude = strong if o % 2 == 0 else weak
+        segments.append((64, grating(angle, wavelength, amplitude, level=rng.randint(300, 700),
+                                     square=rng.random() < 0.4)))
+    segments += extra
+    assert len(segments) == 16
+    return segments
+
+
+def texture_sources(rng):
+    return [
+        (64, grating(rng.uniform(0, 180), 3, 300)),
+        (64, grating(rng.uniform(0, 180), 5, 200)),
+        (64, noise(512, 150)),
+        (64, uniform_noise()),
+        (64, flat(rng.randint(0, 1023))),
+        (64, blocks(2, 100, 900)),
+        (64, grating(rng.uniform(0, 180), 40, 500, square=True)),
+        (64, noise(800, 30)),
+    ]
+
+
+# Cases
+
+def case_workload(taps):
+    case = Case("workload", 101, taps)
+    rng = case.rng
+    case.prologue(sparse_pdaf(rng), kernel_table(rng, taps), (0x50, 3000, 56, 56))
+    case.mark("stripe 1 (40 rows)")
+    case.rows(compose(40, rich_segments(rng, 400, 12, texture_sources(rng)), rng))
+    case.registers(0x38, 1500, 56, 42)
+    case.mark("stripe 2 (24 rows)")
+    case.rows(compose(24, rich_segments(rng, 12, 300, texture_sources(rng)[::-1]), rng))
+    case.mark("stripe 3 (24 rows, back to back)")
+    segments = [(128, noise(512, 200)), (128, grating(30, 9, 450)), (256, uniform_noise()),
+                (256, grating(120, 16, 300, square=True)), (256, blocks(4, 0, 1023))]
+    case.rows(compose(24, segments, rng))
+    return case
+
+
+def case_idle(taps):
+    case = Case("idle", 202, taps)
+    rng = case.rng
+    case.reset(4)
+    case.idle_probability = 0.25
+    case.tables(sparse_pdaf(rng), kernel_table(rng, taps))
+    case.registers(0x48, 2000, 8, 22)
+    case.mark("stripe 1 (24 rows)")
+    case.rows(compose(24, rich_segments(rng, 350, 10, texture_sources(rng)), rng))
+    case.registers(0x60, 800, 56, 12)
+    case.mark("stripe 2 (24 rows)")
+    case.rows(compose(24, rich_segments(rng, 15, 250, texture_sources(rng)), rng))
+    case.idle_probability = 0.0
+    return case
+
+
+def banded(rng, band_sources):
+    """Rows in bands of three, each band from its own source, with a noisy right edge."""
+    def source(s, x, generator):
+        if x >= 960:
+            return generator.randint(0, 1023)
+        return band_sources[(s // 3) % len(band_sources)](s, x, generator)
+    return source
+
+
+def case_texture(taps):
+    case = Case("texture", 303, taps)
+    rng = case.rng
+    case.prologue(sparse_pdaf(rng), kernel_table(rng, taps), (0x40, 1200, 14, 30))
+    bands = [flat(200), grating(0, 6, 400), noise(512, 200), grating(90, 6, 400),
+             flat(900), grating(45, 8, 300), uniform_noise(), grating(135, 8, 300)]
+    case.mark("stripe 1 (32 rows, bands)")
+    case.rows(compose(32, [(1024, banded(rng, bands))], rng))
+    case.registers(0x30, 600, 40, 2)
+    bands = [grating(90, 4, 500), flat(0), grating(0, 4, 500), flat(1023), noise(300, 250)]
+    case.mark("stripe 2 (32 rows, bands)")
+    case.rows(compose(32, [(1024, banded(rng, bands))], rng))
+    return case
+
+
+def case_errors(taps):
+    case = Case("errors", 404, taps)
+    rng = case.rng
+    case.prologue(sparse_pdaf(rng), kernel_table(rng, taps), (0x40, 2000, 56, 6))
+
+    # early row flag in row 24
+    image = compose(26, rich_segments(rng, 300, 20, texture_sources(rng)), rng)
+    case.mark("stripe 1 (24 rows, early row flag in row 24)")
+    case.rows(image, 0, 24)
+    case.row(image[24], beats=300)
+    case.mark("early row flag")
+    case.row(image[25], beats=200)
+    case.row(image[25], beats=40)
+
+    # a 513th beat without row flag
+    case.registers(0x50, 1000, 24, 50)
+    image = compose(25, rich_segments(rng, 20, 300, texture_sources(rng)), rng)
+    case.mark("stripe 2 (24 rows, 513th beat in row 24)")
+    case.rows(image)
+    case.mark("513th beat")
+    case.row(image[3], beats=80, row_flag=False)
+    case.row(image[4], beats=80)
+
+    # packet beat inside a row
+    case.registers(0x30, 2500, 62, 18)
+    image = compose(25, rich_segments(rng, 250, 15, texture_sources(rng)[::-1]), rng)
+    case.mark("stripe 3 (24 rows, packet in row 24)")
+    case.rows(image, 0, 24)
+    case.row(image[24], beats=200)
+    case.mark("packet inside a row")
+    case.registers(0x70, 400, 2, 34)
+    case.row(image[24], beats=120, row_flag=False)
+    case.row(image[0], beats=30)
+
+    # clean stripe with the registers sent inside the row
+    case.mark("stripe 4 (24 rows)")
+    case.rows(compose(24, rich_segments(rng, 320, 8, texture_sources(rng)), rng))
+    return case
+
+
+def case_packets(taps):
+    case = Case("packets", 505, taps)
+    rng = case.rng
+    case.prologue(sparse_pdaf(rng), kernel_table(rng, taps), (0x40, 1800, 56, 56))
+    case.mark("stripe 1 (24 rows)")
+    case.rows(compose(24, rich_segments(rng, 300, 12, texture_sources(rng)), rng))
+
+    # register packet right after the last pixel beat, frame flag right after it
+    case.registers(0x90, 40000, 48, 42)
+    case.mark("stripe 2 (24 rows)")
+    case.rows(compose(24, rich_segments(rng, 12, 280, texture_sources(rng)), rng))
+
+    # data beats without header, then a kernel reload at once
+    case.send(model.data_beat(rng.randrange(1 << 16)) for _ in range(5))
+    case.send([model.header_beat(model.TARGET_KERNEL, 0)])
+    for entry in kernel_table(rng, taps, strength=1.5):
+        case.send(model.data_beat(entry >> (16 * k)) for k in range(model.KERNEL_BEATS))
+
+    # target 3 takes nothing
+    case.send([model.header_beat(model.TARGET_NONE, 0)])
+    case.send(model.data_beat(rng.randrange(1 << 16)) for _ in range(40))
+
+    # PDAF reload from word 100, wrapping to 0
+    words = model.pack_pdaf(sparse_pdaf(rng))
+    case.send([model.header_beat(model.TARGET_PDAF, 100)])
+    for address in list(range(100, 128)) + list(range(0, 100)):
+        case.send(model.data_beat(words[address] >> (16 * k)) for k in range(model.PDAF_BEATS))
+
+    # kernel word cut short by a register header; indexes 4 and up are ignored
+    case.send([model.header_beat(model.TARGET_KERNEL, 7)])
+    case.send(model.data_beat(rng.randrange(1 << 16)) for _ in range(9))
+    case.send([model.header_beat(model.TARGET_REGISTERS, 2), model.data_beat(30), model.data_beat(28),
+               model.data_beat(0xFFFF), model.data_beat(0x1234)])
+    case.send([model.header_beat(model.TARGET_REGISTERS, 0), model.data_beat(0x28), model.data_beat(900)])
+    image = compose(25, [(256, uniform_noise())] + rich_segments(rng, 300, 300, texture_sources(rng))[:8] +
+                    [(256, grating(60, 12, 400))], rng)
+    case.mark("stripe 3 (24 rows and part of row 24)")
+    case.rows(image, 0, 24)
+    case.row(image[24], beats=150)
+
+    # frame flag inside a row starts the next stripe at once
+    case.mark("stripe 4 (24 rows, frame flag inside a row)")
+    case.rows(compose(24, rich_segments(rng, 260, 16, texture_sources(rng)[::-1]), rng))
+    return case
+
+
+def case_reset(taps):
+    case = Case("reset", 606, taps)
+    rng = case.rng
+    case.reset(5, junk=True)
+    case.tables(sparse_pdaf(rng), kernel_table(rng, taps))
+    case.registers(0x58, 2200, 20, 46)
+    case.mark("stripe 1 (24 rows)")
+    case.rows(compose(24, rich_segments(rng, 300, 12, texture_sources(rng)), rng))
+
+    # reset in mid-row, frame flag in the first cycle after it
+    case.registers(0x20, 500, 36, 10)
+    image = compose(19, rich_segments(rng, 14, 300, texture_sources(rng)), rng)
+    case.mark("stripe 2 (reset in row 18)")
+    case.rows(image, 0, 18)
+    case.row(image[18], beats=250)
+    case.mark("reset in mid-row")
+    case.reset(3, junk=True)
+    case.mark("stripe 3 (24 rows, default registers)")
+    case.rows(compose(24, rich_segments(rng, 280, 10, texture_sources(rng)[::-1]), rng))
+
+    # reset inside a kernel entry and inside a register packet
+    case.send([model.header_beat(model.TARGET_KERNEL, 40)])
+    for entry in kernel_table(rng, taps)[:3]:
+        case.send(model.data_beat(entry >> (16 * k)) for k in range(model.KERNEL_BEATS))
+    case.send(model.data_beat(rng.randrange(1 << 16)) for _ in range(9))
+    case.mark("reset inside a kernel entry")
+    case.reset(1)
+    case.send(model.data_beat(rng.randrange(1 << 16)) for _ in range(8))
+    case.send([model.header_beat(model.TARGET_REGISTERS, 0), model.data_beat(0xF0), model.data_beat(9000),
+               model.data_beat(4)])
+    case.mark("reset inside a register packet")
+    case.reset(2)
+    case.registers(0x44, 1600, 50, 26)
+
+    # reset in mid-row while beats keep coming
+    image = compose(18, rich_segments(rng, 260, 260, texture_sources(rng)), rng)
+    case.mark("stripe 4 (reset in row 16)")
+    case.rows(image, 0, 16)
+    case.row(image[16], beats=100)
+    case.mark("reset in mid-traffic")
+    case.reset(2, junk=True)
+    case.row(image[16], beats=300, row_flag=False)
+    case.row(image[17], beats=60)
+    case.registers(0x44, 1600, 50, 26)
+    case.mark("stripe 5 (24 rows)")
+    case.rows(compose(24, rich_segments(rng, 300, 300, texture_sources(rng)), rng))
+    return case
+
+
+def case_flat(taps):
+    case = Case("flat", 707, taps)
+    rng = case.rng
+    case.prologue(dense_pdaf(rng, 0.1), kernel_table(rng, taps, strength=1.5), (0x40, 0, 56, 56))
+    for index, level in enumerate((0, 512, 1023)):
+        case.registers(0x40, rng.choice((0, 256, 5000)), *phases(rng))
+        case.mark(f"stripe {index + 1} (24 rows, flat {level})")
+        case.flat_levels.append((len(case.cycles), level))
+        case.rows(compose(24, [(1024, flat(level))], rng))
+    case.registers(0x40, 1000, *phases(rng))
+    case.mark("stripe 4 (24 rows, saturating)")
+    case.flat_levels.append((len(case.cycles), None))
+    segments = [(256, blocks(1, 0, 1023)), (256, blocks(2, 0, 1023)), (256, uniform_noise()),
+                (256, grating(20, 6, 700))]
+    case.rows(compose(24, segments, rng))
+    return case
+
+
+def case_pdaf(taps):
+    case = Case("pdaf", 808, taps)
+    rng = case.rng
+    case.prologue(dense_pdaf(rng, 0.35), kernel_table(rng, taps), (0x40, 1500, 56, 56))
+    case.mark("stripe 1 (32 rows)")
+    case.rows(compose(32, rich_segments(rng, 300, 15, texture_sources(rng)), rng))
+
+    # second dense table, in the cycle after the last pixel beat
+    case.send([model.header_beat(model.TARGET_PDAF, 0)])
+    for word in model.pack_pdaf(dense_pdaf(rng, 0.6)):
+        case.send(model.data_beat(word >> (16 * k)) for k in range(model.PDAF_BEATS))
+    case.registers(0x50, 2500, 10, 58)
+    case.mark("stripe 2 (24 rows)")
+    case.rows(compose(24, [(512, uniform_noise()), (512, noise(512, 120))], rng))
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "idle": case_idle,
+    "texture": case_texture,
+    "errors": case_errors,
+    "packets": case_packets,
+    "reset": case_reset,
+    "flat": case_flat,
+    "pdaf": case_pdaf,
+}
+
+
+# Output
+
+def write_case(directory, case, pairs):
+    header = f"// Generated by {GENERATOR}; do not edit."
+    lines = [header, f"{len(case.cycles):08x}"]
+    lines += [f"{(rst_n << 24) | word:08x}" for rst_n, word in case.cycles]
+    (directory / f"{case.name}.in.hex").write_text("\n".join(lines) + "\n")
+    lines = [header, f"{len(pairs):014x}"]
+    lines += [f"{(cycle << 24) | value:014x}" for cycle, value, _ in pairs]
+    (directory / f"{case.name}.out.hex").write_text("\n".join(lines) + "\n")
+
+
+def class_histogram(pairs):
+    counts = Counter(entry // 8 for _, _, entry in pairs)
+    cells = [f"o{c // 2}h{c % 2}:{counts.get(c, 0)}" for c in range(16)]
+    return " ".join(cells)
+
+
+def check_flat(case, pairs):
+    """Fail when a flat stripe gives anything but its level."""
+    spans = case.flat_levels + [(len(case.cycles), None)]
+    for (start, level), (end, _) in zip(spans, spans[1:]):
+        if level is None:
+            continue
+        values = set()
+        for cycle, value, _ in pairs:
+            if start <= cycle < end:
+                values.update((value & 0x3FF, (value >> 10) & 0x3FF))
+        if values != {level}:
+            raise SystemExit(f"flat {level} gives {sorted(values)[:8]}")
+        print(f"  flat {level}: every output is {level}")
+
+
+def saturation(pairs):
+    low = high = 0
+    for _, value, _ in pairs:
+        for pixel in (value & 0x3FF, (value >> 10) & 0x3FF):
+            low += pixel == 0
+            high += pixel == 1023
+    return low, high
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the stripe cases")
+    parser.add_argument("--out", default="tests/cases", help="case directory")
+    parser.add_argument("--taps", type=int, default=model.TAPS_DEFAULT, help="taps per output pixel")
+    parser.add_argument("--only", nargs="*", help="case names to write")
+    arguments = parser.parse_args()
+    directory = Path(arguments.out)
+    directory.mkdir(parents=True, exist_ok=True)
+
+    covered = set()
+    total = 0
+    for name, build in CASES.items():
+        if arguments.only and name not in arguments.only:
+            continue
+        print(f"case {name}")
+        case = build(arguments.taps)
+        case.idle(TAIL_IDLE)
+        if len(case.cycles) > CASE_LIMIT:
+            raise SystemExit(f"case {name} has {len(case.cycles)} cycles, above {CASE_LIMIT}")
+        pairs = model.Model(arguments.taps).run(case.cycles)
+        for label, cycle in case.marks.items():
+            print(f"  cycle {cycle:6d}: {label}")
+        check_flat(case, pairs)
+        low, high = saturation(pairs)
+        print(f"  classes {class_histogram(pairs)}")
+        print(f"  saturated pixels: {low} at 0, {high} at 1023")
+        entries = {entry for _, _, entry in pairs}
+        print(f"  {len(case.cycles)} cycles, {len(pairs)} pairs, {len(entries)} of 128 kernel entries")
+        covered.update(entries)
+        total += len(case.cycles)
+        write_case(directory, case, pairs)
+
+    missing = sorted(set(range(model.KERNEL_ENTRIES)) - covered)
+    print(f"{total} cycles in all; {len(covered)} of 128 kernel entries used"
+          + (f", missing {missing}" if missing else ""))
+    if total > TOTAL_LIMIT:
+        raise SystemExit(f"{total} cycles in all, above {TOTAL_LIMIT}")
+
+
+if __name__ == "__main__":
+    main()
