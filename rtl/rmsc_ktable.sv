@@ -1,0 +1,104 @@
+// Kernel table
+module rmsc_ktable
+  import rmsc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  pair_t        s13_pair,
+  input  logic [2:0]   s13_orientation,
+  input  logic         s13_coherence,
+  input  logic [2:0]   s13_phase,
+  input  logic         kt_write,
+  input  logic [6:0]   kt_write_entry,
+  input  logic [255:0] kt_write_data,
+  output pair_t        s16_pair,
+  output logic [255:0] s16_entry
+);
+
+  // S14 entry address
+
+  pair_t s14_pair;
+  logic [6:0] s14_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s14_pair <= '0;
+    end else begin
+      s14_pair <= s13_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s14_entry <= {s13_orientation, s13_coherence, s13_phase};
+  end
+
+  // S15 SRAM access; a configuration write takes the SRAMs
+
+  pair_t s15_pair;
+  logic [1:0] read;
+  logic [1:0] enable;
+  logic [5:0] address;
+  logic [1:0] s15_read;
+  logic [255:0] read_data [2];
+
+  assign read[0] = s14_pair.valid & ~s14_entry[6] & ~kt_write;
+  assign read[1] = s14_pair.valid & s14_entry[6] & ~kt_write;
+  assign enable[0] = kt_write ? ~kt_write_entry[6] : read[0];
+  assign enable[1] = kt_write ? kt_write_entry[6] : read[1];
+  assign address = kt_write ? kt_write_entry[5:0] : s14_entry[5:0];
+
+  rmsc_sram_64x256 u_kt0 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (enable[0]),
+    .write      (kt_write),
+    .address    (address),
+    .write_data (kt_write_data),
+    .read_data  (read_data[0])
+  );
+
+  rmsc_sram_64x256 u_kt1 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (enable[1]),
+    .write      (kt_write),
+    .address    (address),
+    .write_data (kt_write_data),
+    .read_data  (read_data[1])
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s15_pair <= '0;
+      s15_read <= '0;
+    end else begin
+      s15_pair <= s14_pair;
+      s15_read <= read;
+    end
+  end
+
+  // S16 entry register, loaded in the cycle after a read
+
+  logic s16_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s16_pair <= '0;
+    end else begin
+      s16_pair <= s15_pair;
+    end
+  end
+
+  rmsc_clkgate u_gate_s16 (
+    .clk         (clk),
+    .enable      (|s15_read),
+    .test_enable (scan_en),
+    .gated_clk   (s16_clk)
+  );
+
+  always_ff @(posedge s16_clk) begin
+    s16_entry <= s15_read[1] ? read_data[1] : read_data[0];
+  end
+
+endmodule
