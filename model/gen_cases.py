@@ -219,8 +219,7 @@ def case_workload(taps):
     case.prologue(sparse_pdaf(rng), kernel_table(rng, taps), (0x50, 3000, 56, 56))
     case.mark("stripe 1 (40 rows)")
     case.rows(compose(40, rich_segments(rng, 400, 12, texture_sources(rng)), rng))
-    case.registers(0x38, 1500, 56, 42)
-    case.mark("stripe 2 (24 rows)")
+    case.mark("stripe 2 (24 rows, back to back)")
     case.rows(compose(24, rich_segments(rng, 12, 300, texture_sources(rng)[::-1]), rng))
     case.mark("stripe 3 (24 rows, back to back)")
     segments = [(128, noise(512, 200)), (128, grating(30, 9, 450)), (256, uniform_noise()),
