@@ -1,0 +1,91 @@
+# Tool commands of the rmsc build
+
+THREADS ?= 6
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+OPENROAD ?= openroad
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Synthesis libraries
+# Slow corner, LVT first. The SRAMs come last, because the first library sets the units.
+SRAM_MASTERS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+SYNTH_VTS := LVT SLVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach master,$(SRAM_MASTERS),$(LIB_DIR)/$(master).lib)
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+
+# Cells kept out
+# Besides the platform's small cells: flops without a scan twin, latches and falling edges.
+# Scan flops come in after the floorplan; layout may size them, in LVT only.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFH*_SL ICG* DFF* DHL* DLL*
+
+# Synthesis: $(1) output folder, $(2) RTL files, $(3) SDC
+define run_synthesis
+	mkdir -p $(1)
+	SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	DESIGN_NAME=$(DESIGN) VERILOG_FILES="$(2)" SDC_FILE=$(3) SDC_HELPER_DIR=/opt/signoff SYNTH_OUT=$(1) \
+	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-046" $(1)/synth.log
+endef
+
+# Layout flow
+# The stock flow's stages run on the router with this project's settings and hooks.
+ORFS_WORK = $(abspath $(BUILD)/orfs)
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS_LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  PROJECT_ROOT=$(PROJECT_ROOT) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_ARGS)
+
+# Stop on a constraint that names nothing
+# The timer only warns of it.
+define check_constraint_names
+	! grep -E "STA-0(3[0-9][0-9]).*not found|matches no" $(1)
+endef
+
+# Placed timing: $(1) database, $(2) SDC, $(3) report
+define run_placed_timing
+	TIMING_LIBS="$(SYNTH_LIBS)" PLACED_ODB=$(1) TIMING_SDC=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -threads $(THREADS) -exit scripts/report_placed.tcl > $(3) 2>&1 || (tail -20 $(3); exit 1)
+	grep -E "^(wns|tns|worst slack|Design area|placed_cells|slvt_cells)" $(3)
+endef
+
+# Picture of a DEF: $(1) DEF, $(2) PNG
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS)
+define run_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+	$(OPENROAD) -no_splash -exit scripts/picture.tcl > $(2).log 2>&1 || (tail $(2).log; exit 1)
+endef
+
+# Netlist of a database for equivalence: $(1) database, $(2) netlist, $(3) ports to drop
+define run_write_netlist
+	NETLIST_ODB=$(1) NETLIST_OUT=$(2) NETLIST_DROP_PORTS="$(3)" $(LAYPNR) -exit scripts/write_netlist.tcl > $(2).log 2>&1 \
+	  || (tail $(2).log; exit 1)
+endef
+
+# Equivalence of the last netlist with the RTL, in the real folder $(1), inputs one folder below it
+define run_equivalence
+	rm -rf $(1) && mkdir -p $(1)/ref $(1)/netlist
+	cp -r $(SYNTH_DIR)/stages $(1)/stages
+	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(1)/ref/rmsc_ref.v --findings $(1)/ref/findings.txt $(RTL_FILES) > $(1)/ref.log 2>&1 || (tail $(1)/ref.log; exit 1)
+	$(call run_write_netlist,$(ORFS_RESULTS)/3_place.odb,$(1)/netlist/rmsc.v,scan_out*)
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck.yaml.in > $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml
+endef
+space := $(subst ,, )
+comma := ,
