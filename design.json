@@ -18,23 +18,63 @@
     "rtl/rmsc_egress.sv",
     "rtl/rmsc.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rmsc_tb",
-    "files": ["tb/rmsc_tb.sv"],
+    "files": [
+      "tb/rmsc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+case=workload", "+case=idle", "+case=texture", "+case=errors",
-                 "+case=packets", "+case=reset", "+case=flat", "+case=pdaf"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+case=workload",
+      "+case=idle",
+      "+case=texture",
+      "+case=errors",
+      "+case=packets",
+      "+case=reset",
+      "+case=flat",
+      "+case=pdaf"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/rmsc_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rmsc_func.sdc"]},
-  "goal": {"figure": "placed_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rmsc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,97 @@
+# rmsc build
+
+DESIGN := rmsc
+PROJECT_ROOT := $(CURDIR)
+BUILD := build/$(DESIGN)
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# Sources
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/rmsc_func.sdc
+SHIFT_SDC := constraints/rmsc_shift.sdc
+FLOW_SDC := constraints/rmsc_flow.sdc
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+STAMP := python3 scripts/stamp.py
+
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-fails equivalence picture clean FORCE
+all: place check-floorplan early equivalence picture
+
+# Stamp each stage by the content of its inputs
+$(BUILD)/synth.sha: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+
+$(BUILD)/floorplan.sha: $(BUILD)/synth.sha FORCE
+	@$(STAMP) $@ $< $(FLOW_SDC) $(FUNC_SDC) flow/config.mk tools/tools.mk \
+	  scripts/outline.tcl scripts/floorplan_geometry.tcl scripts/pins.tcl scripts/scan_swap.tcl \
+	  scripts/macros.tcl scripts/check_macros.tcl scripts/pdn.tcl scripts/check_supplies.tcl scripts/layer_rc.tcl
+
+$(BUILD)/place.sha: $(BUILD)/floorplan.sha FORCE
+	@$(STAMP) $@ $< scripts/check_constraints.tcl scripts/scan_stitch.tcl scripts/check_placed.tcl \
+	  scripts/report_placed.tcl $(SHIFT_SDC)
+
+# Synthesis at the slow corner
+synth: $(SYNTH_DIR)/done
+$(SYNTH_DIR)/done: $(BUILD)/synth.sha
+	rm -rf $(SYNTH_DIR)
+	$(call run_synthesis,$(SYNTH_DIR),$(RTL_FILES),$(FUNC_SDC))
+	touch $@
+
+# Floorplan: outline, pins, scan flops, macros, taps and grid
+floorplan: $(BUILD)/floorplan.done
+$(BUILD)/floorplan.done: $(BUILD)/floorplan.sha $(SYNTH_DIR)/done
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call check_constraint_names,$(ORFS_LOGS)/1_synth.log)
+	touch $@
+
+# Placement: global, scan stitching, repair and detailed
+place: $(BUILD)/place.done
+$(BUILD)/place.done: $(BUILD)/place.sha $(BUILD)/floorplan.done
+	$(ORFS) do-place
+	$(call run_placed_timing,$(ORFS_RESULTS)/3_place.odb,$(FUNC_SDC),$(BUILD)/placed_func.rpt)
+	$(call run_placed_timing,$(ORFS_RESULTS)/3_place.odb,$(SHIFT_SDC),$(BUILD)/placed_shift.rpt)
+	touch $@
+
+# Floorplan and scan targets on the placed design
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS)
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --netlist $(SYNTH_NETLIST) --config flow/config.mk \
+  --limits signoff/rmsc.limits.toml --lef $(LEFS) --def
+check-floorplan: $(BUILD)/place.done
+	$(CHECK_FLOORPLAN) $(ORFS_RESULTS)/3_place.def
+
+# Show the check failing on a copy with u_kt0 turned by 90 degrees
+check-floorplan-fails: $(BUILD)/place.done
+	sed -E 's/^( *- \S*u_kt0\S* fakeram7_64x256 .*\) )N ;/\1W ;/' $(ORFS_RESULTS)/3_place.def > $(BUILD)/turned_kt0.def
+	grep -q "u_kt0.* W ;" $(BUILD)/turned_kt0.def
+	! $(CHECK_FLOORPLAN) $(BUILD)/turned_kt0.def > $(BUILD)/turned_kt0.log
+	grep "FAIL  u_kt0 orientation R90" $(BUILD)/turned_kt0.log
+
+# Early sign-off on the synthesized netlist and on the placed layout
+early: $(BUILD)/place.done
+	$(SIGNOFF) run signoff/rmsc.toml --early $(SYNTH_NETLIST)
+	$(SIGNOFF) run signoff/rmsc.toml --early $(ORFS_RESULTS)/3_place.def
+
+# Equivalence of the placed netlist with the RTL, in the build's real folder
+equivalence: $(BUILD)/place.done
+	$(call run_equivalence,$(realpath $(BUILD))/equivalence)
+
+# Picture of the placed layout
+picture: $(BUILD)/placed.png
+$(BUILD)/placed.png: $(BUILD)/place.done scripts/picture.tcl
+	$(call run_picture,$(ORFS_RESULTS)/3_place.def,$@)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# Continuous integration: function, flow to placement, floorplan check, early sign-off, equivalence
+.PHONY: ci
+ci:
+	python3 scripts/ci.py

@@ -1,0 +1,58 @@
+# rmsc layout settings
+
+# Design
+export DESIGN_NAME = rmsc
+export DESIGN_NICKNAME = rmsc
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rmsc_flow.sdc
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+
+# Libraries
+# The first Vt gives the flops and clock buffers.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export SRAM_MASTERS = fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+
+# Corners and layers
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/scripts/layer_rc.tcl
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/scripts/outline.tcl
+export FLOORPLAN_UTILIZATION = 54
+export FLOORPLAN_ASPECT = 2
+export FLOORPLAN_MARGIN = 1.08
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/scripts/pins.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/scripts/scan_swap.tcl
+export SCAN_FLOP_MASTER = SDFH
+export SCAN_CHAINS = 8
+
+# Macros
+# Each line-buffer channel holds its pair's read registers, write-back merge, address drivers
+# and hold buffers.
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/scripts/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/scripts/check_macros.tcl
+export LINEBUF_CHANNEL = 10.8
+
+# Taps and keep-outs
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Power grid
+export PDN_TCL = $(PROJECT_ROOT)/scripts/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/scripts/check_supplies.tcl
+
+# Placement
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/scripts/check_constraints.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/scripts/check_placed.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,88 @@
+# Scan chain stitching
+
+# Split a list into parts that differ by one item at most
+proc split_even {items parts} {
+  set count [llength $items]
+  set groups {}
+  set start 0
+  for {set part 0} {$part < $parts} {incr part} {
+    set size [expr {$count / $parts + ($part < $count % $parts ? 1 : 0)}]
+    lappend groups [lrange $items $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  return $groups
+}
+
+# Collect the placed scan flops
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match "$::env(SCAN_FLOP_MASTER)*" [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend flops [list $x $y $inst]
+}
+set chains $::env(SCAN_CHAINS)
+if {[llength $flops] < $chains} { error "only [llength $flops] scan flops for $chains chains" }
+
+# Order each chain
+# Chain k takes the k-th column of flops from the west, as its pins do, and runs up and down
+# four strips of it, so that it starts and ends at the south edge.
+set columns 4
+set chain 0
+foreach group [split_even [lsort -integer -index 0 $flops] $chains] {
+  set order {}
+  set column 0
+  foreach strip [split_even [lsort -integer -index 0 $group] $columns] {
+    if {$column % 2} {
+      lappend order {*}[lsort -integer -decreasing -index 1 $strip]
+    } else {
+      lappend order {*}[lsort -integer -index 1 $strip]
+    }
+    incr column
+  }
+
+  # Enter from scan_in
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+
+  # Link the flops
+  # The scan flop has only QN, so every link inverts.
+  set link 0
+  foreach item $order {
+    set inst [lindex $item 2]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_link_${chain}_$link"]
+      $output connect $previous
+    }
+    incr link
+  }
+
+  # Leave on scan_out
+  # The RTL ties scan_out low; its tie cell goes.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      set driver [$iterm getInst]
+      if {[string match "TIE*" [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      } else {
+        error "scan_out\[$chain\] is driven by [$driver getName], not by a tie cell"
+      }
+    }
+    $scan_out disconnect
+    if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  $scan_out connect $previous
+  puts "Scan chain $chain: [llength $order] flops from scan_in\[$chain\] to scan_out\[$chain\]"
+  incr chain
+}
