@@ -4,6 +4,7 @@
 import argparse
 import math
 import random
+import re
 import sys
 from fractions import Fraction
 from pathlib import Path
@@ -15,8 +16,19 @@ LATENCY = 21
 RESET_REACH = 20
 ROW_BEATS = 512
 WIDTH = 2 * ROW_BEATS
-TAPS_DEFAULT = 16
 TAPS_RANGE = range(12, 17)
+
+
+def package_taps():
+    """TAPS as the RTL package sets it."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "rmsc_pkg.sv"
+    match = re.search(r"parameter\s+int\s+TAPS\s*=\s*(\d+)", package.read_text())
+    if not match:
+        raise SystemExit(f"cannot read TAPS from {package}")
+    return int(match.group(1))
+
+
+TAPS_DEFAULT = package_taps()
 
 VALID = 1 << 23
 PACKET = 1 << 22
