@@ -1,6 +1,6 @@
 # Tool commands of the rmsc build
 
-THREADS ?= 6
+THREADS ?= 8
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
@@ -20,6 +20,8 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(foreach master,$(SRAM_MASTERS),$(LIB_DIR)/$(master).lib)
+SLOW_TIMING_LIBS := $(SYNTH_LIBS)
+FAST_TIMING_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS))
 SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
@@ -45,6 +47,7 @@ endef
 ORFS_WORK = $(abspath $(BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   PROJECT_ROOT=$(PROJECT_ROOT) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
@@ -89,3 +92,16 @@ define run_equivalence
 endef
 space := $(subst ,, )
 comma := ,
+
+# Router markers left in a DRC report: $(1) report
+define count_router_markers
+	@echo "router_markers $$(grep -c '^violation type' $(1) || true)"
+endef
+
+# Clock tree of a routed database at both corners: $(1) database, $(2) parasitics, $(3) report
+define run_clock_report
+	SLOW_LIBS="$(SLOW_TIMING_LIBS)" FAST_LIBS="$(FAST_TIMING_LIBS)" CLOCK_ODB=$(1) CLOCK_SPEF=$(2) \
+	CLOCK_SDC=$(ORFS_RESULTS)/6_final.sdc $(LAYPNR) -threads $(THREADS) -exit scripts/report_clock.tcl > $(3) 2>&1 \
+	  || (tail -20 $(3); exit 1)
+	grep -E "^(cells|insertion|skew|sram)" $(3)
+endef
