@@ -17,7 +17,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 STAMP := python3 scripts/stamp.py
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-fails equivalence picture clean FORCE
+.PHONY: cts grt route final layout clock-report routed-picture
 all: place check-floorplan early equivalence picture
+layout: final own-slices clock-report routed-picture
 
 # Stamp each stage by the content of its inputs
 $(BUILD)/synth.sha: FORCE
@@ -29,8 +31,21 @@ $(BUILD)/floorplan.sha: $(BUILD)/synth.sha FORCE
 	  scripts/macros.tcl scripts/check_macros.tcl scripts/pdn.tcl scripts/check_supplies.tcl scripts/layer_rc.tcl
 
 $(BUILD)/place.sha: $(BUILD)/floorplan.sha FORCE
-	@$(STAMP) $@ $< scripts/check_constraints.tcl scripts/scan_stitch.tcl scripts/check_placed.tcl \
+	@$(STAMP) $@ $< scripts/check_constraints.tcl scripts/post_global_place.tcl scripts/slices.tcl \
+	  scripts/scan_stitch.tcl scripts/repair_placed.tcl scripts/check_slices.tcl scripts/check_placed.tcl \
 	  scripts/report_placed.tcl $(SHIFT_SDC)
+
+$(BUILD)/cts.sha: $(BUILD)/place.sha FORCE
+	@$(STAMP) $@ $< scripts/cts_pre.tcl scripts/cts_post.tcl scripts/sram_clocks.tcl scripts/report_corners.tcl
+
+$(BUILD)/grt.sha: $(BUILD)/cts.sha FORCE
+	@$(STAMP) $@ $< scripts/grt_post.tcl scripts/report_congestion.tcl
+
+$(BUILD)/route.sha: $(BUILD)/grt.sha FORCE
+	@$(STAMP) $@ $<
+
+$(BUILD)/final.sha: $(BUILD)/route.sha FORCE
+	@$(STAMP) $@ $< scripts/final_timing.tcl
 
 # Synthesis at the slow corner
 synth: $(SYNTH_DIR)/done
@@ -57,6 +72,43 @@ $(BUILD)/place.done: $(BUILD)/place.sha $(BUILD)/floorplan.done
 	$(call run_placed_timing,$(ORFS_RESULTS)/3_place.odb,$(FUNC_SDC),$(BUILD)/placed_func.rpt)
 	$(call run_placed_timing,$(ORFS_RESULTS)/3_place.odb,$(SHIFT_SDC),$(BUILD)/placed_shift.rpt)
 	touch $@
+
+# Clock tree: one tree from clk, SRAM clocks hung on it, setup and hold repair
+cts: $(BUILD)/cts.done
+$(BUILD)/cts.done: $(BUILD)/cts.sha $(BUILD)/place.done
+	$(ORFS) do-cts
+	grep -E "^(SRAM clocks|corner)" $(ORFS_LOGS)/4_1_cts.log
+	touch $@
+
+# Global route, with repair and the congestion over the line buffer
+grt: $(BUILD)/grt.done
+$(BUILD)/grt.done: $(BUILD)/grt.sha $(BUILD)/cts.done
+	$(ORFS) do-grt
+	grep -E "^(Congestion|corner)" $(ORFS_LOGS)/5_1_grt.log
+	touch $@
+
+# Detailed route and filler cells
+route: $(BUILD)/route.done
+$(BUILD)/route.done: $(BUILD)/route.sha $(BUILD)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call count_router_markers,$(ORFS_REPORTS)/5_route_drc.rpt)
+	touch $@
+
+# Final database, DEF, netlist, parasitics, timing at both corners and GDS
+final: $(BUILD)/final.done
+$(BUILD)/final.done: $(BUILD)/final.sha $(BUILD)/route.done
+	$(ORFS) do-finish do-gds
+	grep -E "^corner" $(ORFS_LOGS)/6_report.log
+	touch $@
+
+# Insertion delay and skew of the routed tree at both corners
+clock-report: $(BUILD)/final.done
+	$(call run_clock_report,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.spef,$(BUILD)/clock.rpt)
+
+# Picture of the routed layout
+routed-picture: $(BUILD)/routed.png
+$(BUILD)/routed.png: $(BUILD)/final.done scripts/picture.tcl
+	PICTURE_RESOLUTION=0.5 $(call run_picture,$(ORFS_RESULTS)/6_final.def,$@)
 
 # Floorplan and scan targets on the placed design
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS)
@@ -95,3 +147,6 @@ FORCE:
 .PHONY: ci
 ci:
 	python3 scripts/ci.py
+
+# Own checks: scan shift, reset X, SLVT share, bit slices, outline and cells
+include scripts/checks.mk

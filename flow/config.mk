@@ -48,11 +48,35 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_ROOT)/scripts/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/scripts/check_supplies.tcl
 
+# Bit slices
+# The sliced registers take at most half of each band row, so that the logic between them still fits.
+export SLICE_FILL = 0.5
+export SLICE_SITES = $(RESULTS_DIR)/3_slices.tsv
+
 # Placement
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/scripts/check_constraints.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/scripts/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/scripts/check_placed.tcl
 
-# Routing layers
+# Clock tree
+# LVT buffers, with skew bounded so that the tree does not spend it on data paths.
+# Setup and hold are repaired after the tree in POST_CTS_TCL, once port budgets follow it.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/scripts/cts_post.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/rmsc_flow.sdc
+export SRAM_CLOCK_LEAD = 50
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+
+# Routing
+# Signals and clocks stay on M2 to M7; M8 and M9 carry the grid.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/grt_post.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/scripts/final_timing.tcl

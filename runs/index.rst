@@ -4,7 +4,8 @@ Runs
 
 Each row is one run of the flow that decided something; its record is the
 file named in the last column. Figures are from the flow's own reports at the
-stage reached (slow corner for setup, ideal clocks before the clock tree).
+stage reached (slow corner for setup, ideal clocks before the clock tree; from
+P5 on, routed figures of the final report, hold at the fast corner).
 Cells count placed standard cells without taps, fill and decap.
 
 .. list-table::
@@ -31,3 +32,63 @@ Cells count placed standard cells without taps, fill and decap.
      - not run
      - 50,263
      - p1-first-placement.rst
+   * - P2
+     - 6bdd170 (``TAPS`` 13)
+     - detailed placement
+     - -41.9
+     - -248.6
+     - -3.6
+     - not run
+     - not run
+     - 46,195
+     - p2-taps13.rst
+   * - P3
+     - 6bdd170, bit slices
+     - detailed placement
+     - -128.7
+     - -973.1
+     - -0.04
+     - not run
+     - not run
+     - 47,349
+     - p3-bit-slices.rst
+   * - P4
+     - 6bdd170, setup repair at placement
+     - global route (stopped, DRT-0073)
+     - +53.8
+     - 0
+     - -0.04
+     - not run
+     - not run
+     - 46,808
+     - p4-placement-repair.rst
+   * - P5
+     - 6bdd170, ``u_cs`` in the SRAM row
+     - GDS, sign-off electrical failed
+     - +19.7
+     - 0
+     - +4.7 (FF)
+     - none (343 edges over reserve)
+     - 0
+     - 53,267 and the tie cells
+     - p5-column-sums-in-row.rst
+   * - R1
+     - 6bdd170, ``scan_out`` buffered
+     - GDS; slack, electrical and clocks pass; reset-X check failed
+     - +23.6
+     - 0
+     - 0.0 (FF)
+     - none (423 edges over reserve)
+     - 0
+     - 53,751
+     - r1-scan-out-buffers.rst
+   * - R2
+     - 6bdd170, chains end on reset registers
+     - GDS; slack, electrical and clocks pass
+     - +14.5
+     - 0
+     - +5.3 (FF)
+     - none (323 edges over reserve)
+     - 0
+     - 53,816
+     - r2-routed.rst

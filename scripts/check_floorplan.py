@@ -143,7 +143,7 @@ def check_macros(checker, components, sizes, die, core):
     if None in names.values():
         return
 
-    for level in ("u_kt0", "u_kt1", "u_pdaf"):
+    for level in ("u_kt0", "u_kt1", "u_pdaf", "u_cs"):
         orient = components[names[level]][3]
         checker.check(orient in UPRIGHT_PINS, f"{level} orientation {ORIENTATIONS[orient]} keeps its pin edge vertical")
 
@@ -165,7 +165,9 @@ def check_macros(checker, components, sizes, die, core):
     checker.check(flag[0] - core[0] < 1.0 and components[names["u_pdaf"]][3] == "FN",
                   "u_pdaf on the west edge with its pins east")
     sums = macro_box(components, sizes, names["u_cs"])
-    checker.check(core[3] - sums[3] < 1.0, "u_cs along the north edge")
+    checker.check(abs(sums[1] - buffers[-1][1]) < 1e-3 and 0.0 < sums[0] - buffers[-1][2] < 3.0
+                  and components[names["u_cs"]][3] == "FN",
+                  "u_cs ends the row east of u_lb5 with its pins east")
     for level, edge in (("u_kt0", "north"), ("u_kt1", "south")):
         box = macro_box(components, sizes, names[level])
         near = core[3] - box[3] < 1.0 if edge == "north" else box[1] - core[1] < 1.0

@@ -38,10 +38,12 @@ place_macro -macro_name [[find_macro fakeram7_64x256 u_kt0] getName] \
 place_macro -macro_name [[find_macro fakeram7_64x256 u_kt1] getName] \
   -location [list $table_x $yl] -orientation R0
 
-# Place the column-sum SRAM
-set sums_x [expr {$table_x - $logic_gap - $buffer_height}]
+# Place the column-sum SRAM at the east end of the row, its pins east toward the tensor
+# It stands upright like the line buffers: turned, its pins lie across the M4 tracks and the
+# router finds no access to any of them (DRT-0073). The gap holds the two halos and no row.
+set sums_x [expr {$x + 2 * $::env(MACRO_ROWS_HALO_X)}]
 place_macro -macro_name [[find_macro fakeram_256x128 u_cs] getName] \
-  -location [list $sums_x [expr {$yh - $buffer_width}]] -orientation R90
+  -location [list $sums_x $buffer_y] -orientation MY
 
 # Fix every macro
 foreach inst [[ord::get_db_block] getInsts] {

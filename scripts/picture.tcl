@@ -6,5 +6,8 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Hide the grid so that the cells show
-save_image -resolution 0.27 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# PICTURE_RESOLUTION gives um per pixel; the routed layout takes a coarser one to stay small.
+set resolution 0.27
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

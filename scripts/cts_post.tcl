@@ -1,0 +1,20 @@
+# After the clock tree
+
+source [file join [file dirname [info script]] sram_clocks.tcl]
+
+# Time the ports against the tree
+# The SDC counts port budgets from the registers' mean clock arrival once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the repaired tree
+source [file join [file dirname [info script]] report_corners.tcl]
+report_clock_skew
