@@ -478,6 +478,106 @@ SRAM contents are not reset. A beat in the first cycle
 after reset ends is taken normally. After reset, pixel beats are dropped until
 a frame flag, and the registers must be sent again (design review R7).
 
+Floorplan and clocking
+======================
+
+The figures of this section are those of the layout flow (``make layout``);
+the run records in runs/ give the measured values of each run.
+
+Outline
+-------
+
+The die is a 2:1 rectangle, long side west to east, sized so that standard
+cells and macros fill 54% of the core at the floorplan (statement of work,
+Requirements). The script ``scripts/outline.tcl`` takes the cell and macro
+areas of the synthesized netlist and solves for the outline; the core is
+inset by 1.08 um and has a whole number of row pairs.
+
+Macros
+------
+
+.. table:: Macro placement
+   :widths: 22 18 60
+
+   =================  ===========  ==========================================
+   Instance           Orientation  Place
+   =================  ===========  ==========================================
+   ``u_pdaf``         MY           west edge, below the west stream pins
+   ``u_lb0`` (even)   MY           SRAM row at mid-height, west to east; each
+   ``u_lb1`` (odd)    R0           pair faces a 10.8 um channel with its pins
+   ``u_lb2`` ..       MY, R0       and back-to-back macros abut
+   ``u_lb5``
+   ``u_cs``           MY           east end of the SRAM row, pins east
+   ``u_kt0``          R0           north-east corner, pins west
+   ``u_kt1``          R0           south-east corner, pins west
+   =================  ===========  ==========================================
+
+Each line-buffer channel holds its pair's read registers, write-back merge and
+address drivers, so only the read data of the beat's two columns crosses east
+over the other SRAMs, on M6 (design review R9). ``u_kt0``, ``u_kt1`` and
+``u_pdaf`` keep their pin edges vertical, because their pins are 48 to 96 nm
+apart (design review R10). ``u_cs`` also stands upright: the architecture plan
+allowed turning it along the north edge, but the router finds no access point
+on any pin of a turned ``fakeram_256x128`` (runs/p4-placement-repair.rst), so
+it joins the SRAM row next to the tensor. Macros have a 1.08 um halo, and
+logic keeps 16.2 um from a macro edge so that rows beside macros are long
+enough for taps.
+
+Pins
+----
+
+``w_stream`` and ``e_stream`` sit in bit order, bit 0 lowest, centred at
+mid-height on the west and east edges, on M4. ``clk``, ``rst_n``, ``scan_en``
+and the scan pins sit on the south edge on M5, with ``scan_in[n]`` and
+``scan_out[n]`` side by side.
+
+Bit slices
+----------
+
+``scripts/slices.tcl`` places the window registers, the column and row sum
+registers and the interpolator tap pipeline in 24 bands at mid-height after
+global placement. Band ``k`` holds every register bit that port bit ``k``
+carries: pixel bit ``n`` of column parity or lane ``p`` goes to band
+``10p + n``, and bit ``k`` of a sum to band ``k`` (bits above 23 to band 23).
+Within the bands, pipeline stages run west to east from the line-buffer SRAMs
+towards the east port. The script writes the chosen sites to
+``3_slices.tsv`` in the flow's results and fixes the registers; every one must
+end within 1 um of its site.
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows, M5 straps at a 10.8 um pitch join them,
+and an M8 and M9 mesh (1.6 um straps at a 21.6 um pitch) carries the supply.
+The M9 straps end in the block's supply pins at the north and south edges,
+where the parent grid feeds them. The upright SRAMs are strapped on M5 only,
+so M6 stays free above them for the line-buffer read data. Signals route on
+M2 to M7.
+
+Clock tree
+----------
+
+One tree is built from ``clk`` with LVT buffers, gated branches balanced, and
+a skew bound of 25 ps. The SRAM clock pins are taken off the tree before it is
+built and hung on it afterwards, each through its own buffer, so that an SRAM
+is clocked about 50 ps ahead of the registers that launch its inputs. The 240
+ps read paths can afford that, and it covers the SRAM inputs' 50 ps hold
+without thousands of hold buffers (design review R11). After the tree the SDC
+is read again, so port budgets count from the built tree, and setup and hold
+are repaired at the slow and fast corners. ``scan_en`` has its own buffer
+tree.
+
+Scan
+----
+
+After the floorplan every flip-flop becomes an LVT ``SDFH`` scan flop. After
+global placement eight chains of equal length (within one flop) are stitched
+by location, each running up and down its own column of the die. Each
+``scan_out`` is the last flop's output gated by ``scan_en`` and driven by a
+buffer of its own, so that in functional mode it stays at 0, as in the RTL,
+and is known right after reset. ``SDFH`` has only an inverted output, so the
+data inverts at every link.
+
 Clock gating and scan
 =====================
 

@@ -92,3 +92,13 @@ Cells count placed standard cells without taps, fill and decap.
      - 0
      - 53,816
      - r2-routed.rst
+   * - R3
+     - this commit, ``TAPS`` 12, ``scan_out`` gated
+     - GDS
+     - +26.6
+     - 0
+     - +0.1 (FF)
+     - none (158 edges over reserve)
+     - 0
+     - 51,324
+     - r3-taps12-routed.rst

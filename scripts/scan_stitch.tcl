@@ -22,6 +22,10 @@ foreach inst [$block getInsts] {
   lappend flops [list $x $y $inst]
 }
 set chains $::env(SCAN_CHAINS)
+
+# Find the scan enable net
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} { error "scan_en drives nothing" }
 if {[llength $flops] < $chains} { error "only [llength $flops] scan flops for $chains chains" }
 
 # Order each chain
@@ -40,24 +44,6 @@ foreach group [split_even [lsort -integer -index 0 $flops] $chains] {
     }
     incr column
   }
-
-  # End the chain on the nearest register that reset clears
-  # Synthesis names these $_SDFF...; in functional mode scan_out then shows a known value
-  # after reset, where the other flops still hold data from before it.
-  lassign [lindex $order end] last_x last_y
-  set ending -1
-  set nearest 0
-  for {set index 0} {$index < [llength $order]} {incr index} {
-    lassign [lindex $order $index] x y inst
-    if {![string match {*$_SDFF*} [$inst getName]]} continue
-    set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-    if {$ending < 0 || $distance < $nearest} {
-      set ending $index
-      set nearest $distance
-    }
-  }
-  if {$ending < 0} { error "chain $chain holds no register that reset clears" }
-  set order [concat [lreplace $order $ending $ending] [list [lindex $order $ending]]]
 
   # Enter from scan_in
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -101,17 +87,25 @@ foreach group [split_even [lsort -integer -index 0 $flops] $chains] {
     }
   }
 
-  # Drive scan_out through a buffer of its own, placed at the pin
-  # The last flop's output can also feed logic, which must not meet the port directly.
+  # Gate scan_out with scan_en and drive it through a buffer of its own, placed at the pin
+  # In functional mode the port then stays at 0, as the RTL ties it, instead of showing a
+  # datapath flop that reset leaves unknown; the buffer keeps logic off the port.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
+  [$buffer findITerm A] connect $gated
   set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
   [$buffer findITerm Y] connect $port_net
   $scan_out connect $port_net
   set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
-  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
+  foreach cell [list $gate $buffer] {
+    $cell setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+  }
   puts "Scan chain $chain: [llength $order] flops from scan_in\[$chain\] to scan_out\[$chain\]"
   incr chain
 }
