@@ -150,3 +150,11 @@ ci:
 
 # Own checks: scan shift, reset X, SLVT share, bit slices, outline and cells
 include scripts/checks.mk
+
+# Whole sign-off: the layout to GDS, then the sign-off command and the own checks
+.PHONY: signoff
+signoff: layout
+	status=0; \
+	$(SIGNOFF) run signoff/rmsc.toml -j 10 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -589,3 +589,28 @@ the RTL ``scan_out`` is tied low. Each SRAM wrapper holds ``ce_in`` low while
 ``scan_en`` is high, so shifting cannot write the tables. Capture cycles can
 still write them, so a reset and a table load must follow scan before
 functional traffic.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 11dba70, with ``TAPS`` = 12. At that point the
+bench covers 100% of the RTL's lines and branches, and it catches 29 of 30
+mutants over all modules and 18 of 20 in control logic. The outline is fixed
+with it:
+
+.. table:: Frozen outline
+   :widths: 50 50
+
+   ===================================  ===================
+   Figure                               Value
+   ===================================  ===================
+   Standard-cell area (synthesized)     6,204.3 um2
+   Macro area                           13,304.7 um2
+   Die, width by height                 272.160 x 136.080 um
+   Die area                             37,035.5 um2
+   Core (1.08 um inset)                 270.000 x 133.920 um
+   Utilization at the floorplan         54.0%
+   ===================================  ===================
+
+A later change of the RTL needs a reason from a report, a review or a failing
+test.

@@ -93,7 +93,7 @@ Cells count placed standard cells without taps, fill and decap.
      - 53,816
      - r2-routed.rst
    * - R3
-     - this commit, ``TAPS`` 12, ``scan_out`` gated
+     - 11dba70, ``TAPS`` 12, ``scan_out`` gated
      - GDS
      - +26.6
      - 0
@@ -102,3 +102,13 @@ Cells count placed standard cells without taps, fill and decap.
      - 0
      - 51,324
      - r3-taps12-routed.rst
+   * - S1
+     - 11dba70, whole sign-off of R3
+     - sign-off: FAIL on ir, drc, record
+     - +32.0
+     - 0
+     - +1.2 (FF)
+     - none
+     - 92 (deck)
+     - 51,324
+     - s1-first-signoff.rst

@@ -13,8 +13,8 @@ STEPS = [
     ("cases are current",
      "python3 model/gen_cases.py --out build/ci/cases > build/ci/cases.log"
      " && diff -r -x README.rst build/ci/cases tests/cases"),
-    ("lock, design, bench and mutants",
-     "signoff run signoff/rmsc.toml --only lock,design,bench,mutants --out build/ci/function -j 8"),
+    ("lock, design, bench, coverage and mutants",
+     "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8"),
     ("flow to detailed placement", "make place"),
     ("floorplan and scan targets", "make check-floorplan"),
     ("floorplan check fails on a turned macro", "make check-floorplan-fails"),

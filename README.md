@@ -9,32 +9,39 @@ specification is [doc/spec.rst](doc/spec.rst), the port-level description
 [doc/interface.rst](doc/interface.rst) and the review of the plan
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed rmsc, run P1](runs/p1_placed.png)
+![Routed rmsc, run R3](runs/r3_routed.png)
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through detailed
-placement are in place. The design is **not signed off**: clock tree, routing,
-GDS and the full sign-off run are still open. Figures below come from commit
-6bdd170 and the runs named in the table ([runs/index.rst](runs/index.rst)).
+The design is **not signed off**. The whole sign-off run S1 on the routed
+layout of run R3 gives SIGNOFF FAIL: 26 checks pass, and the static IR drop
+(2.93% against 2%) and two DRC rules at the power grid's via stacks fail,
+with `record` waiting for a passing run. Each miss stands in
+[signoff/pending](signoff/pending) with its figure and cause. The project's
+own checks pass on the same layout. The RTL is frozen at commit 11dba70 with
+`TAPS` = 12, and the outline with it (specification, RTL freeze). Figures come
+from commit 11dba70 and the runs named in the table
+([runs/index.rst](runs/index.rst)).
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench matches the model bit for bit | every east beat | 8 of 8 runs pass | `signoff --only bench`, commit 6bdd170 |
-| Sustained input rate | 2 pixels per clock | 2.0 | bench run `workload` |
-| Latency, constant | at most 40 cycles | 21, all runs | bench |
-| Coverage (lines, branches) | 90% | 100%, 100% | `signoff --only coverage`, commit f158ab8 (16 taps) |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff --only mutants`, commit f158ab8 (16 taps) |
-| Placed cells | about 50,000 | 50,263 at 16 taps | P1 |
-| Placed setup WNS at SS | -45 ps or better | -49.3 ps at 16 taps | P1 |
-| Outline | 2:1 at 54% | 277.56 x 138.78 um, 53.9% | P1 |
-| Setup and hold at SS and FF, routed | no negative slack | not run | |
-| SLVT share | at most 28% | 7.5% placed | P1 |
-| Static IR drop | 2% per rail | not run | |
-| DRC, LVS | clean | not run | |
-
-Every open item is written in `signoff/pending` once a whole sign-off run
-has listed it.
+| Bench matches the model bit for bit | every east beat | 8 of 8 runs | S1 |
+| Sustained input rate | 2 pixels per clock | 2.0 | S1, run `workload` |
+| Latency, constant | at most 40 cycles | 21 in every run | S1 |
+| Coverage, lines and branches | 90% | 100%, 100% | S1 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | S1 |
+| Setup at SS, hold at FF, both modes | no negative slack | +32.0 ps, +1.2 ps | S1 |
+| Port skew, clock slew | 5% of period, 60 ps | 13.5 ps, 23.1 ps | S1 |
+| Equivalence and RTL match of the final netlist | proved | pass | S1 |
+| LVS, routing | clean | pass, 0 router markers | S1 |
+| DRC | no class beyond a stock block's | 92 markers of 2 grid rules | S1 (pending) |
+| Static IR drop | 2% per rail | 2.93% VDD, 2.49% VSS | S1 (pending) |
+| Placed cells | about 50,000 | 51,324 | R3 |
+| Outline | 2:1 at 54% | 272.16 x 136.08 um, 54.0% | R3 |
+| SLVT share | at most 28% | 8.6% | own check on R3 |
+| Bit slices | every register within 1 um | 4,944 on their sites | own check on R3 |
+| Scan shift through eight chains | all flops, no SRAM enable | 9,365 flops, pass | own check on R3 |
+| Control outputs known after reset | four-state | pass (RTL and netlist) | own check on R3 |
 
 ## Building and testing
 
@@ -43,15 +50,22 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test, checks that the generated tap table and cases
-are current, runs `signoff run signoff/rmsc.toml --only lock,design,bench,mutants`,
-takes the design through synthesis, floorplan, placement and scan stitching,
-checks the floorplan and scan targets, runs early sign-off on the synthesized
-netlist and the placed layout, and proves the placed netlist equal to the RTL.
-It ends with a line `N passed, N failed`.
+are current, runs `signoff run signoff/rmsc.toml --only
+lock,design,bench,coverage,mutants`, takes the design through synthesis,
+floorplan, placement and scan stitching, checks the floorplan and scan
+targets, runs early sign-off on the synthesized netlist and the placed
+layout, and proves the placed netlist equal to the RTL. It ends with a line
+`N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
-`make equivalence`, `make picture`. Every result goes to `build/`, and a stage
-runs again only when the content of its inputs changes.
+`make signoff` rebuilds everything from a clean checkout to the GDS
+(`make layout`), then runs the whole `signoff run signoff/rmsc.toml` and the
+project's own checks (`make own-checks`: scan shift through every chain,
+four-state reset, SLVT share, bit slices, outline, pins and cell count;
+`make own-checks-fail` shows each check failing on a bad input). Other
+targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make final`, `make early`, `make equivalence`. Every result
+goes to `build/`, and a stage runs again only when the content of its inputs
+changes.
 
 ## Tools
 
