@@ -230,6 +230,9 @@ def check_chains(checker, components, nets, scan_master):
                     found.append((inst, pin))
                 elif pin == "A" and re.match(r"(BUF|INV|HB)", components.get(inst, ("",))[0]):
                     todo.append(net_of.get((inst, "Y")))
+                elif pin == "A" and inst.startswith("scan_out_gate_"):
+                    # The scan_en gate in front of each scan_out port passes the chain on A
+                    todo.append(net_of.get((inst, "Y")))
         return found
 
     stitched = any(any(pin == "SI" for _, pin in reach(net_of.get(("PIN", f"scan_in[{i}]"))))
