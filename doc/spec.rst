@@ -547,12 +547,14 @@ end within 1 um of its site.
 Power grid
 ----------
 
-Rails on M1 and M2 follow the rows, M5 straps at a 10.8 um pitch join them,
-and an M8 and M9 mesh (1.6 um straps at a 21.6 um pitch) carries the supply.
-The M9 straps end in the block's supply pins at the north and south edges,
-where the parent grid feeds them. The upright SRAMs are strapped on M5 only,
-so M6 stays free above them for the line-buffer read data. Signals route on
-M2 to M7.
+Rails on M1 and M2 follow the rows, and M5 straps at a 5.4 um pitch join
+them. Above them, straps on M6 (0.288 um), M7 (0.544 um), M8 and M9 (1.6 um)
+repeat every 21.6 um, and each layer connects only to its neighbours: a via
+stack from M5 straight to M8 would leave pads on M6 and M7 that break the
+deck's width and enclosure rules (run S1). The M9 straps end in the block's
+supply pins at the north and south edges, where the parent grid feeds them.
+The SRAMs are strapped on M5 over their M4 supply pins and join the core grid
+on M6. Signals route on M2 to M7.
 
 Clock tree
 ----------

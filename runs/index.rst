@@ -112,3 +112,13 @@ Cells count placed standard cells without taps, fill and decap.
      - 92 (deck)
      - 51,324
      - s1-first-signoff.rst
+   * - S2
+     - 11dba70 with the layered grid
+     - grid, routing, power, ir, drc, lvs
+     - +27.4 (flow)
+     - 0
+     - +5.8 (FF, flow)
+     - none
+     - 0 (deck)
+     - 50,816
+     - s2-grid-layers.rst

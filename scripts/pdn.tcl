@@ -11,13 +11,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 10.512 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Space the stacked cuts as the deck asks: 78 nm for V5 to V7, 114 nm where V8 is in the stack
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Connect each pair of neighbouring layers, so that no via stack leaves a wide pad on M6 or M7
+# Space the stacked cuts as the deck asks: 78 nm for V5 to V7, 114 nm for V8.
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Sort the SRAMs by orientation
@@ -41,7 +46,7 @@ if {[llength $upright]} {
     -voltage_domains CORE
   add_pdn_stripe -grid upright_srams -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
   add_pdn_connect -grid upright_srams -layers {M4 M5}
-  add_pdn_connect -grid upright_srams -layers {M5 M8} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid upright_srams -layers {M5 M6} -cut_pitch {0.078 0.078}
 }
 
 # Strap the turned SRAMs
