@@ -122,3 +122,13 @@ Cells count placed standard cells without taps, fill and decap.
      - 0 (deck)
      - 50,816
      - s2-grid-layers.rst
+   * - S3
+     - f8725ab, whole sign-off
+     - sign-off: open on ir, record
+     - +32.0
+     - 0
+     - +5.7 (FF)
+     - none
+     - 0 (deck)
+     - 50,816
+     - s3-whole-signoff.rst

@@ -9,39 +9,38 @@ specification is [doc/spec.rst](doc/spec.rst), the port-level description
 [doc/interface.rst](doc/interface.rst) and the review of the plan
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed rmsc, run R3](runs/r3_routed.png)
+![Routed rmsc, run S3](runs/s3_routed.png)
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run S1 on the routed
-layout of run R3 gives SIGNOFF FAIL: 26 checks pass, and the static IR drop
-(2.93% against 2%) and two DRC rules at the power grid's via stacks fail,
-with `record` waiting for a passing run. Each miss stands in
-[signoff/pending](signoff/pending) with its figure and cause. The project's
-own checks pass on the same layout. The RTL is frozen at commit 11dba70 with
-`TAPS` = 12, and the outline with it (specification, RTL freeze). Figures come
-from commit 11dba70 and the runs named in the table
+The design is **not signed off**. The whole sign-off run S3 on the routed
+layout of commit f8725ab passes 26 checks. With the pending list of this
+commit, two items stay open: the static IR drop (4.29% on VDD at the PDAF
+SRAM and 2.62% on VSS, against 2%) and `record`, which waits for a passing
+run. Each stands in [signoff/pending](signoff/pending) with its figure and
+cause. The project's own checks pass on the same layout. The RTL is frozen
+at commit 11dba70 with `TAPS` = 12, and the outline with it (specification,
+RTL freeze). Figures come from commit f8725ab and the runs named in the table
 ([runs/index.rst](runs/index.rst)).
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench matches the model bit for bit | every east beat | 8 of 8 runs | S1 |
-| Sustained input rate | 2 pixels per clock | 2.0 | S1, run `workload` |
-| Latency, constant | at most 40 cycles | 21 in every run | S1 |
-| Coverage, lines and branches | 90% | 100%, 100% | S1 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | S1 |
-| Setup at SS, hold at FF, both modes | no negative slack | +32.0 ps, +1.2 ps | S1 |
-| Port skew, clock slew | 5% of period, 60 ps | 13.5 ps, 23.1 ps | S1 |
-| Equivalence and RTL match of the final netlist | proved | pass | S1 |
-| LVS, routing | clean | pass, 0 router markers | S1 |
-| DRC | no class beyond a stock block's | 92 markers of 2 grid rules | S1 (pending) |
-| Static IR drop | 2% per rail | 2.93% VDD, 2.49% VSS | S1 (pending) |
-| Placed cells | about 50,000 | 51,324 | R3 |
-| Outline | 2:1 at 54% | 272.16 x 136.08 um, 54.0% | R3 |
-| SLVT share | at most 28% | 8.6% | own check on R3 |
-| Bit slices | every register within 1 um | 4,944 on their sites | own check on R3 |
-| Scan shift through eight chains | all flops, no SRAM enable | 9,365 flops, pass | own check on R3 |
-| Control outputs known after reset | four-state | pass (RTL and netlist) | own check on R3 |
+| Bench matches the model bit for bit | every east beat | 8 of 8 runs | S3 |
+| Sustained input rate | 2 pixels per clock | 2.0 | S3, run `workload` |
+| Latency, constant | at most 40 cycles | 21 in every run | S3 |
+| Coverage, lines and branches | 90% | 100%, 100% | S3 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | S3 |
+| Setup at SS, hold at FF, both modes | no negative slack | +32.0 ps, +5.7 ps | S3 |
+| Port skew, clock slew | 5% of period, 60 ps | 20.2 ps, 28.0 ps | S3 |
+| Gate-level bench, equivalence, RTL match | pass | pass | S3 |
+| DRC, LVS, routing | clean | pass, 0 router markers | S3 |
+| Static IR drop | 2% per rail | 4.29% VDD, 2.62% VSS | S3 (open) |
+| Placed cells | about 50,000 | 50,816 | S3 |
+| Outline | 2:1 at 54% | 272.16 x 136.08 um, 54.0% | S3 |
+| SLVT share | at most 28% | 12.9% | own check, S3 layout |
+| Bit slices | every register within 1 um | all on their sites | own check, S3 layout |
+| Scan shift through eight chains | all flops, no SRAM enable | 9,365 flops, pass | own check, S3 layout |
+| Control outputs known after reset | four-state | pass (RTL and netlist) | own check, S3 layout |
 
 ## Building and testing
 
