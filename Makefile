@@ -123,6 +123,7 @@ check-floorplan-fails: $(BUILD)/place.done
 	grep -q "u_kt0.* W ;" $(BUILD)/turned_kt0.def
 	! $(CHECK_FLOORPLAN) $(BUILD)/turned_kt0.def > $(BUILD)/turned_kt0.log
 	grep "FAIL  u_kt0 orientation R90" $(BUILD)/turned_kt0.log
+	grep "FAIL  every macro in R0, MY, MX or R180" $(BUILD)/turned_kt0.log
 
 # Early sign-off on the synthesized netlist and on the placed layout
 early: $(BUILD)/place.done
@@ -152,9 +153,10 @@ ci:
 include scripts/checks.mk
 
 # Whole sign-off: the layout to GDS, then the sign-off command and the own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
 .PHONY: signoff
 signoff: layout
 	status=0; \
-	$(SIGNOFF) run signoff/rmsc.toml -j 10 || status=1; \
+	$(SIGNOFF) run signoff/rmsc.toml -j 10 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

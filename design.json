@@ -51,7 +51,9 @@
       "+case=packets",
       "+case=reset",
       "+case=flat",
-      "+case=pdaf"
+      "+case=pdaf",
+      "+case=gaps",
+      "+case=boundaries"
     ],
     "timescale": "1ns/1ps"
   },

@@ -7,7 +7,11 @@ work started, by reviews that had only those two documents. This table keeps
 each finding with its failing case, severity, the fix taken into the
 specification, and the test or run that covers it. The status column says
 what has actually been run. R12 came from the first global route and changed
-the floorplan of the plan.
+the floorplan of the plan. R13 to R17 are cases from a second reading of the
+plan against the statement of work, made after the RTL freeze; each held for
+the plan, and the frozen design already handles each of them, so none changed
+the RTL. Each of R13 to R16 has a directed bench run, and a broken copy of the
+RTL that fails it (``make review-faults``, ``scripts/review_faults.py``).
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +119,72 @@ the floorplan of the plan.
        toward the tensor (specification, Floorplan and clocking).
      - Runs P4 and P5; router marker count of the routed layout.
      - run R2: 0 markers
+   * - R13
+     - Idle clocks between an odd beat and the next even beat, also between
+       beat 511 and beat 0 of the next row. Read registers that reload in the
+       gap (beat 511 has already read group 0 for the next row) would write
+       the wrong word back as group 255 of the slot and of ``u_lb5``,
+       corrupting older rows.
+     - high
+     - Already handled: the read and hold registers load only on taken beats,
+       and the write-back word comes from the hold registers (specification,
+       Pipeline and latency).
+     - Bench run ``gaps`` (two idle clocks after every odd beat; then 1, 2 and
+       40 idle clocks after beat 511 only).
+     - bench run ``gaps`` passes; a copy whose hold registers load on every
+       clock fails it
+   * - R14
+     - A register packet in the three cycles after a stripe's last pixel beat
+       and the frame flag in the fourth: the last pairs of the old stripe are
+       still in the classifier when the new values take effect.
+     - high
+     - Already handled: the phases travel with each beat, and ``RATIO`` and
+       ``FLOOR`` are latched at S10 as the new stripe's first beat passes
+       (specification, Configuration).
+     - Bench run ``boundaries``, stripes 1 to 3 (15 of the 17 pairs in
+       flight would change class with the new thresholds, 15 of 15 with the
+       new phases).
+     - bench run ``boundaries`` passes; a copy without the S10 latch fails it
+   * - R15
+     - The last data beat of a PDAF word directly before a frame flag: a
+       write issued a stage later than the frame beat's read meets it on the
+       single port of ``u_pdaf``, and either the word or the read is lost.
+     - high
+     - Already handled: the word is written while its last beat is in the
+       input register, and reads are issued from the same stage
+       (specification, Configuration).
+     - Bench run ``boundaries``, stripes 4 and 5 (a lost last word would
+       change 257 and 1,389 pairs); a port check bound to ``rmsc_pdaf`` in
+       the RTL runs of ``make review-faults``, with a second check bound to
+       ``rmsc_ingress``: every read comes from a taken pixel beat, and each
+       beat's flags come from the word of its own pattern row and half, read
+       in its own stripe.
+     - bench run ``boundaries`` and both checks pass on all ten cases; a
+       copy in which the read wins fails the bench, one in which the write
+       wins fails the port check and the four-state bench. The two checks
+       also catch the three mutants that signoff's mutant check leaves alive
+       (``bad_5`` to ``bad_7``). They are not part of signoff's bench, which
+       refuses a bind into the design.
+   * - R16
+     - A packet after a complete row in the middle of a stripe looks like a
+       legal packet after the last row; the plan allows either ending the
+       stripe or going on, and says nothing of finished pairs.
+     - medium
+     - Specified: any packet after a complete row ends the stripe, later pixel
+       beats are dropped until a frame flag, and pairs completed before the
+       packet still leave (specification, Ingress). The RTL and the model
+       already did so.
+     - Bench run ``boundaries``, stripe 5 (packet after row 20 of 30) and a
+       packet directly after the last pixel beat of stripes 1 to 4.
+     - bench run ``boundaries`` passes; a copy that stays active after a
+       packet fails it
+   * - R17
+     - Turning ``u_cs`` by 90 degrees, as the plan allows, puts a FinFET
+       macro's fins and gates in the forbidden direction; only its abstract
+       is seen, so placement, routing, DRC and LVS would all pass.
+     - high
+     - Already handled by R12: every SRAM stands in R0 or MY, ``u_cs`` upright
+       at the east end of the SRAM row. The specification now allows only
+       R0, MY, MX and R180 (Floorplan and clocking, Macros).
+     - Floorplan check in CI: every macro unturned.
+     - floorplan check passes, and fails on a copy with ``u_kt0`` turned

@@ -166,8 +166,12 @@ the current row (1 to 512) and the row ``R``.
 
 A frame flag always starts a new stripe, also in the middle of a row; the row
 flag of that beat is ignored. After an error, pixel beats are dropped and the
-east port stays idle until the next frame flag. Pairs whose completing beat
-came before the error or before a frame flag still leave at their fixed latency.
+east port stays idle until the next frame flag. A packet after a complete row
+ends the stripe normally, however many rows have come: the block cannot tell
+the last row from any other, since no register gives the stripe height. The
+pixel beats that follow it, with or without the row flag, are dropped until
+the next frame flag. Pairs whose completing beat came before a packet, an
+error or a frame flag still leave at their fixed latency (design review R16).
 
 An error is needed because a partial row would leave the column sums and the
 line buffer inconsistent for the rest of the stripe (design review R4).
@@ -410,11 +414,17 @@ state and in any cycle, including the cycle after a stripe's last pixel beat.
 
 The four registers are written into shadow copies, which take effect at the
 next frame flag. Each pair is processed with the register values in effect for
-its own stripe, so pairs in flight when a new stripe starts keep theirs. Table
+its own stripe, so pairs in flight when a new stripe starts keep theirs: the
+phases travel with each beat from S2, and the classifier latches ``RATIO`` and
+``FLOOR`` at S10 as the stripe's first beat passes, so a packet right after a
+stripe's last pixel beat cannot reach its last pairs (design review R14). Table
 writes take effect at once. A kernel-table write always follows the last
 kernel read of the previous stripe, because an entry needs 17 packet beats and
-the last read comes 15 cycles after the last pixel beat. A PDAF write and a
-PDAF read are issued from the same pipeline stage, so they never share a cycle.
+the last read comes 15 cycles after the last pixel beat. A PDAF word is
+written while its last data beat is in the input register (S1), taking those
+16 bits directly, and pixel beats issue their PDAF reads from the same stage,
+so a write and a read never share the single port, even when the frame flag
+follows the last data beat at once (design review R15).
 
 Reset clears the registers (shadow and in effect) to their defaults and leaves
 the tables unchanged. The tables must be loaded after power-up and again after
@@ -425,8 +435,10 @@ Pipeline and latency
 
 The pipeline has no stall and no back-pressure. Every stage after the input
 register advances on every clock with a valid bit. State that follows the
-image (the window registers, the row sums and their delay, the line-buffer
-and column-sum schedules) changes only on taken pixel beats. The latency is
+image (the window registers, the line-buffer read and hold registers, the
+row sums and their delay, the line-buffer and column-sum schedules) changes
+only on taken pixel beats, so idle clocks anywhere in a row change nothing
+(design review R13). The latency is
 therefore the same for every pair.
 
 Stage ``Sn`` is the register loaded by the ``n``-th rising edge after the
@@ -519,7 +531,12 @@ over the other SRAMs, on M6 (design review R9). ``u_kt0``, ``u_kt1`` and
 apart (design review R10). ``u_cs`` also stands upright: the architecture plan
 allowed turning it along the north edge, but the router finds no access point
 on any pin of a turned ``fakeram_256x128`` (runs/p4-placement-repair.rst), so
-it joins the SRAM row next to the tensor. Macros have a 1.08 um halo, and
+it joins the SRAM row next to the tensor. No SRAM may be turned by 90
+degrees, whatever its pins allow: in a FinFET process all fins run one way,
+so a turned macro would have its bit cells and periphery in the forbidden
+direction, which an abstract view cannot show (design review R17). Only R0,
+MY, MX and R180 are legal, and the floorplan check fails on any other
+orientation. Macros have a 1.08 um halo, and
 logic keeps 16.2 um from a macro edge so that rows beside macros are long
 enough for taps.
 

@@ -2,6 +2,7 @@
 """Stripe cases for the testbench."""
 
 import argparse
+import copy
 import math
 import random
 import sys
@@ -13,7 +14,7 @@ import rmsc_model as model  # noqa: E402
 
 GENERATOR = "model/gen_cases.py"
 CASE_LIMIT = 60000
-TOTAL_LIMIT = 450000
+TOTAL_LIMIT = 480000
 TAIL_IDLE = 48
 
 
@@ -42,6 +43,11 @@ def grating(angle, wavelength, amplitude, level=512, square=False):
 
 def noise(level, spread):
     return lambda s, x, rng: rng.gauss(level, spread)
+
+
+def noisy_grating(angle, wavelength, amplitude, spread):
+    wave = grating(angle, wavelength, amplitude)
+    return lambda s, x, rng: wave(s, x, rng) + rng.gauss(0, spread)
 
 
 def uniform_noise():
@@ -134,6 +140,8 @@ class Case:
         self.marks = {}
         self.idle_probability = 0.0
         self.flat_levels = []
+        self.handovers = []
+        self.losses = []
 
     def mark(self, label):
         self.marks[label] = len(self.cycles)
@@ -163,15 +171,26 @@ class Case:
     def registers(self, ratio, floor, row_phase, col_phase):
         self.send(model.register_packets([ratio, floor, row_phase, col_phase]))
 
-    def rows(self, image, first_row=0, last_row=None, frame=True):
+    def rows(self, image, first_row=0, last_row=None, frame=True, pause=None):
         last_row = len(image) if last_row is None else last_row
         for s in range(first_row, last_row):
-            self.row(image[s], frame and s == 0)
+            row_pause = (lambda beat, s=s: pause(s, beat)) if pause else None
+            self.row(image[s], frame and s == 0, pause=row_pause)
 
-    def row(self, pixels, frame=False, beats=model.ROW_BEATS, row_flag=True):
+    def row(self, pixels, frame=False, beats=model.ROW_BEATS, row_flag=True, pause=None):
         for beat in range(beats):
             self.put(model.pixel_beat(pixels[2 * beat], pixels[2 * beat + 1],
                                       frame=frame and beat == 0, row=row_flag and beat == 0))
+            if pause:
+                self.idle(pause(beat))
+
+    def handover(self, label, registers):
+        """Expect pairs in flight at the coming frame flag to change if classed with these registers."""
+        self.handovers.append((label, len(self.cycles), registers))
+
+    def loss(self, label, start, kind):
+        """Expect the pairs to change if the beats from start to here were lost."""
+        self.losses.append((label, start, len(self.cycles), kind))
 
     def prologue(self, pdaf_classes, kernel_entries, registers):
         self.reset(4)
@@ -438,6 +457,97 @@ def case_pdaf(taps):
     return case
 
 
+def case_gaps(taps):
+    case = Case("gaps", 909, taps)
+    rng = case.rng
+    case.prologue(dense_pdaf(rng, 0.2), kernel_table(rng, taps), (0x40, 1500, 56, 56))
+
+    # two idle clocks after every odd beat, beat 511 included
+    image = compose(24, rich_segments(rng, 300, 20, texture_sources(rng)), rng)
+    case.mark("stripe 1 (24 rows, 2 idle clocks after every odd beat)")
+    case.rows(image, pause=lambda s, beat: 2 * (beat % 2))
+
+    # idle clocks after beat 511 alone, 1, 2 or 40 in turn
+    case.registers(0x50, 2500, 18, 42)
+    image = compose(24, rich_segments(rng, 20, 300, texture_sources(rng)[::-1]), rng)
+    case.mark("stripe 2 (24 rows, 1, 2 or 40 idle clocks after beat 511)")
+    case.rows(image, pause=lambda s, beat: (1, 2, 40)[s % 3] if beat == 511 else 0)
+    return case
+
+
+def boundary_image(rng, height):
+    """Rows whose right end, where a stripe's last pairs lie, is a noisy grating of middling coherence."""
+    segments = [(384, grating(rng.uniform(0, 180), 12, 350)), (256, noise(512, 160)),
+                (384, noisy_grating(rng.uniform(0, 180), 10, 250, 90))]
+    return compose(height, segments, rng)
+
+
+def pdaf_beats(word):
+    return [model.data_beat(word >> (16 * k)) for k in range(model.PDAF_BEATS)]
+
+
+def case_boundaries(taps):
+    case = Case("boundaries", 1010, taps)
+    rng = case.rng
+    first_table = dense_pdaf(rng, 0.25)
+    case.prologue(first_table, kernel_table(rng, taps), (0x08, 16, 56, 56))
+    case.mark("stripe 1 (16 rows)")
+    case.rows(boundary_image(rng, 16))
+
+    # ratio and floor in the three cycles after the last pixel beat, frame flag in the fourth
+    case.send([model.header_beat(model.TARGET_REGISTERS, 0), model.data_beat(0xF8), model.data_beat(0xFFFF)])
+    case.handover("stripe 1 to 2, ratio and floor", (0xF8, 0xFFFF, 56, 56))
+    case.mark("stripe 2 (16 rows, ratio and floor sent just before)")
+    case.rows(boundary_image(rng, 16))
+
+    # thresholds and both phases in one packet, frame flag in the sixth cycle
+    case.registers(0x10, 64, 22, 10)
+    case.handover("stripe 2 to 3, ratio and floor", (0x10, 64, 56, 56))
+    case.handover("stripe 2 to 3, phases", (0xF8, 0xFFFF, 22, 10))
+    case.mark("stripe 3 (16 rows, thresholds and phases sent just before)")
+    case.rows(boundary_image(rng, 16))
+
+    # one PDAF word, that of stripe row 9, with every flag of its half row turned over
+    # Its last data beat comes in the cycle before the frame flag.
+    row_phase = 20
+    pattern_row = (9 + row_phase) % 64
+    case.registers(0x40, 1000, row_phase, 34)
+    classes = [0 if flag else rng.randint(1, 3) for flag in first_table[pattern_row][32:]]
+    word = sum(flag << (2 * m) for m, flag in enumerate(classes))
+    case.send([model.header_beat(model.TARGET_PDAF, 2 * pattern_row + 1)])
+    beats = pdaf_beats(word)
+    case.send(beats[:-1])
+    start = len(case.cycles)
+    case.send(beats[-1:])
+    case.loss("last data beat of the PDAF word before stripe 4", start, "differ")
+    case.mark("stripe 4 (16 rows, PDAF word of row 9 written just before)")
+    case.rows(boundary_image(rng, 16))
+
+    # a whole second table, whose last word (pattern row 63) holds stripe row 11
+    second_table = dense_pdaf(rng, 0.25)
+    case.registers(0x30, 800, 52, 6)
+    words = model.pack_pdaf(second_table)
+    case.send([model.header_beat(model.TARGET_PDAF, 0)])
+    for word in words[:-1]:
+        case.send(pdaf_beats(word))
+    beats = pdaf_beats(words[-1])
+    case.send(beats[:-1])
+    start = len(case.cycles)
+    case.send(beats[-1:])
+    case.loss("last data beat of the table before stripe 5", start, "differ")
+    image = boundary_image(rng, 30)
+    case.mark("stripe 5 (rows 0 to 20 of 30, second PDAF table written just before)")
+    case.rows(image, 0, 21)
+
+    # a packet after complete row 20 ends the stripe; the rows after it are dropped
+    start = len(case.cycles)
+    case.registers(0x60, 2000, 8, 40)
+    case.loss("register packet after row 20 of stripe 5", start, "appear")
+    case.mark("rows 21 to 29 of stripe 5, dropped")
+    case.rows(image, 21, 30)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -447,7 +557,61 @@ CASES = {
     "reset": case_reset,
     "flat": case_flat,
     "pdaf": case_pdaf,
+    "gaps": case_gaps,
+    "boundaries": case_boundaries,
 }
+
+
+# Strength of the boundary sections
+
+class Recorder(model.Model):
+    """Model that keeps the window of every pair still in flight at a watched frame flag."""
+
+    def __init__(self, taps, frame_cycles):
+        super().__init__(taps)
+        self.windows = {cycle: [] for cycle in frame_cycles}
+
+    def emit(self, stripe, r, c, cycle):
+        super().emit(stripe, r, c, cycle)
+        for frame_cycle, windows in self.windows.items():
+            if frame_cycle - model.LATENCY < cycle < frame_cycle:
+                windows.append((stripe, r, c, list(self.kernel), self.pairs[-1][1]))
+
+
+def reclassed(taps, windows, registers):
+    """Count the pairs whose east beat changes when their stripe had these registers."""
+    probe = model.Model(taps)
+    changed = 0
+    for stripe, r, c, kernel, value in windows:
+        other = copy.copy(stripe)
+        other.registers = registers
+        probe.kernel = kernel
+        probe.emit(other, r, c, 0)
+        changed += probe.pairs[-1][1] != value
+    return changed
+
+
+def check_strength(case, pairs):
+    """Fail when a boundary section would pass on a design that gets it wrong."""
+    if case.handovers:
+        recorder = Recorder(case.taps, [cycle for _, cycle, _ in case.handovers])
+        recorder.run(case.cycles)
+        for label, cycle, registers in case.handovers:
+            windows = recorder.windows[cycle]
+            changed = reclassed(case.taps, windows, registers)
+            print(f"  {label}: {changed} of the {len(windows)} pairs in flight at cycle {cycle} change "
+                  f"if classed with the new registers")
+            if not changed:
+                raise SystemExit(f"{case.name}: {label}: no pair in flight depends on the registers")
+    expected = {(cycle, value) for cycle, value, _ in pairs}
+    for label, start, end, kind in case.losses:
+        cycles = case.cycles[:start] + [(1, 0)] * (end - start) + case.cycles[end:]
+        other = model.Model(case.taps).run(cycles)
+        differing = len(expected - {(cycle, value) for cycle, value, _ in other})
+        extra = len(other) - len(pairs)
+        print(f"  without the {label}: {differing} of {len(pairs)} pairs differ, {extra} more pairs")
+        if (kind == "differ" and not differing) or (kind == "appear" and extra <= 0):
+            raise SystemExit(f"{case.name}: the {label} changes no pair")
 
 
 # Output
@@ -515,6 +679,7 @@ def main():
         for label, cycle in case.marks.items():
             print(f"  cycle {cycle:6d}: {label}")
         check_flat(case, pairs)
+        check_strength(case, pairs)
         low, high = saturation(pairs)
         print(f"  classes {class_histogram(pairs)}")
         print(f"  saturated pixels: {low} at 0, {high} at 1023")

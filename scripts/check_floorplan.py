@@ -13,6 +13,7 @@ CHAINS = 8
 SOUTH_PORTS = ["clk", "rst_n", "scan_en"] + [f"scan_in[{i}]" for i in range(CHAINS)] + \
     [f"scan_out[{i}]" for i in range(CHAINS)]
 UPRIGHT_PINS = {"N", "FN"}
+UNTURNED = {"N", "FN", "S", "FS"}
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270",
                 "FW": "MX90", "FE": "MY90"}
 
@@ -142,6 +143,11 @@ def check_macros(checker, components, sizes, die, core):
         checker.check(names[level] is not None, f"one {master} named like {level}")
     if None in names.values():
         return
+
+    # Keep every SRAM unturned
+    # A turned FinFET macro would put its fins and gates in the forbidden direction.
+    turned = [name for name, item in components.items() if sizes[item[0]][2] == "BLOCK" and item[3] not in UNTURNED]
+    checker.check(not turned, "every macro in R0, MY, MX or R180" + (f" ({', '.join(turned)} turned)" if turned else ""))
 
     for level in ("u_kt0", "u_kt1", "u_pdaf", "u_cs"):
         orient = components[names[level]][3]

@@ -26,7 +26,7 @@ RESET_X_BENCH := tb/rmsc_reset_x_tb.sv
 FLOP_PATTERN := ^ *(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_
 
 OWN_CHECKS := own-scan-shift own-reset-x own-vt own-slices own-outline
-.PHONY: own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
+.PHONY: review-faults own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
   own-reset-x-rtl own-reset-x-netlist
 
 # Run a command with its output shown and kept: $(1) command, $(2) log
@@ -151,3 +151,11 @@ own-outline-fails: $(CHECK_DEF)
 	sed -E '$(SWAP_PINS)' $< > $(BAD)/pins.def
 	! $(OUTLINE_CHECK) $(BAD)/pins.def > $(BAD)/outline.log
 	grep -E "FAIL  e_stream in bit order" $(BAD)/outline.log
+
+# Broken copies of the RTL, each of which must fail its design-review case
+# The frozen RTL runs first, with the PDAF port check of design review R15 bound to it.
+review-faults:
+	mkdir -p $(CHECKS)
+	$(call run_logged,python3 scripts/review_faults.py --out $(CHECKS)/review_faults \
+	  --simulate '$(call simulate,{files},rmsc_tb,{plusargs})',$(CHECKS)/review_faults.log)
+	grep -q "^REVIEW FAULTS PASS" $(CHECKS)/review_faults.log

@@ -15,6 +15,7 @@ STEPS = [
      " && diff -r -x README.rst build/ci/cases tests/cases"),
     ("lock, design, bench, coverage and mutants",
      "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8"),
+    ("broken RTL copies fail the design-review cases", "make review-faults"),
     ("flow to detailed placement", "make place"),
     ("floorplan and scan targets", "make check-floorplan"),
     ("floorplan check fails on a turned macro", "make check-floorplan-fails"),
