@@ -51,7 +51,8 @@ ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   PROJECT_ROOT=$(PROJECT_ROOT) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_ARGS)
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/eco_routed.tcl $(ORFS_ARGS)
 
 # Stop on a constraint that names nothing
 # The timer only warns of it.
