@@ -42,7 +42,7 @@ $(BUILD)/grt.sha: $(BUILD)/cts.sha FORCE
 	@$(STAMP) $@ $< scripts/grt_post.tcl scripts/report_congestion.tcl
 
 $(BUILD)/route.sha: $(BUILD)/grt.sha FORCE
-	@$(STAMP) $@ $<
+	@$(STAMP) $@ $< tools/eco_routed.tcl
 
 $(BUILD)/final.sha: $(BUILD)/route.sha FORCE
 	@$(STAMP) $@ $< scripts/final_timing.tcl

@@ -566,7 +566,11 @@ Power grid
 
 Rails on M1 and M2 follow the rows, and M5 straps at a 5.4 um pitch join
 them. Above them, straps on M6 (0.288 um), M7 (0.544 um), M8 and M9 (1.6 um)
-repeat every 21.6 um, and each layer connects only to its neighbours: a via
+repeat every 10.8 um for each net, so that every SRAM has straps of both nets
+on M7 above it. The SRAMs draw about two thirds of the block's power (47.7 of
+70.4 mW in run S3), and at a 21.6 um pitch their current crowded onto one M6
+strap and one via stack each (runs S2 and S3). Each layer connects only to its
+neighbours: a via
 stack from M5 straight to M8 would leave pads on M6 and M7 that break the
 deck's width and enclosure rules (run S1). The M9 straps end in the block's
 supply pins at the north and south edges, where the parent grid feeds them.
