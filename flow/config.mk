@@ -80,7 +80,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/grt_post.tcl
 
 # Repair after detailed routing
 # Aim a few ps past zero at hold, since extraction moves the fast corner's hold after repair.
-export ECO_HOLD_MARGIN = 4
+export ECO_HOLD_MARGIN = 2
 export ECO_SETUP_MARGIN = 0
 
 # Final report
