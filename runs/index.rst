@@ -132,3 +132,23 @@ Cells count placed standard cells without taps, fill and decap.
      - 0 (deck)
      - 50,816
      - s3-whole-signoff.rst
+   * - S4
+     - e904466 without the routed repair; grid every 10.8 um
+     - sign-off: FAIL on slack (1 hold end), stale ir rows
+     - +18.9
+     - 0
+     - -1.0 (FF)
+     - none
+     - 0 (deck)
+     - 50,776
+     - s4-grid-10um.rst
+   * - S5
+     - 4d6ce7e, clean checkout, ``make signoff``
+     - sign-off: PASS (second run, after the record)
+     - +18.9
+     - 0
+     - +2.9 (FF)
+     - none
+     - 0 (deck)
+     - 50,777
+     - s5-signoff-pass.rst

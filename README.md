@@ -9,38 +9,50 @@ specification is [doc/spec.rst](doc/spec.rst), the port-level description
 [doc/interface.rst](doc/interface.rst) and the review of the plan
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed rmsc, run S3](runs/s3_routed.png)
+![Routed rmsc, run S5](runs/s5_routed.png)
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run S3 on the routed
-layout of commit f8725ab passes 26 checks. With the pending list of this
-commit, two items stay open: the static IR drop (4.29% on VDD at the PDAF
-SRAM and 2.62% on VSS, against 2%) and `record`, which waits for a passing
-run. Each stands in [signoff/pending](signoff/pending) with its figure and
-cause. The project's own checks pass on the same layout. The RTL is frozen
-at commit 11dba70 with `TAPS` = 12, and the outline with it (specification,
-RTL freeze). Figures come from commit f8725ab and the runs named in the table
+The design is **signed off**: the whole run S5 of `signoff run
+signoff/rmsc.toml` on the layout that `make signoff` built from a clean
+checkout of commit 4d6ce7e ends in SIGNOFF PASS, with 29 checks passed and
+nothing pending. The same layout, built there by `make signoff
+SIGNOFF_ARGS=--record`, wrote [runs/signoff.csv](runs/signoff.csv), and the
+project's own checks pass on it. The RTL is frozen at commit 11dba70 with
+`TAPS` = 12, and the outline with it (specification, RTL freeze); the cases
+of a second reading of the plan (design review R13 to R17) needed no RTL
+change. Figures come from commit 4d6ce7e and the runs named in the table
 ([runs/index.rst](runs/index.rst)).
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench matches the model bit for bit | every east beat | 8 of 8 runs | S3 |
-| Sustained input rate | 2 pixels per clock | 2.0 | S3, run `workload` |
-| Latency, constant | at most 40 cycles | 21 in every run | S3 |
-| Coverage, lines and branches | 90% | 100%, 100% | S3 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | S3 |
-| Setup at SS, hold at FF, both modes | no negative slack | +32.0 ps, +5.7 ps | S3 |
-| Port skew, clock slew | 5% of period, 60 ps | 20.2 ps, 28.0 ps | S3 |
-| Gate-level bench, equivalence, RTL match | pass | pass | S3 |
-| DRC, LVS, routing | clean | pass, 0 router markers | S3 |
-| Static IR drop | 2% per rail | 4.29% VDD, 2.62% VSS | S3 (open) |
-| Placed cells | about 50,000 | 50,816 | S3 |
-| Outline | 2:1 at 54% | 272.16 x 136.08 um, 54.0% | S3 |
-| SLVT share | at most 28% | 12.9% | own check, S3 layout |
-| Bit slices | every register within 1 um | all on their sites | own check, S3 layout |
-| Scan shift through eight chains | all flops, no SRAM enable | 9,365 flops, pass | own check, S3 layout |
-| Control outputs known after reset | four-state | pass (RTL and netlist) | own check, S3 layout |
+| Bench matches the model bit for bit | every east beat | 10 of 10 runs | S5 |
+| Sustained input rate | 2 pixels per clock | 2.0 | S5, run `workload` |
+| Latency, constant | at most 40 cycles | 21 in every run | S5 |
+| Coverage, lines and branches | 90% | 100%, 100% | S5 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | S5 |
+| Setup at SS, hold at FF, both modes | no negative slack | +18.9 ps, +2.9 ps | S5 |
+| Port skew, clock slew | 5% of period, 60 ps | 11.7 ps, 28.0 ps | S5 |
+| Gate-level bench, equivalence, RTL match | pass | pass | S5 |
+| DRC, LVS, routing | clean | pass, 0 router markers | S5 |
+| Static IR drop | 2% per rail | 1.27% VDD, 1.21% VSS | S5 |
+| Placed cells | about 50,000 | 50,777 | S5 |
+| Outline | 2:1 at 54% | 272.16 x 136.08 um, 54.0% | S5 |
+| SLVT share | at most 28% | 9.5% | own check, S5 layout |
+| Bit slices | every register within 1 um | all 4,704 on their sites | own check, S5 layout |
+| Scan shift through eight chains | all flops, no SRAM enable | 9,365 flops, pass | own check, S5 layout |
+| Control outputs known after reset | four-state | pass (RTL and netlist) | own check, S5 layout |
+
+Open and known weaknesses, none of which fails a check:
+
+- Three mutants in `rmsc_ingress` (PDAF read enable) survive the bench,
+  because the flags of a stripe's row 0 reach no output. Two checks bound to
+  the RTL in `make review-faults` catch all three, but signoff's bench does
+  not take a check bound into the design, so they count as survivors there.
+- Hold at the fast corner is thin (+2.9 ps); about 4,700 hold buffers sit
+  mostly on scan links.
+- Power is an estimate: the SRAMs' figures are the specification's assumed
+  values on top of their models' typical views.
 
 ## Building and testing
 
@@ -50,17 +62,21 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-test, checks that the generated tap table and cases
 are current, runs `signoff run signoff/rmsc.toml --only
-lock,design,bench,coverage,mutants`, takes the design through synthesis,
+lock,design,bench,coverage,mutants`, shows each design-review case failing on
+a broken copy of the RTL (`make review-faults`), takes the design through synthesis,
 floorplan, placement and scan stitching, checks the floorplan and scan
 targets, runs early sign-off on the synthesized netlist and the placed
 layout, and proves the placed netlist equal to the RTL. It ends with a line
 `N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS
-(`make layout`), then runs the whole `signoff run signoff/rmsc.toml` and the
+(`make layout`, about 10 minutes on 8 threads), then runs the whole `signoff
+run signoff/rmsc.toml` (about 20 minutes) and the
 project's own checks (`make own-checks`: scan shift through every chain,
 four-state reset, SLVT share, bit slices, outline, pins and cell count;
-`make own-checks-fail` shows each check failing on a bad input). Other
+`make own-checks-fail` shows each check failing on a bad input). After a
+change that moves the main figures, `make signoff SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv`, which the `record` check compares against. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make early`, `make equivalence`. Every result
 goes to `build/`, and a stage runs again only when the content of its inputs
