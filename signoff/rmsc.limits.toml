@@ -79,3 +79,10 @@ max = 40
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline, fixed at RTL freeze: 272.160 x 136.080 um, 2:1, from 54% utilization of the
+# synthesized cells (6,204.3 um2) and the macros (13,304.7 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 37035.0
+max = 37036.0
