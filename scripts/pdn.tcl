@@ -25,36 +25,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Sort the SRAMs by orientation
-set upright {}
-set turned {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pattern "^[string map {. \\. \[ \\\[ \] \\\]} [$inst getName]]\$"
-  if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
-    lappend turned $pattern
-  } else {
-    lappend upright $pattern
-  }
-}
-
-# Strap the upright SRAMs
+# Strap the SRAMs
 # Their M4 supply pins run west to east, so M5 crosses them. M6 stays free over them
 # for the line-buffer read data, which crosses the row west to east on M6 alone.
-if {[llength $upright]} {
-  define_pdn_grid -name upright_srams -macro -instances $upright -halo {0.54 0.54 0.54 0.54} \
-    -voltage_domains CORE
-  add_pdn_stripe -grid upright_srams -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
-  add_pdn_connect -grid upright_srams -layers {M4 M5}
-  add_pdn_connect -grid upright_srams -layers {M5 M6} -cut_pitch {0.078 0.078}
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[$inst getOrient] ni {R0 MY MX R180}} { error "SRAM [$inst getName] is turned ([$inst getOrient])" }
+  lappend srams "^[string map {. \\. \[ \\\[ \] \\\]} [$inst getName]]\$"
 }
-
-# Strap the turned SRAMs
-# Their M4 supply pins run north to south, so M6 crosses them.
-if {[llength $turned]} {
-  define_pdn_grid -name turned_srams -macro -instances $turned -halo {0.54 0.54 0.54 0.54} \
-    -voltage_domains CORE
-  add_pdn_stripe -grid turned_srams -layer M6 -width 0.16 -spacing 2.54 -pitch 5.4 -offset 1.35
-  add_pdn_connect -grid turned_srams -layers {M4 M6}
-  add_pdn_connect -grid turned_srams -layers {M6 M9} -cut_pitch {0.114 0.114}
-}
+define_pdn_grid -name srams -macro -instances $srams -halo {0.54 0.54 0.54 0.54} -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6} -cut_pitch {0.078 0.078}
