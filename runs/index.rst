@@ -6,11 +6,13 @@ Each row is one run of the flow that decided something; its record is the
 file named in the last column. Figures are from the flow's own reports at the
 stage reached (slow corner for setup, ideal clocks before the clock tree; from
 P5 on, routed figures of the final report, hold at the fast corner).
-Cells count placed standard cells without taps, fill and decap.
+Cells count placed standard cells without taps, fill and decap. Cell area is their area
+in um2 at the stage reached, without the SRAMs (13,304.7 um2), and utilization counts cells and
+SRAMs against the core. Where a run's record gave neither, the row says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 12 10 10 10 10 8 10 8
+   :widths: 6 13 12 8 8 8 10 7 9 11 8
 
    * - Run
      - Commit
@@ -21,6 +23,7 @@ Cells count placed standard cells without taps, fill and decap.
      - Overflow
      - DRC
      - Cells
+     - Cell area (um2), utilization
      - Record
    * - P1
      - f152f96 (``TAPS`` 16)
@@ -31,6 +34,7 @@ Cells count placed standard cells without taps, fill and decap.
      - 10 edges (trial global route)
      - not run
      - 50,263
+     - not recorded, 57%
      - p1-first-placement.rst
    * - P2
      - 6bdd170 (``TAPS`` 13)
@@ -41,6 +45,7 @@ Cells count placed standard cells without taps, fill and decap.
      - not run
      - not run
      - 46,195
+     - 7,451 (placed), 57%
      - p2-taps13.rst
    * - P3
      - 6bdd170, bit slices
@@ -51,6 +56,7 @@ Cells count placed standard cells without taps, fill and decap.
      - not run
      - not run
      - 47,349
+     - 7,532 (placed), 57%
      - p3-bit-slices.rst
    * - P4
      - 6bdd170, setup repair at placement
@@ -61,6 +67,7 @@ Cells count placed standard cells without taps, fill and decap.
      - not run
      - not run
      - 46,808
+     - not recorded
      - p4-placement-repair.rst
    * - P5
      - 6bdd170, ``u_cs`` in the SRAM row
@@ -71,6 +78,7 @@ Cells count placed standard cells without taps, fill and decap.
      - none (343 edges over reserve)
      - 0
      - 53,267 and the tie cells
+     - not recorded
      - p5-column-sums-in-row.rst
    * - R1
      - 6bdd170, ``scan_out`` buffered
@@ -81,6 +89,7 @@ Cells count placed standard cells without taps, fill and decap.
      - none (423 edges over reserve)
      - 0
      - 53,751
+     - not recorded
      - r1-scan-out-buffers.rst
    * - R2
      - 6bdd170, chains end on reset registers
@@ -91,6 +100,7 @@ Cells count placed standard cells without taps, fill and decap.
      - none (323 edges over reserve)
      - 0
      - 53,816
+     - 8,030, 59%
      - r2-routed.rst
    * - R3
      - 11dba70, ``TAPS`` 12, ``scan_out`` gated
@@ -101,6 +111,7 @@ Cells count placed standard cells without taps, fill and decap.
      - none (158 edges over reserve)
      - 0
      - 51,324
+     - 7,584, 58.2% (S1 on this layout)
      - r3-taps12-routed.rst
    * - S1
      - 11dba70, whole sign-off of R3
@@ -111,6 +122,7 @@ Cells count placed standard cells without taps, fill and decap.
      - none
      - 92 (deck)
      - 51,324
+     - 7,584, 58.2%
      - s1-first-signoff.rst
    * - S2
      - 11dba70 with the layered grid
@@ -121,6 +133,7 @@ Cells count placed standard cells without taps, fill and decap.
      - none
      - 0 (deck)
      - 50,816
+     - not recorded
      - s2-grid-layers.rst
    * - S3
      - f8725ab, whole sign-off
@@ -131,6 +144,7 @@ Cells count placed standard cells without taps, fill and decap.
      - none
      - 0 (deck)
      - 50,816
+     - 7,508, 57.9%
      - s3-whole-signoff.rst
    * - S4
      - e904466 without the routed repair; grid every 10.8 um
@@ -141,6 +155,7 @@ Cells count placed standard cells without taps, fill and decap.
      - none
      - 0 (deck)
      - 50,776
+     - 7,550, 58.1%
      - s4-grid-10um.rst
    * - S5
      - 4d6ce7e, clean checkout, ``make signoff``
@@ -151,4 +166,5 @@ Cells count placed standard cells without taps, fill and decap.
      - none
      - 0 (deck)
      - 50,777
+     - 7,550, 58.1%
      - s5-signoff-pass.rst

@@ -10,38 +10,15 @@ row, and at a 21.6 um pitch each SRAM met at most one M6 strap and one via
 stack of each net. The current file of S3 has 4.8 mA in one M6 segment next
 to ``u_pdaf``, whose only VDD stack lies at its east edge.
 
-Before this run the drop of four grids was estimated in a scratch session:
-OpenROAD's ``analyze_power_grid`` on the S3 database with the grid rebuilt,
-the instance powers of the S3 report, the kit's sheet and cut resistances,
-and every M9 strap as a source. On the S3 grid the estimate equalled the
-sign-off figures (4.29% and 2.62%). These estimates are not reproducible
-from the repository; the figures that decide are those of this run.
+The grid was chosen from that current path. Denser straps on M8 and M9
+alone would leave the crowding below them, on M6 and in the stacks, so the
+straps on M6, M7, M8 and M9 all repeat every 10.8 um. Four grids had first
+been compared in an analysis that the repository does not hold, so its
+figures are left out here; the figures that decide are those of this run.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 55 22 23
-
-   * - Grid (estimate on the S3 database)
-     - VDD
-     - VSS
-   * - S3 grid: M6 to M9 every 21.6 um
-     - 4.29%
-     - 2.62%
-   * - M8 and M9 every 10.8 um, M6 and M7 as before
-     - 5.47%
-     - 2.62%
-   * - M6, M7, M8 and M9 every 10.8 um
-     - 1.27%
-     - 0.98%
-   * - The same with M6 straps of 0.576 um
-     - 1.05%
-     - 0.94%
-
-Denser straps on M8 and M9 alone do not help, since the current crowds
-below them, on M6 and in the stacks. The third grid was taken: it keeps M6
-at 0.288 um, so that the line-buffer read data still has its tracks over the
-SRAM row, and it puts M7 straps of both nets over every SRAM, which are 16.7
-um wide. Only ``scripts/pdn.tcl`` changed (commit e904466, without the
+This grid keeps M6 at 0.288 um, so that the line-buffer read data still has
+its tracks over the SRAM row, and it puts M7 straps of both nets over every
+SRAM, which are 16.7 um wide. Only ``scripts/pdn.tcl`` changed (commit e904466, without the
 routed repair of commit b98f7fb). ``make layout`` then ran from the
 floorplan, and ``signoff run signoff/rmsc.toml -j 10`` ran whole on the
 result in 20 minutes.
