@@ -44,6 +44,10 @@ endef
 
 # Layout flow
 # The stock flow's stages run on the router with this project's settings and hooks.
+# Every stage estimates wires from the extraction rules (tools/estimates.tcl, sourced by
+# scripts/layer_rc.tcl). Hold repair pads only the ends under its margin: by default it also
+# keeps slack in hand at ends that meet it, which added about 700 buffers at global route.
+REPAIR_TIMING_ARGS := -hold_missed_only
 ORFS_WORK = $(abspath $(BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
@@ -52,7 +56,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   PROJECT_ROOT=$(PROJECT_ROOT) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/eco_routed.tcl $(ORFS_ARGS)
+  POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/eco_routed.tcl \
+  WIRE_ESTIMATE_TCL=$(PROJECT_ROOT)/tools/estimates.tcl REPAIR_TIMING_ARGS="$(REPAIR_TIMING_ARGS)" $(ORFS_ARGS)
 
 # Stop on a constraint that names nothing
 # The timer only warns of it.
@@ -105,4 +110,14 @@ define run_clock_report
 	CLOCK_SDC=$(ORFS_RESULTS)/6_final.sdc $(LAYPNR) -threads $(THREADS) -exit scripts/report_clock.tcl > $(3) 2>&1 \
 	  || (tail -20 $(3); exit 1)
 	grep -E "^(cells|insertion|skew|sram)" $(3)
+endef
+
+# Hold buffers of a routed database by the path they repair, in mode shift and then func:
+# $(1) database, $(2) parasitics, $(3) report
+define run_hold_report
+	SLOW_LIBS="$(SLOW_TIMING_LIBS)" FAST_LIBS="$(FAST_TIMING_LIBS)" HOLD_ODB=$(1) HOLD_SPEF=$(2) HOLD_MODE=shift \
+	HOLD_SDC=$(SHIFT_SDC) $(LAYPNR) -threads $(THREADS) -exit scripts/report_hold_buffers.tcl > $(3) 2>&1 || (tail -20 $(3); exit 1)
+	SLOW_LIBS="$(SLOW_TIMING_LIBS)" FAST_LIBS="$(FAST_TIMING_LIBS)" HOLD_ODB=$(1) HOLD_SPEF=$(2) HOLD_MODE=func \
+	HOLD_SDC=$(FUNC_SDC) $(LAYPNR) -threads $(THREADS) -exit scripts/report_hold_buffers.tcl >> $(3) 2>&1 || (tail -20 $(3); exit 1)
+	grep -E "^(mode|class|links)" $(3)
 endef
