@@ -17,7 +17,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 STAMP := python3 scripts/stamp.py
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-fails equivalence picture clean FORCE
-.PHONY: cts grt route final layout clock-report routed-picture
+.PHONY: cts grt route final layout clock-report hold-report routed-picture floorplan-picture pin-table
 all: place check-floorplan early equivalence picture
 layout: final own-slices clock-report routed-picture
 
@@ -36,7 +36,8 @@ $(BUILD)/place.sha: $(BUILD)/floorplan.sha FORCE
 	  scripts/report_placed.tcl $(SHIFT_SDC)
 
 $(BUILD)/cts.sha: $(BUILD)/place.sha FORCE
-	@$(STAMP) $@ $< scripts/cts_pre.tcl scripts/cts_post.tcl scripts/sram_clocks.tcl scripts/report_corners.tcl
+	@$(STAMP) $@ $< scripts/cts_pre.tcl scripts/cts_post.tcl scripts/sram_clocks.tcl scripts/scan_order.tcl scripts/report_corners.tcl \
+	  tools/estimates.tcl
 
 $(BUILD)/grt.sha: $(BUILD)/cts.sha FORCE
 	@$(STAMP) $@ $< scripts/grt_post.tcl scripts/report_congestion.tcl
@@ -105,10 +106,32 @@ $(BUILD)/final.done: $(BUILD)/final.sha $(BUILD)/route.done
 clock-report: $(BUILD)/final.done
 	$(call run_clock_report,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.spef,$(BUILD)/clock.rpt)
 
+# Hold buffers of the routed layout by the path they repair, in both modes
+hold-report: $(BUILD)/final.done
+	$(call run_hold_report,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.spef,$(BUILD)/hold_buffers.rpt)
+
 # Picture of the routed layout
 routed-picture: $(BUILD)/routed.png
 $(BUILD)/routed.png: $(BUILD)/final.done scripts/picture.tcl
 	PICTURE_RESOLUTION=0.5 $(call run_picture,$(ORFS_RESULTS)/6_final.def,$@)
+
+# Floorplan picture of a DEF, cells coloured by unit: $(1) DEF, $(2) PNG
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+define run_floorplan_picture
+	$(PICTURE_PYTHON) scripts/floorplan_picture.py --def $(1) --lef $(PICTURE_LEFS) --png $(2) > $(2).log 2>&1 \
+	  || (tail $(2).log; exit 1)
+	grep -E "^(unit|Wrote)" $(2).log
+endef
+
+# Floorplan picture of the routed layout, cells coloured by unit
+floorplan-picture: $(BUILD)/floorplan.png
+$(BUILD)/floorplan.png: $(BUILD)/final.done scripts/floorplan_picture.py
+	$(call run_floorplan_picture,$(ORFS_RESULTS)/6_final.def,$@)
+
+# Pin table of the routed layout
+pin-table: $(BUILD)/pins.rst
+$(BUILD)/pins.rst: $(BUILD)/final.done scripts/pin_table.py
+	python3 scripts/pin_table.py --def $(ORFS_RESULTS)/6_final.def --out $@
 
 # Floorplan and scan targets on the placed design
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS)
@@ -118,12 +141,17 @@ check-floorplan: $(BUILD)/place.done
 	$(CHECK_FLOORPLAN) $(ORFS_RESULTS)/3_place.def
 
 # Show the check failing on a copy with u_kt0 turned by 90 degrees
+# Move the scan flops of the westmost 30 um by 230 um to the east
+MOVE_COLUMN := /^ *- [^ ]+ SDFH.*PLACED \( [0-9]+ / && $$(NF-4) < 30000 { $$(NF-4) += 230000 } { print }
 check-floorplan-fails: $(BUILD)/place.done
 	sed -E 's/^( *- \S*u_kt0\S* fakeram7_64x256 .*\) )N ;/\1W ;/' $(ORFS_RESULTS)/3_place.def > $(BUILD)/turned_kt0.def
 	grep -q "u_kt0.* W ;" $(BUILD)/turned_kt0.def
 	! $(CHECK_FLOORPLAN) $(BUILD)/turned_kt0.def > $(BUILD)/turned_kt0.log
 	grep "FAIL  u_kt0 orientation R90" $(BUILD)/turned_kt0.log
 	grep "FAIL  every macro in R0, MY, MX or R180" $(BUILD)/turned_kt0.log
+	awk '$(MOVE_COLUMN)' $(ORFS_RESULTS)/3_place.def > $(BUILD)/moved_column.def
+	! $(CHECK_FLOORPLAN) $(BUILD)/moved_column.def > $(BUILD)/moved_column.log
+	grep "FAIL  chains in their own columns" $(BUILD)/moved_column.log
 
 # Early sign-off on the synthesized netlist and on the placed layout
 early: $(BUILD)/place.done

@@ -67,20 +67,37 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/scripts/cts_post.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 6
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/rmsc_flow.sdc
+
+# Scan order by the tree
+# After the tree, each chain is walked leaf by leaf so that a capturing flop's late clock
+# comes at most SCAN_ORDER_SKEW after the launching flop's early clock, once the shared part
+# of the tree is taken back. The clock-to-output of about 29 ps at FF, less the SI hold time
+# and the 8 ps uncertainty, then leaves about 9 ps of hold. Leaves within SCAN_ORDER_WINDOW
+# of the earliest that qualifies are taken nearest first.
+export SCAN_ORDER_SKEW = 5
+export SCAN_ORDER_WINDOW = 3
+
+# SRAM clock lead
+# Each SRAM clock pin is balanced behind a chain of lead buffers that comes out after the
+# tree. Three BUFx2 stages take about 51 ps at SS, so the SRAMs run that far ahead.
 export SRAM_CLOCK_LEAD = 50
-export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_LEAD_CELL = BUFx2_ASAP7_75t_L
+export SRAM_LEAD_STAGES = 3
 
 # Routing
 # Signals and clocks stay on M2 to M7; M8 and M9 carry the grid.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/grt_post.tcl
+# The repair on global routes runs in POST_GLOBAL_ROUTE_TCL.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Repair after detailed routing
-# Aim a few ps past zero at hold, since extraction moves the fast corner's hold after repair.
-export ECO_HOLD_MARGIN = 2
+# Aim 6 ps past zero at hold, so that the fast corner keeps 5 ps once sign-off extracts again.
+export ECO_HOLD_MARGIN = 6
 export ECO_SETUP_MARGIN = 0
 
 # Final report

@@ -10,6 +10,7 @@ UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0
 STREAM_BITS = 24
 CHAINS = 8
+COLUMN_OVERLAP_UM = 1.0
 SOUTH_PORTS = ["clk", "rst_n", "scan_en"] + [f"scan_in[{i}]" for i in range(CHAINS)] + \
     [f"scan_out[{i}]" for i in range(CHAINS)]
 UPRIGHT_PINS = {"N", "FN"}
@@ -248,9 +249,11 @@ def check_chains(checker, components, nets, scan_master):
         return
     seen = set()
     lengths = []
+    spans = []
     for chain in range(CHAINS):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
         length = 0
+        places = []
         ended = False
         while net is not None:
             found = reach(net)
@@ -261,13 +264,24 @@ def check_chains(checker, components, nets, scan_master):
             if len(inputs) != 1 or inputs[0] in seen:
                 break
             seen.add(inputs[0])
+            places.append(components[inputs[0]][1])
             length += 1
             net = net_of.get((inputs[0], "QN"))
         checker.check(ended, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] "
                       f"through {length} flops")
         lengths.append(length)
+        places.sort()
+        edge = len(places) // 100
+        spans.append((places[edge], places[-1 - edge]) if places else (0.0, 0.0))
     checker.check(seen == flops, f"chains hold all {len(flops)} scan flops once ({len(seen)} found)")
     checker.check(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")
+
+    # Each chain keeps its own column, west to east in the order of its pins
+    # Legalization after stitching moves flops across the borders by up to about 9 um, so the
+    # outer 1% of each chain's flops on either side are left out.
+    overlap = max(spans[k][1] - spans[k + 1][0] for k in range(CHAINS - 1))
+    checker.check(overlap <= COLUMN_OVERLAP_UM, f"chains in their own columns, west to east "
+                  f"(largest overlap {max(overlap, 0.0):.2f} um, at most {COLUMN_OVERLAP_UM} um)")
 
 
 def check_settings(checker, settings, limits):

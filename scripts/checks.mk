@@ -25,7 +25,7 @@ SCAN_BENCH := tb/rmsc_scan_enable_monitor.sv tb/rmsc_scan_tb.sv
 RESET_X_BENCH := tb/rmsc_reset_x_tb.sv
 FLOP_PATTERN := ^ *(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_
 
-OWN_CHECKS := own-scan-shift own-reset-x own-vt own-slices own-outline
+OWN_CHECKS := own-scan-shift own-floorplan own-reset-x own-vt own-slices own-outline
 .PHONY: review-faults own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
   own-reset-x-rtl own-reset-x-netlist
 
@@ -67,6 +67,11 @@ own-scan-shift: $(CHECK_RUN)/rmsc.v $(CELL_LIBRARY)
 	$(call run_logged,$(call simulate,$(CHECK_RUN)/scan_shift.f,rmsc_scan_tb,\
 	  +flops=$$(grep -cE '$(FLOP_PATTERN)' $(CHECK_RUN)/rmsc.v)),$(CHECK_RUN)/scan_shift.log)
 	grep -q "^SCAN SHIFT PASS" $(CHECK_RUN)/scan_shift.log
+
+# Floorplan and scan targets on the database under check, the chains as the tree ordered them
+own-floorplan: $(CHECK_DEF)
+	mkdir -p $(CHECK_RUN)
+	$(call run_logged,$(CHECK_FLOORPLAN) $<,$(CHECK_RUN)/floorplan.log)
 
 # Control outputs known after reset, on the RTL and on the netlist
 own-reset-x: own-reset-x-rtl own-reset-x-netlist
@@ -115,6 +120,13 @@ own-scan-shift-fails: $(CHECK_RUN)/rmsc.v $(CELL_LIBRARY)
 	  > $(BAD)/scan_shift.log 2>&1
 	grep -E "FAIL  chains hold|FAIL  .* SRAM enable|^SCAN SHIFT FAIL" $(BAD)/scan_shift.log
 	test $$(grep -cE "FAIL  chains hold|FAIL  .* SRAM enable" $(BAD)/scan_shift.log) = 2
+
+# Move one column of scan flops across the others
+own-floorplan-fails: $(CHECK_DEF)
+	mkdir -p $(BAD)
+	awk '$(MOVE_COLUMN)' $< > $(BAD)/moved_column.def
+	! $(CHECK_FLOORPLAN) $(BAD)/moved_column.def > $(BAD)/floorplan.log
+	grep -E "FAIL  chains in their own columns" $(BAD)/floorplan.log
 
 # Take the east valid bit in idle cycles from a pixel register that reset leaves unknown
 own-reset-x-fails:

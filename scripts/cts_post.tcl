@@ -9,8 +9,12 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order the scan chains by the tree
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
-repair_timing_helper
+repair_timing_helper {*}$::env(REPAIR_TIMING_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,19 +1,53 @@
 # Before the clock tree
 
-# Estimate clock wires on M5
-# The tree's wires run on the upper layers, which the platform's single value prices at
-# more than twice their resistance.
-set_wire_rc -clock -layer M5
+# Return the point 2 um outside the macro edge nearest to one of its pins, in um
+proc outside_pin {inst pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  lassign [$pin getAvgXY] found x y
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+    [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+  set step [expr {2 * $dbu}]
+  switch $side {
+    0 { set x [expr {[$box xMin] - $step}] }
+    1 { set x [expr {[$box xMax] + $step}] }
+    2 { set y [expr {[$box yMin] - $step}] }
+    3 { set y [expr {[$box yMax] + $step}] }
+  }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
-# Take the SRAM clock pins off the clock
-# The tree builder would give the SRAMs a tree of their own, far ahead of the registers.
-# They are hung on the register tree once it stands (scripts/sram_clocks.tcl).
+# Put each SRAM clock pin behind its buffer and a lead chain
+# The tree builder balances the chain's input against the registers. The chain comes out
+# once the tree stands (scripts/sram_clocks.tcl), so the SRAM runs ahead by its delay and
+# no net of the tree changes. Hung on the tree afterwards instead, the SRAM buffers loaded
+# trunk nets and delayed whole branches by up to 30 ps.
 set ::sram_clock_pins {}
+set ::sram_clock_cells {}
+set ::sram_clock_nets {}
+set ::sram_lead_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
   set pin [$inst findITerm clk]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "SRAM [$inst getName] has no clock" }
-  lappend ::sram_clock_pins [$inst getName]
-  $pin disconnect
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "SRAM $name has no clock" }
+  lappend ::sram_clock_pins $name
+  set location [outside_pin $inst $pin]
+  set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins "$name/clk"] \
+    -location $location -buffer_name sram_clock -net_name sram_clock]
+  lappend ::sram_clock_cells [get_full_name $buffer]
+  lappend ::sram_clock_nets [get_full_name [get_nets -of_objects [get_pins "$name/clk"]]]
+  set load [get_pins -of_objects $buffer -filter "direction == input"]
+  for {set stage 0} {$stage < $::env(SRAM_LEAD_STAGES)} {incr stage} {
+    set lead [insert_buffer -buffer_cell $::env(SRAM_LEAD_CELL) -load_pins $load \
+      -location $location -buffer_name sram_lead -net_name sram_lead]
+    lappend ::sram_lead_cells [get_full_name $lead]
+    set load [get_pins -of_objects $lead -filter "direction == input"]
+  }
 }
-puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins are off the clock while the tree is built"
+
+# Keep the tree builder off the SRAM buffers and their nets
+set_dont_touch [get_cells [concat $::sram_clock_cells $::sram_lead_cells]]
+set_dont_touch [get_nets $::sram_clock_nets]
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clocks behind [llength $::sram_lead_cells] lead buffers"
