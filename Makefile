@@ -180,11 +180,15 @@ ci:
 # Own checks: scan shift, reset X, SLVT share, bit slices, outline and cells
 include scripts/checks.mk
 
-# Whole sign-off: the layout to GDS, then the sign-off command and the own checks
+# Hand-off views: GDS, abstract, timing models, netlists, parasitics, constraints and slices
+include scripts/handoff.mk
+
+# Whole sign-off: the layout to GDS, then the sign-off command, the own checks and the hand-off views
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
 .PHONY: signoff
 signoff: layout
 	status=0; \
 	$(SIGNOFF) run signoff/rmsc.toml -j 10 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -1,0 +1,118 @@
+# Hand-off views of the routed block
+
+include tools/handoff.mk
+
+# Views from the final database that make layout left
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_STEM = $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_FROM = $(addprefix $(ORFS_RESULTS)/,6_final.odb 6_final.gds 3_slices.tsv)
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_ODB = $(ORFS_RESULTS)/6_final.odb
+HANDOFF_LIBS_slow = $(SLOW_TIMING_LIBS)
+HANDOFF_LIBS_fast = $(FAST_TIMING_LIBS)
+HANDOFF_SDC_func = $(FUNC_SDC)
+HANDOFF_SDC_shift = $(SHIFT_SDC)
+
+# Loads and transition of the port timing table
+PORT_TIMING_ARGS := --slew 20 --load 'e_stream*=10' --load 'scan_out*=5'
+
+HANDOFF_VIEWS = $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_physical.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).lib $(HANDOFF_STEM)_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STEM)_$(mode)_$(corner).sdc)) \
+  $(addprefix $(HANDOFF_DIR)/,slices.tcl floorplan_geometry.tcl slice_sites.tsv)
+
+HANDOFF_READS := handoff-read-gds handoff-read-views handoff-read-physical \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-read-$(mode)-$(corner)))
+HANDOFF_JOBS ?= 2
+
+.PHONY: handoff handoff-views handoff-read $(HANDOFF_READS)
+
+# Build every view, read each back and tabulate the port timing
+handoff:
+	@for file in $(HANDOFF_FROM); do \
+	  test -s $$file || { echo "HANDOFF FAIL: $$file is missing, run make layout first"; exit 1; }; \
+	done
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-read; then \
+	  echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), $$(( $$(date +%s) - start )) s"; \
+	  echo "HANDOFF PASS"; \
+	else \
+	  echo "HANDOFF FAIL"; exit 1; \
+	fi
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# Read back every view, in OpenROAD and KLayout, and tabulate the port timing
+handoff-read: handoff-views $(HANDOFF_READS)
+	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "missing view $$view"; exit 1; }; done
+	@python3 scripts/port_timing.py $(PORT_TIMING_ARGS) --slow $(HANDOFF_STEM)_slow.lib $(HANDOFF_STEM)_func_slow.sdc \
+	  --fast $(HANDOFF_STEM)_fast.lib $(HANDOFF_STEM)_func_fast.sdc > $(HANDOFF_DIR)/port_timing.txt 2>&1 \
+	  || (cat $(HANDOFF_DIR)/port_timing.txt; exit 1)
+	@cat $(HANDOFF_DIR)/port_timing.txt
+
+handoff-read-gds: $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef
+	$(call run_handoff_read_gds,$(HANDOFF_STEM).gds,$(HANDOFF_STEM).lef,$(HANDOFF_WORK)/read_gds.log)
+
+handoff-read-views: $(HANDOFF_STEM).lef $(HANDOFF_STEM)_slow.lib $(HANDOFF_STEM)_fast.lib $(HANDOFF_WORK)/pins.tsv
+	$(call run_handoff_read_views,$(HANDOFF_STEM).lef,$(HANDOFF_STEM)_slow.lib $(HANDOFF_STEM)_fast.lib,$(HANDOFF_WORK)/pins.tsv\
+	  ,$(HANDOFF_WORK)/read_views.log)
+
+handoff-read-physical: $(HANDOFF_STEM)_physical.v
+	$(call run_handoff_read_netlist,$<,$(SLOW_TIMING_LIBS),,,$(HANDOFF_WORK)/read_physical.log)
+
+define handoff_read_rule
+handoff-read-$(1)-$(2): $(HANDOFF_STEM).v $(HANDOFF_STEM)_$(2).spef $(HANDOFF_STEM)_$(1)_$(2).sdc
+	$$(call run_handoff_read_netlist,$(HANDOFF_STEM).v,$(HANDOFF_LIBS_$(2)),$(HANDOFF_STEM)_$(2).spef\
+	  ,$(HANDOFF_STEM)_$(1)_$(2).sdc,$(HANDOFF_WORK)/read_$(1)_$(2).log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_read_rule,$(mode),$(corner)))))
+
+# Copy the GDS as the flow merged it
+$(HANDOFF_STEM).gds: $(ORFS_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "copied $@"
+
+# Write the abstract and both netlists, and cut the pins out of the abstract's obstructions
+$(HANDOFF_WORK)/$(DESIGN)_raw.lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_physical.v $(HANDOFF_WORK)/pins.tsv &: $(HANDOFF_ODB) scripts/handoff_layout.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(call run_handoff_layout,$<,$(HANDOFF_WORK)/$(DESIGN)_raw.lef,$(HANDOFF_STEM).v,$(HANDOFF_STEM)_physical.v,$(HANDOFF_WORK)/pins.tsv\
+	  ,$(HANDOFF_WORK)/layout.log)
+
+$(HANDOFF_STEM).lef: $(HANDOFF_WORK)/$(DESIGN)_raw.lef scripts/handoff_lef.py
+	@python3 scripts/handoff_lef.py --tech $(HANDOFF_TECH_LEF) --macro $(DESIGN) --out $@ $<
+
+# Extract each corner
+$(HANDOFF_STEM)_%.spef: $(HANDOFF_ODB) scripts/handoff_spef.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(call run_handoff_spef,$*,$(HANDOFF_LIBS_$*),$<,$@,$(HANDOFF_WORK)/spef_$*.log)
+
+# Write each mode's constraints at each corner, and at the functional mode the timing model's
+define handoff_sdc_rule
+$(HANDOFF_STEM)_$(1)_$(2).sdc $(if $(filter func,$(1)),$(HANDOFF_WORK)/model_$(2).sdc) &: $(HANDOFF_STEM)_$(2).spef $(HANDOFF_SDC_$(1)) \
+    $(FLOW_SDC) scripts/handoff_sdc.tcl
+	$$(call run_handoff_sdc,$(2),$(HANDOFF_LIBS_$(2)),$(HANDOFF_ODB),$$<,$(HANDOFF_SDC_$(1)),$(HANDOFF_STEM)_$(1)_$(2).sdc\
+	  ,$(HANDOFF_WORK)/sdc_$(1)_$(2).log,$(if $(filter func,$(1)),$(FLOW_SDC)),$(if $(filter func,$(1)),$(HANDOFF_WORK)/model_$(2).sdc))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+# Write each corner's timing model in a session of its own
+$(HANDOFF_STEM)_%.lib: $(HANDOFF_WORK)/model_%.sdc $(HANDOFF_STEM)_%.spef scripts/handoff_model.tcl
+	$(call run_handoff_model,$*,$(HANDOFF_LIBS_$*),$(HANDOFF_ODB),$(HANDOFF_STEM)_$*.spef,$<,$(HANDOFF_WORK)/$(DESIGN)_$*_raw.lib\
+	  ,$@,$(HANDOFF_WORK)/model_$*.log)
+
+# Copy the slice script, its geometry procedures and the sites that the run wrote
+$(HANDOFF_DIR)/slices.tcl: scripts/slices.tcl
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "copied $@"
+$(HANDOFF_DIR)/floorplan_geometry.tcl: scripts/floorplan_geometry.tcl
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "copied $@"
+$(HANDOFF_DIR)/slice_sites.tsv: $(ORFS_RESULTS)/3_slices.tsv
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "copied $@"

@@ -1,0 +1,188 @@
+# Read back the hand-off views
+
+# Run a command, and stop on any warning or error that it prints
+# Physical cells (taps, fill and decap) have no timing, so the link may say so of them alone.
+proc quietly {label command} {
+  utl::teeStringBegin
+  set failed [catch {uplevel 1 $command} message]
+  set text [utl::teeStringEnd]
+  if {$failed} { error "$label: $message" }
+  set warnings {}
+  foreach line [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $text] {
+    if {[regexp {\[WARNING ORD-2011\] LEF master (\S+) has no liberty cell} $line -> name]} {
+      set master [[ord::get_db] findMaster $name]
+      if {$master ne "NULL" && [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    }
+    lappend warnings $line
+  }
+  if {[llength $warnings]} { error "$label: [llength $warnings] warnings, the first: [lindex $warnings 0]" }
+}
+
+# Return a box as {layer xl yl xh yh} in um
+proc box_text {box dbu} {
+  set values [list [[$box getTechLayer] getName]]
+  foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    lappend values [format %.3f [expr {double($value) / $dbu}]]
+  }
+  return $values
+}
+
+# Return 1 where two boxes on one layer overlap by more than a line
+proc overlap {a b} {
+  lassign $a layer_a xl_a yl_a xh_a yh_a
+  lassign $b layer_b xl_b yl_b xh_b yh_b
+  expr {$layer_a eq $layer_b && $xl_a < $xh_b && $xl_b < $xh_a && $yl_a < $yh_b && $yl_b < $yh_a}
+}
+
+set design $::env(HANDOFF_DESIGN)
+
+if {$::env(HANDOFF_READ) eq "views"} {
+  # Read the abstract
+  read_lef $::env(HANDOFF_TECH_LEF)
+  quietly "abstract" { read_lef $::env(HANDOFF_LEF) }
+  set master [[ord::get_db] findMaster $design]
+  if {$master eq "NULL" || ![$master isBlock]} { error "abstract: no block $design in $::env(HANDOFF_LEF)" }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set width [format %.3f [expr {double([$master getWidth]) / $dbu}]]
+  set height [format %.3f [expr {double([$master getHeight]) / $dbu}]]
+
+  # Compare every pin shape with the layout's
+  set layout [split [string trim [read [set channel [open $::env(HANDOFF_PINS)]]][close $channel]] "\n"]
+  lassign [lindex $layout 0] word die_width die_height
+  if {$word ne "die" || $die_width != $width || $die_height != $height} {
+    error "abstract: size $width x $height um, layout [lrange [lindex $layout 0] 1 2]"
+  }
+  set expected [lsort [lrange $layout 1 end]]
+  set found {}
+  set pins {}
+  set signals {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set shape [box_text $box $dbu]
+        lappend found [join [list [$mterm getName] {*}$shape] "\t"]
+        lappend pins $shape
+        dict lappend shapes [$mterm getName] $shape
+      }
+    }
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    lappend signals [$mterm getName]
+  }
+  set found [lsort $found]
+  if {$found ne $expected} {
+    set missing [lmap line $expected { if {$line in $found} continue; set line }]
+    set extra [lmap line $found { if {$line in $expected} continue; set line }]
+    error "abstract: pins differ from the layout, [llength $missing] shapes missing ([lindex $missing 0]), [llength $extra] extra ([lindex $extra 0])"
+  }
+
+  # Report the pins of each side and layer
+  set sides {}
+  foreach name $signals {
+    foreach shape [dict get $shapes $name] {
+      lassign $shape layer xl yl xh yh
+      set side [expr {$xl == 0 ? "west" : $xh == $width ? "east" : $yl == 0 ? "south" : $yh == $height ? "north" : "inside"}]
+      if {$side eq "inside"} { error "abstract: pin $name lies inside the block" }
+      dict incr sides "$side $layer"
+    }
+  }
+  set summary [join [lmap {key count} $sides { string cat $key " " $count }] ", "]
+  puts "abstract: $width x $height um, [llength $signals] signal pins ($summary), every shape as in the layout"
+
+  # Check that each supply pin reaches the north and south edges on M9
+  foreach name {VDD VSS} {
+    if {![dict exists $shapes $name]} { error "abstract: no supply pin $name" }
+    set south {}
+    set north {}
+    foreach shape [dict get $shapes $name] {
+      lassign $shape layer xl yl xh yh
+      if {$layer ne "M9"} continue
+      if {$yl == 0} { lappend south "$xl $xh" }
+      if {$yh == $height} { lappend north "$xl $xh" }
+    }
+    set south [llength [lsort -unique $south]]
+    set north [llength [lsort -unique $north]]
+    if {!$south || !$north} { error "abstract: $name has $south M9 pins on the south edge and $north on the north edge" }
+    puts "abstract: $name on M9 at $south straps on the south edge and $north on the north edge"
+  }
+
+  # Check that M1 to M9 are blocked outside the pins, and nowhere on them
+  set blocked {}
+  foreach box [$master getObstructions] {
+    set shape [box_text $box $dbu]
+    dict incr blocked [lindex $shape 0]
+    foreach pin $pins {
+      if {[overlap $shape $pin]} { error "abstract: obstruction $shape covers pin shape $pin" }
+    }
+  }
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    if {![dict exists $blocked $layer]} { error "abstract: no obstruction on $layer" }
+  }
+  puts "abstract: obstructions on [join [lsort [dict keys $blocked]]], none over a pin"
+
+  # Read each timing model and match its pins and area with the abstract
+  foreach liberty $::env(HANDOFF_LIBERTY) {
+    quietly "liberty" { read_liberty $liberty }
+    set library [sta::find_liberty [file rootname [file tail $liberty]]]
+    if {$library eq "NULL"} { error "liberty: no library [file rootname [file tail $liberty]] in $liberty" }
+    set cell [$library find_liberty_cell $design]
+    if {$cell eq "NULL"} { error "liberty: no cell $design in $liberty" }
+    set ports {}
+    set iterator [$cell liberty_port_iterator]
+    while {[$iterator has_next]} {
+      set port [$iterator next]
+      if {[$port is_pwr_gnd]} continue
+      if {![$port is_bus]} {
+        lappend ports [$port name]
+        continue
+      }
+      set members [$port member_iterator]
+      while {[$members has_next]} { lappend ports [[$members next] name] }
+      $members finish
+    }
+    $iterator finish
+    if {[lsort $ports] ne [lsort $signals]} {
+      error "liberty: [llength $ports] pins in $liberty, [llength $signals] in the abstract"
+    }
+    set area [get_property [get_lib_cells [$library name]/$design] area]
+    if {abs($area - $width * $height) > 0.01} { error "liberty: area $area um2, outline [expr {$width * $height}] um2" }
+    puts [format "liberty: %s, library %s, cell %s, %d pins as in the abstract, area %.2f um2" \
+      [file tail $liberty] [$library name] $design [llength $ports] $area]
+  }
+} else {
+  # Link the netlist against the kit
+  foreach lef $::env(HANDOFF_LEFS) { read_lef $lef }
+  foreach liberty $::env(HANDOFF_LIBERTY) { read_liberty $liberty }
+  quietly "netlist" {
+    read_verilog $::env(HANDOFF_NETLIST)
+    link_design $design
+  }
+  set block [ord::get_db_block]
+  puts "netlist: [file tail $::env(HANDOFF_NETLIST)] linked, [llength [$block getInsts]] cells, [llength [$block getBTerms]] ports"
+
+  # Read the parasitics onto it
+  if {[info exists ::env(HANDOFF_SPEF)]} {
+    quietly "spef" { read_spef $::env(HANDOFF_SPEF) }
+
+    # Accept only drivers of nets without loads as unannotated
+    with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $report -> count]} { set count 0 }
+    set open 0
+    foreach {match name} [regexp -all -inline -line {^\s+(\S+)\s*$} $report] {
+      set pin [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+      set net [get_nets -of_objects $pin]
+      if {[llength [get_pins -of_objects $net]] + [llength [get_ports -of_objects $net]] > 1} {
+        error "spef: $name drives a net without parasitics"
+      }
+      incr open
+    }
+    if {$open != $count} { error "spef: $count unannotated drivers, $open of them read" }
+    puts "spef: [file tail $::env(HANDOFF_SPEF)] read, every loaded net annotated, $open drivers without load"
+  }
+
+  # Read each SDC, with nothing left unmatched
+  foreach sdc $::env(HANDOFF_SDC) {
+    quietly "sdc" { read_sdc $sdc }
+    puts [format "sdc: %s read, worst setup slack %.1f ps, worst hold slack %.1f ps" [file tail $sdc] \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  }
+}

@@ -1,0 +1,95 @@
+# Stand-alone constraints of one mode and corner
+
+# Load the corner and the routed layout
+foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
+
+# Read the mode's constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_MODE_SDC)
+set_propagated_clock [all_clocks]
+set corner $::env(HANDOFF_CORNER)
+
+# Find the clock arrival that each clock's budgets count from
+# The budgets count from the register that at_mean_arrival names. The timer takes that register's late
+# clock arrival for -max delays and its early one for -min delays, so the numbers do the same.
+set text [read [set channel [open $::env(HANDOFF_MODE_SDC)]]][close $channel]
+set arrival {}
+foreach {match clock} [regexp -all -inline -line {^\s*set \w+ \[at_mean_arrival (\S+)\]\s*$} $text] {
+  set pin [lindex [dict get [lrange [at_mean_arrival $clock] 2 end] -reference_pin] 0]
+  with_output_to_variable report { report_arrival -digits 6 $pin }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+    error "no rising clock arrival of $clock at [get_full_name $pin]"
+  }
+  dict set arrival $clock [list [get_full_name $pin] $early $late]
+  puts [format "clock arrival %s %s %s: %.2f ps early, %.2f ps late at %s, mean of the registers %.2f ps" \
+    [file rootname [file tail $::env(HANDOFF_MODE_SDC)]] $corner $clock $early $late [get_full_name $pin] \
+    [mean_clock_arrival $clock]]
+}
+if {![dict size $arrival]} { error "no at_mean_arrival in $::env(HANDOFF_MODE_SDC)" }
+
+# Return the lines of an SDC with the budgets as numbers
+# Other project SDCs that it sources are taken in, without their title line. As with source, the
+# names that they set hold in the file that sourced them.
+proc standalone {path arrival drivers {title ""}} {
+  upvar #0 budget_clocks budgets
+  set lines {}
+  set number 0
+  foreach line [split [read [set channel [open $path]]][close $channel] "\n"] {
+    incr number
+    if {$number == 1 && [string match "#*" $line]} {
+      if {$title ne ""} { lappend lines "$line, $title" }
+      continue
+    }
+    if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} continue
+    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> inner]} {
+      set inner [string map [list {$::env(PROJECT_ROOT)} $::env(PROJECT_ROOT)] $inner]
+      lappend lines {*}[standalone $inner $arrival $drivers]
+      continue
+    }
+    if {!$drivers && [regexp {^\s*set_driving_cell\s} $line]} continue
+    if {[regexp {^\s*set (\w+) \[at_mean_arrival (\S+)\]\s*$} $line -> name clock]} {
+      lassign [dict get $arrival $clock] pin early late
+      dict set budgets $name $clock
+      lappend lines [format "# Clock arrival of %s at %s, %s corner: %.2f ps early, %.2f ps late" $clock $pin $::corner $early $late]
+      lappend lines "# Input delays add it, output delays take it off, the late one at -max and the early one at -min."
+      lappend lines "set_propagated_clock \[get_clocks $clock\]"
+      continue
+    }
+    if {[regexp {^(\s*)set_(input|output)_delay \{\*\}\$(\w+) -(max|min) ([-0-9.]+) (.*)$} $line \
+          -> indent kind name side value rest]} {
+      if {![dict exists $budgets $name]} { error "$path:$number: \$$name is not set by at_mean_arrival" }
+      set clock [dict get $budgets $name]
+      lassign [dict get $arrival $clock] pin early late
+      set offset [expr {$side eq "max" ? $late : $early}]
+      set value [expr {$kind eq "input" ? $value + $offset : $value - $offset}]
+      lappend lines [format "%sset_%s_delay -clock %s -%s %.2f %s" $indent $kind $clock $side $value $rest]
+      continue
+    }
+    if {[string first {$} $line] >= 0 && ![string match "#*" [string trim $line]]} {
+      error "$path:$number: cannot write out '$line'"
+    }
+    lappend lines $line
+  }
+  while {[llength $lines] && [lindex $lines end] eq ""} { set lines [lrange $lines 0 end-1] }
+  return $lines
+}
+
+# Write the mode's constraints
+set budget_clocks {}
+set channel [open $::env(HANDOFF_SDC) w]
+puts $channel [join [standalone $::env(HANDOFF_MODE_SDC) $arrival 1 "$corner corner"] "\n"]
+close $channel
+puts "wrote $::env(HANDOFF_SDC)"
+
+# Write the constraints of the timing model, where asked
+# They come from the layout's SDC, with scan_en free, so that the model keeps the scan arcs,
+# and with no driving cell, which would count into every arc of the clock port.
+if {[info exists ::env(HANDOFF_MODEL_SDC)] && $::env(HANDOFF_MODEL_SDC) ne ""} {
+  set budget_clocks {}
+  set channel [open $::env(HANDOFF_MODEL_SDC) w]
+  puts $channel [join [standalone $::env(HANDOFF_MODEL_FROM) $arrival 0 "$corner corner, timing model"] "\n"]
+  close $channel
+  puts "wrote $::env(HANDOFF_MODEL_SDC)"
+}
