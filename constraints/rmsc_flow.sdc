@@ -8,3 +8,10 @@ unset_case_analysis [get_ports scan_en]
 # The scan_out gates pass scan_en only in shift mode, where the shift constraints time them at
 # 5 ns. With scan_en free here, the functional port budgets would leave this path 9 ps.
 set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+
+# Time input hold 10 ps tighter than sign-off
+# Layout holds both corners in one session and keeps the reference register that it chose
+# after the tree, while sign-off picks the register nearest the mean at each corner. The two
+# registers' early clocks differed by up to 7 ps at FF, so w_stream met hold by 2.4 ps at
+# sign-off where layout read 6.1 (run C1).
+set_input_delay {*}$outside -min -10 [get_ports {w_stream[*] rst_n scan_in[*]}]

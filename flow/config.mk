@@ -67,6 +67,9 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/scripts/cts_post.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repair aims past zero at both checks. The tree's topology moves with small changes of the
+# placement, and a run that aimed setup at zero ended 6 ps above it (run C2).
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 6
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/rmsc_flow.sdc
 
@@ -96,9 +99,10 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/grt_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Repair after detailed routing
-# Aim 6 ps past zero at hold, so that the fast corner keeps 5 ps once sign-off extracts again.
-export ECO_HOLD_MARGIN = 6
-export ECO_SETUP_MARGIN = 0
+# Aim 7 ps past zero at hold, since sign-off's extraction read internal paths up to 1.4 ps
+# worse than the router's (run C1).
+export ECO_HOLD_MARGIN = 7
+export ECO_SETUP_MARGIN = 25
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/scripts/final_timing.tcl

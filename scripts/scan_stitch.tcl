@@ -45,13 +45,22 @@ foreach group [split_even [lsort -integer -index 0 $flops] $chains] {
     incr column
   }
 
-  # Enter from scan_in
+  # Enter from scan_in through a buffer of its own, placed at the pin
+  # The port reads nothing before stitching, so the flow gave it no input buffer.
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
   }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $previous
+  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 
   # Link the flops
   # The scan flop has only QN, so every link inverts.
