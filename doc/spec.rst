@@ -151,18 +151,18 @@ the current row (1 to 512) and the row ``R``.
 .. table:: Pixel beats and packet beats by state
    :widths: 30 35 35
 
-   ===========================  ========================  ==================================
-   Beat                         Waiting                   Active
-   ===========================  ========================  ==================================
-   pixel, frame flag set        new stripe: row 0, beat 0  new stripe: row 0, beat 0
-   pixel, row flag, no frame    dropped                   row complete: next row, beat 0;
-                                                          else error, beat dropped
-   pixel, no flag               dropped                   row incomplete: next beat;
-                                                          else (513th beat) error, beat dropped
-   packet                       taken                     row complete: taken, stripe ends
-                                                          normally (waiting); else taken,
-                                                          error
-   ===========================  ========================  ==================================
+   ===========================  ==========================  ==================================
+   Beat                         Waiting                     Active
+   ===========================  ==========================  ==================================
+   pixel, frame flag set        new stripe: row 0, beat 0   new stripe: row 0, beat 0
+   pixel, row flag, no frame    dropped                     row complete: next row, beat 0;
+                                                            else error, beat dropped
+   pixel, no flag               dropped                     row incomplete: next beat;
+                                                            else (513th beat) error, beat dropped
+   packet                       taken                       row complete: taken, stripe ends
+                                                            normally (waiting); else taken,
+                                                            error
+   ===========================  ==========================  ==================================
 
 A frame flag always starts a new stripe, also in the middle of a row; the row
 flag of that beat is ignored. After an error, pixel beats are dropped and the
@@ -581,21 +581,30 @@ Clock tree
 ----------
 
 One tree is built from ``clk`` with LVT buffers, gated branches balanced, and
-a skew bound of 25 ps. The SRAM clock pins are taken off the tree before it is
-built and hung on it afterwards, each through its own buffer, so that an SRAM
-is clocked about 50 ps ahead of the registers that launch its inputs. The 240
-ps read paths can afford that, and it covers the SRAM inputs' 50 ps hold
-without thousands of hold buffers (design review R11). After the tree the SDC
-is read again, so port budgets count from the built tree, and setup and hold
-are repaired at the slow and fast corners. ``scan_en`` has its own buffer
-tree.
+a skew bound of 25 ps. Each SRAM clock pin stands behind its own buffer and a
+chain of three ``BUFx2`` stages while the tree is built, so the tree balances
+the chain's input like a register. The chain is removed once the tree stands,
+so that an SRAM is clocked about 50 ps ahead of the registers that launch its
+inputs without any net of the tree gaining a load. The 240 ps read paths can
+afford that, and it covers the SRAM inputs' 50 ps hold without thousands of
+hold buffers (design review R11). Every stage from placement on estimates
+wires from the extraction rules, so the tree balanced on estimates stays
+balanced once routed. After the tree the SDC is read again, so port budgets
+count from the built tree, and setup and hold are repaired at the slow and
+fast corners. ``scan_en`` has its own buffer tree.
 
 Scan
 ----
 
 After the floorplan every flip-flop becomes an LVT ``SDFH`` scan flop. After
 global placement eight chains of equal length (within one flop) are stitched
-by location, each running up and down its own column of the die. Each
+by location, each in its own column of the die. Once the clock tree stands,
+each chain is ordered again within its column, leaf buffer by leaf buffer, so
+that a capturing flop is clocked no later than the launching flop allows once
+the shared part of the tree is counted. A scan link is a wire of a few
+microns from ``QN`` to ``SI``, so stitched by location alone, across the
+branches of the 68 clock gates, about 2,800 of them needed hold buffers
+(run S5). Each
 ``scan_out`` is the last flop's output gated by ``scan_en`` and driven by a
 buffer of its own, so that in functional mode it stays at 0, as in the RTL,
 and is known right after reset. ``SDFH`` has only an inverted output, so the
