@@ -105,11 +105,15 @@ RTL that fails it (``make review-faults``, ``scripts/review_faults.py``).
    * - R11
      - Hold buffers on 1,567 SRAM inputs and scan overrun the cell budget.
      - medium
-     - SRAM clock pins hang on the register tree about 50 ps ahead of their
-       launching registers; tree, scan and hold cells counted from the first
-       placement before ``TAPS`` is set.
-     - Hold-buffer and placed-cell counts in runs/ after the first clock tree.
-     - run R2: 5,973 hold buffers (about 3,500 on scan links) and 567 clock buffers; see runs/
+     - SRAM clocks run about 50 ps ahead of their launching registers, each
+       balanced in the tree behind a lead chain that is removed afterwards;
+       scan chains are ordered by the tree; tree, scan and hold cells counted
+       from the first placement before ``TAPS`` is set.
+     - Hold-buffer and placed-cell counts in runs/ after the first clock tree;
+       hold buffers by class (``make hold-report``).
+     - run R2: 5,973 hold buffers (about 3,500 on scan links); run S5: 4,701
+       (2,791 on scan links, 633 on SRAM inputs); run C3: 359 (16 on scan
+       links, 40 on SRAM inputs) and 46,601 placed cells; see runs/
    * - R12
      - Turned by 90 degrees along the north edge, as the plan allows,
        ``u_cs`` (``fakeram_256x128``) has no pin that the router can reach

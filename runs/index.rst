@@ -5,7 +5,8 @@ Runs
 Each row is one run of the flow that decided something; its record is the
 file named in the last column. Figures are from the flow's own reports at the
 stage reached (slow corner for setup, ideal clocks before the clock tree; from
-P5 on, routed figures of the final report, hold at the fast corner).
+P5 on, routed figures of the final report, hold at the fast corner; for
+sign-off runs, the sign-off report's).
 Cells count placed standard cells without taps, fill and decap. Cell area is their area
 in um2 at the stage reached, without the SRAMs (13,304.7 um2), and utilization counts cells and
 SRAMs against the core. Where a run's record gave neither, the row says so.
@@ -167,4 +168,37 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 0 (deck)
      - 50,777
      - 7,550, 58.1%
-     - s5-signoff-pass.rst
+     - s5-signoff-pass.rst, s5-hold-buffers.rst
+   * - C1
+     - 14c9190, scan order by the tree, SRAM lead chains, extraction estimates
+     - GDS; sign-off slack and clocks pass, electrical FAIL (``scan_in[4]``)
+     - +19.9
+     - 0
+     - +6.1 (FF)
+     - none
+     - 0
+     - 46,451
+     - not recorded
+     - c1-tree-and-scan-order.rst
+   * - C2
+     - bbf1613 with ``scan_in`` buffers and input hold (scratch build)
+     - GDS; setup +6.1 ps, under S5
+     - +6.1
+     - 0
+     - +7.3 (FF)
+     - none
+     - 0
+     - 46,077
+     - not recorded
+     - c2-port-hold-setup.rst
+   * - C3
+     - 4a3413a, repair aimed past zero
+     - sign-off: FAIL on record only
+     - +29.8
+     - 0
+     - +5.0 (FF)
+     - none
+     - 0 (deck)
+     - 46,601
+     - 7,163, 57.0%
+     - c3-whole-signoff.rst

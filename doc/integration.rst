@@ -1,0 +1,285 @@
+==============================
+Sundial-RMSC integration guide
+==============================
+
+``rmsc`` is a flat ASAP7 hard macro of 272.160 x 136.080 um that turns the
+Tetra2 stripes from the stripe sequencer into Bayer pixels for the packer. It
+has one clock, ``clk``, at 1.1 GHz (909 ps). It takes two pixels in every
+cycle on the west edge and gives out two Bayer pixels per cycle on the east
+edge, 21 cycles after the beat that completes their window. It holds ten SRAM
+macros and 46,601 standard cells. The function is in the specification
+and the beat, packet and register formats in the interface description.
+Figures in this guide come from run C3, the routed layout of commit 4a3413a,
+and its sign-off; the runs of the release on a clean checkout rebuilt the
+same layout (runs/index.rst).
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the routed layout to
+``build/rmsc/handoff/``.
+
+.. table:: Hand-off views in ``build/rmsc/handoff/``
+   :widths: 25 35 40
+
+   ===========================  ========================================  ===============================================
+   View                         File                                      Use
+   ===========================  ========================================  ===============================================
+   Layout                       rmsc.gds                                  GDS of the block, for the chip's GDS and DRC
+   Abstract                     rmsc.lef                                  LEF with the outline, pins and obstructions
+   Timing model, slow           rmsc_slow.lib                             Liberty at SS
+   Timing model, fast           rmsc_fast.lib                             Liberty at FF
+   Netlist                      rmsc.v                                    logic cells only, for simulation and timing
+   Netlist with physical cells  rmsc_physical.v                           with taps and fill, for LVS
+   Parasitics                   rmsc_slow.spef, rmsc_fast.spef            SPEF at SS and at FF
+   Constraints, functional      rmsc_func_slow.sdc, rmsc_func_fast.sdc    SDC of mode ``func`` at SS and at FF
+   Constraints, scan shift      rmsc_shift_slow.sdc, rmsc_shift_fast.sdc  SDC of mode ``shift`` at SS and at FF
+   Slice script                 slices.tcl, floorplan_geometry.tcl        the script that places the bit-sliced registers
+   Slice sites                  slice_sites.tsv                           the site of every bit-sliced register
+   Port timing                  port_timing.txt                           the table of port timing below
+   ===========================  ========================================  ===============================================
+
+Each SDC stands alone, so you can read it without the project's scripts. Its
+port budgets are written as numbers against the built tree, counted from the
+clock of the register that lies nearest the mean arrival at that corner, so
+there is one file for each corner. ``make handoff`` reads every view back: the
+LEF and Liberty in OpenROAD, each netlist linked against them, the SPEF and the
+SDC on the netlist, and the GDS in KLayout.
+
+The SRAMs are the kit's ``fakeram`` macros, whose Liberty views exist only at the
+typical corner. The block's constraints derate their delays by 10% both ways,
+and every timing or power figure that involves an SRAM is an estimate.
+
+Outline and placement
+=====================
+
+The block is a rectangle of 272.160 x 136.080 um (37,035.5 um2), long side
+west to east. Its core is inset by 1.08 um on every side. Place it in R0, so
+that ``w_stream`` faces the stripe sequencer on the west and ``e_stream`` the
+packer on the east. MX, MY and R180 are also legal, but a turn by 90 degrees
+is not, because it would turn the SRAMs' fins (specification, Floorplan and
+clocking, Macros).
+
+.. figure:: floorplan.png
+   :width: 100%
+
+   Floorplan of the routed block, from ``make floorplan-picture``.
+
+Keep-outs
+---------
+
+The block uses every metal layer over its whole outline: M1 and M2 for the
+rails, M2 to M7 for signals and M5 to M9 for its grid. Route no wire of the
+parent over it, and place no cell inside it. The abstract blocks M1 to M9
+over the whole outline except the pins. The signal pins and the ends of the
+M9 straps lie on the edges themselves, so keep the parent's own shapes on M4,
+M5 and M9 at the layers' spacing from the edges wherever they are not meant
+to connect.
+
+Pins
+----
+
+The stream pins sit on M4 in bit order, bit 0 lowest, centred at mid-height of
+the west and east edges. ``clk``, ``rst_n``, ``scan_en`` and the scan pins sit
+on M5 on the south edge, with each ``scan_in[n]`` beside its ``scan_out[n]``.
+The tables below are generated from the routed DEF by
+``scripts/pin_table.py``. ``make pin-table`` writes them to
+``build/rmsc/pins.rst``, of which doc/pins.rst is the committed copy. Every
+position is the centre of the pin shape.
+
+.. include:: pins.rst
+
+Power
+=====
+
+The block's grid has rails on M1 and M2 and straps on M5 to M9, each layer
+joined only to its neighbours (``scripts/pdn.tcl``). Its supply pins are the
+M9 straps, 1.6 um wide, which run north to south across the block every
+10.8 um for each net, with VDD and VSS alternating every 5.4 um. The M8
+straps run west to east and end inside the core. Feed the M9 straps from the parent's grid at the north edge, the south edge
+or both, at the positions in the table of supply pins.
+
+The block's own static drop is 1.27% on VDD and 1.04% on VSS (run C3), with
+every M9 pin an ideal supply and the SRAMs at the specification's assumed
+power. The specification allows 2% per rail for the whole chain from the
+supply, and the parent's drop up to the block's pins adds to the block's own.
+The parent's grid must therefore drop at most 0.73% on VDD and 0.96% on VSS
+at the M9 pins, which is 5.1 mV and 6.7 mV of the 0.70 V at which the drop
+was analysed.
+
+.. table:: Power on the bench's workload run, TT corner (estimate, run C3)
+   :widths: 50 20 30
+
+   ==========================================  =========  ==============================
+   Part                                        Power      Source
+   ==========================================  =========  ==============================
+   Registers                                   10.4 mW    sign-off power report
+   Logic                                       7.6 mW     sign-off power report
+   Clock tree                                  3.7 mW     sign-off power report
+   SRAMs at the specification's figures        16.3 mW    7 x 2.0, 2 x 1.0, 1 x 0.3 mW
+   Added by the SRAMs' typical models          31.4 mW    sign-off power report
+   SRAMs together                              47.7 mW    sign-off power report
+   Total                                       69.4 mW    sign-off power report
+   ==========================================  =========  ==============================
+
+Leakage is 1.4 mW of the total at TT, and the Liberty views give 2.0 mW at SS
+and 1.3 mW at FF. Every figure of this table is an estimate, because the SRAM part uses the
+specification's assumed figures on top of models that exist only at the
+typical corner.
+
+Clock
+=====
+
+Deliver one clock at ``clk``, with a period of 909 ps (1.1 GHz) in functional
+mode and 5,000 ps (200 MHz) in scan shift. The block was closed with a clock
+uncertainty of 30 ps for setup and 8 ps for hold, and 5% OCV at both
+corners. Your clock's jitter must fit within those uncertainties. The
+constraints drive ``clk``, like every input, from a ``BUFx4_ASAP7_75t_L``, so
+the transition at the pin must be no slower than that cell gives into the
+pin's load, 40 ps at SS and 20 ps at FF (run C3).
+
+Inside the block, one tree of LVT buffers runs from ``clk`` to every register
+and clock gate. Each SRAM is clocked 55 to 73 ps at SS (30 to 43 ps at FF)
+ahead of the mean of the registers (specification, Floorplan and clocking,
+Clock tree).
+
+.. table:: Clock insertion delay from ``clk`` to the registers (run C3)
+   :widths: 52 24 24
+
+   ==================================================  ===========  ===========
+   Figure                                              SS           FF
+   ==================================================  ===========  ===========
+   Mean, midway between early and late arrival         253.4 ps     146.9 ps
+   Late arrival, earliest to latest register           257.3 ps to  147.6 ps to
+                                                       283.6 ps     167.5 ps
+   In the Liberty view, shortest to longest            169.1 ps to  101.2 ps to
+                                                       252.8 ps     154.2 ps
+   ==================================================  ===========  ===========
+
+The late arrivals carry the 5% derate of the constraints, and the Liberty
+view carries none, which the parent adds with its own derate.
+
+The port budgets count from the mean clock arrival at the block's registers
+(interface description, Ports), that is from ``clk`` plus the mean
+insertion delay. Clock the sequencer's output registers and the packer's
+input registers at that time, or take the difference out of their budgets.
+The Liberty views count from the ``clk`` pin and include the insertion delay.
+
+Port timing
+===========
+
+In functional mode the stripe sequencer has 380 ps of the cycle on
+``w_stream``, and every other port has 450 ps outside the block. The
+constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input, 10 fF on each
+``e_stream`` pin and 5 fF on each ``scan_out`` pin. Hold ``scan_en`` low in
+functional mode. In scan shift every port has 2.0 ns outside the block.
+
+.. table:: Port timing in functional mode, from the Liberty views of run C3
+   :widths: 20 12 17 17 17 17
+
+   ======================  ========  ============  ============  ============  ============
+   Inputs                  Budget    Setup, SS     Margin, SS    Hold, FF      Margin, FF
+                           outside   (ps)          (ps)          (ps)          (ps)
+   ======================  ========  ============  ============  ============  ============
+   ``w_stream[23:0]``      380 ps    -45.0         271.9         104.6         24.1
+   ``rst_n``               450 ps    -53.5         210.4         106.6         22.1
+   ``scan_en``             450 ps    133.2         23.8          89.3          39.4
+   ``scan_in[7:0]``        450 ps    -4.9          161.9         100.1         28.6
+   ======================  ========  ============  ============  ============  ============
+
+.. table:: Output timing in functional mode, from the Liberty views of run C3
+   :widths: 20 12 17 17 17 17
+
+   ======================  ========  ============  ============  ============  ============
+   Outputs                 Budget    Clock to      Margin, SS    Clock to      Margin, FF
+                           outside   output, max   (ps)          output, min   (ps)
+                                     SS (ps)                     FF (ps)
+   ======================  ========  ============  ============  ============  ============
+   ``e_stream[23:0]``      450 ps    462.6         238.4         210.0         65.3
+   ``scan_out[7:0]``       450 ps    464.2         236.8         214.2         69.5
+   ======================  ========  ============  ============  ============  ============
+
+The arcs count from the ``clk`` pin at 20 ps transitions, with 10 fF on each
+``e_stream`` pin and 5 fF on each ``scan_out`` pin, and include the
+insertion delay. The margins are what the budget leaves: the period less the
+30 ps uncertainty, the budget outside and the arc, counted from the clock of
+the reference register that the stand-alone SDC names (272.1 ps late at SS,
+136.7 ps early at FF), and for hold the same against the 8 ps uncertainty.
+The Liberty views carry no OCV derate, so sign-off's port slacks lie a few ps
+below these margins. ``scan_en`` is held low in functional mode; its row
+times the clock gates' test enable.
+
+Latency and throughput
+======================
+
+A pair leaves the east port exactly 21 cycles after the pixel beat that
+completes its window was on the west port. For the pair at output row ``r``
+and columns ``c`` and ``c+1``, that beat is beat ``(c+6)/2`` of input row
+``r+7`` (specification, Output region). The latency does not change with idle
+cycles, packets or stripe boundaries, and the statement of work allows at
+most 40 cycles.
+
+The block takes one beat of two pixels in every cycle, 2.2 Gpixel/s at
+1.1 GHz, and has no back-pressure. From input row 15 on, each input row of
+512 beats gives one output row of 505 pairs (stripe columns 8 to 1017).
+
+Bring-up
+========
+
+``rst_n`` is active low and synchronous to ``clk``. Hold it low for at least
+one cycle with the clock running. Reset clears the stripe state, the
+registers and the pipeline, and leaves both tables as they are. While
+``rst_n`` is low no beat is taken, and from the second cycle after it falls
+the east port carries zeros. After reset, pixel beats are dropped until a
+frame flag.
+
+After power-up, load the block with packets before the first stripe. The
+formats are in the interface description, Packets.
+
+.. table:: Loads after power-up
+   :widths: 28 14 18 40
+
+   ==============  ======  ===========  =============================================
+   Load            Target  Beats        Takes effect
+   ==============  ======  ===========  =============================================
+   PDAF table      0       1 + 512      at once, word by word
+   Kernel table    1       1 + 2,048    at once, entry by entry
+   Registers       2       1 + 4        at the next frame flag
+   ==============  ======  ===========  =============================================
+
+The three loads may come in any order, 2,567 beats in all, and each header
+ends the load before it. Every word that a stripe uses and the registers it
+needs must be written before its frame flag. Between stripes, send packets
+only after the last beat of a complete row. A packet inside a row ends the
+stripe as an error. Table writes between stripes never reach the pairs of the
+stripe before, and register writes apply from the next frame flag
+(specification, Configuration).
+
+After a reset alone, send the registers again, because reset returns them to
+their defaults. The tables keep their contents.
+
+Scan
+====
+
+.. table:: Scan
+   :widths: 40 60
+
+   ============================  =================================================
+   Figure                        Value
+   ============================  =================================================
+   Chains                        8, from ``scan_in[n]`` to ``scan_out[n]``
+   Flip-flops                    9,365, with 1,170 or 1,171 in each chain (run C3)
+   Shift clock                   5,000 ps (200 MHz)
+   ``scan_en``                   high in shift, low in functional mode
+   ============================  =================================================
+
+Every flip-flop is a scan flop with only an inverted output, so the data
+inverts at every link, and a chain of odd length gives out its input
+inverted. Each ``scan_out`` is gated by ``scan_en`` and stays at 0 in
+functional mode. The clock gates pass the clock while ``scan_en`` is high.
+
+Shifting cannot write the tables, because each SRAM's enable is held low while
+``scan_en`` is high. Capture cycles can write them, and scan leaves every
+register with test data. Before functional traffic after scan, set
+``scan_en`` low, reset the block and load both tables and the registers as
+after power-up.

@@ -9,50 +9,89 @@ specification is [doc/spec.rst](doc/spec.rst), the port-level description
 [doc/interface.rst](doc/interface.rst) and the review of the plan
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed rmsc, run S5](runs/s5_routed.png)
+![Floorplan of the routed rmsc](doc/floorplan.png)
+
+*Floorplan of the routed layout, written by `make floorplan-picture`
+(`scripts/floorplan_picture.py`): SRAMs by instance, standard cells coloured
+by the unit that they belong to. Synthesis leaves most gates without their
+unit's name, so each such gate takes the unit of the cells it connects to.*
 
 ## Status
 
-The design is **signed off**: the whole run S5 of `signoff run
-signoff/rmsc.toml` on the layout that `make signoff` built from a clean
-checkout of commit 4d6ce7e ends in SIGNOFF PASS, with 29 checks passed and
-nothing pending. The same layout, built there by `make signoff
-SIGNOFF_ARGS=--record`, wrote [runs/signoff.csv](runs/signoff.csv), and the
-project's own checks pass on it. The RTL is frozen at commit 11dba70 with
-`TAPS` = 12, and the outline with it (specification, RTL freeze); the cases
-of a second reading of the plan (design review R13 to R17) needed no RTL
-change. Figures come from commit 4d6ce7e and the runs named in the table
-([runs/index.rst](runs/index.rst)).
+The layout of commit 4a3413a (run C3) passes every check of the whole
+`signoff run signoff/rmsc.toml` but `record`, whose figures still came from
+run S5 before the closure work below moved them; the project's own checks and
+`make handoff` pass on it. Release 1.0 follows from a clean checkout
+(runs/index.rst). The RTL is frozen at commit 11dba70 with `TAPS` = 12, and
+the outline with it (specification, RTL freeze), which the locked limits now
+hold as a goal on die area. Figures come from run C3 and the runs named in
+the table ([runs/index.rst](runs/index.rst)).
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench matches the model bit for bit | every east beat | 10 of 10 runs | S5 |
-| Sustained input rate | 2 pixels per clock | 2.0 | S5, run `workload` |
-| Latency, constant | at most 40 cycles | 21 in every run | S5 |
-| Coverage, lines and branches | 90% | 100%, 100% | S5 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | S5 |
-| Setup at SS, hold at FF, both modes | no negative slack | +18.9 ps, +2.9 ps | S5 |
-| Port skew, clock slew | 5% of period, 60 ps | 11.7 ps, 28.0 ps | S5 |
-| Gate-level bench, equivalence, RTL match | pass | pass | S5 |
-| DRC, LVS, routing | clean | pass, 0 router markers | S5 |
-| Static IR drop | 2% per rail | 1.27% VDD, 1.21% VSS | S5 |
-| Placed cells | about 50,000 | 50,777 | S5 |
-| Outline | 2:1 at 54% | 272.16 x 136.08 um, 54.0% | S5 |
-| SLVT share | at most 28% | 9.5% | own check, S5 layout |
-| Bit slices | every register within 1 um | all 4,704 on their sites | own check, S5 layout |
-| Scan shift through eight chains | all flops, no SRAM enable | 9,365 flops, pass | own check, S5 layout |
-| Control outputs known after reset | four-state | pass (RTL and netlist) | own check, S5 layout |
+| Bench matches the model bit for bit | every east beat | 10 of 10 runs | C3 |
+| Sustained input rate | 2 pixels per clock | 2.0 | C3, run `workload` |
+| Latency, constant | at most 40 cycles | 21 in every run | C3 |
+| Coverage, lines and branches | 90% | 100%, 100% | C3 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | C3 |
+| Setup at SS, hold at FF, both modes | no negative slack | +29.8 ps, +5.0 ps | C3 |
+| Port skew, clock slew | 5% of period, 60 ps | 9.6 ps, 31.7 ps | C3 |
+| Gate-level bench, equivalence, RTL match | pass | pass | C3 |
+| DRC, LVS, routing | clean | pass, 0 router markers | C3 |
+| Static IR drop | 2% per rail | 1.27% VDD, 1.04% VSS | C3 |
+| Placed cells | about 50,000 | 46,601 | C3 |
+| Outline | 2:1 at 54%, 37,035 to 37,036 um2 | 272.16 x 136.08 um, 37,035.5 um2, 54.0% | C3 |
+| SLVT share | at most 28% | 10.9% | own check, C3 layout |
+| Bit slices | every register within 1 um | all 4,704 on their sites | own check, C3 layout |
+| Scan chains | eight, balanced, own columns | 1,170 to 1,171 flops, pass | own check, C3 layout |
+| Scan shift through eight chains | all flops, no SRAM enable | 9,365 flops, pass | own check, C3 layout |
+| Control outputs known after reset | four-state | pass (RTL and netlist) | own check, C3 layout |
+
+The closure work after S5 fixed three figures at their causes in the layout
+scripts (records c1-tree-and-scan-order.rst, c2-port-hold-setup.rst and
+s5-hold-buffers.rst):
+
+| Figure | S5 | C3 |
+|---|---|---|
+| Hold buffers, of them on scan links | 4,701, 2,791 | 359, 16 |
+| Hold at FF (sign-off) | +2.9 ps | +5.0 ps |
+| Setup at SS (sign-off) | +18.9 ps | +29.8 ps |
+| Register clock spread at SS, FF | 62.1 ps, 38.0 ps | 26.2 ps, 19.9 ps |
+| SRAM clocks ahead of the register mean at SS | 21 to 78 ps | 55 to 73 ps |
+| Clock buffers, placed cells | 537, 50,777 | 469, 46,601 |
+
+Sign-off checks that had nothing to judge, with the reasons that signoff
+gives: `frozen` (the configuration freezes nothing, since no ECO stands on a
+frozen database), `antenna` (the kit has no antenna rules), `rebuilt` (no
+committed view is listed for rebuilding, since the hand-off views are built,
+not committed), `levels` (no macro is a hardened block of the project) and
+`faults` (no planted fault is listed).
 
 Open and known weaknesses, none of which fails a check:
 
 - Three mutants in `rmsc_ingress` (PDAF read enable) survive the bench,
-  because the flags of a stripe's row 0 reach no output. Two checks bound to
-  the RTL in `make review-faults` catch all three, but signoff's bench does
-  not take a check bound into the design, so they count as survivors there.
-- Hold at the fast corner is thin (+2.9 ps); about 4,700 hold buffers sit
-  mostly on scan links.
-- Power is an estimate: the SRAMs' figures are the specification's assumed
-  values on top of their models' typical views.
+  because the flags of a stripe's row 0 reach no output port. Two checks
+  bound to the RTL in `make review-faults` catch all three, but signoff's
+  bench does not take a check bound into the design, so they count as
+  survivors there.
+- Hold at FF is exactly +5.0 ps, on an input of `u_kt0` from the
+  configuration registers; 16 scan links still carry a hold buffer, where no
+  leaf of the tree left in the chain's column met the ordering bound.
+- The register clock spread of 26 ps at SS is the tree builder's own skew
+  within `-max_skew 25` plus about 5 ps of routing; a bound of 10 ps cost
+  setup and gained 2 ps (run C1).
+- Power (69.4 mW) is an estimate: the SRAMs' figures are the
+  specification's assumed values on top of their models' typical views.
+
+## Hand-off
+
+`make handoff`, after `make layout`, writes the hand-off views into
+`build/rmsc/handoff/` and reads each back: the GDS, the LEF abstract, Liberty
+timing models at SS and FF, the netlist with and without physical cells, SPEF
+at SS and FF, stand-alone SDC for each mode and corner, and the slice script
+with its sites. [doc/integration.rst](doc/integration.rst) is the guide for
+placing the block in a chip: pins, power, clock, port timing and latency,
+bring-up and scan. `make signoff` ends with `make handoff`.
 
 ## Building and testing
 
@@ -78,7 +117,9 @@ four-state reset, SLVT share, bit slices, outline, pins and cell count;
 change that moves the main figures, `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which the `record` check compares against. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, `make early`, `make equivalence`. Every result
+`make route`, `make final`, `make early`, `make equivalence`,
+`make floorplan-picture` (the picture above) and `make pin-table` (the pin
+table of [doc/integration.rst](doc/integration.rst)). Every result
 goes to `build/`, and a stage runs again only when the content of its inputs
 changes.
 
@@ -102,5 +143,5 @@ names them lives in `tools/`.
 | `constraints/` | SDC by mode (`func`, `shift`) and the layout's SDC |
 | `flow/`, `scripts/` | layout settings and scripts (floorplan, pins, macros, grid, scan) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface description, review table |
+| `doc/` | specification, interface description, integration guide with its pin table, review table, floorplan picture |
 | `runs/` | run table and records |
