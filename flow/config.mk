@@ -99,9 +99,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/grt_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Repair after detailed routing
-# Aim 7 ps past zero at hold, since sign-off's extraction read internal paths up to 1.4 ps
-# worse than the router's (run C1).
-export ECO_HOLD_MARGIN = 7
+# Aim 8 ps past zero at hold, since sign-off's extraction read internal paths up to 1.4 ps
+# worse than the router's (run C1), and an aim of 7 ps left exactly 5.0 ps at sign-off (C3).
+export ECO_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 25
 
 # Final report
