@@ -202,3 +202,14 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 46,601
      - 7,163, 57.0%
      - c3-whole-signoff.rst
+   * - S6
+     - 895d3f7, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - sign-off: PASS, record written
+     - +29.8
+     - 0
+     - +5.0 (FF)
+     - none
+     - 0 (deck)
+     - 46,620
+     - 7,164, 57.0%
+     - s6-clean-record.rst
