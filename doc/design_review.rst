@@ -112,8 +112,8 @@ RTL that fails it (``make review-faults``, ``scripts/review_faults.py``).
      - Hold-buffer and placed-cell counts in runs/ after the first clock tree;
        hold buffers by class (``make hold-report``).
      - run R2: 5,973 hold buffers (about 3,500 on scan links); run S5: 4,701
-       (2,791 on scan links, 633 on SRAM inputs); run C3: 359 (16 on scan
-       links, 40 on SRAM inputs) and 46,601 placed cells; see runs/
+       (2,791 on scan links, 633 on SRAM inputs); run S7: 378 (17 on scan
+       links, 42 on SRAM inputs) and 46,620 placed cells; see runs/
    * - R12
      - Turned by 90 degrees along the north edge, as the plan allows,
        ``u_cs`` (``fakeram_256x128``) has no pin that the router can reach

@@ -7,11 +7,10 @@ Tetra2 stripes from the stripe sequencer into Bayer pixels for the packer. It
 has one clock, ``clk``, at 1.1 GHz (909 ps). It takes two pixels in every
 cycle on the west edge and gives out two Bayer pixels per cycle on the east
 edge, 21 cycles after the beat that completes their window. It holds ten SRAM
-macros and 46,601 standard cells. The function is in the specification
+macros and 46,620 standard cells. The function is in the specification
 and the beat, packet and register formats in the interface description.
-Figures in this guide come from run C3, the routed layout of commit 4a3413a,
-and its sign-off; the runs of the release on a clean checkout rebuilt the
-same layout (runs/index.rst).
+Figures in this guide come from run S7, the sign-off of release 1.0 on a
+clean checkout, and from the views that it built (runs/index.rst).
 
 Hand-off views
 ==============
@@ -99,7 +98,7 @@ M9 straps, 1.6 um wide, which run north to south across the block every
 straps run west to east and end inside the core. Feed the M9 straps from the parent's grid at the north edge, the south edge
 or both, at the positions in the table of supply pins.
 
-The block's own static drop is 1.27% on VDD and 1.04% on VSS (run C3), with
+The block's own static drop is 1.27% on VDD and 1.04% on VSS (run S7), with
 every M9 pin an ideal supply and the SRAMs at the specification's assumed
 power. The specification allows 2% per rail for the whole chain from the
 supply, and the parent's drop up to the block's pins adds to the block's own.
@@ -107,7 +106,7 @@ The parent's grid must therefore drop at most 0.73% on VDD and 0.96% on VSS
 at the M9 pins, which is 5.1 mV and 6.7 mV of the 0.70 V at which the drop
 was analysed.
 
-.. table:: Power on the bench's workload run, TT corner (estimate, run C3)
+.. table:: Power on the bench's workload run, TT corner (estimate, run S7)
    :widths: 50 20 30
 
    ==========================================  =========  ==============================
@@ -136,14 +135,14 @@ uncertainty of 30 ps for setup and 8 ps for hold, and 5% OCV at both
 corners. Your clock's jitter must fit within those uncertainties. The
 constraints drive ``clk``, like every input, from a ``BUFx4_ASAP7_75t_L``, so
 the transition at the pin must be no slower than that cell gives into the
-pin's load, 40 ps at SS and 20 ps at FF (run C3).
+pin's load, 40 ps at SS and 20 ps at FF (run S7).
 
 Inside the block, one tree of LVT buffers runs from ``clk`` to every register
 and clock gate. Each SRAM is clocked 55 to 73 ps at SS (30 to 43 ps at FF)
 ahead of the mean of the registers (specification, Floorplan and clocking,
 Clock tree).
 
-.. table:: Clock insertion delay from ``clk`` to the registers (run C3)
+.. table:: Clock insertion delay from ``clk`` to the registers (run S7)
    :widths: 52 24 24
 
    ==================================================  ===========  ===========
@@ -174,20 +173,20 @@ constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input, 10 fF on each
 ``e_stream`` pin and 5 fF on each ``scan_out`` pin. Hold ``scan_en`` low in
 functional mode. In scan shift every port has 2.0 ns outside the block.
 
-.. table:: Port timing in functional mode, from the Liberty views of run C3
+.. table:: Port timing in functional mode, from the Liberty views of run S7
    :widths: 20 12 17 17 17 17
 
    ======================  ========  ============  ============  ============  ============
    Inputs                  Budget    Setup, SS     Margin, SS    Hold, FF      Margin, FF
                            outside   (ps)          (ps)          (ps)          (ps)
    ======================  ========  ============  ============  ============  ============
-   ``w_stream[23:0]``      380 ps    -45.0         271.9         104.6         24.1
-   ``rst_n``               450 ps    -53.5         210.4         106.6         22.1
-   ``scan_en``             450 ps    133.2         23.8          89.3          39.4
-   ``scan_in[7:0]``        450 ps    -4.9          161.9         100.1         28.6
+   ``w_stream[23:0]``      380 ps    -45.0         271.1         104.6         24.1
+   ``rst_n``               450 ps    -53.5         209.6         106.6         22.1
+   ``scan_en``             450 ps    133.2         23.0          89.3          39.4
+   ``scan_in[7:0]``        450 ps    -4.9          161.1         100.1         28.6
    ======================  ========  ============  ============  ============  ============
 
-.. table:: Output timing in functional mode, from the Liberty views of run C3
+.. table:: Output timing in functional mode, from the Liberty views of run S7
    :widths: 20 12 17 17 17 17
 
    ======================  ========  ============  ============  ============  ============
@@ -195,15 +194,15 @@ functional mode. In scan shift every port has 2.0 ns outside the block.
                            outside   output, max   (ps)          output, min   (ps)
                                      SS (ps)                     FF (ps)
    ======================  ========  ============  ============  ============  ============
-   ``e_stream[23:0]``      450 ps    462.6         238.4         210.0         65.3
-   ``scan_out[7:0]``       450 ps    464.2         236.8         214.2         69.5
+   ``e_stream[23:0]``      450 ps    462.6         239.2         210.0         65.3
+   ``scan_out[7:0]``       450 ps    464.2         237.6         214.2         69.5
    ======================  ========  ============  ============  ============  ============
 
 The arcs count from the ``clk`` pin at 20 ps transitions, with 10 fF on each
 ``e_stream`` pin and 5 fF on each ``scan_out`` pin, and include the
 insertion delay. The margins are what the budget leaves: the period less the
 30 ps uncertainty, the budget outside and the arc, counted from the clock of
-the reference register that the stand-alone SDC names (272.1 ps late at SS,
+the reference register that the stand-alone SDC names (272.8 ps late at SS,
 136.7 ps early at FF), and for hold the same against the 8 ps uncertainty.
 The Liberty views carry no OCV derate, so sign-off's port slacks lie a few ps
 below these margins. ``scan_en`` is held low in functional mode; its row
@@ -268,7 +267,7 @@ Scan
    Figure                        Value
    ============================  =================================================
    Chains                        8, from ``scan_in[n]`` to ``scan_out[n]``
-   Flip-flops                    9,365, with 1,170 or 1,171 in each chain (run C3)
+   Flip-flops                    9,365, with 1,170 or 1,171 in each chain (run S7)
    Shift clock                   5,000 ps (200 MHz)
    ``scan_en``                   high in shift, low in functional mode
    ============================  =================================================

@@ -213,3 +213,25 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 46,620
      - 7,164, 57.0%
      - s6-clean-record.rst
+   * - S7
+     - da3f116, clean checkout, ``make signoff`` (release 1.0)
+     - sign-off: PASS, own checks and hand-off pass
+     - +29.8
+     - 0
+     - +5.0 (FF)
+     - none
+     - 0 (deck)
+     - 46,620
+     - 7,164, 57.0%
+     - s7-release.rst
+   * - S8
+     - da3f116, layout of S7, ``signoff run --release``
+     - sign-off with release bars: PASS
+     - +29.8
+     - 0
+     - +5.0 (FF)
+     - none
+     - 0 (deck)
+     - 46,620
+     - 7,164, 57.0%
+     - s7-release.rst

@@ -18,7 +18,7 @@ STEPS = [
     ("broken RTL copies fail the design-review cases", "make review-faults"),
     ("flow to detailed placement", "make place"),
     ("floorplan and scan targets", "make check-floorplan"),
-    ("floorplan check fails on a turned macro", "make check-floorplan-fails"),
+    ("floorplan check fails on a turned macro and a moved scan column", "make check-floorplan-fails"),
     ("early sign-off on netlist and placed layout", "make early"),
     ("equivalence of the placed netlist with the RTL", "make equivalence"),
 ]
