@@ -22,8 +22,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/scripts/layer_rc.tcl
 
 # Floorplan
+# The outline was fixed at the RTL freeze of release 1.0 (commit 11dba70), where the synthesized
+# cells and the macros filled 54% of the core. It is sized from that cell area, so that later
+# netlists keep the same die and a chip can take them in place of 1.0.
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/scripts/outline.tcl
 export FLOORPLAN_UTILIZATION = 54
+export FROZEN_CELL_AREA = 6204.3
 export FLOORPLAN_ASPECT = 2
 export FLOORPLAN_MARGIN = 1.08
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/scripts/pins.tcl

@@ -121,13 +121,15 @@ def check_outline(checker, die, core_margin):
     return (die[0] + core_margin, die[1] + core_margin, die[2] - core_margin, die[3] - core_margin)
 
 
-def check_utilization(checker, core, components, sizes, synth_area):
+def check_utilization(checker, core, components, sizes, synth_area, frozen_area):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values() if sizes[m][2] == "BLOCK")
-    utilization = 100.0 * (synth_area + macro_area) / core_area
+    utilization = 100.0 * (frozen_area + macro_area) / core_area
     checker.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"utilization at the floorplan {utilization:.1f}% of the core "
-                  f"(cells {synth_area:.0f} um2, macros {macro_area:.0f} um2; target {UTILIZATION}%)")
+                  f"outline sized at the RTL freeze to {utilization:.1f}% of the core "
+                  f"(frozen cells {frozen_area:.0f} um2, macros {macro_area:.0f} um2; target {UTILIZATION}%)")
+    print(f"info  starting utilization of this netlist {100.0 * (synth_area + macro_area) / core_area:.1f}% "
+          f"(synthesized cells {synth_area:.0f} um2)")
     cell_area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values()
                     if sizes.get(m, (0, 0, "BLOCK"))[2] == "CORE")
     print(f"info  utilization after placement {100.0 * (cell_area + macro_area) / core_area:.1f}%, "
@@ -316,7 +318,8 @@ def main():
         return 1
 
     core = check_outline(checker, die, float(settings["FLOORPLAN_MARGIN"]))
-    check_utilization(checker, core, components, sizes, netlist_area(args.netlist, sizes))
+    check_utilization(checker, core, components, sizes, netlist_area(args.netlist, sizes),
+                      float(settings["FROZEN_CELL_AREA"]))
     check_macros(checker, components, sizes, die, core)
     check_keepouts(checker, components, sizes, float(settings["MACRO_ROWS_HALO_X"]))
     check_pins(checker, pins, die)

@@ -49,11 +49,14 @@ def main():
             continue
         area[group or "cells"] += sizes[master][0] * sizes[master][1]
         cells += group is None
-    synth_area = netlist_area(args.netlist, sizes)
-    utilization = 100.0 * (synth_area + area["BLOCK"]) / core_area
+    frozen_area = float(settings["FROZEN_CELL_AREA"])
+    utilization = 100.0 * (frozen_area + area["BLOCK"]) / core_area
     checker.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"utilization at the floorplan {utilization:.1f}% of the core "
-                  f"(synthesized cells {synth_area:.0f} um2, macros {area['BLOCK']:.0f} um2; target {UTILIZATION}%)")
+                  f"outline sized at the RTL freeze to {utilization:.1f}% of the core "
+                  f"(frozen cells {frozen_area:.0f} um2, macros {area['BLOCK']:.0f} um2; target {UTILIZATION}%)")
+    synth_area = netlist_area(args.netlist, sizes)
+    print(f"info  starting utilization of this netlist {100.0 * (synth_area + area['BLOCK']) / core_area:.1f}% "
+          f"(synthesized cells {synth_area:.0f} um2)")
     print(f"info  utilization in this DEF {100.0 * sum(area.values()) / core_area:.1f}% of the core "
           f"(cells {area['cells']:.0f} um2, taps {area['taps']:.0f} um2, macros {area['BLOCK']:.0f} um2; "
           "no fill or decap)")
