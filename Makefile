@@ -28,7 +28,7 @@ $(BUILD)/synth.sha: FORCE
 $(BUILD)/floorplan.sha: $(BUILD)/synth.sha FORCE
 	@$(STAMP) $@ $< $(FLOW_SDC) $(FUNC_SDC) flow/config.mk tools/tools.mk \
 	  scripts/outline.tcl scripts/floorplan_geometry.tcl scripts/pins.tcl scripts/scan_swap.tcl \
-	  scripts/macros.tcl scripts/check_macros.tcl scripts/post_macro_place.tcl scripts/unit_regions.tcl scripts/pdn.tcl scripts/check_supplies.tcl scripts/layer_rc.tcl
+	  scripts/macros.tcl scripts/check_macros.tcl scripts/pdn.tcl scripts/check_supplies.tcl scripts/layer_rc.tcl
 
 $(BUILD)/place.sha: $(BUILD)/floorplan.sha FORCE
 	@$(STAMP) $@ $< scripts/check_constraints.tcl scripts/post_global_place.tcl scripts/slices.tcl \

@@ -41,7 +41,7 @@ export SCAN_CHAINS = 8
 # Each line-buffer channel holds its pair's read registers, write-back merge, address drivers
 # and hold buffers.
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/scripts/macros.tcl
-export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/scripts/post_macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/scripts/check_macros.tcl
 export LINEBUF_CHANNEL = 10.8
 
 # Taps and keep-outs

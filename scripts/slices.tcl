@@ -248,6 +248,9 @@ for {set band 0} {$band < $bands} {incr band} {
 }
 close $sites
 
-# Let the other cells follow the fixed registers
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+# Place the other cells again around the fixed registers
+# The first placement did not know the slice sites. Refined from it incrementally, the
+# classifier stayed about 100 um west of the row sums and kernel tables that it joins, and the
+# patch in the south band (runs/r4-unit-regions.rst); placed anew, every unit finds the slices.
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "Slices: $count registers fixed, sites in $::env(SLICE_SITES)"
