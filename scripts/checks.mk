@@ -164,6 +164,21 @@ own-outline-fails: $(CHECK_DEF)
 	! $(OUTLINE_CHECK) $(BAD)/pins.def > $(BAD)/outline.log
 	grep -E "FAIL  e_stream in bit order" $(BAD)/outline.log
 
+# Kernel tables of release 1.0 (TAPS 12) on the present RTL, and a wrong expected pixel that must fail
+.PHONY: table-compat table-compat-fails
+table-compat:
+	mkdir -p $(CHECKS)
+	$(call run_logged,python3 scripts/table_compat.py --taps 12 --out $(CHECKS)/table_compat \
+	  --simulate '$(call simulate,{files},rmsc_tb,{plusargs})',$(CHECKS)/table_compat.log)
+	grep -q "^TABLE COMPAT PASS" $(CHECKS)/table_compat.log
+
+table-compat-fails:
+	mkdir -p $(CHECKS)
+	! python3 scripts/table_compat.py --taps 12 --out $(CHECKS)/table_compat_bad --cases flat --broken \
+	  --simulate '$(call simulate,{files},rmsc_tb,{plusargs})' > $(CHECKS)/table_compat_bad.log 2>&1
+	grep "^FAIL  flat" $(CHECKS)/table_compat_bad.log
+	grep "^TABLE COMPAT FAIL" $(CHECKS)/table_compat_bad.log
+
 # Broken copies of the RTL, each of which must fail its design-review case
 # The frozen RTL runs first, with the PDAF port check of design review R15 bound to it.
 review-faults:

@@ -16,6 +16,8 @@ STEPS = [
     ("lock, design, bench, coverage and mutants",
      "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8"),
     ("broken RTL copies fail the design-review cases", "make review-faults"),
+    ("kernel tables of release 1.0 match on the present RTL", "make table-compat"),
+    ("a wrong expected pixel fails the table check", "make table-compat-fails"),
     ("flow to detailed placement", "make place"),
     ("floorplan and scan targets", "make check-floorplan"),
     ("floorplan check fails on a turned macro and a moved scan column", "make check-floorplan-fails"),
