@@ -17,7 +17,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 STAMP := python3 scripts/stamp.py
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-fails equivalence picture clean FORCE
-.PHONY: cts grt route final layout clock-report hold-report routed-picture floorplan-picture pin-table
+.PHONY: cts grt route final layout clock-report hold-report routed-picture floorplan-picture pin-table unit-report
 all: place check-floorplan early equivalence picture
 layout: final own-slices clock-report routed-picture
 
@@ -127,6 +127,13 @@ endef
 floorplan-picture: $(BUILD)/floorplan.png
 $(BUILD)/floorplan.png: $(BUILD)/final.done scripts/floorplan_picture.py
 	$(call run_floorplan_picture,$(ORFS_RESULTS)/6_final.def,$@)
+
+# Unit places, the registers that pull them and the wire by unit, on the routed layout
+unit-report: $(BUILD)/units.rpt
+$(BUILD)/units.rpt: $(BUILD)/final.done scripts/report_units.py
+	$(PICTURE_PYTHON) scripts/report_units.py --def $(ORFS_RESULTS)/6_final.def --lef $(PICTURE_LEFS) > $@ 2>&1 \
+	  || (tail $@; exit 1)
+	grep -E "^(unit|wire total)" $@
 
 # Pin table of the routed layout
 pin-table: $(BUILD)/pins.rst
