@@ -2,7 +2,7 @@
 package rmsc_pkg;
 
   // Taps per output pixel (12 to 16)
-  parameter int TAPS = 12;
+  parameter int TAPS = 14;
 
   localparam int PIXEL_BITS = 10;
   localparam int BEATS_PER_ROW = 512;
