@@ -25,7 +25,7 @@ SCAN_BENCH := tb/rmsc_scan_enable_monitor.sv tb/rmsc_scan_tb.sv
 RESET_X_BENCH := tb/rmsc_reset_x_tb.sv
 FLOP_PATTERN := ^ *(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_
 
-OWN_CHECKS := own-scan-shift own-floorplan own-reset-x own-vt own-slices own-outline
+OWN_CHECKS := own-scan-shift own-floorplan own-reset-x own-vt own-slices own-outline own-footprint
 .PHONY: review-faults own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
   own-reset-x-rtl own-reset-x-netlist
 
@@ -107,6 +107,13 @@ own-outline: $(CHECK_DEF)
 	mkdir -p $(CHECK_RUN)
 	$(call run_logged,$(OUTLINE_CHECK) $<,$(CHECK_RUN)/outline.log)
 
+# Footprint against release 1.0: outline, every pin shape and layer, macro places
+# runs/footprint-1.0.txt is written by scripts/footprint.py from the DEF of run S7.
+FOOTPRINT_REFERENCE := runs/footprint-1.0.txt
+own-footprint: $(CHECK_DEF)
+	mkdir -p $(CHECK_RUN)
+	$(call run_logged,python3 scripts/footprint.py --def $< --reference $(FOOTPRINT_REFERENCE),$(CHECK_RUN)/footprint.log)
+
 # Show every check failing on a bad copy of its input
 own-checks-fail: $(addsuffix -fails,$(OWN_CHECKS))
 	@echo "OWN CHECKS FAIL ON EVERY BAD INPUT"
@@ -163,6 +170,12 @@ own-outline-fails: $(CHECK_DEF)
 	sed -E '$(SWAP_PINS)' $< > $(BAD)/pins.def
 	! $(OUTLINE_CHECK) $(BAD)/pins.def > $(BAD)/outline.log
 	grep -E "FAIL  e_stream in bit order" $(BAD)/outline.log
+
+own-footprint-fails: $(CHECK_DEF)
+	mkdir -p $(BAD)
+	sed -E '$(SWAP_PINS)' $< > $(BAD)/footprint_pins.def
+	! python3 scripts/footprint.py --def $(BAD)/footprint_pins.def --reference $(FOOTPRINT_REFERENCE) > $(BAD)/footprint.log
+	grep -E "FAIL  pin: 2 of 69" $(BAD)/footprint.log
 
 # Kernel tables of release 1.0 (TAPS 12) on the present RTL, and a wrong expected pixel that must fail
 .PHONY: table-compat table-compat-fails
