@@ -105,7 +105,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Repair after detailed routing
 # Aim 8 ps past zero at hold, since sign-off's extraction read internal paths up to 1.4 ps
 # worse than the router's (run C1), and an aim of 7 ps left exactly 5.0 ps at sign-off (C3).
+# A second pass aims data ends, not scan links, at 12 ps: a path across two clock branches
+# read 3.7 ps worse at sign-off (run S9, +4.4 ps).
 export ECO_HOLD_MARGIN = 8
+export ECO_DATA_HOLD_MARGIN = 12
 export ECO_SETUP_MARGIN = 25
 
 # Final report
