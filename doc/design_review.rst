@@ -85,8 +85,11 @@ RTL that fails it (``make review-faults``, ``scripts/review_faults.py``).
      - medium
      - The specification requires weights ``TAPS`` to 15 to be zero and the
        first ``TAPS`` to sum to 128.
-     - Bench run ``flat`` at the chosen ``TAPS``; model self-test at 12 taps.
-     - bench run ``flat`` passes at 12 taps; model self-test passes
+     - Bench run ``flat`` at the chosen ``TAPS``; model self-test at 12 taps;
+       tables written for 12 taps on the RTL at 14 (``make table-compat``).
+     - bench run ``flat`` passes at 12 taps (release 1.0) and at 14 (release
+       1.1); model self-test passes; four cases with 12-tap tables match on the
+       14-tap RTL, and a wrong expected pixel fails
    * - R9
      - Only M6 runs west to east over the line-buffer SRAMs, and all their
        nets would cross the easternmost one.

@@ -52,6 +52,26 @@ Parameter ``TAPS``
 statement of work allows 12 to 16. It changes the tap-select muxes, the tap
 pipeline and the multiply-accumulates, and nothing else.
 
+Release 1.1 has ``TAPS`` = 14 (release 1.0 had 12). The value was taken from
+routed trial layouts on the outline of release 1.0 as the one whose placed
+cell count lies nearest the planned 50,000 (runs/t1-taps-trials.rst):
+
+.. table:: Trial layouts by ``TAPS``
+   :widths: 25 25 25 25
+
+   ========  ============  ===========  ===========
+   ``TAPS``  Placed cells  From 50,000  WNS at SS
+   ========  ============  ===========  ===========
+   13        48,130        -1,870       +47.3 ps
+   14        49,899        -101         +33.7 ps
+   15        50,665        +665         -26.9 ps
+   16        52,035        +2,035       +40.8 ps
+   ========  ============  ===========  ===========
+
+A kernel table written for a smaller ``TAPS`` gives the same output at a
+larger one, because its extra weights are zero and the taps of the smaller
+``TAPS`` are the first of the larger (see Taps).
+
 Coordinates
 ===========
 
@@ -553,13 +573,16 @@ Bit slices
 
 ``scripts/slices.tcl`` places the window registers, the column and row sum
 registers and the interpolator tap pipeline in 24 bands at mid-height after
-global placement. Band ``k`` holds every register bit that port bit ``k``
+a first global placement. Band ``k`` holds every register bit that port bit ``k``
 carries: pixel bit ``n`` of column parity or lane ``p`` goes to band
 ``10p + n``, and bit ``k`` of a sum to band ``k`` (bits above 23 to band 23).
 Within the bands, pipeline stages run west to east from the line-buffer SRAMs
 towards the east port. The script writes the chosen sites to
 ``3_slices.tsv`` in the flow's results and fixes the registers; every one must
-end within 1 um of its site.
+end within 1 um of its site. All other cells are then placed again from the
+start around the fixed registers. Refined from the first placement instead,
+the classifier stayed about 100 um west of the row sums and kernel tables that
+it joins (runs/r4-unit-regions.rst).
 
 Power grid
 ----------
@@ -625,24 +648,31 @@ functional traffic.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 11dba70, with ``TAPS`` = 12. At that point the
-bench covers 100% of the RTL's lines and branches, and it catches 29 of 30
-mutants over all modules and 18 of 20 in control logic. The outline is fixed
-with it:
+The RTL of release 1.1 is frozen at commit 3c2b4e8, with ``TAPS`` = 14. At
+that point the bench covers 100% of the RTL's lines and branches, and it
+catches 29 of 30 mutants over all modules and 18 of 20 in control logic.
+
+The outline was fixed at the freeze of release 1.0 (commit 11dba70, ``TAPS`` =
+12), sized so that that netlist's standard cells and the macros filled 54% of
+the core, and release 1.1 keeps it, with the pins and macros of 1.0, so that a
+chip that placed 1.0 can take 1.1 unchanged. ``scripts/outline.tcl`` sizes the
+die from the frozen cell area (``FROZEN_CELL_AREA`` in the flow settings):
 
 .. table:: Frozen outline
    :widths: 50 50
 
-   ===================================  ===================
-   Figure                               Value
-   ===================================  ===================
-   Standard-cell area (synthesized)     6,204.3 um2
-   Macro area                           13,304.7 um2
-   Die, width by height                 272.160 x 136.080 um
-   Die area                             37,035.5 um2
-   Core (1.08 um inset)                 270.000 x 133.920 um
-   Utilization at the floorplan         54.0%
-   ===================================  ===================
+   ===========================================  ====================
+   Figure                                       Value
+   ===========================================  ====================
+   Standard-cell area at the freeze of 1.0      6,204.3 um2
+   Macro area                                   13,304.7 um2
+   Die, width by height                         272.160 x 136.080 um
+   Die area                                     37,035.5 um2
+   Core (1.08 um inset)                         270.000 x 133.920 um
+   Utilization at the floorplan, 1.0            54.0%
+   Standard-cell area synthesized at 14 taps    6,622.7 um2
+   Starting utilization, 1.1                    55.1%
+   ===========================================  ====================
 
 A later change of the RTL needs a reason from a report, a review or a failing
 test.

@@ -235,3 +235,157 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 46,620
      - 7,164, 57.0%
      - s7-release.rst
+   * - T14N
+     - 156dd51 with ``TAPS`` 14, incremental placement after the slices
+     - GDS
+     - +32.0
+     - 0
+     - +8.2 (FF)
+     - none (945 tracks over adjusted capacity)
+     - 0
+     - 49,684
+     - 7,638, 58.3%
+     - r4-unit-regions.rst
+   * - T16N
+     - 156dd51 with ``TAPS`` 16
+     - GDS
+     - +42.8
+     - 0
+     - +8.0 (FF)
+     - none (514)
+     - 0
+     - 53,245
+     - 8,126, 59.7%
+     - r4-unit-regions.rst
+   * - T13R
+     - 6f91c3a (regions) with ``TAPS`` 13
+     - GDS
+     - +45.3
+     - 0
+     - +8.2 (FF)
+     - none (947)
+     - 0
+     - 48,398
+     - 7,446, 57.8%
+     - t1-taps-trials.rst
+   * - T14R
+     - 6f91c3a with ``TAPS`` 14
+     - GDS
+     - +40.4
+     - 0
+     - +8.2 (FF)
+     - none (1,147)
+     - 0
+     - 50,460
+     - 7,713, 58.5%
+     - r4-unit-regions.rst
+   * - T15R
+     - 6f91c3a with ``TAPS`` 15
+     - GDS
+     - +45.3
+     - 0
+     - +8.1 (FF)
+     - none (1,169)
+     - 0
+     - 52,012
+     - 7,963, 59.2%
+     - t1-taps-trials.rst
+   * - T16R
+     - 6f91c3a with ``TAPS`` 16
+     - GDS
+     - +48.6
+     - 0
+     - +8.1 (FF)
+     - none (533)
+     - 0
+     - 53,576
+     - 8,150, 59.7%
+     - r4-unit-regions.rst
+   * - T14C
+     - 6f91c3a with ``TAPS`` 14 and the classifier's region only (scratch build)
+     - GDS
+     - +41.2
+     - 0
+     - +8.1 (FF)
+     - none (732)
+     - 0
+     - 51,392
+     - 7,764, 58.7%
+     - r4-unit-regions.rst
+   * - T13
+     - 8f8248d (placement anew after the slices) with ``TAPS`` 13
+     - GDS
+     - +47.3
+     - 0
+     - +8.2 (FF)
+     - none (272)
+     - 0
+     - 48,130
+     - 7,444, 57.8%
+     - t1-taps-trials.rst
+   * - T14
+     - 3c2b4e8, ``TAPS`` 14
+     - GDS
+     - +33.7
+     - 0
+     - +8.1 (FF)
+     - none (726)
+     - 0
+     - 49,899
+     - 7,661, 58.4%
+     - t1-taps-trials.rst
+   * - T15
+     - 8f8248d with ``TAPS`` 15
+     - GDS; setup missed
+     - -26.9
+     - -82.5
+     - +8.2 (FF)
+     - none (521)
+     - 0
+     - 50,665
+     - 7,824, 58.8%
+     - t1-taps-trials.rst
+   * - T16
+     - 8f8248d with ``TAPS`` 16
+     - GDS
+     - +40.8
+     - 0
+     - +8.1 (FF)
+     - none (507)
+     - 0
+     - 52,035
+     - 8,059, 59.5%
+     - t1-taps-trials.rst
+   * - S9
+     - 007c2d3, ``make signoff`` in the working clone
+     - sign-off: FAIL on record only (figures of 1.0); hold +4.4 ps
+     - +40.4
+     - 0
+     - +4.4 (FF)
+     - none
+     - 0 (deck)
+     - 49,899
+     - 7,661, 58.4%
+     - s9-hold-aim.rst
+   * - H12
+     - 007c2d3 with a routed hold aim of 12 ps (scratch build)
+     - GDS; sign-off slack
+     - +40.3
+     - 0
+     - +8.4 (FF)
+     - none
+     - 0
+     - 50,629
+     - 7,703, 58.5%
+     - s9-hold-aim.rst
+   * - HD
+     - 904be65 flow, second routed pass for data ends (scratch build)
+     - GDS; sign-off slack
+     - +40.4
+     - 0
+     - +7.7 (FF)
+     - none
+     - 0
+     - 50,539
+     - 7,698, 58.5%
+     - s9-hold-aim.rst
