@@ -116,7 +116,9 @@ RTL that fails it (``make review-faults``, ``scripts/review_faults.py``).
        hold buffers by class (``make hold-report``).
      - run R2: 5,973 hold buffers (about 3,500 on scan links); run S5: 4,701
        (2,791 on scan links, 633 on SRAM inputs); run S7: 378 (17 on scan
-       links, 42 on SRAM inputs) and 46,620 placed cells; see runs/
+       links, 42 on SRAM inputs) and 46,620 placed cells; run S10 at 14 taps:
+       1,086 (16 on scan links, 109 on SRAM inputs) and 50,539 placed cells;
+       see runs/
    * - R12
      - Turned by 90 degrees along the north edge, as the plan allows,
        ``u_cs`` (``fakeram_256x128``) has no pin that the router can reach

@@ -7,10 +7,13 @@ Tetra2 stripes from the stripe sequencer into Bayer pixels for the packer. It
 has one clock, ``clk``, at 1.1 GHz (909 ps). It takes two pixels in every
 cycle on the west edge and gives out two Bayer pixels per cycle on the east
 edge, 21 cycles after the beat that completes their window. It holds ten SRAM
-macros and 46,620 standard cells. The function is in the specification
-and the beat, packet and register formats in the interface description.
-Figures in this guide come from run S7, the sign-off of release 1.0 on a
-clean checkout, and from the views that it built (runs/index.rst).
+macros and 50,539 standard cells, with 14 taps per output pixel. The
+function is in the specification and the beat, packet and register formats
+in the interface description. This guide describes release 1.1. Its figures
+come from run S10, the sign-off of commit 904be65 on a clean checkout, and
+from the views that it built; run S11 rebuilt the same layout from the
+release commit (runs/index.rst). Release 1.0 fits the same footprint, and the
+last section lists what changed.
 
 Hand-off views
 ==============
@@ -98,31 +101,31 @@ M9 straps, 1.6 um wide, which run north to south across the block every
 straps run west to east and end inside the core. Feed the M9 straps from the parent's grid at the north edge, the south edge
 or both, at the positions in the table of supply pins.
 
-The block's own static drop is 1.27% on VDD and 1.04% on VSS (run S7), with
+The block's own static drop is 1.27% on VDD and 1.03% on VSS (run S10), with
 every M9 pin an ideal supply and the SRAMs at the specification's assumed
 power. The specification allows 2% per rail for the whole chain from the
 supply, and the parent's drop up to the block's pins adds to the block's own.
-The parent's grid must therefore drop at most 0.73% on VDD and 0.96% on VSS
-at the M9 pins, which is 5.1 mV and 6.7 mV of the 0.70 V at which the drop
+The parent's grid must therefore drop at most 0.73% on VDD and 0.97% on VSS
+at the M9 pins, which is 5.1 mV and 6.8 mV of the 0.70 V at which the drop
 was analysed.
 
-.. table:: Power on the bench's workload run, TT corner (estimate, run S7)
+.. table:: Power on the bench's workload run, TT corner (estimate, run S10)
    :widths: 50 20 30
 
    ==========================================  =========  ==============================
    Part                                        Power      Source
    ==========================================  =========  ==============================
-   Registers                                   10.4 mW    sign-off power report
-   Logic                                       7.6 mW     sign-off power report
-   Clock tree                                  3.7 mW     sign-off power report
+   Registers                                   10.7 mW    sign-off power report
+   Logic                                       7.5 mW     sign-off power report
+   Clock tree                                  4.2 mW     sign-off power report
    SRAMs at the specification's figures        16.3 mW    7 x 2.0, 2 x 1.0, 1 x 0.3 mW
-   Added by the SRAMs' typical models          31.4 mW    sign-off power report
-   SRAMs together                              47.7 mW    sign-off power report
-   Total                                       69.4 mW    sign-off power report
+   Added by the SRAMs' typical models          31.5 mW    sign-off power report
+   SRAMs together                              47.8 mW    sign-off power report
+   Total                                       70.2 mW    sign-off power report
    ==========================================  =========  ==============================
 
-Leakage is 1.4 mW of the total at TT, and the Liberty views give 2.0 mW at SS
-and 1.3 mW at FF. Every figure of this table is an estimate, because the SRAM part uses the
+Leakage is 1.4 mW of the total at TT, and the Liberty views give 2.1 mW at SS
+and 1.4 mW at FF. Every figure of this table is an estimate, because the SRAM part uses the
 specification's assumed figures on top of models that exist only at the
 typical corner.
 
@@ -135,24 +138,24 @@ uncertainty of 30 ps for setup and 8 ps for hold, and 5% OCV at both
 corners. Your clock's jitter must fit within those uncertainties. The
 constraints drive ``clk``, like every input, from a ``BUFx4_ASAP7_75t_L``, so
 the transition at the pin must be no slower than that cell gives into the
-pin's load, 40 ps at SS and 20 ps at FF (run S7).
+pin's load, 36 ps at SS and 19 ps at FF (run S10).
 
 Inside the block, one tree of LVT buffers runs from ``clk`` to every register
-and clock gate. Each SRAM is clocked 55 to 73 ps at SS (30 to 43 ps at FF)
+and clock gate. Each SRAM is clocked 51 to 58 ps at SS (28 to 34 ps at FF)
 ahead of the mean of the registers (specification, Floorplan and clocking,
 Clock tree).
 
-.. table:: Clock insertion delay from ``clk`` to the registers (run S7)
+.. table:: Clock insertion delay from ``clk`` to the registers (run S10)
    :widths: 52 24 24
 
    ==================================================  ===========  ===========
    Figure                                              SS           FF
    ==================================================  ===========  ===========
-   Mean, midway between early and late arrival         253.4 ps     146.9 ps
-   Late arrival, earliest to latest register           257.3 ps to  147.6 ps to
-                                                       283.6 ps     167.5 ps
-   In the Liberty view, shortest to longest            169.1 ps to  101.2 ps to
-                                                       252.8 ps     154.2 ps
+   Mean, midway between early and late arrival         252.6 ps     146.5 ps
+   Late arrival, earliest to latest register           260.7 ps to  144.7 ps to
+                                                       285.6 ps     168.1 ps
+   In the Liberty view, shortest to longest            182.4 ps to  109.9 ps to
+                                                       256.1 ps     155.3 ps
    ==================================================  ===========  ===========
 
 The late arrivals carry the 5% derate of the constraints, and the Liberty
@@ -173,20 +176,20 @@ constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input, 10 fF on each
 ``e_stream`` pin and 5 fF on each ``scan_out`` pin. Hold ``scan_en`` low in
 functional mode. In scan shift every port has 2.0 ns outside the block.
 
-.. table:: Port timing in functional mode, from the Liberty views of run S7
+.. table:: Port timing in functional mode, from the Liberty views of run S10
    :widths: 20 12 17 17 17 17
 
    ======================  ========  ============  ============  ============  ============
    Inputs                  Budget    Setup, SS     Margin, SS    Hold, FF      Margin, FF
                            outside   (ps)          (ps)          (ps)          (ps)
    ======================  ========  ============  ============  ============  ============
-   ``w_stream[23:0]``      380 ps    -45.0         271.1         104.6         24.1
-   ``rst_n``               450 ps    -53.5         209.6         106.6         22.1
-   ``scan_en``             450 ps    133.2         23.0          89.3          39.4
-   ``scan_in[7:0]``        450 ps    -4.9          161.1         100.1         28.6
+   ``w_stream[23:0]``      380 ps    -60.5         287.2         107.1         21.3
+   ``rst_n``               450 ps    -94.9         251.6         103.0         25.4
+   ``scan_en``             450 ps    119.5         37.2          114.1         14.2
+   ``scan_in[7:0]``        450 ps    0.3           156.3         93.7          34.7
    ======================  ========  ============  ============  ============  ============
 
-.. table:: Output timing in functional mode, from the Liberty views of run S7
+.. table:: Output timing in functional mode, from the Liberty views of run S10
    :widths: 20 12 17 17 17 17
 
    ======================  ========  ============  ============  ============  ============
@@ -194,16 +197,16 @@ functional mode. In scan shift every port has 2.0 ns outside the block.
                            outside   output, max   (ps)          output, min   (ps)
                                      SS (ps)                     FF (ps)
    ======================  ========  ============  ============  ============  ============
-   ``e_stream[23:0]``      450 ps    462.6         239.2         210.0         65.3
-   ``scan_out[7:0]``       450 ps    464.2         237.6         214.2         69.5
+   ``e_stream[23:0]``      450 ps    423.3         278.1         206.1         61.7
+   ``scan_out[7:0]``       450 ps    477.7         223.7         224.3         80.0
    ======================  ========  ============  ============  ============  ============
 
 The arcs count from the ``clk`` pin at 20 ps transitions, with 10 fF on each
 ``e_stream`` pin and 5 fF on each ``scan_out`` pin, and include the
 insertion delay. The margins are what the budget leaves: the period less the
 30 ps uncertainty, the budget outside and the arc, counted from the clock of
-the reference register that the stand-alone SDC names (272.8 ps late at SS,
-136.7 ps early at FF), and for hold the same against the 8 ps uncertainty.
+the reference register that the stand-alone SDC names (272.3 ps late at SS,
+136.4 ps early at FF), and for hold the same against the 8 ps uncertainty.
 The Liberty views carry no OCV derate, so sign-off's port slacks lie a few ps
 below these margins. ``scan_en`` is held low in functional mode; its row
 times the clock gates' test enable.
@@ -267,7 +270,7 @@ Scan
    Figure                        Value
    ============================  =================================================
    Chains                        8, from ``scan_in[n]`` to ``scan_out[n]``
-   Flip-flops                    9,365, with 1,170 or 1,171 in each chain (run S7)
+   Flip-flops                    9,920, with 1,240 in each chain (run S10)
    Shift clock                   5,000 ps (200 MHz)
    ``scan_en``                   high in shift, low in functional mode
    ============================  =================================================
@@ -282,3 +285,46 @@ Shifting cannot write the tables, because each SRAM's enable is held low while
 register with test data. Before functional traffic after scan, set
 ``scan_en`` low, reset the block and load both tables and the registers as
 after power-up.
+
+Changes from release 1.0
+========================
+
+Release 1.1 takes the place of release 1.0 without a change to your floorplan.
+The outline, every pin's position, shape and layer, the M9 supply pins and the
+macros' places and orientations are those of 1.0, which the own check
+``make own-footprint`` holds against ``runs/footprint-1.0.txt``, written from
+the layout of 1.0 (run S7). The ports, their formats and the latency of 21
+cycles are unchanged.
+
+.. table:: Release 1.0 against release 1.1
+   :widths: 40 30 30
+
+   ============================================  ==============  ==============
+   Figure                                        1.0 (run S7)    1.1 (run S10)
+   ============================================  ==============  ==============
+   ``TAPS``, taps per output pixel               12              14
+   Standard cells                                46,620          50,539
+   Flip-flops                                    9,365           9,920
+   Setup slack at SS, hold slack at FF           +29.8, +5.0 ps  +40.4, +7.7 ps
+   Mean clock insertion at SS, FF                253.4, 146.9    252.6, 146.5
+                                                 ps              ps
+   ``w_stream`` setup margin at SS               271.1 ps        287.2 ps
+   ``e_stream`` clock to output, max at SS       462.6 ps        423.3 ps
+   ``scan_en`` hold margin at FF                 39.4 ps         14.2 ps
+   Power at TT (estimate)                        69.4 mW         70.2 mW
+   Static drop, VDD and VSS                      1.27%, 1.04%    1.27%, 1.03%
+   ============================================  ==============  ==============
+
+Take every view anew: the GDS, netlists, SPEF and Liberty views change with the
+logic, and the stand-alone SDC with the tree. The LEF abstract keeps its pins
+and outline, and only its obstructions follow the new routing.
+
+Kernel tables written for 1.0 give exactly the same output on 1.1. They hold
+weights 12 to 15 at zero, and the two extra taps of 1.1 are the 13th and 14th
+nearest source pixels, so they add nothing. ``make table-compat``, which CI
+runs, writes four cases (``flat``, ``texture``, ``pdaf`` and ``workload``)
+with tables and expected outputs at 12 taps and runs the bench on the 14-tap
+RTL, and every east beat matches. A table written for 1.1 must hold weights
+14 and 15 at zero and weights 0 to 13 summing to 128 (specification, Kernel
+selection and Taps). Such a table gives other output on 1.0, which ignores
+weights 12 and 13, unless these are zero as well.

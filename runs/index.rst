@@ -389,3 +389,36 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 50,539
      - 7,698, 58.5%
      - s9-hold-aim.rst
+   * - S10
+     - 904be65, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - sign-off: PASS, record written
+     - +40.4
+     - 0
+     - +7.7 (FF)
+     - none
+     - 0 (deck)
+     - 50,539
+     - 7,698, 58.5%
+     - s10-release-1-1.rst
+   * - S11
+     - 3b16783, clean checkout, ``make signoff`` (release 1.1)
+     - sign-off: PASS, own checks and hand-off pass
+     - +40.4
+     - 0
+     - +7.7 (FF)
+     - none
+     - 0 (deck)
+     - 50,539
+     - 7,698, 58.5%
+     - s10-release-1-1.rst
+   * - S12
+     - 3b16783, layout of S11, ``signoff run --release``
+     - sign-off with release bars: PASS
+     - +40.4
+     - 0
+     - +7.7 (FF)
+     - none
+     - 0 (deck)
+     - 50,539
+     - 7,698, 58.5%
+     - s10-release-1-1.rst

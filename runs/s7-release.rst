@@ -75,4 +75,5 @@ which nothing may be open::
     SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its report.json marks the run as a release run, with no check left out.
-Commit da3f116 is therefore tagged ``v1.0``.
+Commit da3f116 is therefore release 1.0. Releases are named by their commits;
+the repository carries no tags.

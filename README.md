@@ -16,53 +16,78 @@ specification is [doc/spec.rst](doc/spec.rst), the port-level description
 by the unit that they belong to. Synthesis leaves most gates without their
 unit's name, so each such gate takes the unit of the cells it connects to.*
 
+## Releases
+
+Each release is named by its commit. The repository carries no tags.
+
+| Release | Commit | `TAPS` | Sign-off run | Release run | Verdict | Open at release |
+|---|---|---|---|---|---|---|
+| 1.0 | da3f116 | 12 | S7 | S8 | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS | hold at FF exactly +5.0 ps; 17 scan-link hold buffers; three `rmsc_ingress` mutants survive; power an estimate |
+| 1.1 | 3b16783 | 14 | S11 | S12 | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS | three `rmsc_ingress` mutants survive; power an estimate; 1,086 hold buffers |
+
+To rebuild a release, clone the repository, check out the release's commit
+and run `make signoff` with an empty `build/`. For release 1.0 that is
+`git checkout da3f116`, then `make signoff`, which rebuilds the 12-tap layout
+of runs S7 and S8 and its views.
+
 ## Status
 
-**Release 1.0** is commit da3f116, tagged `v1.0`. On a clean checkout of it,
-`make signoff` (run S7) ends in SIGNOFF PASS with 29 checks passed, the
-project's own checks pass and `make handoff` builds and reads back every
-hand-off view; `signoff run signoff/rmsc.toml --release` on the same layout
-(run S8) ends in `SIGNOFF PASS`. The RTL is frozen at commit 11dba70 with
-`TAPS` = 12, and the outline with it (specification, RTL freeze), which the
-locked limits hold as a goal on die area. Figures come from run S7 on commit
-da3f116 ([runs/s7-release.rst](runs/s7-release.rst),
+**Release 1.1** is commit 3b16783. On a clean checkout of it, `make signoff`
+(run S11) ends in SIGNOFF PASS with 29 checks passed, the project's own checks
+pass and `make handoff` builds and reads back every hand-off view;
+`signoff run signoff/rmsc.toml --release` on the same layout (run S12) ends in
+SIGNOFF PASS. The RTL is frozen at commit 3c2b4e8 with `TAPS` = 14, chosen
+from routed trials as the value whose cell count lies nearest the planned
+50,000 ([runs/t1-taps-trials.rst](runs/t1-taps-trials.rst)). The outline,
+pins and macros are those of release 1.0, so 1.1 drops into a chip that placed
+1.0 ([doc/integration.rst](doc/integration.rst), Changes from release 1.0).
+Figures come from run S10 on commit 904be65, whose layout run S11 rebuilt from
+the release commit ([runs/s10-release-1-1.rst](runs/s10-release-1-1.rst),
 [runs/index.rst](runs/index.rst)).
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench matches the model bit for bit | every east beat | 10 of 10 runs | S7 |
-| Sustained input rate | 2 pixels per clock | 2.0 | S7, run `workload` |
-| Latency, constant | at most 40 cycles | 21 in every run | S7 |
-| Coverage, lines and branches | 90% | 100%, 100% | S7 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | S7 |
-| Setup at SS, hold at FF, both modes | no negative slack | +29.8 ps, +5.0 ps | S7 |
-| Port skew, clock slew | 5% of period, 60 ps | 9.6 ps, 31.7 ps | S7 |
-| Gate-level bench, equivalence, RTL match | pass | pass | S7 |
-| DRC, LVS, routing | clean | pass, 0 router markers | S7 |
-| Static IR drop | 2% per rail | 1.27% VDD, 1.04% VSS | S7 |
-| Placed cells | about 50,000 | 46,620 | S7 |
-| Outline | 2:1 at 54%, 37,035 to 37,036 um2 | 272.16 x 136.08 um, 37,035.5 um2, 54.0% | S7 |
-| SLVT share | at most 28% | 10.9% | own check, S7 layout |
-| Bit slices | every register within 1 um | all 4,704 on their sites | own check, S7 layout |
-| Scan chains | eight, balanced, own columns | 1,170 to 1,171 flops, pass | own check, S7 layout |
-| Scan shift through eight chains | all flops, no SRAM enable | 9,365 flops, pass | own check, S7 layout |
-| Control outputs known after reset | four-state | pass (RTL and netlist) | own check, S7 layout |
+| Bench matches the model bit for bit | every east beat | 10 of 10 runs | S10 |
+| Sustained input rate | 2 pixels per clock | 2.0 | S10, run `workload` |
+| Latency, constant | at most 40 cycles | 21 in every run | S10 |
+| Coverage, lines and branches | 90% | 100%, 100% | S10 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | S10 |
+| Setup at SS, hold at FF, both modes | no negative slack | +40.4 ps, +7.7 ps | S10 |
+| Port skew, clock slew | 5% of period, 60 ps | 12.9 ps, 27.4 ps | S10 |
+| Gate-level bench, equivalence, RTL match | pass | pass | S10 |
+| DRC, LVS, routing | clean | pass, 0 router markers | S10 |
+| Static IR drop | 2% per rail | 1.27% VDD, 1.03% VSS | S10 |
+| Taps per kernel | 16 planned, 12 to 16 accepted | 14 | T13 to T16 |
+| Placed cells | about 50,000 | 50,539 | S10 |
+| Outline | 2:1, 54% at the freeze, 37,035 to 37,036 um2 | 272.16 x 136.08 um, 37,035.5 um2; 54.0% at the 1.0 freeze, 55.1% at 14 taps | S10 |
+| SLVT share | at most 28% | 13.4% | own check, S10 layout |
+| Bit slices | every register within 1 um | all 5,174 on their sites | own check, S10 layout |
+| Scan chains | eight, balanced, own columns | 1,240 flops each, pass | own check, S10 layout |
+| Scan shift through eight chains | all flops, no SRAM enable | 9,920 flops, pass | own check, S10 layout |
+| Control outputs known after reset | four-state | pass (RTL and netlist) | own check, S10 layout |
+| Footprint of release 1.0 | outline, pins, supply pins, macros | all 69 pins and 10 macros as in 1.0 | own check, S10 layout |
 
-The closure work after S5 fixed three figures at their causes in the layout
-scripts (records s5-hold-buffers.rst, c1-tree-and-scan-order.rst,
-c2-port-hold-setup.rst and c3-whole-signoff.rst): the scan chains are ordered
-by the clock tree after it is built, the SRAM clocks are balanced inside the
-tree behind lead chains, and every stage estimates wires from the extraction
-rules.
+Release 1.1 was held to the margins of release 1.0:
 
-| Figure | S5 | S7 |
+| Figure | 1.0 (S7) | 1.1 (S10) |
 |---|---|---|
-| Hold buffers, of them on scan links | 4,701, 2,791 | 378, 17 |
-| Hold at FF (sign-off) | +2.9 ps | +5.0 ps |
-| Setup at SS (sign-off) | +18.9 ps | +29.8 ps |
-| Register clock spread at SS, FF | 62.1 ps, 38.0 ps | 26.2 ps, 19.9 ps |
-| SRAM clocks ahead of the register mean at SS | 21 to 78 ps | 55 to 73 ps |
-| Clock buffers, placed cells | 537, 50,777 | 469, 46,620 |
+| Hold at FF, both modes (sign-off) | +5.0 ps | +7.7 ps |
+| Setup at SS (sign-off) | +29.8 ps | +40.4 ps |
+| Hold buffers, of them on scan links | 378, 17 | 1,086, 16 |
+| Register clock spread at SS | 26.2 ps | 24.8 ps |
+| SLVT share, leakage at TT | 10.9%, 1.4 mW | 13.4%, 1.4 mW |
+| Coverage; mutants, all and control | 100%; 29 of 30, 18 of 20 | 100%; 29 of 30, 18 of 20 |
+| Clock buffers, placed cells | 469, 46,620 | 667, 50,539 |
+| Power at TT (estimate) | 69.4 mW | 70.2 mW |
+
+Three changes of the flow came with 1.1. The outline is sized from the cell
+area frozen with it, so that the larger netlist keeps the die of 1.0. All
+logic is placed anew once the bit slices are fixed, which moved the
+classifier about 50 um east towards the row sums and kernel tables it joins
+and shortened the wiring by about 4% ([runs/r4-unit-regions.rst](runs/r4-unit-regions.rst)).
+The routed repair aims data ends at 12 ps of hold and scan links at 8 ps,
+after sign-off read one path across two clock branches 3.7 ps under the
+router ([runs/s9-hold-aim.rst](runs/s9-hold-aim.rst)).
 
 Sign-off checks that had nothing to judge, with the reasons that signoff
 gives: `frozen` (the configuration freezes nothing, since no ECO stands on a
@@ -78,16 +103,16 @@ Open and known weaknesses, none of which fails a check:
   bound to the RTL in `make review-faults` catch all three, but signoff's
   bench does not take a check bound into the design, so they count as
   survivors there.
-- Hold at FF is exactly +5.0 ps, on an input of `u_kt0` from the
-  configuration registers that the router's extraction reads at +8.2 ps, so
-  the repair's aim of 8 ps did not reach it (run S6). 17 scan links still
-  carry a hold buffer, where no leaf of the tree left in the chain's column
-  met the ordering bound.
-- The register clock spread of 26 ps at SS is the tree builder's own skew
-  within `-max_skew 25` plus about 5 ps of routing; a bound of 10 ps cost
-  setup and gained 2 ps (run C1).
-- Power (69.4 mW, run S7) is an estimate: the SRAMs' figures are the
+- The hold aim of 12 ps on data ends costs 640 hold buffers (37 um2) over the
+  aim of 8 ps, for a sign-off margin of 7.7 ps instead of 4.4 ps. 16 scan
+  links still carry a hold buffer, where no leaf of the tree left in the
+  chain's column met the ordering bound.
+- The SLVT share rose from 10.9% to 13.4% at 14 taps; leakage at TT stayed at
+  1.4 mW.
+- Power (70.2 mW, run S10) is an estimate: the SRAMs' figures are the
   specification's assumed values on top of their models' typical views.
+- At 15 taps a trial missed setup by 26.9 ps on the path from `scan_en` to a
+  clock gate's test enable (run T15); 14 taps did not need it mended.
 
 ## Hand-off
 
@@ -108,7 +133,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's self-test, checks that the generated tap table and cases
 are current, runs `signoff run signoff/rmsc.toml --only
 lock,design,bench,coverage,mutants`, shows each design-review case failing on
-a broken copy of the RTL (`make review-faults`), takes the design through synthesis,
+a broken copy of the RTL (`make review-faults`), runs the bench with the
+kernel tables of release 1.0 and shows that check failing on a wrong expected
+pixel, takes the design through synthesis,
 floorplan, placement and scan stitching, checks the floorplan and scan
 targets, runs early sign-off on the synthesized netlist and the placed
 layout, and proves the placed netlist equal to the RTL. It ends with a line
@@ -118,7 +145,8 @@ layout, and proves the placed netlist equal to the RTL. It ends with a line
 (`make layout`, about 10 minutes on 8 threads), then runs the whole `signoff
 run signoff/rmsc.toml` (about 20 minutes) and the
 project's own checks (`make own-checks`: scan shift through every chain,
-four-state reset, SLVT share, bit slices, outline, pins and cell count;
+four-state reset, SLVT share, bit slices, outline, pins and cell count,
+and the footprint of release 1.0;
 `make own-checks-fail` shows each check failing on a bad input). After a
 change that moves the main figures, `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which the `record` check compares against. Other
@@ -126,7 +154,10 @@ targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make early`, `make equivalence`,
 `make floorplan-picture` (the picture above), `make pin-table` (the pin
 table of [doc/integration.rst](doc/integration.rst)), `make hold-report`
-(hold buffers by the path that each repairs) and `make handoff`. Every result
+(hold buffers by the path that each repairs), `make unit-report` (where the
+classifier and the patch lie, what feeds them, and the wire by unit),
+`make table-compat` (kernel tables of release 1.0 on the present RTL) and
+`make handoff`. Every result
 goes to `build/`, and a stage runs again only when the content of its inputs
 changes.
 
