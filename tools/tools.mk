@@ -121,3 +121,30 @@ define run_hold_report
 	HOLD_SDC=$(FUNC_SDC) $(LAYPNR) -threads $(THREADS) -exit scripts/report_hold_buffers.tcl >> $(3) 2>&1 || (tail -20 $(3); exit 1)
 	grep -E "^(mode|class|links)" $(3)
 endef
+
+# Hold at FF of the flow's final timing against sign-off's, on the 100 worst ends:
+# $(1) the flow's parasitics, $(2) folder. Sign-off's reading is taken again in an open timing
+# session on its own database and parasitics, which must give its slacks. The shift mode's
+# worst ends must be the same at the same slacks, since that session finds no shift path to D.
+define run_hold_terms
+	rm -rf $(2) && mkdir -p $(2)
+	status=0; for mode in func; do \
+	  facts=$(SIGNOFF_OUT)/timing/$$mode/FF/sta.tsv; \
+	  python3 scripts/hold_terms.py ends $$facts $(2)/$$mode.ends \
+	    --same-as $(SIGNOFF_OUT)/timing/shift/FF/sta.tsv || exit 1; \
+	  FAST_LIBS="$(FAST_TIMING_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) TERMS_CORNERS=fast \
+	  TERMS_ODB=$(SIGNOFF_OUT)/layout/final.odb TERMS_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	  TERMS_SDC=constraints/rmsc_$$mode.sdc TERMS_ENDS=$(2)/$$mode.ends TERMS_JSON=$(2)/$$mode.signoff.json \
+	  $(OPENROAD) -threads $(THREADS) -exit scripts/hold_terms.tcl > $(2)/$$mode.signoff.log 2>&1 \
+	    || { tail $(2)/$$mode.signoff.log; exit 1; }; \
+	  FAST_LIBS="$(FAST_TIMING_LIBS)" SLOW_LIBS="$(SLOW_TIMING_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TERMS_CORNERS="slow fast" TERMS_ODB=$(ORFS_RESULTS)/6_final.odb TERMS_SPEF=$(1) \
+	  TERMS_SDC=constraints/rmsc_$$mode.sdc TERMS_ENDS=$(2)/$$mode.ends TERMS_JSON=$(2)/$$mode.flow.json \
+	  $(LAYPNR) -threads $(THREADS) -exit scripts/hold_terms.tcl > $(2)/$$mode.flow.log 2>&1 \
+	    || { tail $(2)/$$mode.flow.log; exit 1; }; \
+	  echo "mode $$mode"; \
+	  python3 scripts/hold_terms.py compare $(2)/$$mode.signoff.json $(2)/$$mode.flow.json --ends 100 \
+	    --facts $$facts > $(2)/$$mode.txt || status=1; \
+	  grep -E "^(reference|term|wire|PASS|FAIL)" $(2)/$$mode.txt; \
+	done; exit $$status
+endef
