@@ -43,10 +43,10 @@ $(BUILD)/grt.sha: $(BUILD)/cts.sha FORCE
 	@$(STAMP) $@ $< scripts/grt_post.tcl scripts/report_congestion.tcl
 
 $(BUILD)/route.sha: $(BUILD)/grt.sha FORCE
-	@$(STAMP) $@ $< tools/eco_routed.tcl
+	@$(STAMP) $@ $< tools/eco_routed.tcl scripts/read_routed_rc.tcl scripts/extract_rc.tcl
 
 $(BUILD)/final.sha: $(BUILD)/route.sha FORCE
-	@$(STAMP) $@ $< scripts/final_timing.tcl
+	@$(STAMP) $@ $< scripts/final_timing.tcl scripts/read_routed_rc.tcl scripts/extract_rc.tcl
 
 # Synthesis at the slow corner
 synth: $(SYNTH_DIR)/done
@@ -190,12 +190,28 @@ include scripts/checks.mk
 # Hand-off views: GDS, abstract, timing models, netlists, parasitics, constraints and slices
 include scripts/handoff.mk
 
+# Hold at FF against sign-off, term by term, after a whole sign-off run
+# The failing demonstration compares the router's own extraction, which reads up to 3.8 ps better.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+.PHONY: hold-terms hold-terms-fails
+hold-terms:
+	$(call run_hold_terms,$(ORFS_RESULTS)/6_final_rc.spef,$(BUILD)/hold_terms)
+
+hold-terms-fails:
+	! $(MAKE) --no-print-directory hold-terms-router > $(BUILD)/hold_terms_router.log 2>&1
+	grep -E "^FAIL: largest slack difference" $(BUILD)/hold_terms_router.log
+
+.PHONY: hold-terms-router
+hold-terms-router:
+	$(call run_hold_terms,$(ORFS_RESULTS)/6_final.spef,$(BUILD)/hold_terms_router)
+
 # Whole sign-off: the layout to GDS, then the sign-off command, the own checks and the hand-off views
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
 .PHONY: signoff
 signoff: layout
 	status=0; \
 	$(SIGNOFF) run signoff/rmsc.toml -j 10 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory hold-terms hold-terms-fails || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -103,12 +103,14 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/grt_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Repair after detailed routing
-# Aim 8 ps past zero at hold, since sign-off's extraction read internal paths up to 1.4 ps
-# worse than the router's (run C1), and an aim of 7 ps left exactly 5.0 ps at sign-off (C3).
-# A second pass aims data ends, not scan links, at 12 ps: a path across two clock branches
-# read 3.7 ps worse at sign-off (run S9, +4.4 ps).
-export ECO_HOLD_MARGIN = 8
-export ECO_DATA_HOLD_MARGIN = 12
+# Setup is repaired on the router's extraction. Hold is repaired on the open extractor's,
+# which gives sign-off's figures exactly, since the router's read the worst hold ends up to
+# 3.8 ps better (run H1). One aim then serves every end, 1 ps above the 5 ps that the
+# statement of work's release bar asks at sign-off.
+export RC_EXTRACTOR = openroad
+export ECO_HOLD_MARGIN = 6
+export ECO_HOLD_ROUNDS = 3
+export ECO_HOLD_TOLERANCE = 0.5
 export ECO_SETUP_MARGIN = 25
 
 # Final report

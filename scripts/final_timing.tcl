@@ -1,8 +1,6 @@
 # Final timing at both corners
 
-# Read the extracted parasitics into each corner
-# The stock report reads them once, which leaves the fast corner's hold a few ps off.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+# Read the parasitics that sign-off's extractor gives
+source [file join [file dirname [info script]] read_routed_rc.tcl]
+read_routed_rc 6_final_rc
 source [file join [file dirname [info script]] report_corners.tcl]
