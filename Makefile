@@ -32,7 +32,7 @@ $(BUILD)/floorplan.sha: $(BUILD)/synth.sha FORCE
 
 $(BUILD)/place.sha: $(BUILD)/floorplan.sha FORCE
 	@$(STAMP) $@ $< scripts/check_constraints.tcl scripts/post_global_place.tcl scripts/slices.tcl \
-	  scripts/scan_stitch.tcl scripts/repair_placed.tcl scripts/check_slices.tcl scripts/check_placed.tcl \
+	  scripts/scan_stitch.tcl scripts/spares.tcl scripts/repair_placed.tcl scripts/check_slices.tcl scripts/check_placed.tcl \
 	  scripts/report_placed.tcl $(SHIFT_SDC)
 
 $(BUILD)/cts.sha: $(BUILD)/place.sha FORCE

@@ -645,6 +645,83 @@ the RTL ``scan_out`` is tied low. Each SRAM wrapper holds ``ce_in`` low while
 still write them, so a reset and a table load must follow scan before
 functional traffic.
 
+Spare cells
+===========
+
+Release 1.2 adds spare cells to the layout of 1.1, with the same outline, pins
+and macros, so that a late fix can be made in the metal layers alone.
+``scripts/spares.tcl`` adds them after global placement, once the bit slices
+are fixed and the chains stitched, and before the clock tree. The spares must
+number 400 to 600 cells (about 1% of the placed cells, ties not counted) and
+take at most 2% of the standard-cell area. Every logic cell must lie within
+30 um (Manhattan) of every cell of one complete cluster.
+
+Each cluster holds one of each of these cells, all LVT, and a tie pair
+(``TIEHIx1``, ``TIELOx1``). Their names start with ``spare_`` and the
+cluster's number, such as ``spare_12_NAND2x1``.
+
+.. table:: Spare cells of a cluster
+   :widths: 30 70
+
+   ============================  =============================================
+   Cell                          Use
+   ============================  =============================================
+   ``INVx2``, ``INVx4``          inversion, for a small or a large load
+   ``BUFx2``, ``BUFx4``          buffering, for a small or a large load
+   ``NAND2x1``, ``NOR2x1``       two-input logic
+   ``AOI21x1``, ``OAI21x1``      a gated term or a mux half
+   ``XOR2x1``                    compare or parity (with an inverter, XNOR)
+   ``SDFHx1``                    a register, the design's own scan flop
+   ============================  =============================================
+
+The spares are LVT like the flops, so that they add no SLVT cell and leak
+little while they stand idle. A fix on a path that needs SLVT speed takes a
+larger LVT cell instead.
+
+Placement
+---------
+
+Clusters stand on a diagonal lattice of 24 um pitch (every second point of a
+square grid, fitted across the core from edge to edge), which leaves every
+point of open row area within 24 um of a cluster. East of ``u_cs``, where
+the bit slices and most of the logic lie, the full grid is used. The lattice
+points of the SRAM row fall on the SRAMs, so each line-buffer channel gets a
+column of clusters every 28 um (three a channel). A point on a macro moves to
+the nearest row, and one within 18 um of a kept point is dropped. A cluster is
+then added at any logic cell that global placement left beyond 24 um of every
+cluster. The 6 um left of the 30 um limit cover a cluster's own width (about
+3 um) and legalization. Each cluster is laid in two rows at its site, clear of
+the fixed slice registers and taps, and detailed placement legalizes it
+against the logic. The rows end short of the SRAM halos, so no spare stands in
+one.
+
+Ties and clocks
+---------------
+
+Every input is held by the cluster's tie cells: the ``NOR2x1`` inputs high,
+so that its series PMOS stack is off, and all others low, including ``D``,
+``SI`` and ``SE`` of the flop. No output is connected. The gates, the ties and
+their nets are marked dont-touch, so that repair leaves them alone. The flop is
+not, because a dont-touch flop stops the tree builder.
+
+Each spare flop's ``CLK`` joins ``clk`` before the clock tree is built, so the
+tree takes it in as an ungated sink, balanced with the registers. A fix that
+uses it touches no clock wiring. The spare flops stand on no scan chain and
+are therefore not scan-tested.
+
+Using a spare
+-------------
+
+A fix takes its cells from one cluster near the logic that it changes:
+
+#. Disconnect each input that the fix uses from the tie net, and connect it
+   to the fix's net. Connect the output to its loads.
+#. For a flop, connect only ``D``. ``SE`` stays low and ``SI`` tied, since
+   the flop is on no chain. ``SDFHx1`` has only the inverted output ``QN``
+   and no reset, so a reset or a true output must be built from spare gates.
+#. Route the changed nets again, and check the result with sign-off's
+   ``[frozen]`` table, keeping the base layers.
+
 RTL freeze
 ==========
 

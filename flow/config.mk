@@ -57,6 +57,22 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/scripts/check_supplies.tcl
 export SLICE_FILL = 0.5
 export SLICE_SITES = $(RESULTS_DIR)/3_slices.tsv
 
+# Spare cells
+# Clusters of one each of SPARE_CELLS and a tie pair are added after the slices and the
+# chains, at a diagonal lattice of SPARE_PITCH (every second point of a square grid), the
+# full grid east of the column-sum SRAM, a column every SPARE_CHANNEL_PITCH down each
+# line-buffer channel, and at any logic cell still beyond SPARE_REACH of a cluster. A reach
+# of 24 um leaves 6 um of the 30 um limit for a cluster's own width and legalization.
+# The gates are LVT like the flops, which keeps them out of the SLVT share.
+export SPARE_PREFIX = spare_
+export SPARE_PITCH = 24
+export SPARE_CHANNEL_PITCH = 28
+export SPARE_REACH = 24
+export SPARE_CELLS = INVx2_ASAP7_75t_L INVx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+  NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L \
+  SDFHx1_ASAP7_75t_L
+export SPARE_TIES = TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
+
 # Placement
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/scripts/check_constraints.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/post_global_place.tcl

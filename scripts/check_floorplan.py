@@ -84,7 +84,8 @@ def read_def(path):
 
 def read_make_settings(path):
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    text = re.sub(r"\\\n\s*", " ", Path(path).read_text())
+    for line in text.splitlines():
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -216,8 +217,10 @@ def check_pins(checker, pins, die):
     checker.check(not south, "clock, reset and scan pins on the south edge" + (f" (not {south})" if south else ""))
 
 
-def check_chains(checker, components, nets, scan_master):
-    flops = {name for name, item in components.items() if item[0].startswith(scan_master)}
+def check_chains(checker, components, nets, scan_master, spare_prefix):
+    # Spare flops stand on no chain
+    flops = {name for name, item in components.items()
+             if item[0].startswith(scan_master) and not name.startswith(spare_prefix)}
     plain = [name for name, item in components.items() if re.match(r"DFF|DHL|DLL", item[0])]
     checker.check(not plain, f"every flop is a scan flop ({len(flops)} {scan_master})"
                   + (f", not {plain[0]}" if plain else ""))
@@ -323,7 +326,7 @@ def main():
     check_macros(checker, components, sizes, die, core)
     check_keepouts(checker, components, sizes, float(settings["MACRO_ROWS_HALO_X"]))
     check_pins(checker, pins, die)
-    check_chains(checker, components, nets, settings["SCAN_FLOP_MASTER"])
+    check_chains(checker, components, nets, settings["SCAN_FLOP_MASTER"], settings["SPARE_PREFIX"])
     check_settings(checker, settings, args.limits)
 
     print(f"{'FLOORPLAN CHECK FAIL' if checker.failures else 'FLOORPLAN CHECK PASS'}: "

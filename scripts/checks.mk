@@ -25,7 +25,11 @@ SCAN_BENCH := tb/rmsc_scan_enable_monitor.sv tb/rmsc_scan_tb.sv
 RESET_X_BENCH := tb/rmsc_reset_x_tb.sv
 FLOP_PATTERN := ^ *(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_
 
-OWN_CHECKS := own-scan-shift own-floorplan own-reset-x own-vt own-slices own-outline own-footprint
+# Spare cells, which stand on no scan chain
+SPARE_PREFIX := $(shell sed -n 's/^export SPARE_PREFIX *= *//p' flow/config.mk)
+CHAIN_FLOPS = $$(grep -E '$(FLOP_PATTERN)' $(1) | grep -vc ' $(SPARE_PREFIX)')
+
+OWN_CHECKS := own-scan-shift own-floorplan own-reset-x own-vt own-slices own-outline own-footprint own-spares
 .PHONY: review-faults own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \
   own-reset-x-rtl own-reset-x-netlist
 
@@ -65,7 +69,7 @@ $(CELL_LIBRARY): $(CELL_MODELS)
 own-scan-shift: $(CHECK_RUN)/rmsc.v $(CELL_LIBRARY)
 	printf '%s\n' $(CELL_LIBRARY) $(CHECK_RUN)/rmsc.v $(MACRO_MODELS) $(SCAN_BENCH) > $(CHECK_RUN)/scan_shift.f
 	$(call run_logged,$(call simulate,$(CHECK_RUN)/scan_shift.f,rmsc_scan_tb,\
-	  +flops=$$(grep -cE '$(FLOP_PATTERN)' $(CHECK_RUN)/rmsc.v)),$(CHECK_RUN)/scan_shift.log)
+	  +flops=$(call CHAIN_FLOPS,$(CHECK_RUN)/rmsc.v)),$(CHECK_RUN)/scan_shift.log)
 	grep -q "^SCAN SHIFT PASS" $(CHECK_RUN)/scan_shift.log
 
 # Floorplan and scan targets on the database under check, the chains as the tree ordered them
@@ -114,6 +118,17 @@ own-footprint: $(CHECK_DEF)
 	mkdir -p $(CHECK_RUN)
 	$(call run_logged,python3 scripts/footprint.py --def $< --reference $(FOOTPRINT_REFERENCE),$(CHECK_RUN)/footprint.log)
 
+# Spare cells: count, ties, loads, clocks and reach
+# Targets from the specification, Spare cells.
+SPARE_REACH_UM := 30
+SPARE_COUNT := 400 600
+SPARE_AREA_PCT := 2
+SPARE_CHECK = python3 scripts/check_spares.py --lef $(CHECK_LEFS) --config flow/config.mk \
+  --reach $(SPARE_REACH_UM) --count $(SPARE_COUNT) --area $(SPARE_AREA_PCT) --def
+own-spares: $(CHECK_DEF)
+	mkdir -p $(CHECK_RUN)
+	$(call run_logged,$(SPARE_CHECK) $<,$(CHECK_RUN)/spares.log)
+
 # Show every check failing on a bad copy of its input
 own-checks-fail: $(addsuffix -fails,$(OWN_CHECKS))
 	@echo "OWN CHECKS FAIL ON EVERY BAD INPUT"
@@ -123,7 +138,7 @@ own-scan-shift-fails: $(CHECK_RUN)/rmsc.v $(CELL_LIBRARY)
 	mkdir -p $(BAD)
 	python3 scripts/break_scan_netlist.py $(CHECK_RUN)/rmsc.v $(BAD)/rmsc_scan.v
 	printf '%s\n' $(CELL_LIBRARY) $(BAD)/rmsc_scan.v $(MACRO_MODELS) $(SCAN_BENCH) > $(BAD)/scan_shift.f
-	! $(call simulate,$(BAD)/scan_shift.f,rmsc_scan_tb,+flops=$$(grep -cE '$(FLOP_PATTERN)' $(CHECK_RUN)/rmsc.v)) \
+	! $(call simulate,$(BAD)/scan_shift.f,rmsc_scan_tb,+flops=$(call CHAIN_FLOPS,$(CHECK_RUN)/rmsc.v)) \
 	  > $(BAD)/scan_shift.log 2>&1
 	grep -E "FAIL  chains hold|FAIL  .* SRAM enable|^SCAN SHIFT FAIL" $(BAD)/scan_shift.log
 	test $$(grep -cE "FAIL  chains hold|FAIL  .* SRAM enable" $(BAD)/scan_shift.log) = 2
@@ -176,6 +191,17 @@ own-footprint-fails: $(CHECK_DEF)
 	sed -E '$(SWAP_PINS)' $< > $(BAD)/footprint_pins.def
 	! python3 scripts/footprint.py --def $(BAD)/footprint_pins.def --reference $(FOOTPRINT_REFERENCE) > $(BAD)/footprint.log
 	grep -E "FAIL  pin: 2 of 69" $(BAD)/footprint.log
+
+# Remove the cluster that alone covers the most logic cells
+# The good run's log names it; its cells go from the DEF, and their nets keep dangling names only.
+own-spares-fails: $(CHECK_DEF) own-spares
+	mkdir -p $(BAD)
+	cluster=$$(awk '/only cover of/ { if ($$(NF-2) + 0 >= most) { most = $$(NF-2) + 0; found = $$3 } } END { print found }' \
+	  $(CHECK_RUN)/spares.log); \
+	  test -n "$$cluster" && echo "removing cluster $$cluster" && \
+	  awk -v name="$(SPARE_PREFIX)$$cluster"_ 'index($$2, name) == 1 && /^ *- / { next } { print }' $(CHECK_DEF) > $(BAD)/spares.def
+	! $(SPARE_CHECK) $(BAD)/spares.def > $(BAD)/spares.log
+	grep -E "FAIL  every logic cell within" $(BAD)/spares.log
 
 # Kernel tables of release 1.0 (TAPS 12) on the present RTL, and a wrong expected pixel that must fail
 .PHONY: table-compat table-compat-fails

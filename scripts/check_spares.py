@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+"""Spare cell check of rmsc."""
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+from check_floorplan import Checker, read_def, read_lef_sizes, read_make_settings
+from lef_classes import is_physical, read_lef_classes
+
+OUTPUTS = {"Y", "QN", "Q", "H", "L", "GCLK"}
+CLOCK_CELLS = re.compile(r"(BUF|INV|HB)")
+CLOCK_GATE = re.compile(r"ICG")
+
+
+def base_name(master):
+    return re.sub(r"_ASAP7.*$", "", master)
+
+
+def read_lef_pins(paths, masters):
+    """Return {master: {pin: direction}} of the signal pins of some masters."""
+    found = defaultdict(dict)
+    for path in paths:
+        master = pin = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1] if words[1] in masters else None
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif master and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                found[master][pin] = words[1]
+            elif master and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                found[master].pop(pin, None)
+                pin = None
+            elif master and pin and words == ["END", pin]:
+                pin = None
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--config", required=True, help="flow settings with the spare cells")
+    parser.add_argument("--reach", type=float, required=True, help="largest distance to a complete cluster, um")
+    parser.add_argument("--count", type=int, nargs=2, required=True, help="fewest and most spare cells")
+    parser.add_argument("--area", type=float, required=True, help="largest share of the cell area, percent")
+    args = parser.parse_args()
+
+    settings = read_make_settings(args.config)
+    prefix = settings["SPARE_PREFIX"]
+    kinds = settings["SPARE_CELLS"].split()
+    ties = settings["SPARE_TIES"].split()
+    print(f"Reading {args.def_file}")
+    sizes = read_lef_sizes(args.lef)
+    classes = read_lef_classes(args.lef)
+    _, components, pins, nets = read_def(args.def_file)
+    missing = sorted({master for master, *_ in components.values()} - classes.keys())
+    if missing or not components:
+        print(f"FAIL  masters without a LEF class: {missing[:5]}" if missing else "FAIL  no components")
+        print("SPARES CHECK FAIL")
+        return 1
+    checker = Checker()
+
+    # Sort the standard cells into logic and spares
+    logic = []
+    spares = {}
+    area = Counter()
+    for name, (master, x, y, _) in components.items():
+        kind = classes[master]
+        if kind == "BLOCK" or is_physical(kind):
+            continue
+        width, height, _ = sizes[master]
+        centre = (x + width / 2, y + height / 2)
+        if name.startswith(prefix):
+            spares[name] = (master, centre)
+            area["spares"] += width * height
+        else:
+            logic.append(centre)
+            area["logic"] += width * height
+    gates = [name for name, (master, _) in spares.items() if master not in ties]
+    print(f"info  placed cells {len(logic) + len(spares)} with spares, {len(logic)} without")
+
+    # Count the spares by kind and cluster
+    by_kind = Counter(base_name(spares[name][0]) for name in spares)
+    for kind, count in sorted(by_kind.items()):
+        print(f"info  {kind:10s} {count:5d}")
+    clusters = defaultdict(dict)
+    for name, (master, centre) in spares.items():
+        match = re.match(re.escape(prefix) + r"(\d+)_", name)
+        if match:
+            clusters[int(match.group(1))][master] = centre
+    complete = {index: cells for index, cells in clusters.items() if set(kinds + ties) <= cells.keys()}
+    broken = sorted(set(clusters) - set(complete))
+    checker.check(clusters and not broken, f"{len(complete)} of {len(clusters)} clusters complete, "
+                  f"each with one of {len(kinds)} kinds and a tie pair"
+                  + (f" (not cluster {broken[0]}: {sorted(base_name(m) for m in clusters[broken[0]])})" if broken else ""))
+    checker.check(args.count[0] <= len(gates) <= args.count[1],
+                  f"{len(gates)} spare cells and {len(spares) - len(gates)} ties "
+                  f"({100.0 * len(gates) / max(len(logic), 1):.2f}% of the logic cells; {args.count[0]} to {args.count[1]})")
+    share = 100.0 * area["spares"] / (area["spares"] + area["logic"])
+    checker.check(share <= args.area, f"spare area {area['spares']:.1f} um2 with ties, {share:.2f}% of "
+                  f"{area['spares'] + area['logic']:.0f} um2 of standard cells (at most {args.area:g}%)")
+
+    # Find each spare pin's net
+    net_of = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            net_of[connection] = net
+
+    # Return the master of the cell that drives a net, or PIN, and that cell
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN" and pin == "clk":
+                return "PIN", inst
+            if inst != "PIN" and pin in OUTPUTS:
+                return components.get(inst, (None,))[0], inst
+        return None, None
+
+    # Check ties, loads and clocks
+    lef_pins = read_lef_pins(args.lef, set(kinds))
+    untied, loaded, gated, unclocked = [], [], [], []
+    inputs = 0
+    for name in gates:
+        master = spares[name][0]
+        for pin, direction in lef_pins[master].items():
+            net = net_of.get((name, pin))
+            if direction == "OUTPUT":
+                if net is not None and len(nets[net]) > 1:
+                    loaded.append(f"{name}/{pin}")
+            elif net is None:
+                (unclocked if pin == "CLK" else untied).append(f"{name}/{pin}")
+            elif pin == "CLK":
+                # Walk the tree up to the clock port
+                cell, inst = driver(net)
+                while cell and CLOCK_CELLS.match(cell):
+                    cell, inst = driver(net_of.get((inst, "A")))
+                if cell != "PIN":
+                    (gated if cell and CLOCK_GATE.match(cell) else unclocked).append(name)
+            else:
+                inputs += 1
+                if driver(net)[0] not in ties:
+                    untied.append(f"{name}/{pin}")
+    checker.check(not untied and inputs, f"{inputs} spare inputs held by tie cells"
+                  + (f" (not {untied[0]}, {len(untied)} in all)" if untied else ""))
+    checker.check(not loaded, "no spare output loaded" + (f" (not {loaded[0]}, {len(loaded)} in all)" if loaded else ""))
+    flops = [name for name in gates if spares[name][0].startswith("SDF")]
+    on_chain = [name for name in flops if (name, "QN") in net_of and len(nets[net_of[(name, "QN")]]) > 1]
+    checker.check(flops and not on_chain, f"{len(flops)} spare flops on no scan chain (SI tied, QN unloaded)")
+    checker.check(not gated and not unclocked, f"spare flops clocked from clk through buffers alone"
+                  + (f" (not {(gated + unclocked)[0]}: {len(gated)} gated, {len(unclocked)} off the tree)"
+                     if gated or unclocked else ""))
+
+    # Measure each logic cell's distance to the nearest complete cluster
+    # A cluster counts at its farthest cell, so that every kind lies within reach.
+    corners = []
+    for index, cells in sorted(complete.items()):
+        points = list(cells.values())
+        corners.append((index, [max(-sx * x - sy * y for x, y in points) for sx, sy in
+                                ((1, 1), (1, -1), (-1, 1), (-1, -1))]))
+    alone = Counter()
+    worst, worst_cell = 0.0, None
+    for x, y in logic:
+        nearest, second, owner = 1e9, 1e9, None
+        for index, (a, b, c, d) in corners:
+            distance = max(x + y + a, x - y + b, -x + y + c, -x - y + d)
+            if distance < nearest:
+                nearest, second, owner = distance, nearest, index
+            elif distance < second:
+                second = distance
+        if nearest <= args.reach < second:
+            alone[owner] += 1
+        if nearest > worst:
+            worst, worst_cell = nearest, (x, y)
+    for index, cells in sorted(complete.items()):
+        xs = [x for x, _ in cells.values()]
+        ys = [y for _, y in cells.values()]
+        print(f"info  cluster {index} at ({sum(xs) / len(xs):.1f}, {sum(ys) / len(ys):.1f}) um, "
+              f"{max(xs) - min(xs) + max(ys) - min(ys):.1f} um across, the only cover of {alone[index]} logic cells")
+    checker.check(corners and worst <= args.reach,
+                  f"every logic cell within {args.reach:g} um of a complete cluster "
+                  f"(farthest {worst:.1f} um, at ({worst_cell[0]:.1f}, {worst_cell[1]:.1f}) um)" if worst_cell
+                  else "every logic cell within reach of a complete cluster (none found)")
+
+    verdict = "PASS" if checker.failures == 0 else "FAIL"
+    print(f"SPARES CHECK {verdict}")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
