@@ -184,7 +184,7 @@ FORCE:
 ci:
 	python3 scripts/ci.py
 
-# Own checks: scan shift, reset X, SLVT share, bit slices, outline and cells
+# Own checks: scan shift, reset X, SLVT share, bit slices, outline, cells and spares
 include scripts/checks.mk
 
 # Hand-off views: GDS, abstract, timing models, netlists, parasitics, constraints and slices

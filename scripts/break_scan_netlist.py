@@ -32,11 +32,12 @@ def main():
         return 1
 
     # Skip the first flop of a link: its successor takes the scan input it had
-    driver_of = {pins["QN"]: name for name, (_, pins) in flops.items()}
+    # Spare flops drive nothing, so they have no QN net.
+    driver_of = {pins["QN"]: name for name, (_, pins) in flops.items() if "QN" in pins}
     edits = []
     for name in sorted(flops):
         match, pins = flops[name]
-        skipped = driver_of.get(pins["SI"])
+        skipped = driver_of.get(pins.get("SI"))
         if skipped:
             source = flops[skipped][1]["SI"]
             body = match.group(0).replace(f".SI({pins['SI']})", f".SI({source})")

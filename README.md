@@ -146,7 +146,7 @@ layout, and proves the placed netlist equal to the RTL. It ends with a line
 run signoff/rmsc.toml` (about 20 minutes) and the
 project's own checks (`make own-checks`: scan shift through every chain,
 four-state reset, SLVT share, bit slices, outline, pins and cell count,
-and the footprint of release 1.0;
+the footprint of release 1.0, and the spare cells' count, ties and reach;
 `make own-checks-fail` shows each check failing on a bad input). After a
 change that moves the main figures, `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which the `record` check compares against. Other
