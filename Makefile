@@ -184,6 +184,16 @@ FORCE:
 ci:
 	python3 scripts/ci.py
 
+# Show the class checks of the edge cases failing with the even step moved to column 501 and no pixel flagged
+EDGE_CLASSES := $(BUILD)/edge_classes
+.PHONY: edge-classes-fails
+edge-classes-fails:
+	mkdir -p $(EDGE_CLASSES)
+	! python3 model/gen_cases.py --only edges --break --out $(EDGE_CLASSES) > $(EDGE_CLASSES)/edges.log
+	grep "^FAIL  edges: stripe 2 against stripe 1 differs at no column" $(EDGE_CLASSES)/edges.log
+	! python3 model/gen_cases.py --only masking --break --out $(EDGE_CLASSES) > $(EDGE_CLASSES)/masking.log
+	grep "^FAIL  masking: stripe 2 against stripe 1 differs at no column" $(EDGE_CLASSES)/masking.log
+
 # Own checks: scan shift, reset X, SLVT share, bit slices, outline and cells
 include scripts/checks.mk
 

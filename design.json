@@ -53,7 +53,9 @@
       "+case=flat",
       "+case=pdaf",
       "+case=gaps",
-      "+case=boundaries"
+      "+case=boundaries",
+      "+case=edges",
+      "+case=masking"
     ],
     "timescale": "1ns/1ps"
   },

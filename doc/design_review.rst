@@ -12,6 +12,10 @@ plan against the statement of work, made after the RTL freeze; each held for
 the plan, and the frozen design already handles each of them, so none changed
 the RTL. Each of R13 to R16 has a directed bench run, and a broken copy of the
 RTL that fails it (``make review-faults``, ``scripts/review_faults.py``).
+R18 to R21 come from reading the function of release 1.1 against the statement
+of work. Each is a reading that the specification had made without stating
+it, and none changes the RTL. The specification now states each one with its
+reason, and R18 is listed in the README as a known weakness.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +201,61 @@ RTL that fails it (``make review-faults``, ``scripts/review_faults.py``).
        R0, MY, MX and R180 (Floorplan and clocking, Macros).
      - Floorplan check in CI: every macro unturned.
      - floorplan check passes, and fails on a copy with ``u_kt0`` turned
+   * - R18
+     - A sharp step from 200 to 800 whose first bright column is even (500)
+       gives ``gx = gy = 0`` in every bin, because the gradients are taken
+       inside each 2x2 bin, so the pairs around it are classed as a flat area.
+       The same step at column 501 is classed as an edge.
+     - medium
+     - None in the RTL. The specification (Structure tensor, Bins, gradients
+       and products) derives the gradients inside the bin from the 15x15-pixel
+       window and the 14-column stripe overlap of the statement of work, and
+       states the consequence.
+     - Case ``edges`` (steps at columns 500 and 501): the generator writes the
+       classes around the step (``tests/cases/edges.classes.txt``) and stops
+       unless they differ at exactly the pairs whose tensor window holds the
+       step's bins; ``make edge-classes-fails``; bench run ``edges``.
+     - classes differ at columns 494 to 506 in 5 of 5 output rows (o1h0
+       against o0h1); the class check fails with the even step moved to 501;
+       bench run ``edges`` passes, and fails against outputs modelled with
+       bins anchored one column east (32 pairs at columns 496 to 502 differ)
+   * - R19
+     - With the step at column 501 and column 501 flagged on every even row,
+       every bin of the edge holds a flagged pixel and is dropped, so the pairs
+       at columns 494 to 506 are classed as a flat area instead of an edge.
+     - low
+     - None in the RTL. The specification states that the tensor drops a bin
+       with a flagged pixel instead of reading patched values, because a
+       patched value needs rows that have not arrived or have been
+       overwritten, and the column sums would not stay exact.
+     - Case ``masking`` (the step at column 501 without and with the flagged
+       column): class report and check as for R18; bench run ``masking``.
+     - classes differ at columns 494 to 506 in 5 of 5 output rows; the class
+       check fails with no pixel flagged; bench run ``masking`` passes, and
+       fails against outputs modelled with a tensor that reads flagged bins
+       (20 pairs at columns 496 to 504 differ)
+   * - R20
+     - The statement of work sums the products over a 15x15-pixel window, but
+       a window of whole 2x2 bins is 14 or 16 pixels wide, and the
+       specification did not say which.
+     - low
+     - The specification says that the window is the 7x7 bins, 14x14 pixels,
+       whose anchors lie in the 15x15 pixels centred on the block's top-left
+       pixel, which keeps it centred on the 2x2 block.
+     - Specification, Structure tensor; the model sums exactly these bins.
+     - stated; the model and the RTL agree on all twelve bench cases
+   * - R21
+     - One kernel entry serves four positions of the 8x8 period, whose taps
+       lie at different offsets (two or four tap lists for each pixel). With
+       phase class 0, tap 0 is the output pixel itself at (0, 0) and (4, 4)
+       but the pixel above it at (0, 4) and (4, 0). At 14 taps, 32 of the 64
+       tap lists end partway through a ring of equal distance.
+     - low, for table authors
+     - None in the RTL, because the statement of work fixes 128 entries. The
+       specification (Kernel selection, Taps) states the sharing, and the
+       integration guide (Kernel tables) lists for each entry the positions
+       that share it, their tap offsets and where each list ends.
+     - ``doc/kernel_taps.rst``, written by ``model/gen_taps.py --entries``;
+       CI checks that it is current.
+     - table written for ``TAPS`` = 14 and included in the integration guide;
+       the currency check passes and fails on a changed copy

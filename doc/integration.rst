@@ -260,6 +260,37 @@ stripe before, and register writes apply from the next frame flag
 After a reset alone, send the registers again, because reset returns them to
 their defaults. The tables keep their contents.
 
+Kernel tables
+=============
+
+Kernel entry ``e = 16o + 8h + q`` holds the weights for orientation ``o``,
+coherence ``h`` and phase class ``q``. For each pixel of the pair, weights 0
+to 13 must sum to 128 and weights 14 and 15 must be zero (specification,
+Kernel selection).
+
+The phase class is the pair's place in its 4x4 group, so one entry serves
+four of the 32 pair positions of the 8x8 period, and the source colors around
+those four differ. Weight ``t`` therefore multiplies a pixel at a different
+offset at two or four of them. With phase class 0, for example, tap 0 of
+pixel 0 is the output pixel itself at (0, 0) and (4, 4) but the pixel above it
+at (0, 4) and (4, 0). An entry cannot give these positions weights of their
+own, so its weights must suit every tap list that it meets.
+
+The taps are the 14 nearest source pixels of the output color, nearest first
+and ties in raster order. In 32 of the 64 lists the 14th tap lies in a ring
+of pixels at one distance that the list does not hold whole, so the raster
+order decides which of them are taps.
+
+The table gives for each phase class ``q``, whose entries are ``8k + q`` for
+``k`` = 0 to 15, and each pixel the positions that share one tap list, the offsets of taps 0 to 13 from the output pixel in rows down and
+columns right, the last ring as the taps taken of the pixels at its squared
+distance, and the pixels of that ring left out. A position is (``py mod 8``,
+``px mod 8``) of the pair's pixel 0, and pixel 1 lies one column to its right.
+``model/gen_taps.py --entries`` writes the table with the rule that writes the
+RTL's tap table, and CI checks that the committed copy is current.
+
+.. include:: kernel_taps.rst
+
 Scan
 ====
 

@@ -282,17 +282,58 @@ A bin has one color, and every 2x2 output block owns one bin.
 * ``gx = (p01 + p11) - (p00 + p10)``
 * ``gy = (p10 + p11) - (p00 + p01)``
 
+The gradients are differences inside the bin. The statement of work (Function,
+Structure tensor) says only that they are taken on a 2x2-binned grid, and this
+reading follows from two of its figures. The products are summed over a
+15x15-pixel window, which spans columns ``c-7`` to ``c+7`` around the block's
+top-left pixel, and stripes overlap by 14 columns (Scope), which is exactly
+what the pair's 16-column window needs: the last pair of a stripe
+(``c = 1016``) reaches column 1023, the last one. Differences inside the bins
+of that window need no column beyond ``c+7``, and each bin has one color. A
+difference between the bins on either side of each bin (4 pixels apart) would
+need columns ``c-8`` to ``c+9``, which leaves the stripe at its east edge, and
+its two bins would lie in groups of different colors.
+
+Because of this, an edge that falls between two bins is invisible to the
+tensor. A step from 200 to 800 whose first bright column is even (500) gives
+``gx = gy = 0`` in every bin, and every pair is classed as a flat area
+(``A = B = T = 0``, which gives ``o`` = 1, and ``h`` = 0 for any ``FLOOR``
+above 0). The same step at column 501 gives ``gx = 1200`` in the bins of
+column 500, and the pairs at columns 494 to 506, whose windows hold those
+bins, are classed as an edge (``o`` = 0, ``h`` = 1, whatever the thresholds).
+A step between an odd and an even row is lost in the same way. The case
+``edges`` prints the classes of both steps (design review R18).
+
 The products are truncated to 18 bits:
 
 * ``pxx = (gx * gx) >> 4`` (unsigned, at most 261,632)
 * ``pyy = (gy * gy) >> 4`` (unsigned)
 * ``pxy = (gx * gy) >>> 5`` (signed, arithmetic shift, which rounds toward minus infinity)
 
-A bin with a flagged pixel contributes ``pxx = pyy = pxy = 0``.
+A bin with a flagged pixel contributes ``pxx = pyy = pxy = 0``, so the tensor
+drops the bin and does not read the patched values. The statement of work
+(Function, Phase-detection patch) defines the patch for the pixels that are
+interpolated and says nothing of the tensor. A patched value needs the
+pixel's whole 4x4 group. For the newest bin row the group can reach the two
+rows after it, which have not arrived, and for the bin row that leaves the
+column sums it can reach rows that the line buffer has already overwritten,
+so the bin subtracted could not be formed again as it was added. Dropping a
+bin needs only the flags of its own four pixels, which the line buffer keeps,
+so the column sums stay exact. The cost is that an edge through flagged
+pixels is weakened or lost. With the step at column 501 and column 501
+flagged on every even row, every bin of the edge holds a flagged pixel, and
+the pairs at columns 494 to 506 are classed as a flat area instead of an edge
+(case ``masking``, design review R19).
 
 The block that a pair belongs to is anchored at the even row ``r0`` (``r`` or
-``r-1``) and column ``c``. Its tensor window is the 7x7 bins anchored at rows
-``r0-6`` to ``r0+6`` and columns ``c-6`` to ``c+6`` (even values only):
+``r-1``) and column ``c``. Its tensor window is the 7x7 bins, 14x14 pixels,
+whose anchors lie in the 15x15 pixels centred on the block's top-left pixel.
+These are the bins anchored at rows ``r0-6`` to ``r0+6`` and columns ``c-6`` to
+``c+6`` (even values only), and they cover rows ``r0-6`` to ``r0+7`` and
+columns ``c-6`` to ``c+7``. Bins of 2x2 pixels cannot fill the 15x15-pixel
+window of the statement of work (Function, Structure tensor), and this choice
+keeps the window centred on the 2x2 block and inside the pair's window
+(design review R20):
 
 * ``Sxx``, ``Syy``, ``Sxy`` are the sums of ``pxx``, ``pyy``, ``pxy`` over those 49 bins.
 
@@ -377,6 +418,17 @@ entry index is
 
 ``e = 16 * o + 8 * h + q`` (0 to 127)
 
+The statement of work (Function, Kernel table) fixes 128 entries, one per
+orientation, coherence and phase class, which leaves eight phase classes for
+the 32 pair positions of the 8x8 period. One entry therefore serves four
+positions, (``py``, ``px``), (``py``, ``px+4``), (``py+4``, ``px``) and
+(``py+4``, ``px+4``) mod 8. The source colors around the four differ, so
+their taps lie at different offsets, and for each pixel of the pair an entry's
+weights meet two or four different tap lists. With phase class 0, tap 0 of
+pixel 0 is the output pixel itself at (0, 0) and (4, 4) but the pixel above it
+at (0, 4) and (4, 0). The integration guide (Kernel tables) lists the
+positions and tap offsets of every entry (design review R21).
+
 Entries 0 to 63 are in ``u_kt0`` and 64 to 127 in ``u_kt1`` (entry bit 6 picks
 the SRAM, the low six bits are the word address). An entry holds 16 signed
 8-bit weights for each pixel of the pair: weight ``t`` of pixel 0 in bits
@@ -405,6 +457,12 @@ The taps depend only on the pair's position in the 8x8 period,
 column of each tap and its group) and the model reads the same generator. For
 every position and ``TAPS`` up to 16, the taps lie within rows ``r-4`` to
 ``r+4`` and columns ``c-4`` to ``c+5``.
+
+A list can end partway through a ring of source pixels at one distance, and
+the raster order then decides which pixels of the ring are taps. At ``TAPS`` =
+14 this holds for 32 of the 64 lists (32 positions, two pixels). The same
+generator writes the positions, offsets and last rings by kernel entry as
+doc/kernel_taps.rst (``--entries``), for the integration guide.
 
 Interpolation
 -------------

@@ -7,12 +7,13 @@ import time
 
 STEPS = [
     ("model self-test", "python3 model/rmsc_model.py --self-test"),
-    ("tap table is current",
-     "mkdir -p build/ci && python3 model/gen_taps.py build/ci/rmsc_taps.svh"
-     " && cmp build/ci/rmsc_taps.svh rtl/rmsc_taps.svh"),
-    ("cases are current",
+    ("tap table and taps by kernel entry are current",
+     "mkdir -p build/ci && python3 model/gen_taps.py build/ci/rmsc_taps.svh --entries build/ci/kernel_taps.rst"
+     " && cmp build/ci/rmsc_taps.svh rtl/rmsc_taps.svh && cmp build/ci/kernel_taps.rst doc/kernel_taps.rst"),
+    ("cases and class reports are current",
      "python3 model/gen_cases.py --out build/ci/cases > build/ci/cases.log"
      " && diff -r -x README.rst build/ci/cases tests/cases"),
+    ("edge cases fail without their class difference", "make edge-classes-fails"),
     ("lock, design, bench, coverage and mutants",
      "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8"),
     ("broken RTL copies fail the design-review cases", "make review-faults"),
