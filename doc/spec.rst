@@ -19,7 +19,7 @@ architecture plan, this document holds.
 Overview
 ========
 
-Each output pixel is a 16-tap weighted sum of the nearest source pixels of its
+Each output pixel is a weighted sum of ``TAPS`` (14) of the nearest source pixels of its
 Bayer color. The weights come from a kernel table entry chosen by the local
 structure of the image (orientation and coherence of the structure tensor)
 and by the pixel's place in its 4x4 color group. Before the sum, source
