@@ -422,3 +422,69 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 50,539
      - 7,698, 58.5%
      - s10-release-1-1.rst
+   * - H1
+     - 206ca0a on the 1.1 netlist (``TAPS`` 14, no spares)
+     - routed; ``signoff run --only slack,electrical,clocks``: PASS
+     - +33.3 (flow), +40.4 (sign-off)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 (router)
+     - 49,850
+     - 7,797, 58%
+     - h1-hold-extraction.rst
+   * - K0
+     - 1.1 flow with the spares (scratch build of 521ed14)
+     - routed; ``--only design,equiv,rtl,slack,clocks,electrical,crossings``: PASS
+     - +43.9 (flow), +53.8 (sign-off)
+     - 0
+     - +8.1 (FF, flow), +7.5 (sign-off)
+     - none
+     - 0 (router)
+     - 50,068
+     - 7,855, 59%
+     - k1-spares-clock-spread.rst
+   * - K1
+     - 3a050fa
+     - routed
+     - +53.4
+     - 0
+     - +6.3 (FF)
+     - none
+     - 0 (router)
+     - 49,850
+     - 7,842, 58%
+     - k1-spares-clock-spread.rst
+   * - K2
+     - 3a050fa, spare flops hung after the tree (scratch)
+     - routed
+     - +57.2
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 (router)
+     - 50,080
+     - 7,867, 59%
+     - k1-spares-clock-spread.rst
+   * - K3a
+     - 3a050fa with the router's tree repair (scratch)
+     - routed
+     - +47.2
+     - 0
+     - +6.1 (FF)
+     - none
+     - 0 (router)
+     - 49,710
+     - 7,848, 59%
+     - k1-spares-clock-spread.rst
+   * - K3b
+     - as K2, with the router's tree repair (scratch)
+     - routed
+     - +40.7
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 (router)
+     - 50,146
+     - 7,870, 59%
+     - k1-spares-clock-spread.rst
