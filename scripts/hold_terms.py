@@ -73,14 +73,18 @@ def write_ends(args):
     with open(args.output, "w") as output:
         output.write("".join(end + "\n" for end in ends))
     print(f"{len(ends)} worst hold ends of {len(slacks)}, from {slacks[ends[0]]:+.2f} to {slacks[ends[-1]]:+.2f} ps")
-    # Another mode whose worst ends are the same, at the same slack, needs no session of its own
+    # Another mode needs no session of its own if it has no end as bad as these that they
+    # leave out, and reads the ends that it times at the same slack
+    threshold = slacks[ends[-1]]
     for other in args.same_as or []:
         others = signoff_slacks(other)
-        theirs = sorted(others, key=others.get)[: args.count]
-        differ = [end for end in ends if end not in theirs or abs(others[end] - slacks[end]) > 0.05]
-        if differ:
-            sys.exit(f"FAIL: {len(differ)} of the worst ends differ in {other}, first {differ[0]}")
-        print(f"same {len(ends)} worst ends at the same slacks in {other}")
+        beyond = [end for end in others if others[end] <= threshold and end not in ends]
+        differ = [end for end in ends if end in others and abs(others[end] - slacks[end]) > 0.05]
+        if beyond or differ:
+            first = (beyond + differ)[0]
+            sys.exit(f"FAIL: {len(beyond)} ends beyond and {len(differ)} ends at other slacks in {other}, first {first}")
+        untimed = sum(1 for end in ends if end not in others)
+        print(f"{other}: no other end at or under {threshold:+.2f} ps, the same slacks, {untimed} of the ends not timed there")
 
 
 def main():
