@@ -84,10 +84,15 @@ $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_physical.v $
 $(HANDOFF_STEM).lef: $(HANDOFF_WORK)/$(DESIGN)_raw.lef scripts/handoff_lef.py
 	@python3 scripts/handoff_lef.py --tech $(HANDOFF_TECH_LEF) --macro $(DESIGN) --out $@ $<
 
-# Extract each corner
-$(HANDOFF_STEM)_%.spef: $(HANDOFF_ODB) scripts/handoff_spef.tcl
+# Extract each corner with the extractor that sign-off and the routed hold repair use
+# The kit's rules hold one model, so both corners get the same parasitics.
+$(HANDOFF_STEM)_%.spef: $(ORFS_RESULTS)/6_final.def scripts/extract_rc.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	$(call run_handoff_spef,$*,$(HANDOFF_LIBS_$*),$<,$@,$(HANDOFF_WORK)/spef_$*.log)
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF= \
+	ADDITIONAL_LEFS="$(SYNTH_LEFS)" RC_UNITS_LIB=$(firstword $(HANDOFF_LIBS_$*)) RC_DEF=$< RC_SPEF=$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit scripts/extract_rc.tcl > $(HANDOFF_WORK)/spef_$*.log 2>&1 \
+	  || (tail $(HANDOFF_WORK)/spef_$*.log; exit 1)
+	@echo "spef: $@"
 
 # Write each mode's constraints at each corner, and at the functional mode the timing model's
 define handoff_sdc_rule
