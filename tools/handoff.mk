@@ -2,7 +2,6 @@
 
 HANDOFF_THREADS ?= 4
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
-HANDOFF_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_KIT_LEFS := $(HANDOFF_TECH_LEF) $(SYNTH_LEFS)
 
@@ -18,13 +17,6 @@ define run_handoff_layout
 	$(call run_handoff_router,scripts/handoff_layout.tcl,$(6),HANDOFF_ODB=$(1) HANDOFF_RAW_LEF=$(2) \
 	  HANDOFF_NETLIST=$(3) HANDOFF_PHYSICAL_NETLIST=$(4) HANDOFF_PINS=$(5))
 	@grep -E "^wrote [^ ]+( without .*)?$$" $(6)
-endef
-
-# Parasitics of a corner: $(1) corner, $(2) libraries, $(3) database, $(4) SPEF, $(5) log
-define run_handoff_spef
-	$(call run_handoff_router,scripts/handoff_spef.tcl,$(5),HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2)" \
-	  HANDOFF_ODB=$(3) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$(4))
-	@grep -E "^wrote" $(5)
 endef
 
 # Constraints of a mode and corner: $(1) corner, $(2) libraries, $(3) database, $(4) SPEF, $(5) mode's SDC,
