@@ -7,13 +7,16 @@ Tetra2 stripes from the stripe sequencer into Bayer pixels for the packer. It
 has one clock, ``clk``, at 1.1 GHz (909 ps). It takes two pixels in every
 cycle on the west edge and gives out two Bayer pixels per cycle on the east
 edge, 21 cycles after the beat that completes their window. It holds ten SRAM
-macros and 50,539 standard cells, with 14 taps per output pixel. The
-function is in the specification and the beat, packet and register formats
-in the interface description. This guide describes release 1.1. Its figures
-come from run S10, the sign-off of commit 904be65 on a clean checkout, and
-from the views that it built; run S11 rebuilt the same layout from the
-release commit (runs/index.rst). Release 1.0 fits the same footprint, and the
-last section lists what changed.
+macros and 49,850 placed standard cells, with 14 taps per output pixel. Of
+these cells 684 are spare and tie cells kept for late fixes, and the design
+takes the other 49,166. The function is in the specification and the beat,
+packet and register formats in the interface description.
+
+This guide describes release 1.2. Its figures come from run S13, the sign-off
+of commit 05f16de on a clean checkout (``make signoff THREADS=8
+SIGNOFF_ARGS=--record``), and from the views that it built. The release
+commit named in the README rebuilds the layout of 05f16de. Releases 1.0 and
+1.1 fit the same footprint, and the last two sections list what changed.
 
 Hand-off views
 ==============
@@ -31,7 +34,7 @@ Hand-off views
    Abstract                     rmsc.lef                                  LEF with the outline, pins and obstructions
    Timing model, slow           rmsc_slow.lib                             Liberty at SS
    Timing model, fast           rmsc_fast.lib                             Liberty at FF
-   Netlist                      rmsc.v                                    logic cells only, for simulation and timing
+   Netlist                      rmsc.v                                    logic and spare cells, for simulation and timing
    Netlist with physical cells  rmsc_physical.v                           with taps and fill, for LVS
    Parasitics                   rmsc_slow.spef, rmsc_fast.spef            SPEF at SS and at FF
    Constraints, functional      rmsc_func_slow.sdc, rmsc_func_fast.sdc    SDC of mode ``func`` at SS and at FF
@@ -47,6 +50,14 @@ clock of the register that lies nearest the mean arrival at that corner, so
 there is one file for each corner. ``make handoff`` reads every view back: the
 LEF and Liberty in OpenROAD, each netlist linked against them, the SPEF and the
 SDC on the netlist, and the GDS in KLayout.
+
+The SPEF views are written by the router's own extractor, and the Liberty
+views and stand-alone SDC are built on them. Sign-off extracts the same layout
+with the open extractor, and the block's hold was repaired on that extraction.
+On the 100 worst hold ends at FF the router's extraction gives slacks from
+1.2 ps below to 4.9 ps above sign-off's (run S13, ``make hold-terms-fails``),
+so internal hold slacks that you read with these views can differ from
+sign-off's by that much.
 
 The SRAMs are the kit's ``fakeram`` macros, whose Liberty views exist only at the
 typical corner. The block's constraints derate their delays by 10% both ways,
@@ -65,7 +76,8 @@ clocking, Macros).
 .. figure:: floorplan.png
    :width: 100%
 
-   Floorplan of the routed block, from ``make floorplan-picture``.
+   Floorplan of the routed block of release 1.1 (run S10), from ``make
+   floorplan-picture``. Release 1.2 has the same outline, pins and macros.
 
 Keep-outs
 ---------
@@ -87,7 +99,8 @@ on M5 on the south edge, with each ``scan_in[n]`` beside its ``scan_out[n]``.
 The tables below are generated from the routed DEF by
 ``scripts/pin_table.py``. ``make pin-table`` writes them to
 ``build/rmsc/pins.rst``, of which doc/pins.rst is the committed copy. Every
-position is the centre of the pin shape.
+position is the centre of the pin shape. The committed copy was written from
+the layout of run S10, and the table of run S13 is the same.
 
 .. include:: pins.rst
 
@@ -101,33 +114,40 @@ M9 straps, 1.6 um wide, which run north to south across the block every
 straps run west to east and end inside the core. Feed the M9 straps from the parent's grid at the north edge, the south edge
 or both, at the positions in the table of supply pins.
 
-The block's own static drop is 1.27% on VDD and 1.03% on VSS (run S10), with
+The block's own static drop is 1.27% on VDD and 1.09% on VSS (run S13), with
 every M9 pin an ideal supply and the SRAMs at the specification's assumed
 power. The specification allows 2% per rail for the whole chain from the
 supply, and the parent's drop up to the block's pins adds to the block's own.
-The parent's grid must therefore drop at most 0.73% on VDD and 0.97% on VSS
-at the M9 pins, which is 5.1 mV and 6.8 mV of the 0.70 V at which the drop
+The parent's grid must therefore drop at most 0.73% on VDD and 0.91% on VSS
+at the M9 pins, which is 5.1 mV and 6.4 mV of the 0.70 V at which the drop
 was analysed.
 
-.. table:: Power on the bench's workload run, TT corner (estimate, run S10)
+.. table:: Power on the bench's workload run, TT corner (estimate, run S13)
    :widths: 50 20 30
 
    ==========================================  =========  ==============================
    Part                                        Power      Source
    ==========================================  =========  ==============================
-   Registers                                   10.7 mW    sign-off power report
-   Logic                                       7.5 mW     sign-off power report
-   Clock tree                                  4.2 mW     sign-off power report
+   Registers                                   10.9 mW    sign-off power report
+   Logic                                       7.3 mW     sign-off power report
+   Clock tree                                  4.1 mW     sign-off power report
    SRAMs at the specification's figures        16.3 mW    7 x 2.0, 2 x 1.0, 1 x 0.3 mW
    Added by the SRAMs' typical models          31.5 mW    sign-off power report
    SRAMs together                              47.8 mW    sign-off power report
-   Total                                       70.2 mW    sign-off power report
+   Total                                       70.1 mW    sign-off power report
    ==========================================  =========  ==============================
 
-Leakage is 1.4 mW of the total at TT, and the Liberty views give 2.1 mW at SS
-and 1.4 mW at FF. Every figure of this table is an estimate, because the SRAM part uses the
+Leakage is 1.40 mW of the total at TT, of which the SRAMs' typical models
+give 1.29 mW, and the Liberty views give 2.08 mW at SS and 1.35 mW at FF.
+Every figure of this table is an estimate, because the SRAM part uses the
 specification's assumed figures on top of models that exist only at the
 typical corner.
+
+The 684 spare and tie cells draw 0.08 mW, 0.11% of the total, nearly all of
+it in the clock pins of the 57 spare flops. They leak 0.8 uW at TT, 0.05% of
+the block's leakage. These shares are the sums over the instances named
+``spare_*`` in sign-off's power of each instance, which counts the switching
+of the spare flops' clock nets under the clock tree.
 
 Clock
 =====
@@ -138,24 +158,24 @@ uncertainty of 30 ps for setup and 8 ps for hold, and 5% OCV at both
 corners. Your clock's jitter must fit within those uncertainties. The
 constraints drive ``clk``, like every input, from a ``BUFx4_ASAP7_75t_L``, so
 the transition at the pin must be no slower than that cell gives into the
-pin's load, 36 ps at SS and 19 ps at FF (run S10).
+pin's load, 34 ps at SS and 17 ps at FF (run S13).
 
-Inside the block, one tree of LVT buffers runs from ``clk`` to every register
-and clock gate. Each SRAM is clocked 51 to 58 ps at SS (28 to 34 ps at FF)
-ahead of the mean of the registers (specification, Floorplan and clocking,
-Clock tree).
+Inside the block, one tree of LVT buffers runs from ``clk`` to every register,
+spare flop and clock gate. Each SRAM is clocked 52 to 60 ps at SS (27 to 37 ps
+at FF) ahead of the mean of the registers (specification, Floorplan and
+clocking, Clock tree).
 
-.. table:: Clock insertion delay from ``clk`` to the registers (run S10)
+.. table:: Clock insertion delay from ``clk`` to the registers (run S13)
    :widths: 52 24 24
 
    ==================================================  ===========  ===========
    Figure                                              SS           FF
    ==================================================  ===========  ===========
-   Mean, midway between early and late arrival         252.6 ps     146.5 ps
-   Late arrival, earliest to latest register           260.7 ps to  144.7 ps to
-                                                       285.6 ps     168.1 ps
-   In the Liberty view, shortest to longest            182.4 ps to  109.9 ps to
-                                                       256.1 ps     155.3 ps
+   Mean, midway between early and late arrival         241.9 ps     140.9 ps
+   Late arrival, earliest to latest register           248.3 ps to  141.3 ps to
+                                                       280.1 ps     165.1 ps
+   In the Liberty view, shortest to longest            170.8 ps to  102.2 ps to
+                                                       252.1 ps     152.8 ps
    ==================================================  ===========  ===========
 
 The late arrivals carry the 5% derate of the constraints, and the Liberty
@@ -176,20 +196,20 @@ constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input, 10 fF on each
 ``e_stream`` pin and 5 fF on each ``scan_out`` pin. Hold ``scan_en`` low in
 functional mode. In scan shift every port has 2.0 ns outside the block.
 
-.. table:: Port timing in functional mode, from the Liberty views of run S10
+.. table:: Port timing in functional mode, from the Liberty views of run S13
    :widths: 20 12 17 17 17 17
 
    ======================  ========  ============  ============  ============  ============
    Inputs                  Budget    Setup, SS     Margin, SS    Hold, FF      Margin, FF
                            outside   (ps)          (ps)          (ps)          (ps)
    ======================  ========  ============  ============  ============  ============
-   ``w_stream[23:0]``      380 ps    -60.5         287.2         107.1         21.3
-   ``rst_n``               450 ps    -94.9         251.6         103.0         25.4
-   ``scan_en``             450 ps    119.5         37.2          114.1         14.2
-   ``scan_in[7:0]``        450 ps    0.3           156.3         93.7          34.7
+   ``w_stream[23:0]``      380 ps    -37.1         273.6         101.1         22.4
+   ``rst_n``               450 ps    -32.9         199.4         99.5          24.0
+   ``scan_en``             450 ps    101.5         65.0          93.8          29.7
+   ``scan_in[7:0]``        450 ps    43.0          123.5         97.1          26.4
    ======================  ========  ============  ============  ============  ============
 
-.. table:: Output timing in functional mode, from the Liberty views of run S10
+.. table:: Output timing in functional mode, from the Liberty views of run S13
    :widths: 20 12 17 17 17 17
 
    ======================  ========  ============  ============  ============  ============
@@ -197,16 +217,16 @@ functional mode. In scan shift every port has 2.0 ns outside the block.
                            outside   output, max   (ps)          output, min   (ps)
                                      SS (ps)                     FF (ps)
    ======================  ========  ============  ============  ============  ============
-   ``e_stream[23:0]``      450 ps    423.3         278.1         206.1         61.7
-   ``scan_out[7:0]``       450 ps    477.7         223.7         224.3         80.0
+   ``e_stream[23:0]``      450 ps    405.4         286.1         197.6         58.1
+   ``scan_out[7:0]``       450 ps    468.9         222.6         218.2         78.7
    ======================  ========  ============  ============  ============  ============
 
 The arcs count from the ``clk`` pin at 20 ps transitions, with 10 fF on each
 ``e_stream`` pin and 5 fF on each ``scan_out`` pin, and include the
 insertion delay. The margins are what the budget leaves: the period less the
 30 ps uncertainty, the budget outside and the arc, counted from the clock of
-the reference register that the stand-alone SDC names (272.3 ps late at SS,
-136.4 ps early at FF), and for hold the same against the 8 ps uncertainty.
+the reference register that the stand-alone SDC names (262.5 ps late at SS,
+131.5 ps early at FF), and for hold the same against the 8 ps uncertainty.
 The Liberty views carry no OCV derate, so sign-off's port slacks lie a few ps
 below these margins. ``scan_en`` is held low in functional mode; its row
 times the clock gates' test enable.
@@ -301,7 +321,7 @@ Scan
    Figure                        Value
    ============================  =================================================
    Chains                        8, from ``scan_in[n]`` to ``scan_out[n]``
-   Flip-flops                    9,920, with 1,240 in each chain (run S10)
+   Flip-flops                    9,920, with 1,240 in each chain (run S13)
    Shift clock                   5,000 ps (200 MHz)
    ``scan_en``                   high in shift, low in functional mode
    ============================  =================================================
@@ -310,6 +330,7 @@ Every flip-flop is a scan flop with only an inverted output, so the data
 inverts at every link, and a chain of odd length gives out its input
 inverted. Each ``scan_out`` is gated by ``scan_en`` and stays at 0 in
 functional mode. The clock gates pass the clock while ``scan_en`` is high.
+The 57 spare flops stand on no chain, so scan does not test them.
 
 Shifting cannot write the tables, because each SRAM's enable is held low while
 ``scan_en`` is high. Capture cycles can write them, and scan leaves every
@@ -317,8 +338,100 @@ register with test data. Before functional traffic after scan, set
 ``scan_en`` low, reset the block and load both tables and the registers as
 after power-up.
 
+Changes from release 1.1
+========================
+
+Release 1.2 takes the place of release 1.1 without a change to your floorplan.
+The outline, every pin's position, shape and layer, the M9 supply pins and the
+macros' places and orientations are those of 1.0 and 1.1, which the own check
+``make own-footprint`` passed on the layout of run S13. The RTL is that of
+1.1 (``TAPS`` 14, frozen at commit 3c2b4e8), so the ports, their formats, the
+latency of 21 cycles and the kernel tables are unchanged. The layout adds
+spare cells and repairs hold on the extraction that sign-off uses.
+
+.. table:: Release 1.1 against release 1.2
+   :widths: 40 30 30
+
+   ============================================  ===============  ===============
+   Figure                                        1.1 (run S10)    1.2 (run S13)
+   ============================================  ===============  ===============
+   Placed standard cells                         50,539           49,850
+   Of them spare and tie cells                   none             684
+   Standard-cell area                            7,698 um2        7,703 um2
+   Hold buffers, of them on scan links           1,086, 16        135, 6
+   Clock buffers                                 667              527
+   SLVT share                                    13.4%            11.8%
+   Setup slack at SS                             +40.4 ps         +53.8 ps
+   Hold slack at FF, ``func`` and ``shift``      +7.7, +7.7 ps    +5.9, +6.3 ps
+   Mean clock insertion at SS, FF                252.6, 146.5     241.9, 140.9
+                                                 ps               ps
+   Register clock spread at SS                   24.8 ps          31.8 ps
+   Leakage at TT, SS, FF                         1.412, 2.125,    1.400, 2.077,
+                                                 1.353 mW         1.347 mW
+   Power at TT (estimate)                        70.2 mW          70.1 mW
+   Static drop, VDD and VSS                      1.27%, 1.03%     1.27%, 1.09%
+   ``w_stream`` setup margin at SS               287.2 ps         273.6 ps
+   ``e_stream`` clock to output, max at SS       423.3 ps         405.4 ps
+   ``scan_en`` hold margin at FF                 14.2 ps          29.7 ps
+   ============================================  ===============  ===============
+
+The LEF abstract of 1.2 is the same file as that of 1.1. Take every other
+view anew, because the GDS, both netlists, the SPEF and the Liberty views
+change with the cells and the routing, and the stand-alone SDC with the tree.
+
+Spare cells
+-----------
+
+The netlists now hold 570 spare cells in 57 clusters and one tie pair
+(``TIEHIx1``, ``TIELOx1``) in each cluster, 684 cells in all. Their instance
+names start with ``spare_`` and the cluster's number (``spare_12_NAND2x1``),
+and their tie nets are ``spare_<n>_high`` and ``spare_<n>_low``. Every spare
+input is tied and no spare output is connected. A chip-level netlist or LVS
+flow sees these cells, and a netlist check will report their outputs as
+unloaded. The spares and ties
+take 77.3 um2, 1.00% of the 7,703 um2 of standard cells, and are all LVT.
+The kinds of cell and their placement are given in the specification, Spare
+cells.
+
+The 57 spare flops (``SDFHx1``) are ungated sinks of the clock tree, balanced
+with the registers, so a fix that uses one changes no clock wiring. They stand
+on no scan chain. A fix with the spares changes only the metal layers, and
+the ECO procedure is described in doc/eco.rst.
+
+Timing and clock
+----------------
+
+Release 1.1 repaired hold on the router's own extraction, to 12 ps on data
+ends and 8 ps on scan links. Release 1.2 repairs every end to one aim of
+6 ps on an extraction made as sign-off makes it, and needs far fewer hold
+buffers. The worst hold end at FF is the enable (``ce_in``) of SRAM
+``u_linebuf.u_lb3.u_ram`` in mode ``func``. On the 100 worst hold ends the
+flow's timing agrees with sign-off's to 0.70 ps (``make hold-terms``).
+
+The clock tree was built anew with the spare flops as sinks. The mean clock
+insertion is 10.6 ps shorter at SS and 5.6 ps shorter at FF than in 1.1. If
+you clocked the sequencer's output registers and the packer's input
+registers to the mean arrival of 1.1, move them by these amounts or take the
+difference out of their budgets. The stand-alone SDC of 1.2 already counts
+from the new tree. The register clock spread at SS rose from 24.8 to 31.8 ps
+inside the block (runs K1 to K3), and sign-off's clock checks pass with it.
+In mode ``func`` the port registers are clocked within 9.5 ps of the mean
+arrival at SS, against a bound of 45 ps (5% of the period).
+
+Power and IR drop
+-----------------
+
+Leakage fell slightly at every corner. At TT the SLVT cells, 11.8% of the
+cells against 13.4%, leak 14 uW less than in 1.1, which outweighs the 0.8 uW
+of the spares. The static drop on VSS rose from 1.03% to 1.09%, so the
+parent's grid must now drop at most 0.91% on VSS (6.4 mV) at the M9 pins,
+against 0.97% for 1.1. The limit on VDD is unchanged.
+
 Changes from release 1.0
 ========================
+
+This section is kept from the guide of release 1.1 as history, and compares
+release 1.0 with release 1.1.
 
 Release 1.1 takes the place of release 1.0 without a change to your floorplan.
 The outline, every pin's position, shape and layer, the M9 supply pins and the
