@@ -51,13 +51,11 @@ there is one file for each corner. ``make handoff`` reads every view back: the
 LEF and Liberty in OpenROAD, each netlist linked against them, the SPEF and the
 SDC on the netlist, and the GDS in KLayout.
 
-The SPEF views are written by the router's own extractor, and the Liberty
-views and stand-alone SDC are built on them. Sign-off extracts the same layout
-with the open extractor, and the block's hold was repaired on that extraction.
-On the 100 worst hold ends at FF the router's extraction gives slacks from
-1.2 ps below to 4.9 ps above sign-off's (run S13, ``make hold-terms-fails``),
-so internal hold slacks that you read with these views can differ from
-sign-off's by that much.
+The SPEF views are extracted as sign-off extracts the layout, and the block's
+hold was repaired on the same extraction, so internal slacks that you read with
+these views agree with sign-off's. In release 1.1 they came from the router's
+own extractor, which reads the 100 worst hold ends at FF from 1.2 ps below to
+4.9 ps above sign-off (run S13, ``make hold-terms-fails``).
 
 The SRAMs are the kit's ``fakeram`` macros, whose Liberty views exist only at the
 typical corner. The block's constraints derate their delays by 10% both ways,
