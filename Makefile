@@ -190,6 +190,9 @@ include scripts/checks.mk
 # Hand-off views: GDS, abstract, timing models, netlists, parasitics, constraints and slices
 include scripts/handoff.mk
 
+# Metal-only ECO on the routed release, from a patch in eco/
+include eco/eco.mk
+
 # Whole sign-off: the layout to GDS, then the sign-off command, the own checks and the hand-off views
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
 .PHONY: signoff

@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+"""Changed logic between the routed netlist and the resynthesized one."""
+import argparse
+import json
+import sys
+from pathlib import Path
+
+import netlist as gates
+
+# Patterns per net: 256 words of 64
+WORDS = 256
+
+# A net whose value is this rare in the patterns is never taken as a cut point,
+# because a rare net can share its signature with a different function.
+RARE = 24
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="netlist of the routed release")
+    parser.add_argument("--new", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in functional mode")
+    parser.add_argument("--spares", default="spare_*", help="name pattern of the spare cells")
+    parser.add_argument("--out", required=True, help="folder for the patch module and its description")
+    parser.add_argument("--dont-use", required=True, help="list of every cell but the free spare kinds")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    # Read and simulate both netlists from the same start
+    cells = gates.read_liberty(args.lib)
+    held = {name: int(value) for name, value in (item.split("=") for item in args.hold)}
+    old = gates.read_verilog(args.old)
+    new = gates.read_verilog(args.new)
+    print(f"cone_diff: old {len(old.instances)} cells, new {len(new.instances)} cells")
+    draw = gates.random_draw(args.seed, WORDS)
+    old_sim = gates.Simulation(old, cells, WORDS, held)
+    new_sim = gates.Simulation(new, cells, WORDS, held)
+    old_sim.run(draw)
+    new_sim.run(draw)
+    total = WORDS * 64
+
+    # Keep every cell but the kinds of the free spares out of the remap
+    kinds = set()
+    for name, (master, pins) in old.instances.items():
+        if gates.matches(args.spares, name) and cells[master].kind == "comb":
+            outputs = [pins[pin][0] for pin in cells[master].outputs if pins.get(pin)]
+            if not any(old_sim.sinks.get(net) for net in outputs) and cells[master].inputs:
+                kinds.add(master)
+    if not kinds:
+        print(f"cone_diff: no free spare gate matches {args.spares}", file=sys.stderr)
+        return 1
+    Path(args.dont_use).write_text("".join(f"{name}\n" for name in sorted(cells) if name not in kinds))
+    print(f"cone_diff: spare kinds for the remap: {', '.join(sorted(kinds))}")
+
+    # Compare end points by name
+    spare = lambda key: any(gates.matches(args.spares, name) for name in old_sim.registers.get(key, []))
+    changed, added, removed = [], [], []
+    for key, net in new_sim.ends.items():
+        if key not in old_sim.ends:
+            added.append(key)
+        elif gates.signature(new_sim.value(net)) != gates.signature(old_sim.value(old_sim.ends[key])):
+            changed.append(key)
+    for key in old_sim.ends:
+        if key not in new_sim.ends and not spare(key):
+            removed.append(key)
+    print(f"cone_diff: {len(new_sim.ends)} end points, {len(changed)} changed, {len(added)} new, {len(removed)} gone")
+    for key in changed:
+        print(f"  changed {key}")
+    for key in added:
+        print(f"  new     {key}")
+    for key in removed:
+        print(f"  gone    {key}")
+    others = [key for key in changed + added if not key.startswith("reg:")]
+    if others or removed:
+        print("cone_diff: only changed and new registers can be patched with spares", file=sys.stderr)
+        return 1
+    if not changed and not added:
+        print("cone_diff: nothing changed", file=sys.stderr)
+        return 1
+
+    # Index the routed netlist's nets by signature
+    by_signature = {}
+    for net, value in old_sim.values.items():
+        count = gates.ones(value)
+        if min(count, total - count) < RARE:
+            continue
+        by_signature.setdefault(gates.signature(value), []).append(net)
+
+    # Cut each changed cone at nets that the routed netlist already has
+    new_registers = {}
+    for key in added:
+        for name in new_sim.registers[key]:
+            master, pins = new.instances[name]
+            for pin in cells[master].outputs:
+                if pins.get(pin):
+                    new_registers[pins[pin][0]] = (key, pin.endswith("N"))
+    leaves = {}
+    body = []
+    seen = set()
+
+    def cut(net):
+        if net in seen or net in leaves:
+            return
+        if net in ("0", "1"):
+            return
+        if net in new_registers:
+            key, inverted = new_registers[net]
+            leaves[net] = {"register": key, "inverted": inverted}
+            return
+        value = new_sim.value(net)
+        count = gates.ones(value)
+        if min(count, total - count) >= RARE:
+            for polarity, look in ((False, value), (True, ~value)):
+                found = by_signature.get(gates.signature(look))
+                if found:
+                    leaves[net] = {"nets": sorted(found), "inverted": polarity}
+                    return
+        kind, source = new_sim.driver.get(net, (None, None))
+        if kind != None and kind not in ("port", "macro", "assign") and new.instances[kind][0] in cells \
+                and cells[new.instances[kind][0]].kind == "comb":
+            seen.add(net)
+            master, pins = new.instances[kind]
+            if (kind, master) not in body:
+                body.append((kind, master))
+            for pin in cells[master].inputs:
+                if pins.get(pin):
+                    cut(pins[pin][0])
+            return
+        raise SystemExit(f"cone_diff: net {net} of the new netlist has no match and no gate to rebuild")
+
+    outputs = {}
+    for key in changed + added:
+        net = new_sim.ends[key]
+        cut(net)
+        outputs[key] = net
+
+    # Give each distinct source one input: a group of equal routed nets or a new register's QN
+    sources = {}
+    for net, leaf in leaves.items():
+        if "register" in leaf:
+            source = ("register", leaf["register"])
+            leaf["direct"] = leaf["inverted"]
+        else:
+            source = ("nets",) + tuple(leaf["nets"])
+            leaf["direct"] = not leaf["inverted"]
+        leaf["source"] = sources.setdefault(source, f"source_{len(sources)}")
+
+    # Write the patch as a module of plain expressions
+    names = {}
+    for index, net in enumerate(sorted(leaves)):
+        names[net] = f"leaf_{index}"
+    for index, key in enumerate(outputs):
+        names.setdefault(outputs[key], f"next_{index}")
+    wires = [net for net in seen if net not in names]
+    for index, net in enumerate(sorted(wires)):
+        names[net] = f"inner_{index}"
+    lines = ["module eco_patch ("]
+    ports = [f"  input  {name}" for name in sources.values()]
+    ports += [f"  output {names[net]}" for net in dict.fromkeys(outputs.values())]
+    lines.append(",\n".join(ports))
+    lines.append(");")
+    for net in sorted(leaves) + sorted(wires):
+        lines.append(f"  wire {names[net]};")
+    for net in sorted(leaves):
+        leaf = leaves[net]
+        lines.append(f"  assign {names[net]} = {'' if leaf['direct'] else '~'}{leaf['source']};")
+    for name, master in body:
+        pins = new.instances[name][1]
+        pin_names = {pin: names.get(pins[pin][0], pins[pin][0]) for pin in cells[master].inputs if pins.get(pin)}
+        pin_names = {pin: {"0": "1'b0", "1": "1'b1"}.get(value, value) for pin, value in pin_names.items()}
+        for pin, function in cells[master].outputs.items():
+            if pins.get(pin) and pins[pin][0] in names:
+                lines.append(f"  assign {names[pins[pin][0]]} = {gates.verilog_expression(function, pin_names)};")
+    for key, net in outputs.items():
+        if net in leaves:
+            raise SystemExit(f"cone_diff: {key} takes an existing net; rewire it by hand")
+    lines.append("endmodule")
+    (out / "patch.v").write_text("\n".join(lines) + "\n")
+
+    # Describe sources and outputs for the spare mapping
+    description = {
+        "sources": {name: ({"register": source[1]} if source[0] == "register" else {"nets": list(source[1:])})
+                    for source, name in sources.items()},
+        "outputs": {key: names[net] for key, net in outputs.items()},
+        "changed": changed,
+        "added": added,
+        "new_gates": len(body),
+    }
+    (out / "patch.json").write_text(json.dumps(description, indent=1) + "\n")
+    print(f"cone_diff: patch of {len(body)} gates from {len(sources)} sources to {len(outputs)} registers, "
+          f"wrote {out / 'patch.v'}")
+    for source, name in sources.items():
+        text = source[1] if source[0] == "register" else ", ".join(source[1:4]) + (" ..." if len(source) > 4 else "")
+        print(f"  {name:10s} {'QN of ' if source[0] == 'register' else ''}{text}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

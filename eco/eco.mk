@@ -1,0 +1,99 @@
+# Metal-only ECO on the routed release
+
+include tools/eco.mk
+
+# Change and folders
+# ECO_PATCH holds the change to rtl/, for patch -p1 from the project's root.
+ECO_PATCH ?= eco/late_fix.patch
+ECO_BUILD := build/eco
+ECO_RTL := $(ECO_BUILD)/rtl
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_FILES = $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FILES))
+
+# Release database and the variant that takes the change
+ECO_START_DIR = $(ORFS_RESULTS)
+ECO_START_LOGS = $(ORFS_LOGS)
+ECO_VARIANT := eco
+ECO_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(ECO_VARIANT)
+
+.PHONY: eco eco-rtl eco-synth eco-start eco-map eco-route eco-final eco-handoff eco-signoff
+
+eco: eco-handoff
+
+# Copy rtl/ and apply the patch to the copy
+eco-rtl: $(ECO_BUILD)/rtl.done
+$(ECO_BUILD)/rtl.done: $(ECO_PATCH) $(RTL_FILES) design.json eco/eco_design.py
+	rm -rf $(ECO_RTL) && mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_RTL)
+	patch -p1 -d $(ECO_BUILD) --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 eco/eco_design.py --rtl $(ECO_RTL) --out $(ECO_DESIGN)
+	touch $@
+
+# Synthesize the patched copy as the release was
+eco-synth: $(ECO_SYNTH_DIR)/done
+$(ECO_SYNTH_DIR)/done: $(ECO_BUILD)/rtl.done $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	rm -rf $(ECO_SYNTH_DIR)
+	$(call run_synthesis,$(ECO_SYNTH_DIR),$(ECO_FILES),$(FUNC_SDC))
+	touch $@
+
+# Copy the release database as the start of the frozen check
+eco-start: $(ECO_BUILD)/start.def
+$(ECO_BUILD)/start.def: $(ECO_START_DIR)/6_final.def
+	mkdir -p $(ECO_BUILD)
+	cp $< $@
+$(ECO_START_DIR)/6_final.def:
+	@echo "eco: $@ is missing, run make layout first"; exit 1
+
+# Find the changed logic, remap it onto the spare kinds and pick the spares
+ECO_PATCH_DIR := $(ECO_BUILD)/patch
+ECO_EDITS := $(ECO_PATCH_DIR)/edits.tsv
+ECO_SPARES ?= spare_*
+ECO_NETLISTS = --old $(ECO_START_DIR)/6_final.v --new $(ECO_NETLIST) --lib $(SYNTH_LIBS) --hold scan_en=0 \
+  --spares '$(ECO_SPARES)'
+eco-map: $(ECO_EDITS)
+$(ECO_EDITS): $(ECO_SYNTH_DIR)/done $(ECO_BUILD)/start.def eco/cone_diff.py eco/map_spares.py eco/netlist.py \
+    tools/eco_remap.tcl
+	rm -rf $(ECO_PATCH_DIR) && mkdir -p $(ECO_PATCH_DIR)
+	python3 eco/cone_diff.py $(ECO_NETLISTS) --out $(ECO_PATCH_DIR) --dont-use $(ECO_PATCH_DIR)/dont_use.txt \
+	  | tee $(ECO_PATCH_DIR)/cone_diff.log
+	$(call run_eco_remap,$(ECO_PATCH_DIR),$(ECO_PATCH_DIR)/dont_use.txt)
+	python3 eco/map_spares.py $(ECO_NETLISTS) --def $(ECO_BUILD)/start.def --patch $(ECO_PATCH_DIR) \
+	  --edits $@.part | tee $(ECO_PATCH_DIR)/map_spares.log
+	mv $@.part $@
+
+# Rewire the spares and route the touched nets in metal, as the database of a flow variant
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_EDITS) eco/route.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	$(call run_eco_route,$(ECO_START_DIR)/6_final.odb,$(ECO_EDITS),$@.part,$(ECO_REPORTS)/5_route_drc.rpt\
+	  ,$(ECO_BUILD)/rerouted.txt,$(ECO_LOGS)/5_2_route.log)
+	$(call count_router_markers,$(ECO_REPORTS)/5_route_drc.rpt)
+	cp $(ECO_START_DIR)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START_DIR)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_START_DIR)/3_slices.tsv $(ECO_RESULTS)/3_slices.tsv
+	mv $@.part $@
+
+# Final database, DEF, netlist, parasitics, timing at both corners and GDS of the variant
+eco-final: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	@echo "eco: release"; grep -E "^corner" $(ECO_START_LOGS)/6_report.log
+	@echo "eco: after the change"; grep -E "^corner" $(ECO_LOGS)/6_report.log
+	$(call run_eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_RESULTS)/6_final.sdc,$(ECO_EDITS)\
+	  ,$(ECO_REPORTS)/changed_timing.rpt)
+
+# Hand-off views of the changed layout
+eco-handoff: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_BUILD)/handoff ORFS_RESULTS=$(ECO_RESULTS)
+
+# Sign-off of the change
+# bench, gatesim, coverage and mutants compare with the released function and goals reads the
+# bench's figures, so they are left out and the verdict is SIGNOFF PARTIAL (doc/eco.rst).
+ECO_CHECKS := lock,design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,\
+drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,faults,record
+eco-signoff: eco
+	$(SIGNOFF) run signoff/rmsc-eco.toml --only $(ECO_CHECKS) -j $(THREADS)
