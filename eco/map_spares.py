@@ -162,6 +162,13 @@ def main():
     for key in description["changed"]:
         for name in old_sim.registers[key]:
             edits.append(("connect", name, "D", net_names[description["outputs"][key]]))
+
+    # Give each spare flop the name of the register that it takes, so that equivalence pairs them
+    new = gates.read_verilog(args.new)
+    new_sim = gates.Simulation(new, cells, 64, held)
+    for node in order:
+        if "register" in nodes[node]:
+            edits.append(("rename", assigned[node], new_sim.registers[nodes[node]["register"]][0], ""))
     Path(args.edits).write_text("".join("\t".join(edit).rstrip("\t") + "\n" for edit in edits))
 
     # Report where each node went
@@ -183,17 +190,13 @@ def main():
 
     # Apply the edits to a copy of the routed netlist and simulate it against the new one
     for kind, instance, pin, net in edits:
-        if kind != "connect":
-            continue
-        master, pins = old.instances[instance]
-        pins[pin] = [net]
-    for node, spare in assigned.items():
-        if "register" in nodes[node]:
-            old.instances[nodes[node]["register"].split(":", 1)[1] + "$_eco"] = old.instances.pop(spare)
-    new = gates.read_verilog(args.new)
+        if kind == "connect":
+            master, pins = old.instances[instance]
+            pins[pin] = [net]
+        elif kind == "rename":
+            old.instances[pin] = old.instances.pop(instance)
     draw = gates.random_draw(args.seed, 64)
     patched_sim = gates.Simulation(old, cells, 64, held)
-    new_sim = gates.Simulation(new, cells, 64, held)
     patched_sim.run(draw)
     new_sim.run(draw)
     differ = [key for key, net in new_sim.ends.items()

@@ -13,12 +13,20 @@ foreach corner {slow fast} {
 
 # Find the D pins that the edits moved
 set edit_file [open $::env(ECO_EDITS)]
-set ends {}
-foreach edit [split [string trim [read $edit_file]] "\n"] {
-  lassign [split $edit "\t"] kind inst pin
-  if {$kind eq "connect" && $pin eq "D"} { lappend ends [get_pins -of_objects [get_cells $inst] -filter "name == D"] }
-}
+set edits [split [string trim [read $edit_file]] "\n"]
 close $edit_file
+set renamed {}
+foreach edit $edits {
+  lassign [split $edit "\t"] kind inst new_name
+  if {$kind eq "rename"} { dict set renamed $inst $new_name }
+}
+set ends {}
+foreach edit $edits {
+  lassign [split $edit "\t"] kind inst pin
+  if {$kind ne "connect" || $pin ne "D"} continue
+  if {[dict exists $renamed $inst]} { set inst [dict get $renamed $inst] }
+  lappend ends [get_pins -of_objects [get_cells $inst] -filter "name == D"]
+}
 
 # Report setup at the slow corner and hold at the fast one for each
 foreach end $ends {

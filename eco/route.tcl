@@ -53,6 +53,15 @@ foreach edit $edits {
 }
 puts "eco: $pins pins moved, [dict size $touched] nets touched"
 
+# Rename each spare flop that takes a new register after that register, where it stands
+foreach edit $edits {
+  lassign [split $edit "\t"] kind inst_name new_name
+  if {$kind ne "rename"} continue
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![$inst rename $new_name]} { error "eco: $inst_name cannot be renamed $new_name" }
+  puts "eco: $inst_name is now $new_name"
+}
+
 # Remove the wires of every touched net, so that each is routed anew
 set removed 0
 foreach name [dict keys $touched] {
