@@ -353,12 +353,23 @@ class Simulation:
 
 
 def random_draw(seed, words):
+    """Random start values: a third of the words even, a third mostly 1 and a third mostly 0.
+
+    The biased thirds reach states that even draws seldom give, such as a counter at its
+    terminal count, where a cut net can differ from the cone that it stands for.
+    """
     import hashlib
 
     def draw(key):
         digest = hashlib.sha256(f"{seed}:{key}".encode()).digest()
         generator = np.random.default_rng(int.from_bytes(digest[:8], "little"))
-        return generator.integers(0, 2**64, size=words, dtype=np.uint64)
+        first, second, third = (generator.integers(0, 2**64, size=words, dtype=np.uint64) for _ in range(3))
+        value = first.copy()
+        high = slice(words // 3, 2 * words // 3)
+        low = slice(2 * words // 3, words)
+        value[high] = first[high] | second[high] | third[high]
+        value[low] = first[low] & second[low] & third[low]
+        return value
     return draw
 
 
