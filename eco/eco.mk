@@ -59,10 +59,12 @@ $(ECO_EDITS): $(ECO_SYNTH_DIR)/done $(ECO_BUILD)/start.def eco/cone_diff.py eco/
     tools/eco_remap.tcl
 	rm -rf $(ECO_PATCH_DIR) && mkdir -p $(ECO_PATCH_DIR)
 	python3 eco/cone_diff.py $(ECO_NETLISTS) --out $(ECO_PATCH_DIR) --dont-use $(ECO_PATCH_DIR)/dont_use.txt \
-	  | tee $(ECO_PATCH_DIR)/cone_diff.log
+	  > $(ECO_PATCH_DIR)/cone_diff.log 2>&1 || (cat $(ECO_PATCH_DIR)/cone_diff.log; exit 1)
+	cat $(ECO_PATCH_DIR)/cone_diff.log
 	$(call run_eco_remap,$(ECO_PATCH_DIR),$(ECO_PATCH_DIR)/dont_use.txt)
 	python3 eco/map_spares.py $(ECO_NETLISTS) --def $(ECO_BUILD)/start.def --patch $(ECO_PATCH_DIR) \
-	  --edits $@.part | tee $(ECO_PATCH_DIR)/map_spares.log
+	  --edits $@.part > $(ECO_PATCH_DIR)/map_spares.log 2>&1 || (cat $(ECO_PATCH_DIR)/map_spares.log; exit 1)
+	cat $(ECO_PATCH_DIR)/map_spares.log
 	mv $@.part $@
 
 # Rewire the spares and route the touched nets in metal, as the database of a flow variant
