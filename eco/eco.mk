@@ -97,5 +97,7 @@ eco-handoff: $(ECO_RESULTS)/6_final.gds
 # bench's figures, so they are left out and the verdict is SIGNOFF PARTIAL (doc/eco.rst).
 ECO_CHECKS := lock,design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,\
 drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,faults,record
+# ECO_SIGNOFF_ARGS=--record writes the first row of figures of a new ECO into runs/signoff.csv.
+ECO_SIGNOFF_ARGS ?=
 eco-signoff: eco
-	$(SIGNOFF) run signoff/rmsc-eco.toml --only $(ECO_CHECKS) -j $(THREADS)
+	$(SIGNOFF) run signoff/rmsc-eco.toml --only $(ECO_CHECKS) -j $(THREADS) $(ECO_SIGNOFF_ARGS)

@@ -422,3 +422,14 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 50,539
      - 7,698, 58.5%
      - s10-release-1-1.rst
+   * - E1
+     - 0d893ca, ``make eco`` on the layout of 521ed14 (spares)
+     - metal-only ECO, sign-off without bench checks: FAIL on ``record`` alone
+     - +53.8
+     - 0
+     - +7.5 (FF)
+     - none
+     - 0 (deck, 79 windows)
+     - 50,068
+     - 7,715.6, not recorded
+     - e1-eco-rehearsal.rst

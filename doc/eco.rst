@@ -1,0 +1,244 @@
+============================
+Sundial-RMSC metal-only ECO
+============================
+
+A late fix to ``rmsc`` can be made in the metal layers alone, on the spare
+cells that the release carries (specification, section Spare cells). The
+released RTL and scripts stay as they are, so that ``make layout`` still
+rebuilds the release. The change is written as a patch to the RTL in
+``eco/``, and ``make eco`` turns it into a new routed database on the
+release's own cells: it rewires spares and routes the changed nets again,
+and it adds, moves, resizes or removes no cell. The result has its own
+sign-off configuration, ``signoff/rmsc-eco.toml``.
+
+How the flow works
+==================
+
+``make eco`` starts from the routed database that ``make layout`` left in
+``build/rmsc/orfs/results/asap7/rmsc/base`` and writes a flow variant
+``eco`` beside it. Its steps, each a make target of its own:
+
+.. table:: Steps of ``make eco``
+   :widths: 16 84
+
+   ===============  ==========================================================
+   Target           Step
+   ===============  ==========================================================
+   ``eco-rtl``      copies ``rtl/`` to ``build/eco/rtl``, applies
+                    ``ECO_PATCH`` (default ``eco/late_fix.patch``) and writes
+                    ``build/eco/design.json``, which lists the patched files
+   ``eco-synth``    synthesizes the patched copy exactly as ``make synth``
+                    does the release, into ``build/eco/synth/rmsc.v``
+   ``eco-start``    copies the release DEF to ``build/eco/start.def``, the
+                    start of the frozen check
+   ``eco-map``      finds the changed logic, remaps it onto the spare kinds,
+                    picks the spares and compares the rewired netlist with
+                    the new one by simulation (``eco/cone_diff.py``,
+                    ``eco/map_spares.py``)
+   ``eco-route``    rewires the spares in the release database, removes the
+                    wires of every touched net and routes them again,
+                    globally and in detail (``eco/route.tcl``)
+   ``eco-final``    writes the final database, DEF, netlist, parasitics, the
+                    timing at both corners and the GDS, and times the changed
+                    registers (``eco/report_changes.tcl``)
+   ``eco-handoff``  builds and reads back the hand-off views in
+                    ``build/eco/handoff``
+   ===============  ==========================================================
+
+The changed logic is found register by register, since register names are
+the same in both netlists while gate and net names are not. Both netlists are
+simulated from the same random register states, inputs and SRAM outputs
+(16,384 patterns, ``scan_en`` low), and every register input, clock-gate
+enable, SRAM input and output port is compared. A third of the patterns
+draw each bit evenly, a third mostly 1 and a third mostly 0, so that states
+such as a counter at its terminal count come up often. A register whose next state
+differs is changed, and a register that only the new netlist has is new.
+Each such cone is then cut at the nets that the routed netlist already
+carries (equal or inverted signatures). A net that is 1 or 0 in fewer than 24
+patterns is never taken as a cut, because a rare net can share its signature
+with another function. What lies between the cuts and the registers is
+written as a small module and synthesized again with only the kinds of the
+free spares allowed.
+
+Each remapped gate then takes the nearest free spare of its kind, after the
+gates have been drawn to the mean place of what they connect to. A new
+register takes a spare flop, which is renamed after it where it stands, so
+that the equivalence check pairs the two by name. A changed register keeps its
+flop and has its ``D`` pin moved to the new logic, and its old driver stays in
+place, unloaded.
+
+Before anything is routed, the edits are applied to a copy of the routed
+netlist and simulated against the new netlist again, with other patterns, and
+``eco-map`` stops if any end point differs.
+
+Preparing a change
+==================
+
+You write the change as a unified diff of files under ``rtl/`` (``git diff``
+output, applied with ``patch -p1`` from the project's root). Keep every
+change of a release in the one patch, because the ECO always starts from the
+release database: a second fix is added to the same patch and the whole ECO
+is run again. The patch can change the next-state logic of registers and add
+registers. ``eco-map`` stops on any change at a port, an SRAM input or a
+clock-gate enable, and on a change that leaves a register driven straight
+from an existing net with no gate between.
+
+Before the layout, check the patched RTL and its cost:
+
+- Run the bench on the patched RTL with ``signoff run signoff/rmsc-eco.toml
+  --only design,bench --out build/so-eco-bench`` after ``make eco-rtl``. It
+  will fail on the runs whose outcome the change alters, and you must
+  confirm that these are exactly the runs that you expect.
+- Run ``make eco-map`` and read ``build/eco/patch/map_spares.log``. It lists
+  each gate with the spare that it took, how far that spare lies from where
+  the gate wanted to be, and the span of the patch.
+
+Running it
+==========
+
+After ``make layout``::
+
+    make eco THREADS=4
+    make eco-signoff THREADS=4
+
+``make eco`` prints the slack of the release and of the changed layout at both
+corners, and the setup and hold slack at each changed register. Router
+markers are counted as ``router_markers`` and must be 0. The variant's files
+lie in ``build/rmsc/orfs/results/asap7/rmsc/eco`` and its logs and reports
+beside those of the release.
+
+``ECO_START_DIR`` and ``ECO_START_LOGS`` point the flow at another routed
+release, and ``ECO_SPARES`` gives the name pattern of the spare cells
+(default ``spare_*``).
+
+Spare budget
+============
+
+A cluster holds one cell of each kind below, and the release has 57 clusters
+(specification, section Spare cells). Every logic cell lies within 30 um of
+a complete cluster.
+
+.. table:: Spares of the release
+   :widths: 40 20 20
+
+   ==================================  ===========  =========
+   Kind                                A cluster    In all
+   ==================================  ===========  =========
+   ``INVx2``, ``INVx4``                2            114
+   ``BUFx2``, ``BUFx4``                2            114
+   ``NAND2x1``, ``NOR2x1``             2            114
+   ``AOI21x1``, ``OAI21x1``            2            114
+   ``XOR2x1``                          1            57
+   ``SDFHx1`` (flop)                   1            57
+   ==================================  ===========  =========
+
+A fix of up to about one cluster (nine gates and one register, one NAND2 and
+one NOR2 among them) stays within 30 um of its logic. A larger fix, or one
+that needs more of one kind, takes the next clusters, and its wires grow
+accordingly. The rehearsal below needed three NAND2 and two NOR2 gates and
+drew on six clusters.
+
+What the sign-off holds
+=======================
+
+``signoff/rmsc-eco.toml`` includes the locked limits of the release, judges
+the changed layout against the resynthesized netlist (``equiv``) and against
+the patched RTL (``rtl``, through ``build/eco/design.json``), and holds the
+layout to the release database in its ``[frozen]`` table:
+
+.. table:: Items kept by ``[frozen]``
+   :widths: 18 82
+
+   ================  ==========================================================
+   Item              What stays as in ``build/eco/start.def``
+   ================  ==========================================================
+   ``ports``         the ports of the block
+   ``pins``          the pin shapes
+   ``pin_order``     the pins' edges and order
+   ``outline``       die and core
+   ``placement``     every cell, none moved or removed
+   ``base_layers``   the same cells in the same places, fill included
+   ``clock_tree``    the tree's cells, their places and its sinks
+   ================  ==========================================================
+
+The clock tree is kept, because each spare flop's clock pin was joined to
+``clk`` before the tree was built, so a spare flop put to use is a sink
+already. A spare flop that takes a new register bears that register's name
+afterwards, which placement and the tree read as one flop removed and one
+added. The table therefore lists the spare flops and the new registers
+under ``except``, and ``base_layers`` still holds every cell, renamed or
+not, in its place. A patch that adds other registers must add their names
+there. The netlist and the logic are not kept, since the change alters
+both. The sign-off reports ``cells_added``, ``cells_removed``,
+``cells_resized``, ``cells_moved`` and ``nets_rerouted``. For a metal-only
+change ``cells_resized`` and ``cells_moved`` are 0, and ``cells_added`` and
+``cells_removed`` each count the renamed spare flops once.
+
+Five checks are left out, because they judge the released function or rest
+on the bench: ``bench``, ``gatesim``, ``coverage`` and ``mutants`` compare
+with the reference model, which the patch does not change, and ``goals``
+reads the bench's figures. The verdict is therefore SIGNOFF PARTIAL, and the
+changed function rests on ``equiv`` and ``rtl``. The ``record`` check compares
+the main figures with ``runs/signoff.csv``, which has no row for
+``rmsc-eco`` until a first run writes it: run ``make eco-signoff
+ECO_SIGNOFF_ARGS=--record`` once for the ECO that is to be released, and
+commit the file. A change that is adopted
+for a release brings its model and bench change with it, and then the full
+sign-off applies.
+
+Limits
+======
+
+- Only the spare kinds can be used. AND, OR, multiplexers and wide gates are
+  built from NAND2, NOR2, AOI21 and OAI21, so a fix takes more gates than
+  the same RTL costs in synthesis.
+- The remap does not buffer. A gate far from its loads drives the whole wire
+  with an x1 cell, and an existing net that feeds a far spare gets that
+  wire as extra load on all its paths. Read the changed registers' slack
+  and the worst slack that ``make eco`` prints, and prefer a patch whose
+  ends lie within a few clusters.
+- Spares are picked by distance, not by slack, and once a kind runs out in
+  the near clusters the gate goes farther.
+- The spare flop ``SDFHx1`` has no reset and only ``QN``. A reset is built
+  into its ``D`` logic, and loads take the inverted output. It stands on no
+  scan chain, so a register added by an ECO is not scan-tested, and in scan
+  shift it keeps taking its ``D`` input.
+- Cut points come from random simulation. A net that is rare in the
+  patterns is rebuilt from its inputs rather than taken where it already
+  exists, which costs gates. A cut net can also differ from the cone that it
+  stands for in a state that no pattern reaches, and the simulation in
+  ``eco-map`` then passes. Only ``equiv`` and ``rtl`` at sign-off prove the
+  result (run E1 met such a case).
+- The router may move wires of neighbouring nets and of the clock tree while
+  it routes the changed nets (``nets_rerouted`` counts them).
+- The patch cannot change ports, SRAM connections or clock gating, and a
+  change that adds a clock gate needs a new cell, which is not a metal-only
+  change.
+
+Rehearsal change: stripe error on the east port
+================================================
+
+The rehearsal (run E1, runs/e1-eco-rehearsal.rst) used a change that a
+packer could want late: to tell a stripe that was cut short by an error from
+one that ended normally. On the east port the packet flag (bit 22) is always
+0 in release 1.1. With ``eco/late_fix.patch``, the packet flag of every pair
+that leaves after its stripe ended as an error is 1, until the next frame
+flag is taken on the west port. An error is a packet beat inside a row, a row
+flag before the 512th beat of a row, or a 513th beat without a row flag
+(interface description, Where events meet).
+
+.. table:: Registers of the change
+   :widths: 32 14 54
+
+   ==============================  ========  ====================================
+   Register                        Change    Next state
+   ==============================  ========  ====================================
+   ``u_ingress.stripe_failed``     new       0 at reset and at a frame flag, 1
+                                             at a stripe error, else held
+   ``u_egress.e_stream[22]``       changed   ``stripe_failed`` on a valid pair,
+                                             else 0
+   ==============================  ========  ====================================
+
+The error is decoded from the ingress's stripe state on the west side, and
+the flag is read by the east port register, so the patch spans 192 um of the
+block's 272 (run E1).

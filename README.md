@@ -124,6 +124,23 @@ with its sites. [doc/integration.rst](doc/integration.rst) is the guide for
 placing the block in a chip: pins, power, clock, port timing and latency,
 bring-up and scan. `make signoff` ends with `make handoff`.
 
+## Metal-only ECO
+
+A late fix can be made on the spare cells of a routed release without
+touching its base layers. The change is an RTL patch in `eco/`; after
+`make layout`, `make eco` applies it to a copy of `rtl/`, synthesizes the
+copy, maps the changed logic onto free spares, reroutes only the touched
+nets and writes the DEF, GDS and hand-off views of a flow variant `eco`, and
+`make eco-signoff` runs `signoff/rmsc-eco.toml`, which holds the layout to
+the release in a `[frozen]` table. [doc/eco.rst](doc/eco.rst) is the guide.
+The rehearsal on the layout with spares (run E1,
+[runs/e1-eco-rehearsal.rst](runs/e1-eco-rehearsal.rst)) put a stripe-error
+flag on the east port with ten spares, nine gates and a flop, moved and
+resized no cell and kept the slack of its start (+53.8 ps setup, +7.5 ps
+hold). Its sign-off passed 23 checks, left out the five that judge the
+released function, and failed only `record`, which has no row for the ECO
+configuration yet.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -182,4 +199,5 @@ names them lives in `tools/`.
 | `flow/`, `scripts/` | layout settings and scripts (floorplan, pins, macros, grid, scan) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface description, integration guide with its pin table, review table, floorplan picture |
+| `eco/` | ECO patch and the scripts that map it onto spares and reroute it |
 | `runs/` | run table and records |
