@@ -95,8 +95,9 @@ eco-handoff: $(ECO_RESULTS)/6_final.gds
 # Sign-off of the change
 # bench, gatesim, coverage and mutants compare with the released function and goals reads the
 # bench's figures, so they are left out and the verdict is SIGNOFF PARTIAL (doc/eco.rst).
-ECO_CHECKS := lock,design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,\
-drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,faults,record
+ECO_CHECK_LIST := lock design size equiv rtl structure crossings frozen placement macros grid routing antenna power ir \
+  drc lvs corners parasitics slack clocks electrical sdc constrained exceptions rebuilt levels faults record
+ECO_CHECKS := $(subst $(space),$(comma),$(strip $(ECO_CHECK_LIST)))
 # ECO_SIGNOFF_ARGS=--record writes the first row of figures of a new ECO into runs/signoff.csv.
 ECO_SIGNOFF_ARGS ?=
 eco-signoff: eco
