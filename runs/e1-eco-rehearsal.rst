@@ -15,7 +15,9 @@ of 521ed14::
       electrical,sdc,constrained,exceptions,rebuilt,levels,faults,record -j 4 --out build/so-eco
 
 ``make eco`` took 5.9 minutes from the patch to the hand-off views, 3.9 of
-them for the views. Sign-off took 40 minutes.
+them for the views. Sign-off took 40 minutes. A clean clone of commit
+9871cc1 then ran the same ``make eco`` in 5.5 minutes, to the same edits and
+a final DEF byte for byte that of E1.
 
 The change
 ==========
