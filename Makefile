@@ -215,6 +215,9 @@ hold-terms-fails:
 hold-terms-router:
 	$(call run_hold_terms,$(ORFS_RESULTS)/6_final.spef,$(BUILD)/hold_terms_router)
 
+# Metal-only ECO on the routed release, from a patch in eco/
+include eco/eco.mk
+
 # Whole sign-off: the layout to GDS, then the sign-off command, the own checks and the hand-off views
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
 .PHONY: signoff
