@@ -770,7 +770,9 @@ are therefore not scan-tested.
 Using a spare
 -------------
 
-A fix takes its cells from one cluster near the logic that it changes:
+A fix takes its cells from the clusters nearest the logic that it changes. A
+small change fits in one cluster, and a change that spans units takes cells
+from several (the rehearsal in run E1 took ten spares from six clusters):
 
 #. Disconnect each input that the fix uses from the tie net, and connect it
    to the fix's net. Connect the output to its loads.

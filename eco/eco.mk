@@ -85,7 +85,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	@echo "eco: release"; grep -E "^corner" $(ECO_START_LOGS)/6_report.log
 	@echo "eco: after the change"; grep -E "^corner" $(ECO_LOGS)/6_report.log
-	$(call run_eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_RESULTS)/6_final.sdc,$(ECO_EDITS)\
+	$(call run_eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final_rc.spef,$(ECO_RESULTS)/6_final.sdc,$(ECO_EDITS)\
 	  ,$(ECO_REPORTS)/changed_timing.rpt)
 
 # Hand-off views of the changed layout
