@@ -89,8 +89,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	  ,$(ECO_REPORTS)/changed_timing.rpt)
 
 # Hand-off views of the changed layout
+# The start stays the release's: the views' own make run sees ORFS_RESULTS pointing at the variant.
 eco-handoff: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_BUILD)/handoff ORFS_RESULTS=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_BUILD)/handoff ORFS_RESULTS=$(ECO_RESULTS) \
+	  ECO_START_DIR=$(ECO_START_DIR) ECO_START_LOGS=$(ECO_START_LOGS)
 
 # Sign-off of the change
 # bench, gatesim, coverage and mutants compare with the released function and goals reads the
