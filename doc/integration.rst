@@ -14,8 +14,9 @@ packet and register formats in the interface description.
 
 This guide describes release 1.2. Its figures come from run S13, the sign-off
 of commit 05f16de on a clean checkout (``make signoff THREADS=8
-SIGNOFF_ARGS=--record``), and from the views that it built. The release
-commit named in the README rebuilds the layout of 05f16de. Releases 1.0 and
+SIGNOFF_ARGS=--record``). Run S14 rebuilt the same layout from the release
+commit 298f3ac and wrote the hand-off views with the SPEF that sign-off
+extracts, so the Liberty and port timing figures come from the views of S14. Releases 1.0 and
 1.1 fit the same footprint, and the last two sections list what changed.
 
 Hand-off views
@@ -163,7 +164,7 @@ spare flop and clock gate. Each SRAM is clocked 52 to 60 ps at SS (27 to 37 ps
 at FF) ahead of the mean of the registers (specification, Floorplan and
 clocking, Clock tree).
 
-.. table:: Clock insertion delay from ``clk`` to the registers (run S13)
+.. table:: Clock insertion delay from ``clk`` to the registers (run S13; Liberty view of run S14)
    :widths: 52 24 24
 
    ==================================================  ===========  ===========
@@ -172,8 +173,8 @@ clocking, Clock tree).
    Mean, midway between early and late arrival         241.9 ps     140.9 ps
    Late arrival, earliest to latest register           248.3 ps to  141.3 ps to
                                                        280.1 ps     165.1 ps
-   In the Liberty view, shortest to longest            170.8 ps to  102.2 ps to
-                                                       252.1 ps     152.8 ps
+   In the Liberty view, shortest to longest            169.2 ps to  103.0 ps to
+                                                       252.6 ps     152.6 ps
    ==================================================  ===========  ===========
 
 The late arrivals carry the 5% derate of the constraints, and the Liberty
@@ -194,20 +195,20 @@ constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input, 10 fF on each
 ``e_stream`` pin and 5 fF on each ``scan_out`` pin. Hold ``scan_en`` low in
 functional mode. In scan shift every port has 2.0 ns outside the block.
 
-.. table:: Port timing in functional mode, from the Liberty views of run S13
+.. table:: Port timing in functional mode, from the Liberty views of run S14
    :widths: 20 12 17 17 17 17
 
    ======================  ========  ============  ============  ============  ============
    Inputs                  Budget    Setup, SS     Margin, SS    Hold, FF      Margin, FF
                            outside   (ps)          (ps)          (ps)          (ps)
    ======================  ========  ============  ============  ============  ============
-   ``w_stream[23:0]``      380 ps    -37.1         273.6         101.1         22.4
-   ``rst_n``               450 ps    -32.9         199.4         99.5          24.0
-   ``scan_en``             450 ps    101.5         65.0          93.8          29.7
-   ``scan_in[7:0]``        450 ps    43.0          123.5         97.1          26.4
+   ``w_stream[23:0]``      380 ps    -36.6         275.4         102.5         19.8
+   ``rst_n``               450 ps    -33.9         202.7         100.3         22.0
+   ``scan_en``             450 ps    101.8         67.0          94.1          28.2
+   ``scan_in[7:0]``        450 ps    31.1          137.7         97.0          25.3
    ======================  ========  ============  ============  ============  ============
 
-.. table:: Output timing in functional mode, from the Liberty views of run S13
+.. table:: Output timing in functional mode, from the Liberty views of run S14
    :widths: 20 12 17 17 17 17
 
    ======================  ========  ============  ============  ============  ============
@@ -215,16 +216,16 @@ functional mode. In scan shift every port has 2.0 ns outside the block.
                            outside   output, max   (ps)          output, min   (ps)
                                      SS (ps)                     FF (ps)
    ======================  ========  ============  ============  ============  ============
-   ``e_stream[23:0]``      450 ps    405.4         286.1         197.6         58.1
-   ``scan_out[7:0]``       450 ps    468.9         222.6         218.2         78.7
+   ``e_stream[23:0]``      450 ps    400.7         288.5         196.0         57.7
+   ``scan_out[7:0]``       450 ps    467.3         221.9         216.0         77.7
    ======================  ========  ============  ============  ============  ============
 
 The arcs count from the ``clk`` pin at 20 ps transitions, with 10 fF on each
 ``e_stream`` pin and 5 fF on each ``scan_out`` pin, and include the
 insertion delay. The margins are what the budget leaves: the period less the
 30 ps uncertainty, the budget outside and the arc, counted from the clock of
-the reference register that the stand-alone SDC names (262.5 ps late at SS,
-131.5 ps early at FF), and for hold the same against the 8 ps uncertainty.
+the reference register that the stand-alone SDC names (260.2 ps late at SS,
+130.3 ps early at FF), and for hold the same against the 8 ps uncertainty.
 The Liberty views carry no OCV derate, so sign-off's port slacks lie a few ps
 below these margins. ``scan_en`` is held low in functional mode; its row
 times the clock gates' test enable.
@@ -368,9 +369,9 @@ spare cells and repairs hold on the extraction that sign-off uses.
                                                  1.353 mW         1.347 mW
    Power at TT (estimate)                        70.2 mW          70.1 mW
    Static drop, VDD and VSS                      1.27%, 1.03%     1.27%, 1.09%
-   ``w_stream`` setup margin at SS               287.2 ps         273.6 ps
-   ``e_stream`` clock to output, max at SS       423.3 ps         405.4 ps
-   ``scan_en`` hold margin at FF                 14.2 ps          29.7 ps
+   ``w_stream`` setup margin at SS               287.2 ps         275.4 ps
+   ``e_stream`` clock to output, max at SS       423.3 ps         400.7 ps
+   ``scan_en`` hold margin at FF                 14.2 ps          28.2 ps
    ============================================  ===============  ===============
 
 The LEF abstract of 1.2 is the same file as that of 1.1. Take every other
