@@ -75,8 +75,8 @@ clocking, Macros).
 .. figure:: floorplan.png
    :width: 100%
 
-   Floorplan of the routed block of release 1.1 (run S10), from ``make
-   floorplan-picture``. Release 1.2 has the same outline, pins and macros.
+   Floorplan of the routed block of release 1.2 (run S14), from ``make
+   floorplan-picture``.
 
 Keep-outs
 ---------
