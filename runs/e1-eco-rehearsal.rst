@@ -1,5 +1,5 @@
 ==============================================
-E1: rehearsal of the metal-only ECO
+E1, E2: rehearsals of the metal-only ECO
 ==============================================
 
 Run E1 took ``eco/late_fix.patch`` (stripe error on the east packet flag,
@@ -194,4 +194,78 @@ Not checked
   footprint) were not run on the changed layout.
 - The five left-out checks need a model and bench of the changed function,
   which a rehearsal does not bring.
-- E1 ran on the layout of 521ed14, not on the final release 1.2 layout.
+- E1 ran on the layout of 521ed14, not on the final release 1.2 layout. Run E2
+  below did.
+
+E2: on the layout of release 1.2
+================================
+
+Run E2 repeated the rehearsal on the layout of release 1.2, in the clean clone
+of run S14 (commit 298f3ac, whose final DEF equals that of S13), with the ECO
+flow of commit 4ad308f. That commit keeps the start of the frozen check at the
+release: the hand-off views of the variant are built by a make run of their
+own that points at the variant's results, and in the flow of 298f3ac that run
+copied the variant's DEF over ``build/eco/start.def`` and ran the cone
+comparison again (``cone_diff: nothing changed``), which stopped it. The
+commands were::
+
+    make eco THREADS=5
+    make eco-signoff THREADS=5 ECO_SIGNOFF_ARGS=--record
+
+``make eco`` found the same two registers, remapped the cone to the same nine
+gates and took ten spares spanning 192.2 x 31.9 um (``spare_37_SDFHx1`` takes
+``u_ingress.stripe_failed``). The router left four markers after its first
+iteration and none after the second (``router_markers 0``). The ECO sign-off
+passed every check it ran::
+
+    PASS  frozen       8 of 8 items passed, 284 s
+            note: placement: frozen.except allows 1 changes
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  equiv        6 of 6 items passed, 311 s
+    PASS  slack        36 of 36 items passed, 749 s
+    PASS  rtl          7 of 7 items passed, 1320 s
+    PASS  drc          3 of 3 items passed, 2160 s
+            note: the deck ran on 79 of the die's 392 windows; --seed draws others
+    N/A   record       12 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL rmsc-eco (not signed off): 24 passed; not applicable: antenna, rebuilt, levels,
+      faults, record; not run: bench, coverage, mutants, gatesim, goals
+
+``--record`` let ``record`` write the ECO's figures instead of failing for a
+missing row. Those rows were not committed, because a rehearsal is not a
+released ECO. The five checks left out are those of the table above, for the
+same reasons. ``lock`` passed here, since the clone lies beside the lock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.2 (S14)
+     - After E2
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 
+     - 1, 1, 0, 0
+   * - ``nets_rerouted``
+     - 
+     - 27
+   * - Setup slack at SS (sign-off)
+     - +53.8 ps
+     - +53.8 ps
+   * - Hold slack at FF, ``func`` and ``shift`` (sign-off)
+     - +5.9 ps, +6.3 ps
+     - +6.2 ps, +6.3 ps
+   * - Worst setup and hold slack, flow's final report, slow corner
+     - +53.4 ps, +15.2 ps
+     - +53.4 ps, +15.2 ps
+   * - Setup (SS) and hold (FF) at ``u_ingress.stripe_failed``
+     - (no register)
+     - +401.9 ps, +74.6 ps
+   * - Setup (SS) and hold (FF) at ``u_egress.e_stream[22]``
+     - (input tied low)
+     - +260.9 ps, +76.5 ps
+   * - Router markers, DRC
+     - 0, pass (79 windows)
+     - 0, pass (79 windows)
+
+The worst hold slack in ``func`` rose by 0.2 ps after the change. Its cause
+was not traced. The project's own checks were not run on the changed layout.

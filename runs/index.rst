@@ -499,3 +499,47 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 50,068
      - 7,715.6, not recorded
      - e1-eco-rehearsal.rst
+   * - S13
+     - 05f16de, clean clone, ``make signoff SIGNOFF_ARGS=--record``
+     - sign-off: PASS (record written), own checks and hand-off pass; hold comparison stopped on its own gap, PASS on rerun (2565b32)
+     - +53.8
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 (deck, 79 windows)
+     - 49,850
+     - 7,702.9, 58.5%
+     - s13-release-1-2.rst
+   * - S14
+     - 298f3ac (release 1.2), clean clone, ``make signoff``
+     - sign-off: PASS, 29 checks; hold comparison, own checks and hand-off pass
+     - +53.8
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 (deck, 79 windows)
+     - 49,850
+     - 7,702.9, 58.5%
+     - s13-release-1-2.rst
+   * - S15
+     - 298f3ac, layout of S14, ``signoff run --release``
+     - sign-off with release bars: PASS
+     - +53.8
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 (deck, 79 windows)
+     - 49,850
+     - 7,702.9, 58.5%
+     - s13-release-1-2.rst
+   * - E2
+     - 4ad308f's ``make eco`` on the layout of S14
+     - metal-only ECO, sign-off without bench checks: PARTIAL, every check run passes
+     - +53.8
+     - 0
+     - +6.2 (FF)
+     - none
+     - 0 (deck, 79 windows)
+     - 49,850
+     - 7,702.9, 58.5%
+     - e1-eco-rehearsal.rst
