@@ -9,7 +9,9 @@ include tools/tools.mk
 
 # Sources
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/rmsc_func.sdc
+# The layout is timed at the 1.25 GHz grade; the 1.1 GHz grade reads rmsc_func.sdc alone.
+FUNC_SDC := constraints/rmsc_1250mhz_func.sdc
+FUNC_SDC_1100 := constraints/rmsc_func.sdc
 SHIFT_SDC := constraints/rmsc_shift.sdc
 FLOW_SDC := constraints/rmsc_flow.sdc
 SYNTH_DIR := $(BUILD)/synth
@@ -23,10 +25,10 @@ layout: final own-slices clock-report routed-picture
 
 # Stamp each stage by the content of its inputs
 $(BUILD)/synth.sha: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) $(FUNC_SDC_1100) tools/synth.tcl tools/tools.mk
 
 $(BUILD)/floorplan.sha: $(BUILD)/synth.sha FORCE
-	@$(STAMP) $@ $< $(FLOW_SDC) $(FUNC_SDC) flow/config.mk tools/tools.mk \
+	@$(STAMP) $@ $< $(FLOW_SDC) $(FUNC_SDC) $(FUNC_SDC_1100) flow/config.mk tools/tools.mk \
 	  scripts/outline.tcl scripts/floorplan_geometry.tcl scripts/pins.tcl scripts/scan_swap.tcl \
 	  scripts/macros.tcl scripts/check_macros.tcl scripts/pdn.tcl scripts/check_supplies.tcl scripts/layer_rc.tcl
 

@@ -1,5 +1,5 @@
 # rmsc layout constraints
-source $::env(PROJECT_ROOT)/constraints/rmsc_func.sdc
+source $::env(PROJECT_ROOT)/constraints/rmsc_1250mhz_func.sdc
 
 # Free scan_en, so that layout buffers its tree and repairs hold on the shift paths too.
 # Sign-off holds it in each mode by case analysis.

@@ -1,7 +1,11 @@
 # rmsc functional mode
 
 # Clock
-create_clock -name clk -period 909 [get_ports clk]
+# 1.1 GHz grade unless a grade's file sets clk_period_ps first (rmsc_1250mhz_func.sdc: 800).
+if {![info exists clk_period_ps]} {
+  set clk_period_ps 909
+}
+create_clock -name clk -period $clk_period_ps [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -6,7 +6,9 @@ Sundial-RMSC (block ``rmsc``) converts the Tetra2 mosaic of a 200-megapixel
 sensor into a Bayer mosaic at full resolution. Frames arrive from the stacked
 DRAM as vertical stripes of 1,024 columns, two pixels per clock on the west
 edge, and the Bayer pixels leave two per clock on the east edge. The block is
-one flat ASAP7 hard macro with one clock, ``clk``, at 1.1 GHz (909 ps). Ten
+one flat ASAP7 hard macro with one clock, ``clk``. One RTL and one layout
+serve two speed grades: 1.1 GHz (909 ps) and, from release 1.3, 1.25 GHz
+(800 ps) for the sensor's 12-frame-per-second mode (see Speed grades). Ten
 single-port SRAM macros hold the line buffer, the tensor column sums, the
 PDAF class table and the kernel table.
 
@@ -536,22 +538,144 @@ captured at the next stage.
    S4       flags of the beat, write-back pixels; line-buffer  pdaf, linebuf
             SRAM access
    S5       read registers, newest column, window shift        linebuf, window
-   S6       tap select, group sums; bin gradients              window, tensor
-   S7       group means; products; ``u_cs`` access             window, tensor
+   S6       tap select, group-row sums; bin gradients          window, tensor
+   S7       group sums; products; ``u_cs`` access              window, tensor
    S8       group means; column-sum update                     window, tensor
-   S9       patched taps; row-sum update                       window, tensor
-   S10-S13  classifier                                         tensor
-   S14      kernel address register                            ktable
-   S15      kernel SRAM read                                   ktable
-   S16      kernel data register                               ktable
-   S17-S20  multiply-accumulate, round and clip                interp
-   S21      output register                                    egress
+   S9       group means; row-sum update                        window, tensor
+   S10      patched taps; pair valid                           window, tensor
+   S10-S14  classifier                                         tensor
+   S15      kernel address register                            ktable
+   S16      kernel SRAM read                                   ktable
+   S17      kernel data register                               ktable
+   S18-S22  multiply-accumulate, round and clip                interp
+   S23      output register                                    egress
    =======  =================================================  ================
 
-The latency is 21 cycles, against the bound of 40 in the statement of work
-(Requirements). It is three cycles longer than the plan's 18 because the PDAF
-word of the first beat of a stripe can only be read after that beat arrives:
-a packet may rewrite the table or the phases in the cycle before it.
+The latency is 23 cycles, against the bound of 40 in the statement of work
+(Requirements). Release 1.2 had 21; release 1.3 adds a stage to the
+classifier and one to the multiply-accumulate for the 1.25 GHz grade, and one
+to the window's group sums that the taps' wait for the kernel entry absorbs
+(see Speed grades). The plan had 18: three cycles more come from the PDAF
+word of the first beat of a stripe, which can only be read after that beat
+arrives, since a packet may rewrite the table or the phases in the cycle
+before it.
+
+Speed grades
+============
+
+Release 1.3 signs off one layout at two clocks. The 1.1 GHz grade is that of
+the statement of work (Requirements). The 1.25 GHz grade serves 12 frames per
+second: 1.2 times the 2.06 Gpixel/s of 10 frames per second is 2.47 Gpixel/s,
+and the sustained 2 pixels per clock give 2.5 Gpixel/s at 800 ps. The grade
+keeps the function, ports, pin places, outline, supply pins, spares and the
+metal-only ECO flow of release 1.2, and the same port budgets (380 ps west,
+450 ps east), since the neighbours' delays do not scale with the clock. Its
+limits are those of the 1.1 GHz grade with the period, the SRAM power
+figures (scaled by 1250/1100) and the pixel-rate goal changed.
+
+.. table:: Speed grades
+   :widths: 34 22 22 22
+
+   ===============================  ==========  ==========  ==========
+   Figure                           1.1 GHz     1.25 GHz    Release
+   ===============================  ==========  ==========  ==========
+   ``clk`` period, mode ``func``    909 ps      800 ps      1.3
+   Scan shift period                5 ns        5 ns        1.3
+   Pixel rate, 2 pixels per clock   2.20 Gpx/s  2.50 Gpx/s  1.3
+   Latency                          23 cycles   23 cycles   1.3
+   ===============================  ==========  ==========  ==========
+
+Constraints: ``constraints/rmsc_func.sdc`` times the 1.1 GHz grade, and
+``constraints/rmsc_1250mhz_func.sdc`` sets the period to 800 ps and reads the
+same file. The layout flow and synthesis time the 1.25 GHz grade; the shift
+mode is common.
+
+Timing at 800 ps
+----------------
+
+At 800 ps, with 30 ps of setup uncertainty and 5% OCV at SS, a register to
+register path has about 700 ps for logic and wire after clock-to-output and
+setup. The present RTL placed at 800 ps (run G1) ends 22.8 ps short at the
+placement's own repair, with 17.7% of the cells SLVT, and its 200 worst
+paths are logic depth inside three units:
+
+* ``u_window``, S5 to S6: the group sums add the newest column's masked
+  group-row sums (selected by the pair's row in the 8x8 period) to the half
+  sums of the window column pairs, over 20 levels of carry-save adders;
+  the group counts go the same way across 120 um of the window's slices.
+* ``u_tensor``, S7 to S8 (the column-sum update from the ``u_cs`` read word)
+  and S10 to S13 (the classifier's squares, energy and coherence ratio).
+* ``u_interp``, S16 to S20, with ``u_ktable``'s S16 entry register: the
+  products of the taps and weights, and the half sums and scaling.
+
+No path in the 200 starts at an SRAM output or ends at a port, and none is
+bound by fanout. The fix is in the RTL: three stages are added where the
+logic is deepest, and each keeps the pipeline's rule that every stage after
+the input register advances on every clock with a valid bit, so the latency
+stays the same for every pair.
+
+Pipeline changes
+----------------
+
+* Window (+1 stage, off the latency path). S6 captures the taps, the
+  pair's position, the newest column's group-row sums and counts and the
+  column pairs' half sums as they stand at S5; S7 adds them into the group
+  sums and counts. Every later window stage moves one later, and the patched
+  taps leave at S10. The window shift and the half-sum registers at S5 are
+  unchanged, so the window state still changes only on taken beats. The
+  taps wait in ``u_interp`` for the kernel entry; that wait is one stage
+  shorter than it would be otherwise, because the classifier grows too.
+* Tensor (+1 stage on the latency path, +1 on the pair-valid output). The
+  classifier runs S11 to S14 in five registers in place of four, the class
+  leaves at S14, and the pair-valid bit that goes to ``u_interp`` with the
+  taps leaves at S10. The column-sum read-modify-write of ``u_cs`` keeps its
+  schedule: the word read at S7 is updated and written back as before, so a
+  column's sum is never read before the write of the beat before it. The
+  coherence registers (``RATIO``, ``FLOOR``) are taken from the stripe's
+  copy in effect, as before, so a packet mid-stripe still acts only at the
+  next stripe.
+* Kernel table (no new stage): address register S15, SRAM read S16, data
+  register S17. A table write still takes effect for the next pair read after
+  it, since the write and read ports and their order are unchanged.
+* Interpolator (+1 stage on the latency path). The taps arrive at S10 with
+  their pair-valid bit and wait seven stages, as before, for the entry at
+  S17; the multiply-accumulate, rounding and clipping run S18 to S22 in five
+  registers in place of four, with the products split from their sums.
+* Egress: output register S23.
+
+The latency rises from 21 to 23 cycles, against the bound of 40 in the
+statement of work (Requirements); at 800 ps that is 28.75 ns. A pair whose
+completing beat is on the west port in cycle ``n`` is emitted only if
+``rst_n`` is high from ``n`` to ``n+21``. Reset clears every valid bit, the
+added ones included, so a reset mid-stripe loses the pairs in flight and no
+partial pair leaves.
+
+Floorplan
+---------
+
+No change: the outline, pins, supply pins and macro places of release 1.0
+stay. A macro moves only for a path that a report names, and the footprint
+check then holds the new place from release 1.3 on.
+
+Clock plan
+----------
+
+The register clock spread of release 1.2 (31.8 ps at SS, runs K1 to K3) comes
+from the gated branches: the tree builder balances each clock gate's branch on
+its own and the gates against each other only coarsely. At 800 ps the spread
+costs both setup and hold, so release 1.3 builds the tree across the gates:
+
+1. each clock gate is placed at the centre of the registers it drives,
+   before the tree, so that its branch is short and alike in depth to its
+   neighbours';
+2. the tree builder balances the levels of gated and free branches
+   together, and the insertion delay of each gated branch is then compared
+   at SS against the mean of the others; a branch that is early is padded
+   at its gate's input, one leaf net at a time, before timing repair;
+3. the spread (latest minus earliest register clock arrival at SS, the
+   figure of the release bars) is reported after each step.
+
+The SRAM clock lead (50 ps, three ``BUFx2`` stages) stays.
 
 Reset
 =====
@@ -561,7 +685,7 @@ Reset
 the input register. While it is low no port accepts a beat. Reset clears the
 stripe state (waiting), the packet state, the registers and every valid bit of
 the pipeline. A pair whose completing beat is on the west port in cycle ``n``
-is emitted only if ``rst_n`` is high in every cycle from ``n`` to ``n+19``;
+is emitted only if ``rst_n`` is high in every cycle from ``n`` to ``n+21``;
 otherwise it is lost. If ``rst_n`` is low in cycle ``m``, the east port
 carries zeros from cycle ``m+2`` until new pairs arrive. Datapath registers and
 SRAM contents are not reset. A beat in the first cycle

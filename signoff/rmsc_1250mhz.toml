@@ -1,0 +1,33 @@
+include = "signoff/rmsc_1250mhz.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rmsc/synth/rmsc.v"
+def = "build/rmsc/orfs/results/asap7/rmsc/base/6_final.def"
+gds = "build/rmsc/orfs/results/asap7/rmsc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rmsc_1250mhz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmsc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
