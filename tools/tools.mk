@@ -134,12 +134,12 @@ define run_hold_terms
 	    --same-as $(SIGNOFF_OUT)/timing/shift/FF/sta.tsv || exit 1; \
 	  FAST_LIBS="$(FAST_TIMING_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) TERMS_CORNERS=fast \
 	  TERMS_ODB=$(SIGNOFF_OUT)/layout/final.odb TERMS_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef \
-	  TERMS_SDC=constraints/rmsc_$$mode.sdc TERMS_ENDS=$(2)/$$mode.ends TERMS_JSON=$(2)/$$mode.signoff.json \
+	  TERMS_SDC=$(FUNC_SDC) TERMS_ENDS=$(2)/$$mode.ends TERMS_JSON=$(2)/$$mode.signoff.json \
 	  $(OPENROAD) -threads $(THREADS) -exit scripts/hold_terms.tcl > $(2)/$$mode.signoff.log 2>&1 \
 	    || { tail $(2)/$$mode.signoff.log; exit 1; }; \
 	  FAST_LIBS="$(FAST_TIMING_LIBS)" SLOW_LIBS="$(SLOW_TIMING_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  TERMS_CORNERS="slow fast" TERMS_ODB=$(ORFS_RESULTS)/6_final.odb TERMS_SPEF=$(1) \
-	  TERMS_SDC=constraints/rmsc_$$mode.sdc TERMS_ENDS=$(2)/$$mode.ends TERMS_JSON=$(2)/$$mode.flow.json \
+	  TERMS_SDC=$(FUNC_SDC) TERMS_ENDS=$(2)/$$mode.ends TERMS_JSON=$(2)/$$mode.flow.json \
 	  $(LAYPNR) -threads $(THREADS) -exit scripts/hold_terms.tcl > $(2)/$$mode.flow.log 2>&1 \
 	    || { tail $(2)/$$mode.flow.log; exit 1; }; \
 	  echo "mode $$mode"; \
