@@ -38,17 +38,17 @@ $(BUILD)/place.sha: $(BUILD)/floorplan.sha FORCE
 	  scripts/report_placed.tcl $(SHIFT_SDC)
 
 $(BUILD)/cts.sha: $(BUILD)/place.sha FORCE
-	@$(STAMP) $@ $< scripts/cts_pre.tcl scripts/cts_post.tcl scripts/sram_clocks.tcl scripts/scan_order.tcl scripts/report_corners.tcl \
+	@$(STAMP) $@ $< scripts/cts_pre.tcl scripts/cts_post.tcl scripts/sram_clocks.tcl scripts/clock_spread.tcl scripts/scan_order.tcl scripts/report_corners.tcl \
 	  tools/estimates.tcl
 
 $(BUILD)/grt.sha: $(BUILD)/cts.sha FORCE
-	@$(STAMP) $@ $< scripts/grt_post.tcl scripts/report_congestion.tcl
+	@$(STAMP) $@ $< scripts/grt_post.tcl scripts/report_congestion.tcl scripts/report_corners.tcl scripts/clock_spread.tcl
 
 $(BUILD)/route.sha: $(BUILD)/grt.sha FORCE
-	@$(STAMP) $@ $< tools/eco_routed.tcl scripts/read_routed_rc.tcl scripts/extract_rc.tcl
+	@$(STAMP) $@ $< tools/eco_routed.tcl scripts/read_routed_rc.tcl scripts/extract_rc.tcl scripts/report_corners.tcl scripts/clock_spread.tcl
 
 $(BUILD)/final.sha: $(BUILD)/route.sha FORCE
-	@$(STAMP) $@ $< scripts/final_timing.tcl scripts/read_routed_rc.tcl scripts/extract_rc.tcl
+	@$(STAMP) $@ $< scripts/final_timing.tcl scripts/read_routed_rc.tcl scripts/extract_rc.tcl scripts/report_corners.tcl scripts/clock_spread.tcl
 
 # Synthesis at the slow corner
 synth: $(SYNTH_DIR)/done
@@ -163,9 +163,12 @@ check-floorplan-fails: $(BUILD)/place.done
 	grep "FAIL  chains in their own columns" $(BUILD)/moved_column.log
 
 # Early sign-off on the synthesized netlist and on the placed layout
+# Both grades: 1.25 GHz (rmsc_1250mhz) and 1.1 GHz (rmsc)
 early: $(BUILD)/place.done
-	$(SIGNOFF) run signoff/rmsc.toml --early $(SYNTH_NETLIST)
-	$(SIGNOFF) run signoff/rmsc.toml --early $(ORFS_RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/rmsc_1250mhz.toml --early $(SYNTH_NETLIST) --out build/signoff/early_1250mhz_synth
+	$(SIGNOFF) run signoff/rmsc_1250mhz.toml --early $(ORFS_RESULTS)/3_place.def --out build/signoff/early_1250mhz_place
+	$(SIGNOFF) run signoff/rmsc.toml --early $(SYNTH_NETLIST) --out build/signoff/early_1100mhz_synth
+	$(SIGNOFF) run signoff/rmsc.toml --early $(ORFS_RESULTS)/3_place.def --out build/signoff/early_1100mhz_place
 
 # Equivalence of the placed netlist with the RTL, in the build's real folder
 equivalence: $(BUILD)/place.done
@@ -204,7 +207,7 @@ include scripts/handoff.mk
 
 # Hold at FF against sign-off, term by term, after a whole sign-off run
 # The failing demonstration compares the router's own extraction, which reads up to 3.8 ps better.
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_OUT := build/signoff/$(DESIGN)_1250mhz
 .PHONY: hold-terms hold-terms-fails
 hold-terms:
 	$(call run_hold_terms,$(ORFS_RESULTS)/6_final_rc.spef,$(BUILD)/hold_terms)
@@ -220,11 +223,13 @@ hold-terms-router:
 # Metal-only ECO on the routed release, from a patch in eco/
 include eco/eco.mk
 
-# Whole sign-off: the layout to GDS, then the sign-off command, the own checks and the hand-off views
+# Whole sign-off: the layout to GDS, then the sign-off command at both grades on the same layout,
+# the own checks and the hand-off views
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
 .PHONY: signoff
 signoff: layout
 	status=0; \
+	$(SIGNOFF) run signoff/rmsc_1250mhz.toml -j 10 $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/rmsc.toml -j 10 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory hold-terms hold-terms-fails || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

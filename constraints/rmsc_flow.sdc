@@ -5,6 +5,14 @@ source $::env(PROJECT_ROOT)/constraints/rmsc_1250mhz_func.sdc
 # Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
 
+# Give scan_en four cycles from its port
+# Sign-off holds scan_en at 0 in mode func and times its paths only in mode shift, from 2 ns
+# outside at 5 ns, which leaves 3 ns. Here it is free on the functional clock, and its 10,000
+# loads would take the repair's whole effort at 800 ps. Four cycles leave 2.75 ns after its
+# 450 ps outside, stricter than shift; hold stays on the launching edge.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]
+
 # The scan_out gates pass scan_en only in shift mode, where the shift constraints time them at
 # 5 ns. With scan_en free here, the functional port budgets would leave this path 9 ps.
 set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]

@@ -1,6 +1,7 @@
 # After the clock tree
 
 source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] clock_spread.tcl]
 
 # Time the ports against the tree
 # The SDC counts port budgets from the registers' mean clock arrival once the tree is built.
@@ -8,6 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_spread tree
 
 # Order the scan chains by the tree
 source [file join [file dirname [info script]] scan_order.tcl]

@@ -51,3 +51,36 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_touch [get_cells [concat $::sram_clock_cells $::sram_lead_cells]]
 set_dont_touch [get_nets $::sram_clock_nets]
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clocks behind [llength $::sram_lead_cells] lead buffers"
+
+# Place each clock gate at the centre of the registers it drives
+# A gate left where global placement put it can sit at the edge of its registers, so its
+# branch is deeper than its neighbours' and the tree balances the gates only coarsely.
+if {[info exists ::env(CLOCK_GATES_AT_REGISTERS)] && $::env(CLOCK_GATES_AT_REGISTERS)} {
+  set block [ord::get_db_block]
+  set moved 0
+  set farthest 0.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach sink [[$output getNet] getITerms] {
+      if {[$sink isOutputSignal]} continue
+      lassign [[$sink getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+    set farthest [expr {max($farthest, $distance)}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  detailed_placement
+  puts [format "Clock gates: %d placed at their registers' centre, farthest move %.1f um" $moved $farthest]
+}

@@ -8,11 +8,13 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_STEM = $(HANDOFF_DIR)/$(DESIGN)
 HANDOFF_FROM = $(addprefix $(ORFS_RESULTS)/,6_final.odb 6_final.gds 3_slices.tsv)
 HANDOFF_CORNERS := slow fast
-HANDOFF_MODES := func shift
+# Mode func1250 times the 1.25 GHz grade and gives the timing models; func1100 the 1.1 GHz grade.
+HANDOFF_MODES := func1250 func1100 shift
 HANDOFF_ODB = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_LIBS_slow = $(SLOW_TIMING_LIBS)
 HANDOFF_LIBS_fast = $(FAST_TIMING_LIBS)
-HANDOFF_SDC_func = $(FUNC_SDC)
+HANDOFF_SDC_func1250 = $(FUNC_SDC)
+HANDOFF_SDC_func1100 = $(FUNC_SDC_1100)
 HANDOFF_SDC_shift = $(SHIFT_SDC)
 
 # Loads and transition of the port timing table
@@ -47,8 +49,8 @@ handoff-views: $(HANDOFF_VIEWS)
 # Read back every view, in OpenROAD and KLayout, and tabulate the port timing
 handoff-read: handoff-views $(HANDOFF_READS)
 	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "missing view $$view"; exit 1; }; done
-	@python3 scripts/port_timing.py $(PORT_TIMING_ARGS) --slow $(HANDOFF_STEM)_slow.lib $(HANDOFF_STEM)_func_slow.sdc \
-	  --fast $(HANDOFF_STEM)_fast.lib $(HANDOFF_STEM)_func_fast.sdc > $(HANDOFF_DIR)/port_timing.txt 2>&1 \
+	@python3 scripts/port_timing.py $(PORT_TIMING_ARGS) --slow $(HANDOFF_STEM)_slow.lib $(HANDOFF_STEM)_func1250_slow.sdc \
+	  --fast $(HANDOFF_STEM)_fast.lib $(HANDOFF_STEM)_func1250_fast.sdc > $(HANDOFF_DIR)/port_timing.txt 2>&1 \
 	  || (cat $(HANDOFF_DIR)/port_timing.txt; exit 1)
 	@cat $(HANDOFF_DIR)/port_timing.txt
 
@@ -96,10 +98,10 @@ $(HANDOFF_STEM)_%.spef: $(ORFS_RESULTS)/6_final.def scripts/extract_rc.tcl
 
 # Write each mode's constraints at each corner, and at the functional mode the timing model's
 define handoff_sdc_rule
-$(HANDOFF_STEM)_$(1)_$(2).sdc $(if $(filter func,$(1)),$(HANDOFF_WORK)/model_$(2).sdc) &: $(HANDOFF_STEM)_$(2).spef $(HANDOFF_SDC_$(1)) \
+$(HANDOFF_STEM)_$(1)_$(2).sdc $(if $(filter func1250,$(1)),$(HANDOFF_WORK)/model_$(2).sdc) &: $(HANDOFF_STEM)_$(2).spef $(HANDOFF_SDC_$(1)) \
     $(FLOW_SDC) scripts/handoff_sdc.tcl
 	$$(call run_handoff_sdc,$(2),$(HANDOFF_LIBS_$(2)),$(HANDOFF_ODB),$$<,$(HANDOFF_SDC_$(1)),$(HANDOFF_STEM)_$(1)_$(2).sdc\
-	  ,$(HANDOFF_WORK)/sdc_$(1)_$(2).log,$(if $(filter func,$(1)),$(FLOW_SDC)),$(if $(filter func,$(1)),$(HANDOFF_WORK)/model_$(2).sdc))
+	  ,$(HANDOFF_WORK)/sdc_$(1)_$(2).log,$(if $(filter func1250,$(1)),$(FLOW_SDC)),$(if $(filter func1250,$(1)),$(HANDOFF_WORK)/model_$(2).sdc))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 

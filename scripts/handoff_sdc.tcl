@@ -43,6 +43,10 @@ proc standalone {path arrival drivers {title ""}} {
       continue
     }
     if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} continue
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> inner]} {
+      lappend lines {*}[standalone [file join [file dirname $path] $inner] $arrival $drivers]
+      continue
+    }
     if {[regexp {^\s*source\s+(\S+)\s*$} $line -> inner]} {
       set inner [string map [list {$::env(PROJECT_ROOT)} $::env(PROJECT_ROOT)] $inner]
       lappend lines {*}[standalone $inner $arrival $drivers]

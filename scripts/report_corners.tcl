@@ -11,6 +11,10 @@ foreach scene [sta::scenes] {
   puts [format "corner %-5s worst setup slack %7.1f  worst hold slack %7.1f" [$scene name] $setup $hold]
 }
 
+# Give the register clock spread at SS
+source [file join [file dirname [info script]] clock_spread.tcl]
+report_clock_spread stage
+
 # Show the worst paths of each kind
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
