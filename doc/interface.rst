@@ -16,7 +16,7 @@ Ports
    ================  =========  =====  ==========================================
    Port              Direction  Width  Function
    ================  =========  =====  ==========================================
-   ``clk``           input      1      clock, 909 ps; 5 ns in scan shift
+   ``clk``           input      1      clock, 909 ps or 800 ps by grade; 5 ns in scan shift
    ``rst_n``         input      1      reset, active low, synchronous to ``clk``
    ``w_stream``      input      24     west stream from the stripe sequencer
    ``e_stream``      output     24     east stream to the packer
@@ -157,7 +157,7 @@ What you see at the ports
 Latency
 -------
 
-A pair leaves on the east port exactly 21 cycles after the pixel beat that
+A pair leaves on the east port exactly 23 cycles after the pixel beat that
 completes its window was on the west port. The latency does not depend on idle
 cycles, packets or stripe boundaries.
 
@@ -185,7 +185,7 @@ Where events meet
                                                  pairs of earlier stripes keep their values
    kernel-table write and a kernel read          never in one cycle (an entry needs 17
                                                  packet beats; the last read of a stripe
-                                                 comes 15 cycles after its last pixel beat)
+                                                 comes 16 cycles after its last pixel beat)
    PDAF-table write and a PDAF read              never in one cycle
    ``rst_n`` low                                 no beat is taken; pairs in flight are
                                                  lost; the east port carries zeros

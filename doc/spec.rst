@@ -500,7 +500,7 @@ phases travel with each beat from S2, and the classifier latches ``RATIO`` and
 stripe's last pixel beat cannot reach its last pairs (design review R14). Table
 writes take effect at once. A kernel-table write always follows the last
 kernel read of the previous stripe, because an entry needs 17 packet beats and
-the last read comes 15 cycles after the last pixel beat. A PDAF word is
+the last read comes 16 cycles after the last pixel beat. A PDAF word is
 written while its last data beat is in the input register (S1), taking those
 16 bits directly, and pixel beats issue their PDAF reads from the same stage,
 so a write and a read never share the single port, even when the frame flag
@@ -593,9 +593,15 @@ mode is common.
 Timing at 800 ps
 ----------------
 
-At 800 ps, with 30 ps of setup uncertainty and 5% OCV at SS, a register to
-register path has about 700 ps for logic and wire after clock-to-output and
-setup. The present RTL placed at 800 ps (run G1) ends 22.8 ps short at the
+At 800 ps less the 30 ps of setup uncertainty, a register-to-register path at
+SS has 770 ps. Its launch, logic and wire are derated by 5% and its capture
+clock by 5% early, so with a clock-to-output of 50 ps, a setup time of 20 ps
+and a register clock spread of 26.2 ps it has about (750 - 26.2) / 1.05 - 50
+= 639 ps for logic and wire; at no spread, 664 ps. The placement's timing has
+the derates and uncertainty but an ideal clock, so a placed path needs the
+spread and the clock paths' own derate (about 10 ps on the unshared part of a
+270 ps tree) in hand: the RTL of the grade aims at +30 ps or better at
+placement. The present RTL placed at 800 ps (run G1) ends 22.8 ps short at the
 placement's own repair, with 17.7% of the cells SLVT, and its 200 worst
 paths are logic depth inside three units:
 
@@ -626,14 +632,19 @@ Pipeline changes
   taps wait in ``u_interp`` for the kernel entry; that wait is one stage
   shorter than it would be otherwise, because the classifier grows too.
 * Tensor (+1 stage on the latency path, +1 on the pair-valid output). The
-  classifier runs S11 to S14 in five registers in place of four, the class
+  classifier runs S10 to S14 in five registers in place of four, the class
   leaves at S14, and the pair-valid bit that goes to ``u_interp`` with the
-  taps leaves at S10. The column-sum read-modify-write of ``u_cs`` keeps its
-  schedule: the word read at S7 is updated and written back as before, so a
-  column's sum is never read before the write of the beat before it. The
-  coherence registers (``RATIO``, ``FLOOR``) are taken from the stripe's
-  copy in effect, as before, so a packet mid-stripe still acts only at the
-  next stripe.
+  taps leaves at S10. ``RATIO`` and ``FLOOR`` are latched at S10 as the
+  stripe's first beat passes, as before, and then travel with each pair
+  through every classifier stage, so no stage after S10 reads the copy in
+  effect, and a register packet in the three cycles before a frame flag
+  still reaches only the new stripe (design review R14, R22). The
+  column-sum read-modify-write of ``u_cs`` keeps its schedule: the word read
+  at S7 is updated at S8 and written back as before, so a column's sum is
+  never read before the write of the beat before it. Its S7 to S8 update is
+  shortened inside the stage, by forming the addend before the read word
+  arrives; a stage there would move the write-back and the row sums, and
+  with them the latency (design review R23).
 * Kernel table (no new stage): address register S15, SRAM read S16, data
   register S17. A table write still takes effect for the next pair read after
   it, since the write and read ports and their order are unchanged.
@@ -644,11 +655,20 @@ Pipeline changes
 * Egress: output register S23.
 
 The latency rises from 21 to 23 cycles, against the bound of 40 in the
-statement of work (Requirements); at 800 ps that is 28.75 ns. A pair whose
+statement of work (Requirements): 18.4 ns at 800 ps and 20.9 ns at 909 ps. A pair whose
 completing beat is on the west port in cycle ``n`` is emitted only if
 ``rst_n`` is high from ``n`` to ``n+21``. Reset clears every valid bit, the
 added ones included, so a reset mid-stripe loses the pairs in flight and no
 partial pair leaves.
+
+Every signal that travels beside a pair moves with it through each added
+stage: the valid bit, the pair's row-start and frame flags and its place
+(``pair_t``), the phase class that joins the class at the kernel address,
+and the east beat flags that the egress forms from the pair. The kernel
+read of a stripe's last pair now comes 16 cycles after its last pixel beat
+(15 in release 1.2), still before any packet after it can complete a kernel
+word, so a table write after a stripe never meets its last read (design
+review R27).
 
 Floorplan
 ---------
