@@ -16,37 +16,38 @@ module rmsc_ktable
   output logic [255:0] s16_entry
 );
 
-  // S14 entry address
+  // S15 entry address
 
-  pair_t s14_pair;
-  logic [6:0] s14_entry;
+  pair_t s15_pair;
+  logic [6:0] s15_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s14_pair <= '0;
+      s15_pair <= '0;
     end else begin
-      s14_pair <= s13_pair;
+      s15_pair <= s13_pair;
     end
   end
 
   always_ff @(posedge clk) begin
-    s14_entry <= {s13_orientation, s13_coherence, s13_phase};
+    s15_entry <= {s13_orientation, s13_coherence, s13_phase};
   end
 
-  // S15 SRAM access; a configuration write takes the SRAMs
+  // S16 SRAM access; a configuration write takes the SRAMs
+  // The ports keep the names s16_pair and s16_entry for the S17 registers, so the S16 pair is s16_read_pair.
 
-  pair_t s15_pair;
+  pair_t s16_read_pair;
   logic [1:0] read;
   logic [1:0] enable;
   logic [5:0] address;
-  logic [1:0] s15_read;
+  logic [1:0] s16_read;
   logic [255:0] read_data [2];
 
-  assign read[0] = s14_pair.valid & ~s14_entry[6] & ~kt_write;
-  assign read[1] = s14_pair.valid & s14_entry[6] & ~kt_write;
+  assign read[0] = s15_pair.valid & ~s15_entry[6] & ~kt_write;
+  assign read[1] = s15_pair.valid & s15_entry[6] & ~kt_write;
   assign enable[0] = kt_write ? ~kt_write_entry[6] : read[0];
   assign enable[1] = kt_write ? kt_write_entry[6] : read[1];
-  assign address = kt_write ? kt_write_entry[5:0] : s14_entry[5:0];
+  assign address = kt_write ? kt_write_entry[5:0] : s15_entry[5:0];
 
   rmsc_sram_64x256 u_kt0 (
     .clk        (clk),
@@ -70,35 +71,35 @@ module rmsc_ktable
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s15_pair <= '0;
-      s15_read <= '0;
+      s16_read_pair <= '0;
+      s16_read <= '0;
     end else begin
-      s15_pair <= s14_pair;
-      s15_read <= read;
+      s16_read_pair <= s15_pair;
+      s16_read <= read;
     end
   end
 
-  // S16 entry register, loaded in the cycle after a read
+  // S17 entry register, loaded in the cycle after a read
 
-  logic s16_clk;
+  logic s17_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s16_pair <= '0;
     end else begin
-      s16_pair <= s15_pair;
+      s16_pair <= s16_read_pair;
     end
   end
 
-  rmsc_clkgate u_gate_s16 (
+  rmsc_clkgate u_gate_s17 (
     .clk         (clk),
-    .enable      (|s15_read),
+    .enable      (|s16_read),
     .test_enable (scan_en),
-    .gated_clk   (s16_clk)
+    .gated_clk   (s17_clk)
   );
 
-  always_ff @(posedge s16_clk) begin
-    s16_entry <= s15_read[1] ? read_data[1] : read_data[0];
+  always_ff @(posedge s17_clk) begin
+    s16_entry <= s16_read[1] ? read_data[1] : read_data[0];
   end
 
 endmodule

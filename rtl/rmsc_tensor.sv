@@ -309,15 +309,15 @@ module rmsc_tensor
   logic [1:0] s8_beat;
   logic s8_row_odd;
   logic [2:0] s8_phase;
-  column_sum_t [1:0] s8_cs_word;
-  column_sum_t stored_sum;
+  column_sum_t s8_cs_word;
+  column_sum_t s8_stored_sum;
   column_sum_t base_sum;
   column_sum_t newest_sum;
   column_sum_t leaving_sum;
   column_sum_t updated_sum;
   column_sum_t s8_sum;
 
-  // Capture the read word in the cycle after the read
+  // Hold the upper half of the read word in the cycle after the read
   // The word read on beat 2g+1 lands at that beat's own S8 edge, so beat 2g+1 still updates from word g.
   rmsc_clkgate u_gate_s8_word (
     .clk         (clk),
@@ -327,12 +327,11 @@ module rmsc_tensor
   );
 
   always_ff @(posedge s8_word_clk) begin
-    s8_cs_word <= cs_read_data[125:0];
+    s8_cs_word <= cs_read_data[125:63];
   end
 
   // Add the newest bin and subtract the leaving one; bin row 0 overwrites
-  assign stored_sum = s8_cs_word[s7_beat[0]];
-  assign base_sum = s7_row_one ? '0 : stored_sum;
+  assign base_sum = s7_row_one ? '0 : s8_stored_sum;
   assign newest_sum = widen_product(s7_newest);
   assign leaving_sum = widen_product(s7_leaving);
   assign updated_sum.xx = base_sum.xx + newest_sum.xx - leaving_sum.xx;
@@ -356,13 +355,19 @@ module rmsc_tensor
     .gated_clk   (s8_clk)
   );
 
+  // Pick the stored sums of the column that the next beat updates
+  // An odd beat takes the lower half of the word it read, an even beat the held upper half. Choosing
+  // the half a beat ahead keeps the select off the update path. It relies on the beats of a stripe
+  // coming in order, as the read schedule does; only the first beat of a stripe can take the other
+  // half, and its row 0 sums are never written back or used by a pair.
   always_ff @(posedge s8_clk) begin
     s8_row_start <= s7_row_start;
     s8_stripe_start <= s7_stripe_start;
     s8_beat <= s7_beat;
     s8_row_odd <= s7_row_odd;
     s8_phase <= s7_phase;
-    s8_sum <= s7_row_odd ? updated_sum : stored_sum;
+    s8_sum <= s7_row_odd ? updated_sum : s8_stored_sum;
+    s8_stored_sum <= s7_cs_read ? cs_read_data[62:0] : s8_cs_word;
   end
 
   // Hold the updated sums of the last two groups for the write-back
@@ -419,8 +424,6 @@ module rmsc_tensor
       end
     end
   end
-
-  assign s9_pair_valid = s9_pair.valid;
 
   // Clear the sums at a row start and drop the column seven back
   assign leaving_column = (s9_live[6] & ~s8_row_start) ? s9_delay[6] : '0;
@@ -479,6 +482,9 @@ module rmsc_tensor
     end
   end
 
+  // Send the pair valid bit at S10, beside the window's taps
+  assign s9_pair_valid = s10_pair.valid;
+
   // Take |A| from whichever difference is positive
   assign forward_difference = {1'b0, s9_sxx} - {1'b0, s9_syy};
   assign backward_difference = {1'b0, s9_syy} - {1'b0, s9_sxx};
@@ -499,30 +505,41 @@ module rmsc_tensor
     s10_t <= {1'b0, s9_sxx} + {1'b0, s9_syy};
   end
 
-  // S11 orientation, floor and the partial squares
+  // S11 angle compares, floor and the byte products
 
   pair_t s11_pair;
   logic s11_clk;
   logic [2:0] s11_phase;
   logic [7:0] s11_ratio;
   logic s11_floor_ok;
-  logic [2:0] s11_orientation;
-  logic [23:0] s11_a_high_square;
-  logic [23:0] s11_a_cross;
-  logic [23:0] s11_a_low_square;
-  logic [23:0] s11_b_high_square;
-  logic [23:0] s11_b_cross;
-  logic [23:0] s11_b_low_square;
-  logic [25:0] s11_t_high_square;
-  logic [24:0] s11_t_cross;
-  logic [23:0] s11_t_low_square;
+  logic s11_a_negative;
+  logic s11_b_negative;
+  logic s11_near_horizontal;
+  logic s11_near_vertical;
+  logic [15:0] s11_a_high_square;
+  logic [15:0] s11_a_high_middle;
+  logic [15:0] s11_a_high_low;
+  logic [15:0] s11_a_middle_square;
+  logic [15:0] s11_a_middle_low;
+  logic [15:0] s11_a_low_square;
+  logic [15:0] s11_b_high_square;
+  logic [15:0] s11_b_high_middle;
+  logic [15:0] s11_b_high_low;
+  logic [15:0] s11_b_middle_square;
+  logic [15:0] s11_b_middle_low;
+  logic [15:0] s11_b_low_square;
+  logic [17:0] s11_t_high_square;
+  logic [16:0] s11_t_high_middle;
+  logic [16:0] s11_t_high_low;
+  logic [15:0] s11_t_middle_square;
+  logic [15:0] s11_t_middle_low;
+  logic [15:0] s11_t_low_square;
   logic [33:0] scaled_b;
   logic [33:0] sloped_a;
   logic [33:0] scaled_a;
   logic [33:0] sloped_b;
   logic near_horizontal;
   logic near_vertical;
-  logic [2:0] orientation;
 
   // Compare the angle with the 22.5 degree lines: 128|B| < 53|A| and 128|A| < 53|B|
   assign scaled_b = 34'(s10_b_magnitude) << 9;
@@ -531,22 +548,6 @@ module rmsc_tensor
   assign sloped_b = 34'(s10_b_magnitude) * 34'd53;
   assign near_horizontal = scaled_b < sloped_a;
   assign near_vertical = scaled_a < sloped_b;
-
-  // Sort the angle into eight sectors
-  always_comb begin
-    if (near_horizontal) begin
-      orientation = s10_a_negative ? 3'd4 : 3'd0;
-    end else if (near_vertical) begin
-      orientation = s10_b_negative ? 3'd6 : 3'd2;
-    end else begin
-      case ({s10_a_negative, s10_b_negative})
-        2'b00: orientation = 3'd1;
-        2'b10: orientation = 3'd3;
-        2'b11: orientation = 3'd5;
-        default: orientation = 3'd7;
-      endcase
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -563,24 +564,37 @@ module rmsc_tensor
     .gated_clk   (s11_clk)
   );
 
-  // Split each square at bit 12: x^2 = h^2 * 2^24 + h * l * 2^13 + l^2
+  // Split each magnitude into bytes x2, x1, x0 (x2 of T has 9 bits):
+  // x^2 = x2^2 * 2^32 + x2 * x1 * 2^25 + x2 * x0 * 2^17 + x1^2 * 2^16 + x1 * x0 * 2^9 + x0^2
   always_ff @(posedge s11_clk) begin
     s11_phase <= s10_phase;
     s11_ratio <= s10_threshold.ratio;
     s11_floor_ok <= s10_t >= (ROW_BITS + 1)'(s10_threshold.floor);
-    s11_orientation <= orientation;
-    s11_a_high_square <= s10_a_magnitude[23:12] * s10_a_magnitude[23:12];
-    s11_a_cross <= s10_a_magnitude[23:12] * s10_a_magnitude[11:0];
-    s11_a_low_square <= s10_a_magnitude[11:0] * s10_a_magnitude[11:0];
-    s11_b_high_square <= s10_b_magnitude[23:12] * s10_b_magnitude[23:12];
-    s11_b_cross <= s10_b_magnitude[23:12] * s10_b_magnitude[11:0];
-    s11_b_low_square <= s10_b_magnitude[11:0] * s10_b_magnitude[11:0];
-    s11_t_high_square <= s10_t[24:12] * s10_t[24:12];
-    s11_t_cross <= s10_t[24:12] * s10_t[11:0];
-    s11_t_low_square <= s10_t[11:0] * s10_t[11:0];
+    s11_a_negative <= s10_a_negative;
+    s11_b_negative <= s10_b_negative;
+    s11_near_horizontal <= near_horizontal;
+    s11_near_vertical <= near_vertical;
+    s11_a_high_square <= s10_a_magnitude[23:16] * s10_a_magnitude[23:16];
+    s11_a_high_middle <= s10_a_magnitude[23:16] * s10_a_magnitude[15:8];
+    s11_a_high_low <= s10_a_magnitude[23:16] * s10_a_magnitude[7:0];
+    s11_a_middle_square <= s10_a_magnitude[15:8] * s10_a_magnitude[15:8];
+    s11_a_middle_low <= s10_a_magnitude[15:8] * s10_a_magnitude[7:0];
+    s11_a_low_square <= s10_a_magnitude[7:0] * s10_a_magnitude[7:0];
+    s11_b_high_square <= s10_b_magnitude[23:16] * s10_b_magnitude[23:16];
+    s11_b_high_middle <= s10_b_magnitude[23:16] * s10_b_magnitude[15:8];
+    s11_b_high_low <= s10_b_magnitude[23:16] * s10_b_magnitude[7:0];
+    s11_b_middle_square <= s10_b_magnitude[15:8] * s10_b_magnitude[15:8];
+    s11_b_middle_low <= s10_b_magnitude[15:8] * s10_b_magnitude[7:0];
+    s11_b_low_square <= s10_b_magnitude[7:0] * s10_b_magnitude[7:0];
+    s11_t_high_square <= s10_t[24:16] * s10_t[24:16];
+    s11_t_high_middle <= s10_t[24:16] * s10_t[15:8];
+    s11_t_high_low <= s10_t[24:16] * s10_t[7:0];
+    s11_t_middle_square <= s10_t[15:8] * s10_t[15:8];
+    s11_t_middle_low <= s10_t[15:8] * s10_t[7:0];
+    s11_t_low_square <= s10_t[7:0] * s10_t[7:0];
   end
 
-  // S12 256 * (A^2 + B^2) and T^2
+  // S12 orientation, A^2, (B / 4)^2 and T^2
 
   pair_t s12_pair;
   logic s12_clk;
@@ -588,8 +602,26 @@ module rmsc_tensor
   logic [7:0] s12_ratio;
   logic s12_floor_ok;
   logic [2:0] s12_orientation;
-  logic [60:0] s12_energy;
+  logic [47:0] s12_a_square;
+  logic [47:0] s12_b_square;
   logic [49:0] s12_t_square;
+  logic [2:0] orientation;
+
+  // Sort the angle into eight sectors
+  always_comb begin
+    if (s11_near_horizontal) begin
+      orientation = s11_a_negative ? 3'd4 : 3'd0;
+    end else if (s11_near_vertical) begin
+      orientation = s11_b_negative ? 3'd6 : 3'd2;
+    end else begin
+      case ({s11_a_negative, s11_b_negative})
+        2'b00: orientation = 3'd1;
+        2'b10: orientation = 3'd3;
+        2'b11: orientation = 3'd5;
+        default: orientation = 3'd7;
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -606,32 +638,49 @@ module rmsc_tensor
     .gated_clk   (s12_clk)
   );
 
-  // Sum the partial squares; B^2 = 16 * (B / 4)^2
+  // Sum the byte products
   always_ff @(posedge s12_clk) begin
     s12_phase <= s11_phase;
     s12_ratio <= s11_ratio;
     s12_floor_ok <= s11_floor_ok;
-    s12_orientation <= s11_orientation;
-    s12_energy <= (61'(s11_a_high_square) << 32)
-                + (61'(s11_a_cross) << 21)
-                + (61'(s11_a_low_square) << 8)
-                + (61'(s11_b_high_square) << 36)
-                + (61'(s11_b_cross) << 25)
-                + (61'(s11_b_low_square) << 12);
-    s12_t_square <= (50'(s11_t_high_square) << 24)
-                  + (50'(s11_t_cross) << 13)
+    s12_orientation <= orientation;
+    s12_a_square <= (48'(s11_a_high_square) << 32)
+                  + (48'(s11_a_high_middle) << 25)
+                  + (48'(s11_a_high_low) << 17)
+                  + (48'(s11_a_middle_square) << 16)
+                  + (48'(s11_a_middle_low) << 9)
+                  + 48'(s11_a_low_square);
+    s12_b_square <= (48'(s11_b_high_square) << 32)
+                  + (48'(s11_b_high_middle) << 25)
+                  + (48'(s11_b_high_low) << 17)
+                  + (48'(s11_b_middle_square) << 16)
+                  + (48'(s11_b_middle_low) << 9)
+                  + 48'(s11_b_low_square);
+    s12_t_square <= (50'(s11_t_high_square) << 32)
+                  + (50'(s11_t_high_middle) << 25)
+                  + (50'(s11_t_high_low) << 17)
+                  + (50'(s11_t_middle_square) << 16)
+                  + (50'(s11_t_middle_low) << 9)
                   + 50'(s11_t_low_square);
   end
 
-  // S13 coherence and class
+  // S13 256 * (A^2 + B^2) and RATIO * T^2 in four parts
+  // The s13_ ports keep the class registers of S14, so this stage's pair, phase and orientation
+  // registers are named s13_carried_.
 
+  pair_t s13_carried_pair;
   logic s13_clk;
+  logic [2:0] s13_carried_phase;
+  logic [2:0] s13_carried_orientation;
+  logic s13_floor_ok;
+  logic [60:0] s13_energy;
+  logic [51:0] s13_ratio_part [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s13_pair <= '0;
+      s13_carried_pair <= '0;
     end else begin
-      s13_pair <= s12_pair;
+      s13_carried_pair <= s12_pair;
     end
   end
 
@@ -642,10 +691,45 @@ module rmsc_tensor
     .gated_clk   (s13_clk)
   );
 
+  // Scale the squares; B^2 = 16 * (B / 4)^2
+  // RATIO * T^2 is kept as the products of T^2 and the four 2-bit digits of RATIO, which S14 adds
+  // in the compare, since a whole product would be the deepest logic of the classifier.
   always_ff @(posedge s13_clk) begin
-    s13_phase <= s12_phase;
-    s13_orientation <= s12_orientation;
-    s13_coherence <= s12_floor_ok & (s12_energy >= 61'(s12_ratio) * 61'(s12_t_square));
+    s13_carried_phase <= s12_phase;
+    s13_carried_orientation <= s12_orientation;
+    s13_floor_ok <= s12_floor_ok;
+    s13_energy <= (61'(s12_a_square) << 8) + (61'(s12_b_square) << 12);
+    for (int digit = 0; digit < 4; digit++) begin
+      s13_ratio_part[digit] <= 52'(s12_ratio[2*digit +: 2]) * 52'(s12_t_square);
+    end
+  end
+
+  // S14 coherence and class
+
+  logic s14_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s13_pair <= '0;
+    end else begin
+      s13_pair <= s13_carried_pair;
+    end
+  end
+
+  rmsc_clkgate u_gate_s14 (
+    .clk         (clk),
+    .enable      (s13_carried_pair.valid),
+    .test_enable (scan_en),
+    .gated_clk   (s14_clk)
+  );
+
+  always_ff @(posedge s14_clk) begin
+    s13_phase <= s13_carried_phase;
+    s13_orientation <= s13_carried_orientation;
+    s13_coherence <= s13_floor_ok & (s13_energy >= 61'(s13_ratio_part[0])
+                                                  + (61'(s13_ratio_part[1]) << 2)
+                                                  + (61'(s13_ratio_part[2]) << 4)
+                                                  + (61'(s13_ratio_part[3]) << 6));
   end
 
 endmodule

@@ -41,6 +41,7 @@ module rmsc_window
   logic s6_valid;
   logic s7_valid;
   logic s8_valid;
+  logic s9_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -48,11 +49,13 @@ module rmsc_window
       s6_valid <= 1'b0;
       s7_valid <= 1'b0;
       s8_valid <= 1'b0;
+      s9_valid <= 1'b0;
     end else begin
       s5_valid <= lb_beat.valid & lb_beat.pair_valid;
       s6_valid <= s5_valid;
       s7_valid <= s6_valid;
       s8_valid <= s7_valid;
+      s9_valid <= s8_valid;
     end
   end
 
@@ -62,6 +65,7 @@ module rmsc_window
   logic s7_clk;
   logic s8_clk;
   logic s9_clk;
+  logic s10_clk;
 
   rmsc_clkgate u_window_gate (
     .clk         (clk),
@@ -98,6 +102,13 @@ module rmsc_window
     .gated_clk   (s9_clk)
   );
 
+  rmsc_clkgate u_s10_gate (
+    .clk         (clk),
+    .enable      (s9_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s10_clk)
+  );
+
   // Newest column, window rows 1 to 15
   // Window row 0 lies in no group and under no tap, so it is not kept.
   pixel_t [15:1][1:0] s5_column_pixel;
@@ -114,6 +125,11 @@ module rmsc_window
 
   // Position in the 8x8 period: py mod 8, then (px mod 8) / 2
   logic [4:0] s5_position;
+
+  // First window row of the group rows (1 to 4), one-hot, one copy per group row
+  // It is decoded from py ahead of the register, so that the decode and the load of the select stay off the
+  // path into the half sums.
+  logic [2:0][4:1] s5_group_row_start;
 
   // Group-row sums of the newest column
   half_sum_t   [2:0] newest_half_sum;
@@ -136,6 +152,11 @@ module rmsc_window
     s5_half_sum[6] <= newest_half_sum;
     s5_half_count[6] <= newest_half_count;
     s5_position <= {lb_beat.pair_py[2:0], lb_beat.pair_px[2:1]};
+    for (int row_group = 0; row_group < 3; row_group++) begin
+      for (int start = 1; start <= 4; start++) begin
+        s5_group_row_start[row_group][start] <= lb_beat.pair_py[1:0] == 2'(4 - start);
+      end
+    end
   end
 
   // Mask flagged pixels of the newest column
@@ -157,24 +178,14 @@ module rmsc_window
   always_comb begin
     for (int row_group = 0; row_group < 3; row_group++) begin
       for (int line = 0; line < 4; line++) begin
-        case (s5_position[3:2])
-          2'd0: begin
-            newest_group_pixel[row_group][line] = newest_masked[4 + 4 * row_group + line];
-            newest_group_clear[row_group][line] = ~s5_column_flag[4 + 4 * row_group + line];
+        newest_group_pixel[row_group][line] = '0;
+        newest_group_clear[row_group][line] = '0;
+        for (int start = 1; start <= 4; start++) begin
+          if (s5_group_row_start[row_group][start]) begin
+            newest_group_pixel[row_group][line] |= newest_masked[start + 4 * row_group + line];
+            newest_group_clear[row_group][line] |= ~s5_column_flag[start + 4 * row_group + line];
           end
-          2'd1: begin
-            newest_group_pixel[row_group][line] = newest_masked[3 + 4 * row_group + line];
-            newest_group_clear[row_group][line] = ~s5_column_flag[3 + 4 * row_group + line];
-          end
-          2'd2: begin
-            newest_group_pixel[row_group][line] = newest_masked[2 + 4 * row_group + line];
-            newest_group_clear[row_group][line] = ~s5_column_flag[2 + 4 * row_group + line];
-          end
-          default: begin
-            newest_group_pixel[row_group][line] = newest_masked[1 + 4 * row_group + line];
-            newest_group_clear[row_group][line] = ~s5_column_flag[1 + 4 * row_group + line];
-          end
-        endcase
+        end
       end
     end
   end
@@ -202,25 +213,6 @@ module rmsc_window
   assign pair_half_sum[7] = newest_half_sum;
   assign pair_half_count[7] = newest_half_count;
 
-  // Add the two column pairs of each group
-  // The group columns start at window column 2 when px mod 4 is 2, else at column 4.
-  group_sum_t   [GROUPS-1:0] group_sum;
-  group_count_t [GROUPS-1:0] group_count;
-
-  always_comb begin
-    for (int row_group = 0; row_group < 3; row_group++) begin
-      for (int column_group = 0; column_group < 3; column_group++) begin
-        if (s5_position[0]) begin
-          group_sum[3 * row_group + column_group] = group_sum_t'(pair_half_sum[1 + 2 * column_group][row_group]) + group_sum_t'(pair_half_sum[2 + 2 * column_group][row_group]);
-          group_count[3 * row_group + column_group] = group_count_t'(pair_half_count[1 + 2 * column_group][row_group]) + group_count_t'(pair_half_count[2 + 2 * column_group][row_group]);
-        end else begin
-          group_sum[3 * row_group + column_group] = group_sum_t'(pair_half_sum[2 + 2 * column_group][row_group]) + group_sum_t'(pair_half_sum[3 + 2 * column_group][row_group]);
-          group_count[3 * row_group + column_group] = group_count_t'(pair_half_count[2 + 2 * column_group][row_group]) + group_count_t'(pair_half_count[3 + 2 * column_group][row_group]);
-        end
-      end
-    end
-  end
-
   // Select the raw taps by the pair's position
   pixel_t [1:0][TAPS-1:0] tap_pixel;
   logic   [1:0][TAPS-1:0] tap_flag;
@@ -240,19 +232,39 @@ module rmsc_window
     end
   end
 
-  // Capture the pair's taps and groups
-  pixel_t       [1:0][TAPS-1:0] s6_tap_pixel;
-  logic         [1:0][TAPS-1:0] s6_tap_flag;
-  logic         [4:0]           s6_position;
-  group_sum_t   [GROUPS-1:0]    s6_group_sum;
-  group_count_t [GROUPS-1:0]    s6_group_count;
+  // Capture the pair's taps and half sums
+  // The pair keeps its own copy of the half sums, because the window may shift at this edge.
+  pixel_t      [1:0][TAPS-1:0] s6_tap_pixel;
+  logic        [1:0][TAPS-1:0] s6_tap_flag;
+  logic        [4:0]           s6_position;
+  half_sum_t   [7:1][2:0]      s6_half_sum;
+  half_count_t [7:1][2:0]      s6_half_count;
 
   always_ff @(posedge s6_clk) begin
     s6_tap_pixel <= tap_pixel;
     s6_tap_flag <= tap_flag;
     s6_position <= s5_position;
-    s6_group_sum <= group_sum;
-    s6_group_count <= group_count;
+    s6_half_sum <= pair_half_sum;
+    s6_half_count <= pair_half_count;
+  end
+
+  // Add the two column pairs of each group
+  // The group columns start at window column 2 when px mod 4 is 2, else at column 4.
+  group_sum_t   [GROUPS-1:0] group_sum;
+  group_count_t [GROUPS-1:0] group_count;
+
+  always_comb begin
+    for (int row_group = 0; row_group < 3; row_group++) begin
+      for (int column_group = 0; column_group < 3; column_group++) begin
+        if (s6_position[0]) begin
+          group_sum[3 * row_group + column_group] = group_sum_t'(s6_half_sum[1 + 2 * column_group][row_group]) + group_sum_t'(s6_half_sum[2 + 2 * column_group][row_group]);
+          group_count[3 * row_group + column_group] = group_count_t'(s6_half_count[1 + 2 * column_group][row_group]) + group_count_t'(s6_half_count[2 + 2 * column_group][row_group]);
+        end else begin
+          group_sum[3 * row_group + column_group] = group_sum_t'(s6_half_sum[2 + 2 * column_group][row_group]) + group_sum_t'(s6_half_sum[3 + 2 * column_group][row_group]);
+          group_count[3 * row_group + column_group] = group_count_t'(s6_half_count[2 + 2 * column_group][row_group]) + group_count_t'(s6_half_count[3 + 2 * column_group][row_group]);
+        end
+      end
+    end
   end
 
   // Look up the reciprocal, offset and scale of each count
@@ -263,7 +275,7 @@ module rmsc_window
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      case (s6_group_count[group])
+      case (group_count[group])
         5'd2: begin
           reciprocal[group] = 13'd2048;
           offset[group] = 16'd2048;
@@ -348,6 +360,30 @@ module rmsc_window
     end
   end
 
+  // Carry the taps, the group sums and the reciprocals to S7
+  // The lookup sits ahead of the register rather than after it, so that S8 holds the multiplication alone.
+  pixel_t      [1:0][TAPS-1:0] s7_tap_pixel;
+  logic        [1:0][TAPS-1:0] s7_tap_flag;
+  logic        [4:0]           s7_position;
+  group_sum_t  [GROUPS-1:0]    s7_group_sum;
+  reciprocal_t [GROUPS-1:0]    s7_reciprocal;
+  offset_t     [GROUPS-1:0]    s7_offset;
+  scale_t      [GROUPS-1:0]    s7_scale;
+  logic        [GROUPS-1:0]    s7_patch;
+
+  always_ff @(posedge s7_clk) begin
+    s7_tap_pixel <= s6_tap_pixel;
+    s7_tap_flag <= s6_tap_flag;
+    s7_position <= s6_position;
+    s7_group_sum <= group_sum;
+    s7_reciprocal <= reciprocal;
+    s7_offset <= offset;
+    s7_scale <= scale;
+    for (int group = 0; group < GROUPS; group++) begin
+      s7_patch[group] <= group_count[group] != '0;
+    end
+  end
+
   // Multiply by the low and the high bits of the reciprocal apart
   // The split leaves the final addition to the next stage, which keeps each stage within the clock.
   low_product_t  [GROUPS-1:0] low_product;
@@ -355,30 +391,28 @@ module rmsc_window
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      low_product[group] = low_product_t'(s6_group_sum[group]) * low_product_t'(reciprocal[group][6:0]) + low_product_t'(offset[group]);
-      high_product[group] = high_product_t'(s6_group_sum[group]) * high_product_t'(reciprocal[group][12:7]);
+      low_product[group] = low_product_t'(s7_group_sum[group]) * low_product_t'(s7_reciprocal[group][6:0]) + low_product_t'(s7_offset[group]);
+      high_product[group] = high_product_t'(s7_group_sum[group]) * high_product_t'(s7_reciprocal[group][12:7]);
     end
   end
 
-  // Carry the taps and the partial products to S7
-  pixel_t        [1:0][TAPS-1:0] s7_tap_pixel;
-  logic          [1:0][TAPS-1:0] s7_tap_flag;
-  logic          [4:0]           s7_position;
-  low_product_t  [GROUPS-1:0]    s7_low_product;
-  high_product_t [GROUPS-1:0]    s7_high_product;
-  scale_t        [GROUPS-1:0]    s7_scale;
-  logic          [GROUPS-1:0]    s7_patch;
+  // Carry the taps and the partial products to S8
+  pixel_t        [1:0][TAPS-1:0] s8_tap_pixel;
+  logic          [1:0][TAPS-1:0] s8_tap_flag;
+  logic          [4:0]           s8_position;
+  low_product_t  [GROUPS-1:0]    s8_low_product;
+  high_product_t [GROUPS-1:0]    s8_high_product;
+  scale_t        [GROUPS-1:0]    s8_scale;
+  logic          [GROUPS-1:0]    s8_patch;
 
-  always_ff @(posedge s7_clk) begin
-    s7_tap_pixel <= s6_tap_pixel;
-    s7_tap_flag <= s6_tap_flag;
-    s7_position <= s6_position;
-    s7_low_product <= low_product;
-    s7_high_product <= high_product;
-    s7_scale <= scale;
-    for (int group = 0; group < GROUPS; group++) begin
-      s7_patch[group] <= s6_group_count[group] != '0;
-    end
+  always_ff @(posedge s8_clk) begin
+    s8_tap_pixel <= s7_tap_pixel;
+    s8_tap_flag <= s7_tap_flag;
+    s8_position <= s7_position;
+    s8_low_product <= low_product;
+    s8_high_product <= high_product;
+    s8_scale <= s7_scale;
+    s8_patch <= s7_patch;
   end
 
   // Add the partial products and keep the ten quotient bits
@@ -387,8 +421,8 @@ module rmsc_window
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      product[group] = {s7_high_product[group], 7'd0} + product_t'(s7_low_product[group]);
-      case (s7_scale[group])
+      product[group] = {s8_high_product[group], 7'd0} + product_t'(s8_low_product[group]);
+      case (s8_scale[group])
         SCALE_12: mean[group] = product[group][21:12];
         SCALE_14: mean[group] = product[group][23:14];
         SCALE_15: mean[group] = product[group][24:15];
@@ -397,19 +431,19 @@ module rmsc_window
     end
   end
 
-  // Carry the taps and the means to S8
-  pixel_t [1:0][TAPS-1:0] s8_tap_pixel;
-  logic   [1:0][TAPS-1:0] s8_tap_flag;
-  logic   [4:0]           s8_position;
-  pixel_t [GROUPS-1:0]    s8_mean;
-  logic   [GROUPS-1:0]    s8_patch;
+  // Carry the taps and the means to S9
+  pixel_t [1:0][TAPS-1:0] s9_tap_pixel;
+  logic   [1:0][TAPS-1:0] s9_tap_flag;
+  logic   [4:0]           s9_position;
+  pixel_t [GROUPS-1:0]    s9_mean;
+  logic   [GROUPS-1:0]    s9_patch;
 
-  always_ff @(posedge s8_clk) begin
-    s8_tap_pixel <= s7_tap_pixel;
-    s8_tap_flag <= s7_tap_flag;
-    s8_position <= s7_position;
-    s8_mean <= mean;
-    s8_patch <= s7_patch;
+  always_ff @(posedge s9_clk) begin
+    s9_tap_pixel <= s8_tap_pixel;
+    s9_tap_flag <= s8_tap_flag;
+    s9_position <= s8_position;
+    s9_mean <= mean;
+    s9_patch <= s8_patch;
   end
 
   // Replace each flagged tap by its group's mean, unless the group has no unflagged pixel
@@ -421,16 +455,16 @@ module rmsc_window
       logic   [POSITIONS-1:0] candidate_patch;
 
       for (genvar position = 0; position < POSITIONS; position++) begin : g_position
-        assign candidate_mean[position] = s8_mean[TAP_GROUP[position][pixel][tap]];
-        assign candidate_patch[position] = s8_patch[TAP_GROUP[position][pixel][tap]];
+        assign candidate_mean[position] = s9_mean[TAP_GROUP[position][pixel][tap]];
+        assign candidate_patch[position] = s9_patch[TAP_GROUP[position][pixel][tap]];
       end
 
-      assign patched[pixel][tap] = (s8_tap_flag[pixel][tap] & candidate_patch[s8_position]) ? candidate_mean[s8_position] : s8_tap_pixel[pixel][tap];
+      assign patched[pixel][tap] = (s9_tap_flag[pixel][tap] & candidate_patch[s9_position]) ? candidate_mean[s9_position] : s9_tap_pixel[pixel][tap];
     end
   end
 
-  // Register the taps at S9
-  always_ff @(posedge s9_clk) begin
+  // Register the taps at S10
+  always_ff @(posedge s10_clk) begin
     taps <= patched;
   end
 

@@ -4,7 +4,7 @@ module rmsc_interp_tb;
 
   localparam int PAIRS = 6000;
   localparam int ENTRY_DELAY = 7;
-  localparam int OUTPUT_DELAY = 4;
+  localparam int OUTPUT_DELAY = 5;
 
   typedef pixel_t [1:0][TAPS-1:0] taps_t;
 

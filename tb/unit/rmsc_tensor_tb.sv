@@ -5,8 +5,8 @@ module rmsc_tensor_tb;
   localparam int STRIPES = 6;
   localparam int ROWS_MAX = 36;
   localparam int COLUMNS = 1024;
-  localparam int LATENCY = 8;
-  localparam int PAIR_VALID_LATENCY = 4;
+  localparam int LATENCY = 9;
+  localparam int PAIR_VALID_LATENCY = 5;
 
   // Events of the stimulus, one per cycle
   localparam int IDLE = 0;

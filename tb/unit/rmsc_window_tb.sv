@@ -7,7 +7,7 @@ module rmsc_window_tb;
   localparam int ROWS_PER_STRIPE = 24;
   localparam int FIRST_PAIR_ROW = 15;
   localparam int FIRST_PAIR_BEAT = 7;
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 6;
   localparam int POSITIONS = 32;
   localparam int REPORT_EVERY = 5000;
 
