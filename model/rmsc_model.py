@@ -12,8 +12,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_taps  # noqa: E402
 
-LATENCY = 21
-RESET_REACH = 20
+LATENCY = 23
+RESET_REACH = 22
 ROW_BEATS = 512
 WIDTH = 2 * ROW_BEATS
 TAPS_RANGE = range(12, 17)
