@@ -12,3 +12,9 @@ endef
 # Four-state simulation command: $(1) file list, $(2) top, $(3) plusargs
 # Cells run without delays. The run exits 1 on $error or a failed assertion.
 simulate = $(POPPY) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) -nospecify $(3)
+
+# Unit bench on the RTL, the SRAM models and the clock-gate model: $(1) file list, $(2) bench, $(3) log
+define run_unit_bench
+	$(POPPY) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) > $(3) 2>&1 || (tail -20 $(3); exit 1)
+	@tail -2 $(3)
+endef
