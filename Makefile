@@ -199,6 +199,19 @@ edge-classes-fails:
 	! python3 model/gen_cases.py --only masking --break --out $(EDGE_CLASSES) > $(EDGE_CLASSES)/masking.log
 	grep "^FAIL  masking: stripe 2 against stripe 1 differs at no column" $(EDGE_CLASSES)/masking.log
 
+# Unit benches, each on every RTL file, the SRAM models and the clock-gate model
+# Each bench holds its unit's pipeline depth, so a re-pipelined unit changes only that constant.
+UNIT_BENCHES := $(wildcard tb/unit/*_tb.sv)
+UNIT_DIR := $(BUILD)/unit
+.PHONY: unit-benches
+unit-benches:
+	mkdir -p $(UNIT_DIR)
+	{ echo "+incdir+rtl"; for file in $(RTL_FILES) $(wildcard tb/macros/*.sv tb/cells/*.sv); do echo $$file; done; } \
+	  > $(UNIT_DIR)/common.f
+	$(foreach bench,$(UNIT_BENCHES),cp $(UNIT_DIR)/common.f $(UNIT_DIR)/$(notdir $(bench:.sv=.f)) && \
+	  echo $(bench) >> $(UNIT_DIR)/$(notdir $(bench:.sv=.f)) && \
+	  $(call run_unit_bench,$(UNIT_DIR)/$(notdir $(bench:.sv=.f)),$(notdir $(bench:.sv=)),$(UNIT_DIR)/$(notdir $(bench:.sv=.log)));)
+
 # Own checks: scan shift, reset X, SLVT share, bit slices, outline, cells and spares
 include scripts/checks.mk
 

@@ -14,6 +14,7 @@ STEPS = [
      "python3 model/gen_cases.py --out build/ci/cases > build/ci/cases.log"
      " && diff -r -x README.rst build/ci/cases tests/cases"),
     ("edge cases fail without their class difference", "make edge-classes-fails"),
+    ("unit benches", "make unit-benches"),
     ("lock, design, bench, coverage and mutants",
      "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8"),
     ("broken RTL copies fail the design-review cases", "make review-faults"),

@@ -12,8 +12,8 @@ from lef_classes import is_physical, read_lef_classes
 # The classifier runs from the row sums to the kernel-table entry; the patch from the newest
 # column's flags to the patched mean. Neither is sliced.
 GROUPS = {
-    "classifier": r"^u_tensor\.s1[0-3]_|^u_ktable\.s14_entry",
-    "patch": r"^u_window\.s[5-8]_(half_|group_|high_|low_|mean|scale|patch|position|column_flag)",
+    "classifier": r"^u_tensor\.s1[0-4]_|^u_ktable\.s15_entry",
+    "patch": r"^u_window\.s[5-9]_(half_|group_|high_|low_|mean|scale|patch|position|column_flag|reciprocal|offset)",
 }
 SKIPPED_PINS = {"CLK", "GCLK", "SE", "SI"}
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}

@@ -20,21 +20,23 @@ set stages {
   S8 {
     {tap {^u_window\.s8_tap_pixel\[(\d+)\]}}
     {column_sum {^u_tensor\.s8_cs_word\[(\d+)\]}}
+    {column_sum {^u_tensor\.s8_stored_sum\[(\d+)\]}}
     {column_sum {^u_tensor\.s8_sum\[(\d+)\]}}
   }
   S9 {
-    {tap {^u_window\.taps\[(\d+)\]}}
+    {tap {^u_window\.s9_tap_pixel\[(\d+)\]}}
     {column_sum {^u_tensor\.g_write_back\[\d+\]\.g_half\[\d+\]\.held_sum\[(\d+)\]}}
     {column_sum {^u_tensor\.s9_delay\[(\d+)\]}}
     {row_sum {^u_tensor\.s9_s(?:xx|yy|xy)\[(\d+)\]}}
   }
-  S10 {{tap {^u_interp\.s10_taps\[(\d+)\]}}}
+  S10 {{tap {^u_window\.taps\[(\d+)\]}}}
   S11 {{tap {^u_interp\.s11_taps\[(\d+)\]}}}
   S12 {{tap {^u_interp\.s12_taps\[(\d+)\]}}}
   S13 {{tap {^u_interp\.s13_taps\[(\d+)\]}}}
   S14 {{tap {^u_interp\.s14_taps\[(\d+)\]}}}
   S15 {{tap {^u_interp\.s15_taps\[(\d+)\]}}}
   S16 {{tap {^u_interp\.s16_taps\[(\d+)\]}}}
+  S17 {{tap {^u_interp\.s17_taps\[(\d+)\]}}}
 }
 
 # Find the registers by name

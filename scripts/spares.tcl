@@ -208,6 +208,20 @@ foreach site $sites {
       set row [lindex $row_pair [expr {($slot + 1) % [llength $row_pair]}]]
       set x [free_site $row [dict get $cursor $row] $width]
     }
+    # Look a few rows further out where the slices fill both rows of the pair
+    if {$x eq ""} {
+      foreach offset {2 -2 3 -3 4 -4 5 -5 6 -6} {
+        set index [expr {$row_index + $offset}]
+        if {$index < 0} continue
+        set other [lindex $row_ys $index]
+        if {$other eq ""} continue
+        set x [free_site $other $centre $width]
+        if {$x ne ""} {
+          set row $other
+          break
+        }
+      }
+    }
     if {$x eq ""} { error "spares: no room for cluster $cluster near [expr {double($centre) / $dbu}] um" }
     set base [regsub {_ASAP7.*$} $name {}]
     set inst [odb::dbInst_create $block $master "${prefix}${cluster}_$base"]
