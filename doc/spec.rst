@@ -540,7 +540,7 @@ captured at the next stage.
    S5       read registers, newest column, window shift        linebuf, window
    S6       tap select, group-row sums; bin gradients          window, tensor
    S7       group sums; products; ``u_cs`` access              window, tensor
-   S8       group means; column-sum update                     window, tensor
+   S8       mean products; column-sum update                   window, tensor
    S9       group means; row-sum update                        window, tensor
    S10      patched taps; pair valid                           window, tensor
    S10-S14  classifier                                         tensor
@@ -624,13 +624,17 @@ Pipeline changes
 ----------------
 
 * Window (+1 stage, off the latency path). S6 captures the taps, the
-  pair's position, the newest column's group-row sums and counts and the
-  column pairs' half sums as they stand at S5; S7 adds them into the group
-  sums and counts. Every later window stage moves one later, and the patched
-  taps leave at S10. The window shift and the half-sum registers at S5 are
-  unchanged, so the window state still changes only on taken beats. The
-  taps wait in ``u_interp`` for the kernel entry; that wait is one stage
-  shorter than it would be otherwise, because the classifier grows too.
+  pair's position, and the half sums and counts of the pair's six column
+  pairs and its newest column, as they stand at S5; S7 adds them into the
+  group sums and, from the counts, looks up each group's reciprocal, offset
+  and scale. The products follow at S8, the means at S9, and the patched
+  taps leave at S10. S6 is the last stage that reads the window state: the
+  pair carries its own copies from there. The window shift and the half-sum
+  registers at S5 are unchanged, so the window state still changes only on
+  taken beats; the row offset of the group rows is decoded as the beat is
+  loaded (``s5_group_row_start``) rather than after it. The taps wait in
+  ``u_interp`` for the kernel entry, and that wait stays seven stages,
+  because the classifier grows too.
 * Tensor (+1 stage on the latency path, +1 on the pair-valid output). The
   classifier runs S10 to S14 in five registers in place of four, the class
   leaves at S14, and the pair-valid bit that goes to ``u_interp`` with the
@@ -642,9 +646,11 @@ Pipeline changes
   column-sum read-modify-write of ``u_cs`` keeps its schedule: the word read
   at S7 is updated at S8 and written back as before, so a column's sum is
   never read before the write of the beat before it. Its S7 to S8 update is
-  shortened inside the stage, by forming the addend before the read word
-  arrives; a stage there would move the write-back and the row sums, and
-  with them the latency (design review R23).
+  shortened inside the stage: the half of the stored word that the beat
+  updates is selected one beat ahead into its own register
+  (``s8_stored_sum``), which takes the half-select off the update path. A
+  stage there would move the write-back and the row sums, and with them the
+  latency (design review R23).
 * Kernel table (no new stage): address register S15, SRAM read S16, data
   register S17. A table write still takes effect for the next pair read after
   it, since the write and read ports and their order are unchanged.
@@ -681,21 +687,33 @@ Clock plan
 ----------
 
 The register clock spread of release 1.2 (31.8 ps at SS, runs K1 to K3) comes
-from the gated branches: the tree builder balances each clock gate's branch on
-its own and the gates against each other only coarsely. At 800 ps the spread
-costs both setup and hold, so release 1.3 builds the tree across the gates:
+from the gated branches: the tree builder bounds the skew within a tree, and
+balances the 68 gated branches against the free tree by levels only. At
+800 ps the spread costs both setup and hold, so the flow reports it after each
+timing step (``scripts/clock_spread.tcl``: the latest minus the earliest
+register clock arrival at SS, spare flops included, and the earliest and
+latest branches by clock gate), and the release bar of 26.2 ps is judged on
+the routed layout.
 
-1. each clock gate is placed at the centre of the registers it drives,
-   before the tree, so that its branch is short and alike in depth to its
-   neighbours';
-2. the tree builder balances the levels of gated and free branches
-   together, and the insertion delay of each gated branch is then compared
-   at SS against the mean of the others; a branch that is early is padded
-   at its gate's input, one leaf net at a time, before timing repair;
-3. the spread (latest minus earliest register clock arrival at SS, the
-   figure of the release bars) is reported after each step.
+On the RTL of release 1.2 at 800 ps (run G2) the spread was 15.1 ps after
+the tree, 20.0 ps at global route, 18.5 ps after routing and 20.4 ps in the
+final report, with the tree builder's level balancing across gated and free
+branches and its 25 ps bound. Placing each clock gate at the centre of its
+registers (run K4) made it worse: some gates drive registers across the
+slices, 126 um apart, and their branches grew by 54 ps of insertion delay
+(spread 26.2 ps, 42 more hold buffers). So:
 
-The SRAM clock lead (50 ps, three ``BUFx2`` stages) stays.
+1. each clock gate stays where timing-driven placement puts it, between its
+   enable logic and its registers;
+2. the tree builder balances gated and free branches by levels, with a skew
+   bound of 25 ps, and the SRAM clock lead (50 ps, three ``BUFx2`` stages)
+   stays;
+3. the spread is read after the tree, after global route, after the routed
+   repair and on the final layout. Should a routed layout exceed 26.2 ps, the
+   branches at the early end are padded at their gate's clock input by the
+   smallest buffer that brings them within the bound without passing the
+   latest branch, before the scan chains are ordered, and hold at FF is read
+   again (design review R25, R26).
 
 Reset
 =====
