@@ -16,9 +16,9 @@ define run_eco_route
 endef
 
 # Timing of the changed registers at both corners: $(1) database, $(2) parasitics, $(3) constraints,
-# $(4) edits, $(5) report
+# $(4) edits, $(5) report, $(6) more settings of the report
 define run_eco_timing
 	SLOW_LIBS="$(SLOW_TIMING_LIBS)" FAST_LIBS="$(FAST_TIMING_LIBS)" ECO_ODB=$(1) ECO_SPEF=$(2) ECO_SDC=$(3) \
-	ECO_EDITS=$(4) $(LAYPNR) -threads $(THREADS) -exit eco/report_changes.tcl > $(5) 2>&1 || (tail -20 $(5); exit 1)
-	grep -E "^changed" $(5)
+	ECO_EDITS=$(4) $(6) $(LAYPNR) -threads $(THREADS) -exit eco/report_changes.tcl > $(5) 2>&1 || (tail -20 $(5); exit 1)
+	grep -E "^(changed|release|traced)" $(5)
 endef
