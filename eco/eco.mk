@@ -20,7 +20,7 @@ ECO_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(ECO_VARIANT)
 
-.PHONY: eco eco-rtl eco-synth eco-start eco-map eco-route eco-final eco-handoff eco-signoff
+.PHONY: eco eco-rtl eco-synth eco-start eco-map eco-route eco-final eco-handoff eco-signoff eco-own-checks
 
 eco: eco-handoff
 
@@ -85,6 +85,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	@echo "eco: release"; grep -E "^corner" $(ECO_START_LOGS)/6_report.log
 	@echo "eco: after the change"; grep -E "^corner" $(ECO_LOGS)/6_report.log
+	$(call run_eco_timing,$(ECO_START_DIR)/6_final.odb,$(ECO_START_DIR)/6_final_rc.spef,$(ECO_START_DIR)/6_final.sdc\
+	  ,$(ECO_EDITS),$(ECO_REPORTS)/release_timing.rpt,ECO_BEFORE=1)
 	$(call run_eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final_rc.spef,$(ECO_RESULTS)/6_final.sdc,$(ECO_EDITS)\
 	  ,$(ECO_REPORTS)/changed_timing.rpt)
 
@@ -101,6 +103,34 @@ ECO_CHECK_LIST := lock design size equiv rtl structure crossings frozen placemen
   drc lvs corners parasitics slack clocks electrical sdc constrained exceptions rebuilt levels faults record
 ECO_CHECKS := $(subst $(space),$(comma),$(strip $(ECO_CHECK_LIST)))
 # ECO_SIGNOFF_ARGS=--record writes the first row of figures of a new ECO into runs/signoff.csv.
+# The changed paths are timed at 800 ps, under the limits of the 1.25 GHz grade.
 ECO_SIGNOFF_ARGS ?=
+ECO_CONFIG ?= signoff/rmsc_1250mhz-eco.toml
 eco-signoff: eco
-	$(SIGNOFF) run signoff/rmsc-eco.toml --only $(ECO_CHECKS) -j $(THREADS) $(ECO_SIGNOFF_ARGS)
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_CHECKS) -j $(THREADS) $(ECO_SIGNOFF_ARGS)
+
+# Own checks on the changed layout, beside those of the release
+eco-own-checks: eco
+	$(MAKE) --no-print-directory own-checks ORFS_RESULTS=$(ECO_RESULTS) SYNTH_NETLIST=$(ECO_NETLIST) \
+	  CHECKS=$(ECO_BUILD)/checks SPARE_USED=$(ECO_EDITS) ECO_START_DIR=$(ECO_START_DIR) ECO_START_LOGS=$(ECO_START_LOGS)
+
+# Slack of every end at sign-off before and after the change: setup at SS and hold at FF in mode func
+# The release's sign-off run and the change's must both be in build/signoff.
+ECO_SIGNOFF_NAME = $(notdir $(basename $(ECO_CONFIG)))
+RELEASE_SIGNOFF_NAME ?= rmsc_1250mhz
+ECO_CHANGED_ENDS = $(shell awk -F'\t' '$$1 == "connect" && $$3 == "D" { print $$2 "/D" }' $(ECO_EDITS) 2>/dev/null)
+.PHONY: eco-slack-change eco-trace eco-own-checks
+eco-slack-change:
+	python3 eco/slack_change.py --check setup --before build/signoff/$(RELEASE_SIGNOFF_NAME)/timing/func/SS/sta.tsv \
+	  --after build/signoff/$(ECO_SIGNOFF_NAME)/timing/func/SS/sta.tsv | tee $(ECO_BUILD)/slack_change.txt
+	python3 eco/slack_change.py --check hold --before build/signoff/$(RELEASE_SIGNOFF_NAME)/timing/func/FF/sta.tsv \
+	  --after build/signoff/$(ECO_SIGNOFF_NAME)/timing/func/FF/sta.tsv | tee -a $(ECO_BUILD)/slack_change.txt
+
+# Hold paths of named ends on the release and on the changed layout, arc by arc: ECO_TRACE_ENDS='pin ...'
+ECO_TRACE_ENDS ?=
+eco-trace:
+	test -n "$(ECO_TRACE_ENDS)"
+	$(call run_eco_timing,$(ECO_START_DIR)/6_final.odb,$(ECO_START_DIR)/6_final_rc.spef,$(ECO_START_DIR)/6_final.sdc\
+	  ,$(ECO_EDITS),$(ECO_BUILD)/trace_release.rpt,ECO_BEFORE=1 ECO_TRACE_ENDS='$(ECO_TRACE_ENDS)')
+	$(call run_eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final_rc.spef,$(ECO_RESULTS)/6_final.sdc,$(ECO_EDITS)\
+	  ,$(ECO_BUILD)/trace_changed.rpt,ECO_TRACE_ENDS='$(ECO_TRACE_ENDS)')

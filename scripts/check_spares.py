@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="largest distance to a complete cluster, um")
     parser.add_argument("--count", type=int, nargs=2, required=True, help="fewest and most spare cells")
     parser.add_argument("--area", type=float, required=True, help="largest share of the cell area, percent")
+    parser.add_argument("--used", help="edits of a metal-only ECO: the spares that it connects count as logic")
     args = parser.parse_args()
 
     settings = read_make_settings(args.config)
@@ -63,6 +64,15 @@ def main():
         return 1
     checker = Checker()
 
+    # Take the spares that an ECO connects as logic
+    used = set()
+    if args.used:
+        for line in open(args.used):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "connect" and len(fields) >= 2 and fields[1].startswith(prefix):
+                used.add(fields[1])
+        print(f"info  {len(used)} spares taken by the change: {' '.join(sorted(used))}")
+
     # Sort the standard cells into logic and spares
     logic = []
     spares = {}
@@ -73,7 +83,7 @@ def main():
             continue
         width, height, _ = sizes[master]
         centre = (x + width / 2, y + height / 2)
-        if name.startswith(prefix):
+        if name.startswith(prefix) and name not in used:
             spares[name] = (master, centre)
             area["spares"] += width * height
         else:
@@ -92,7 +102,10 @@ def main():
         if match:
             clusters[int(match.group(1))][master] = centre
     complete = {index: cells for index, cells in clusters.items() if set(kinds + ties) <= cells.keys()}
-    broken = sorted(set(clusters) - set(complete))
+    used_clusters = {int(m.group(1)) for m in (re.match(re.escape(prefix) + r"(\d+)_", name) for name in used) if m}
+    broken = sorted(set(clusters) - set(complete) - used_clusters)
+    if used_clusters:
+        print(f"info  clusters that gave cells to the change: {sorted(used_clusters)}")
     checker.check(clusters and not broken, f"{len(complete)} of {len(clusters)} clusters complete, "
                   f"each with one of {len(kinds)} kinds and a tie pair"
                   + (f" (not cluster {broken[0]}: {sorted(base_name(m) for m in clusters[broken[0]])})" if broken else ""))

@@ -123,8 +123,10 @@ own-footprint: $(CHECK_DEF)
 SPARE_REACH_UM := 30
 SPARE_COUNT := 400 600
 SPARE_AREA_PCT := 2
+# SPARE_USED names an ECO's edits, whose connected spares count as logic.
+SPARE_USED ?=
 SPARE_CHECK = python3 scripts/check_spares.py --lef $(CHECK_LEFS) --config flow/config.mk \
-  --reach $(SPARE_REACH_UM) --count $(SPARE_COUNT) --area $(SPARE_AREA_PCT) --def
+  --reach $(SPARE_REACH_UM) --count $(SPARE_COUNT) --area $(SPARE_AREA_PCT) $(if $(SPARE_USED),--used $(SPARE_USED)) --def
 own-spares: $(CHECK_DEF)
 	mkdir -p $(CHECK_RUN)
 	$(call run_logged,$(SPARE_CHECK) $<,$(CHECK_RUN)/spares.log)

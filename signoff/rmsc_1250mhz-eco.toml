@@ -1,0 +1,44 @@
+include = "signoff/rmsc_1250mhz.limits.toml"
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/rmsc.v"
+def = "build/rmsc/orfs/results/asap7/rmsc/eco/6_final.def"
+gds = "build/rmsc/orfs/results/asap7/rmsc/eco/6_final.gds"
+
+# The change may touch metal and vias only. The spare flops hang on the tree since the
+# placement of the release, so the tree keeps its cells, places and sinks as well.
+# The spare flop that takes the new register u_ingress.stripe_failed is renamed after it where
+# it stands, so that equivalence pairs the two. Placement and the tree read that as a flop removed
+# and one added, while base_layers still holds every cell, renamed or not, in its place.
+[frozen]
+start = "build/eco/start.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare_*_SDFHx1", "u_ingress.stripe_failed*"]
+reason = "metal-only ECO on spare cells of the routed release; a spare flop that takes a new register bears its name"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rmsc_1250mhz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmsc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
