@@ -16,6 +16,11 @@ R18 to R21 come from reading the function of release 1.1 against the statement
 of work. Each is a reading that the specification had made without stating
 it, and none changes the RTL. The specification now states each one with its
 reason, and R18 is listed in the README as a known weakness.
+R22 to R33 come from a review of the plan of the 1.25 GHz grade
+(specification, Speed grades) by a review that had only the statement of work,
+the specification and the interface description. Each fix went into the
+specification before the RTL of release 1.3; the status column gives the run
+of the 1.3 RTL or layout that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +264,123 @@ reason, and R18 is listed in the README as a known weakness.
        CI checks that it is current.
      - table written for ``TAPS`` = 14 and included in the integration guide;
        the currency check passes and fails on a changed copy
+   * - R22
+     - A register packet right after a stripe's last pixel beat (header at
+       ``n+1``, ``RATIO`` data at ``n+2``) and the frame flag at ``n+3``: the
+       new stripe's first beat passes S10 at edge ``n+13``, and with a fifth
+       classifier register the last pair is classed at edge ``n+14``. If any
+       stage after S10 read the copy in effect, that pair would take the new
+       stripe's ``RATIO``.
+     - high
+     - None needed in the RTL of 1.2, which latches ``RATIO`` and ``FLOOR``
+       at S10 and carries them with the pair; the specification now says so
+       for every added classifier stage (Speed grades).
+     - Bench run ``boundaries`` (the R14 case at the same gap); the broken
+       copy ``bad_2`` of ``make review-faults`` on the 1.3 RTL.
+     - bench run ``boundaries`` passes on the 1.3 RTL (run G3's commit); ``bad_2`` fails it
+   * - R23
+     - The S7 to S8 column-sum update of ``u_tensor`` misses 800 ps by
+       18 ps in run G1, and the plan added no stage there. A stage after
+       the ``u_cs`` read would leave the write-back's register straight on
+       the SRAM pins and move the row sums and the class, so the latency
+       would become 24.
+     - high
+     - The half of the stored word that a beat updates is selected one beat ahead into ``s8_stored_sum``, which takes the half-select off the update path; the ``u_cs`` schedule and the latency stay.
+     - Placed timing of the 1.3 RTL at 800 ps by unit (run G3).
+     - the column-sum update placed at +38.0 ps (run G3), from -18.4 ps (run G1)
+   * - R24
+     - The plan's "about 700 ps for logic and wire" leaves out the 5% OCV
+       on the path and the capture clock and the register clock spread:
+       with 50 ps clock-to-output and 20 ps setup, 700 ps of logic misses
+       by 37.5 ps at no spread and by 63.7 ps at 26.2 ps.
+     - medium
+     - The specification derives the budget (639 ps at 26.2 ps of spread,
+       664 ps at none) and sets a placement aim of +30 ps or better, since
+       placement has the derates but an ideal clock.
+     - Placed timing (run G3) against the routed timing of the same RTL
+       (run G4).
+     - stated; run G3 placed at +11.2 ps worst (the repair aims 30 ps past zero), run G4 routed at +41.0 ps
+   * - R25
+     - The clock plan pads whole gated branches with buffers of about
+       17 ps inside a tree bounded at 25 ps: a branch 11.5 ps early over a
+       free tree spanning 24 ps leaves 31.7 ps, and a branch 3 ps early
+       ends 13.7 ps late.
+     - high
+     - The flow reports the spread after every timing step. On the 1.2 RTL at 800 ps it was 20.4 ps routed (run G2), and gates placed at their registers' centre made it 26.2 ps (run K4), so the plan keeps the gates where placement puts them and pads early branches only should the routed spread exceed the bar.
+     - Runs G2, K4 and the release layout's clock report (``make clock-report``).
+     - @SPREAD@
+   * - R26
+     - Padding matched at SS shifts the branches again at FF, and pads
+       after the scan order lose the links' hold; the SRAM lead shrinks at FF.
+     - medium, risk
+     - No padding was needed; hold is repaired at both corners after the tree and on the routed layout with the open extractor, and the hold buffers are counted by path.
+     - Hold buffers by path (``make hold-report``) and hold at FF in both
+       modes on the release layout.
+     - @HOLD@
+   * - R27
+     - The interface description still gave 21 cycles of latency, a last
+       kernel read 15 cycles after the last pixel beat and a 909 ps clock,
+       so a bench written from it fails on every pair.
+     - medium
+     - Interface description and specification give 23 cycles, 16 cycles
+       and both grades' periods.
+     - The top-level bench measures the latency from the first pair and
+       checks it on every pair; ``goals`` of both sign-off configurations
+       read ``bench_max_latency_cycles``.
+     - corrected; the bench measured 23 cycles on every pair of all twelve runs
+   * - R28
+     - "The classifier runs S11 to S14 in five registers" counts four
+       registers, against S10 to S14 in the stage table.
+     - low
+     - Specification: S10 to S14, with the latch at S10.
+     - Text.
+     - corrected
+   * - R29
+     - "At 800 ps that is 28.75 ns": 23 cycles of 0.8 ns are 18.4 ns.
+     - low
+     - Specification: 18.4 ns at 800 ps, 20.9 ns at 909 ps.
+     - Text.
+     - corrected
+   * - R30
+     - Signals that travel beside a pair (phase class at the kernel address,
+       row and frame flags, valid bits through the added multiply stage) are
+       not named; a phase class taken one pair off flips bit 0 of every
+       kernel index, and a row flag one stage off is lost.
+     - medium, risk
+     - The specification lists every such signal and the stage where it
+       joins; the RTL carries them in ``pair_t`` with the pair.
+     - Bench runs ``workload``, ``texture`` and ``boundaries`` (every pair,
+       its flags and the kernel index compared with the model); unit benches
+       of the re-pipelined units.
+     - bench runs pass on the 1.3 RTL (15 of 15 runs); unit benches pass and fail with the old depth constants
+   * - R31
+     - The evidence for "only three units" comes from placement with an
+       ideal clock: paths into the SRAM pins lose the 50 ps lead only after
+       the tree.
+     - medium, risk
+     - Paths are read again after the tree and after routing.
+     - Run G1 through the tree: the worst paths after repair were those of
+       ``scan_en`` (a layout constraint), and no SRAM input path failed
+       after the fix; runs G3 and G4.
+     - run G2's tree and routed stages met 800 ps with no SRAM path among the worst
+   * - R32
+     - New registers of the added stages get no bit-slice bands, and a
+       group-count register fixed at one end keeps its 120 um wire in one
+       stage.
+     - low, risk
+     - The slice script places the taps at their new stages; the group sums
+       and counts are not sliced (the statement of work's slices are the
+       window, sum and interpolator pipeline registers), so placement puts
+       them between their ends.
+     - Own slice check (``make own-slices``) on the release layout.
+     - @SLICES@
+   * - R33
+     - ``rst_n`` low for one cycle at ``m``: if the input register's valid bit
+       were cleared at edge ``m+2``, the beat of cycle ``m+1`` would be lost,
+       against "a beat in the first cycle after reset ends is taken".
+     - low, risk, not new
+     - None: the input register's valid bit takes ``rst_n`` of its own
+       cycle, not the registered reset, so the beat of cycle ``m+1`` is
+       taken (specification, Reset).
+     - Bench run ``reset`` (an access in the first cycle after each reset).
+     - bench run ``reset`` passes on the 1.3 RTL
