@@ -135,7 +135,7 @@ unit-report: $(BUILD)/units.rpt
 $(BUILD)/units.rpt: $(BUILD)/final.done scripts/report_units.py
 	$(PICTURE_PYTHON) scripts/report_units.py --def $(ORFS_RESULTS)/6_final.def --lef $(PICTURE_LEFS) > $@ 2>&1 \
 	  || (tail $@; exit 1)
-	grep -E "^(unit|wire total)" $@
+	grep -E "^(unit|wire total|slvt)" $@
 
 # Pin table of the routed layout
 pin-table: $(BUILD)/pins.rst

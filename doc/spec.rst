@@ -951,6 +951,13 @@ The RTL of release 1.1 is frozen at commit 3c2b4e8, with ``TAPS`` = 14. At
 that point the bench covers 100% of the RTL's lines and branches, and it
 catches 29 of 30 mutants over all modules and 18 of 20 in control logic.
 
+The RTL of release 1.3, which serves both speed grades, is frozen at commit
+b984873: the three stages of the 1.25 GHz grade on the RTL of 1.1, with
+``TAPS`` = 14 and a latency of 23 cycles. It placed at +11.2 ps worst setup at
+800 ps (run G3). On it the bench passes its twelve runs, covers 100% of the
+lines and branches, and catches 29 of 30 mutants over all modules and 18 of 20
+in control logic, the same three ``rmsc_ingress`` mutants surviving as at 1.1.
+
 The outline was fixed at the freeze of release 1.0 (commit 11dba70, ``TAPS`` =
 12), sized so that that netlist's standard cells and the macros filled 54% of
 the core, and release 1.1 keeps it, with the pins and macros of 1.0, so that a

@@ -543,3 +543,69 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 49,850
      - 7,702.9, 58.5%
      - e1-eco-rehearsal.rst
+   * - G1
+     - 6c09bca RTL, flow timed at 800 ps (d6d0bd4)
+     - detailed placement; tree stage with ``scan_en`` free
+     - -22.8 (repair), -98.1 (tree)
+     - -41,690.6 (tree)
+     - +6.2 (FF, tree)
+     - not run
+     - not run
+     - 52,532
+     - not recorded, 59%
+     - g1-placement-800.rst
+   * - G2
+     - 6c09bca RTL, flow of 3bf46de (``scan_en`` four cycles)
+     - routed at 800 ps, flow's final report
+     - +41.4
+     - 0
+     - +6.1 (FF)
+     - none after repair
+     - 0 router markers
+     - 52,377
+     - not recorded
+     - g2-clock-spread-800.rst
+   * - K4
+     - G2 with gates at their registers' centre
+     - routed at 800 ps, flow's final report
+     - +38.8
+     - 0
+     - +6.1 (FF)
+     - none after repair
+     - 0 router markers
+     - 51,986
+     - not recorded
+     - g2-clock-spread-800.rst
+   * - G3
+     - b984873 (1.3 RTL), flow of 67ac44a
+     - detailed placement
+     - +11.2
+     - 0
+     - +16.7 (SS, ideal clock)
+     - not run
+     - not run
+     - 53,109
+     - not recorded, 60%
+     - g3-rtl-1-3.rst
+   * - G4
+     - b984873 (1.3 RTL), flow of 67ac44a
+     - routed at 800 ps, flow's final report
+     - +41.0
+     - 0
+     - +6.2 (FF)
+     - none after repair
+     - 0 router markers
+     - 54,166
+     - not recorded, 61%
+     - g3-rtl-1-3.rst
+   * - K5
+     - G4 with ``-max_skew 15``
+     - detailed route (stopped before the final report)
+     - +38.1
+     - 0
+     - not recorded
+     - none after repair
+     - not run
+     - not recorded
+     - not recorded
+     - g3-rtl-1-3.rst

@@ -166,6 +166,25 @@ def main():
     for kind, length in wire.most_common():
         print(f"wire {kind:12s} {length / 1000:8.1f}")
     print(f"wire {'total':12s} {sum(wire.values()) / 1000:8.1f}")
+
+    # Count the logic cells and their SLVT share by the same units
+    # Clock-tree cells join no unit's logic, so they count under clock.
+    cells = Counter()
+    slvt = Counter()
+    for name, (master, *_) in components.items():
+        kind = classes[master]
+        if kind == "BLOCK" or is_physical(kind):
+            continue
+        unit = found.get(name, "none")
+        if name.startswith(("clkbuf", "clkload", "sram_clock", "sram_lead")) or master.startswith("ICG"):
+            unit = "clock"
+        cells[unit] += 1
+        slvt[unit] += master.endswith("_SL")
+    print("\nSLVT cells by unit")
+    for unit, count in cells.most_common():
+        print(f"slvt {unit:12s} {slvt[unit]:6d} of {count:6d} cells ({100.0 * slvt[unit] / count:5.1f}%)")
+    total = sum(cells.values())
+    print(f"slvt {'total':12s} {sum(slvt.values()):6d} of {total:6d} cells ({100.0 * sum(slvt.values()) / total:5.1f}%)")
     return 0
 
 
