@@ -14,7 +14,12 @@ set corner $::env(HANDOFF_CORNER)
 # Find the clock arrival that each clock's budgets count from
 # The budgets count from the register that at_mean_arrival names. The timer takes that register's late
 # clock arrival for -max delays and its early one for -min delays, so the numbers do the same.
+# A grade's SDC may set the period and read the common file beside it, so take that file's text too.
 set text [read [set channel [open $::env(HANDOFF_MODE_SDC)]]][close $channel]
+foreach {match inner} [regexp -all -inline -line {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $text] {
+  set path [file join [file dirname $::env(HANDOFF_MODE_SDC)] $inner]
+  append text "\n" [read [set channel [open $path]]][close $channel]
+}
 set arrival {}
 foreach {match clock} [regexp -all -inline -line {^\s*set \w+ \[at_mean_arrival (\S+)\]\s*$} $text] {
   set pin [lindex [dict get [lrange [at_mean_arrival $clock] 2 end] -reference_pin] 0]
@@ -33,7 +38,8 @@ if {![dict size $arrival]} { error "no at_mean_arrival in $::env(HANDOFF_MODE_SD
 # Other project SDCs that it sources are taken in, without their title line. As with source, the
 # names that they set hold in the file that sourced them.
 proc standalone {path arrival drivers {title ""}} {
-  upvar #0 budget_clocks budgets
+  upvar #0 budget_clocks budgets sdc_numbers numbers
+  set default ""
   set lines {}
   set number 0
   foreach line [split [read [set channel [open $path]]][close $channel] "\n"] {
@@ -53,6 +59,25 @@ proc standalone {path arrival drivers {title ""}} {
       continue
     }
     if {!$drivers && [regexp {^\s*set_driving_cell\s} $line]} continue
+
+    # Take plain numbers that the file sets, a default among them, and write their values out
+    if {$default ne ""} {
+      if {[regexp {^\s*\}\s*$} $line]} {
+        set default ""
+      } elseif {[regexp {^\s*set (\w+) ([-0-9.]+)\s*$} $line -> name value] && ![dict exists $numbers $name]} {
+        dict set numbers $name $value
+      }
+      continue
+    }
+    if {[regexp {^\s*if \{!\[info exists (\w+)\]\} \{\s*$} $line -> default]} continue
+    if {[regexp {^\s*set (\w+) ([-0-9.]+)\s*$} $line -> name value]} {
+      dict set numbers $name $value
+      continue
+    }
+    dict for {name value} $numbers {
+      set line [string map [list "\$$name" $value] $line]
+    }
+
     if {[regexp {^\s*set (\w+) \[at_mean_arrival (\S+)\]\s*$} $line -> name clock]} {
       lassign [dict get $arrival $clock] pin early late
       dict set budgets $name $clock
@@ -82,6 +107,7 @@ proc standalone {path arrival drivers {title ""}} {
 
 # Write the mode's constraints
 set budget_clocks {}
+set sdc_numbers {}
 set channel [open $::env(HANDOFF_SDC) w]
 puts $channel [join [standalone $::env(HANDOFF_MODE_SDC) $arrival 1 "$corner corner"] "\n"]
 close $channel
@@ -92,6 +118,7 @@ puts "wrote $::env(HANDOFF_SDC)"
 # and with no driving cell, which would count into every arc of the clock port.
 if {[info exists ::env(HANDOFF_MODEL_SDC)] && $::env(HANDOFF_MODEL_SDC) ne ""} {
   set budget_clocks {}
+  set sdc_numbers {}
   set channel [open $::env(HANDOFF_MODEL_SDC) w]
   puts $channel [join [standalone $::env(HANDOFF_MODEL_FROM) $arrival 0 "$corner corner, timing model"] "\n"]
   close $channel
