@@ -68,6 +68,13 @@ export SPARE_PREFIX = spare_
 export SPARE_PITCH = 24
 export SPARE_CHANNEL_PITCH = 28
 export SPARE_REACH = 24
+# Once laid, a cluster counts at its farthest cell, as the spare check measures it. Clusters in
+# rows crowded by the slices spread over 10 um, so every logic cell must then lie within 28.5 um of
+# one, which leaves 1.5 um for the legalization of the logic around the fixed spares.
+export SPARE_LAID_REACH = 28.5
+# A cluster's cell is first sought within SPARE_NEAR_SITES steps (20 sites, 1.1 um, either way) of its place in
+# the cluster's rows and in six rows either side, before further along its own rows.
+export SPARE_NEAR_SITES = 40
 export SPARE_CELLS = INVx2_ASAP7_75t_L INVx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L \
   NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L \
   SDFHx1_ASAP7_75t_L

@@ -53,12 +53,12 @@ proc nearest_row_point {x y} {
 }
 
 # Return a free site for a cell of a given width near x in a row, in database units, or {}
-proc free_site {row_y want width} {
+proc free_site {row_y want width {steps 400}} {
   upvar rows rows taken taken
   if {![dict exists $rows $row_y]} { return {} }
   lassign [lindex [dict get $rows $row_y] 0] origin - - site
   set near [expr {$origin + round(double($want - $origin) / $site) * $site}]
-  for {set step 0} {$step < 400} {incr step} {
+  for {set step 0} {$step < $steps} {incr step} {
     set x [expr {$near + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
     set fits 0
     foreach segment [dict get $rows $row_y] {
@@ -176,15 +176,20 @@ proc spare_net {name} {
 }
 
 # Build and place each cluster
-# The cells fill two rows across the site. Detailed placement
-# legalizes them against the logic; fixed cells such as slice registers and taps are kept clear of.
+# The cells fill two rows across the site, clear of fixed cells such as slice registers and taps,
+# and stay there: detailed placement legalizes the logic around them, so a cluster keeps its width.
 set count 0
 set area 0.0
 set cluster 0
 set cells [concat $::env(SPARE_CELLS) $tie_high $tie_low]
 set cluster_width 0
 foreach name $cells { incr cluster_width [[dict get $masters $name] getWidth] }
-foreach site $sites {
+set queue $sites
+set pass 0
+set laid {}
+while {[llength $queue]} {
+  set site [lindex $queue 0]
+  set queue [lrange $queue 1 end]
   lassign $site centre row_y
   set row_pair [list $row_y]
   set row_index [lsearch -exact $row_ys $row_y]
@@ -202,32 +207,35 @@ foreach site $sites {
   foreach name $cells {
     set master [dict get $masters $name]
     set width [$master getWidth]
-    set row [lindex $row_pair [expr {$slot % [llength $row_pair]}]]
-    set x [free_site $row [dict get $cursor $row] $width]
-    if {$x eq ""} {
-      set row [lindex $row_pair [expr {($slot + 1) % [llength $row_pair]}]]
-      set x [free_site $row [dict get $cursor $row] $width]
-    }
-    # Look a few rows further out where the slices fill both rows of the pair
-    if {$x eq ""} {
+    # Keep the cluster compact: near its centre in its two rows, then in rows further out,
+    # and only then further along its own rows, where the slices crowd them
+    set x ""
+    foreach steps [list $::env(SPARE_NEAR_SITES) 400] {
+      foreach turn {0 1} {
+        set row [lindex $row_pair [expr {($slot + $turn) % [llength $row_pair]}]]
+        set x [free_site $row [dict get $cursor $row] $width $steps]
+        if {$x ne ""} break
+      }
+      if {$x ne ""} break
       foreach offset {2 -2 3 -3 4 -4 5 -5 6 -6} {
         set index [expr {$row_index + $offset}]
         if {$index < 0} continue
         set other [lindex $row_ys $index]
         if {$other eq ""} continue
-        set x [free_site $other $centre $width]
+        set x [free_site $other $centre $width $steps]
         if {$x ne ""} {
           set row $other
           break
         }
       }
+      if {$x ne ""} break
     }
     if {$x eq ""} { error "spares: no room for cluster $cluster near [expr {double($centre) / $dbu}] um" }
     set base [regsub {_ASAP7.*$} $name {}]
     set inst [odb::dbInst_create $block $master "${prefix}${cluster}_$base"]
     $inst setOrient [lindex [dict get $rows $row] 0 2]
     $inst setLocation $x $row
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     dict lappend taken $row [list $x [expr {$x + $width}]]
     dict set cursor $row [expr {$x + $width}]
     dict set placed $name $inst
@@ -264,7 +272,42 @@ foreach site $sites {
   }
   $high setDoNotTouch 1
   $low setDoNotTouch 1
+
+  # Keep the four bounds of the cluster's cells, as the spare check measures reach
+  set bounds {-1e30 -1e30 -1e30 -1e30}
+  dict for {name inst} $placed {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set x [expr {$x + [$master getWidth] / 2}]
+    set y [expr {$y + [$master getHeight] / 2}]
+    set bounds [lmap bound $bounds sx {1 1 -1 -1} sy {1 -1 1 -1} {expr {max($bound, -$sx * $x - $sy * $y)}}]
+  }
+  lappend laid $bounds
   incr cluster
+
+  # Once every cluster is laid, add one at each logic cell that the laid cells leave beyond reach
+  # A cluster in rows crowded by the slices can spread over 10 um, which the sites alone do not show.
+  if {![llength $queue] && $pass < 2} {
+    incr pass
+    set laid_reach [expr {$::env(SPARE_LAID_REACH) * $dbu}]
+    set added {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} continue
+      if {[string match "${prefix}*" [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      set covered 0
+      foreach bounds [concat $laid $added] {
+        lassign $bounds a b c d
+        if {max($x + $y + $a, $x - $y + $b, -$x + $y + $c, -$x - $y + $d) <= $laid_reach} { set covered 1; break }
+      }
+      if {$covered} continue
+      lassign [nearest_row_point [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] distance site_x site_y
+      lappend queue [list $site_x $site_y]
+      lappend added [list [expr {-$site_x - $site_y}] [expr {-$site_x + $site_y}] [expr {$site_x - $site_y}] [expr {$site_x + $site_y}]]
+      dict incr kinds gap
+    }
+  }
 }
 foreach kind {channel dense gap} {
   if {![dict exists $kinds $kind]} { dict set kinds $kind 0 }
