@@ -9,7 +9,9 @@ rebuilds the release. The change is written as a patch to the RTL in
 ``eco/``, and ``make eco`` turns it into a new routed database on the
 release's own cells: it rewires spares and routes the changed nets again,
 and it adds, moves, resizes or removes no cell. The result has its own
-sign-off configuration, ``signoff/rmsc-eco.toml``.
+sign-off configurations: ``signoff/rmsc_1250mhz-eco.toml`` times it at 800 ps
+under the limits of the 1.25 GHz grade, and ``signoff/rmsc-eco.toml`` at
+909 ps under those of the 1.1 GHz grade.
 
 How the flow works
 ==================
@@ -100,9 +102,23 @@ After ``make layout``::
 
     make eco THREADS=4
     make eco-signoff THREADS=4
+    make eco-own-checks
+    make eco-slack-change
+
+``make eco-signoff`` runs ``signoff/rmsc_1250mhz-eco.toml``;
+``ECO_CONFIG=signoff/rmsc-eco.toml`` gives the 1.1 GHz grade's.
+``make eco-own-checks`` runs the project's own checks on the changed layout,
+where the spares that the change connects count as logic.
+``make eco-slack-change`` compares the slack of every end at sign-off, setup
+at SS and hold at FF in mode ``func``, between the release's sign-off run
+(``build/signoff/rmsc_1250mhz``) and the change's, and lists the ends that
+lost most. ``make eco-trace ECO_TRACE_ENDS='pin ...'`` then reports those
+ends' hold paths arc by arc on the release and on the changed layout.
 
 ``make eco`` prints the slack of the release and of the changed layout at both
-corners, and the setup and hold slack at each changed register. Router
+corners, and the setup and hold slack at each changed register, on the
+changed layout and on the release (where a spare flop's tied input has no
+path). Router
 markers are counted as ``router_markers`` and must be 0. The variant's files
 lie in ``build/rmsc/orfs/results/asap7/rmsc/eco`` and its logs and reports
 beside those of the release.
@@ -114,8 +130,8 @@ release, and ``ECO_SPARES`` gives the name pattern of the spare cells
 Spare budget
 ============
 
-A cluster holds one cell of each kind below, and the release has 57 clusters
-(specification, section Spare cells). Every logic cell lies within 30 um of
+A cluster holds one cell of each kind below, and release 1.3 has 56 clusters
+(specification, section Spare cells; release 1.2 had 57). Every logic cell lies within 30 um of
 a complete cluster.
 
 .. table:: Spares of the release
@@ -124,12 +140,12 @@ a complete cluster.
    ==================================  ===========  =========
    Kind                                A cluster    In all
    ==================================  ===========  =========
-   ``INVx2``, ``INVx4``                2            114
-   ``BUFx2``, ``BUFx4``                2            114
-   ``NAND2x1``, ``NOR2x1``             2            114
-   ``AOI21x1``, ``OAI21x1``            2            114
-   ``XOR2x1``                          1            57
-   ``SDFHx1`` (flop)                   1            57
+   ``INVx2``, ``INVx4``                2            112
+   ``BUFx2``, ``BUFx4``                2            112
+   ``NAND2x1``, ``NOR2x1``             2            112
+   ``AOI21x1``, ``OAI21x1``            2            112
+   ``XOR2x1``                          1            56
+   ``SDFHx1`` (flop)                   1            56
    ==================================  ===========  =========
 
 A fix of up to about one cluster (nine gates and one register, one NAND2 and
@@ -141,7 +157,8 @@ drew on six clusters.
 What the sign-off holds
 =======================
 
-``signoff/rmsc-eco.toml`` includes the locked limits of the release, judges
+``signoff/rmsc_1250mhz-eco.toml`` and ``signoff/rmsc-eco.toml`` include the
+locked limits of a grade, run its power workload at its period, judge
 the changed layout against the resynthesized netlist (``equiv``) and against
 the patched RTL (``rtl``, through ``build/eco/design.json``), and holds the
 layout to the release database in its ``[frozen]`` table:
@@ -179,8 +196,8 @@ on the bench: ``bench``, ``gatesim``, ``coverage`` and ``mutants`` compare
 with the reference model, which the patch does not change, and ``goals``
 reads the bench's figures. The verdict is therefore SIGNOFF PARTIAL, and the
 changed function rests on ``equiv`` and ``rtl``. The ``record`` check compares
-the main figures with ``runs/signoff.csv``, which has no row for
-``rmsc-eco`` until a first run writes it: run ``make eco-signoff
+the main figures with ``runs/signoff.csv``, which has no row for an ECO
+configuration until a first run writes it: run ``make eco-signoff
 ECO_SIGNOFF_ARGS=--record`` once for the ECO that is to be released, and
 commit the file. A change that is adopted
 for a release brings its model and bench change with it, and then the full

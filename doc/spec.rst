@@ -911,9 +911,18 @@ the nearest row, and one within 18 um of a kept point is dropped. A cluster is
 then added at any logic cell that global placement left beyond 24 um of every
 cluster. The 6 um left of the 30 um limit cover a cluster's own width (about
 3 um) and legalization. Each cluster is laid in two rows at its site, clear of
-the fixed slice registers and taps, and detailed placement legalizes it
-against the logic. The rows end short of the SRAM halos, so no spare stands in
-one.
+the fixed slice registers and taps, each cell within 1.1 um of its place in
+those rows or in up to six rows either side before further along its own
+rows, and the cells stay where they are laid: detailed placement legalizes
+the logic around them. Once every cluster is laid, a cluster is added at any
+logic cell that lies beyond 28.5 um of every laid cluster, measured to its
+farthest cell as the spare check measures reach, which leaves 1.5 um for the
+logic's legalization. In release 1.2 the clusters were legalized with the
+logic, and in the rows that the slices crowd beside the kernel tables two of
+them spread over 11 to 14 um, so that one logic cell of the first 1.3 layout
+lay 30.7 um from a complete cluster (run S16). The rows end short of the SRAM
+halos, so no spare stands in one. Release 1.3 has 56 clusters, 560 spares and
+112 ties (run S17).
 
 Ties and clocks
 ---------------

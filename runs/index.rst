@@ -609,3 +609,36 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - not recorded
      - not recorded
      - g3-rtl-1-3.rst
+   * - S16
+     - 67ac44a, clean clone, ``make signoff SIGNOFF_ARGS=--record``
+     - sign-off: 1.25 GHz FAIL (power, ir: workload at 909 ps), 1.1 GHz PASS; own spare check and hand-off failed
+     - +42.9 (800 ps)
+     - 0
+     - +6.2 (FF)
+     - none
+     - 0 (deck, 79 windows)
+     - 54,166
+     - 8,570.0, 60.9%
+     - s16-first-signoff-1-3.rst
+   * - G5
+     - a346e3a, branch build, ``make place``
+     - detailed placement, spare check on the placed layout: PASS (28.2 um)
+     - met (repair aim 30 ps)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 53,124
+     - not recorded
+     - s16-first-signoff-1-3.rst
+   * - S17
+     - a346e3a, clean clone, ``make signoff SIGNOFF_ARGS=--record``
+     - sign-off at both grades: PASS, 28 checks each (record written); hold comparison, own checks and hand-off pass
+     - +37.8 (800 ps), +146.8 (909 ps)
+     - 0
+     - +6.2 (FF)
+     - none
+     - 0 (deck, 79 windows)
+     - 54,097
+     - 8,581.9, 60.9%
+     - s17-release-1-3.rst

@@ -1,17 +1,34 @@
 name,figure,value
 rmsc,bench_cycles,47677
-rmsc,bench_latency_cycles,21
+rmsc,bench_latency_cycles,23
 rmsc,bench_sustained_px_per_clk,2
-rmsc,cell_area_um2,7702.93
+rmsc,cell_area_um2,8581.89
 rmsc,core_area_um2,36158.4
 rmsc,die_area_um2,37035.5
 rmsc,excepted_endpoints,0
 rmsc,exceptions,2
-rmsc,hold_slack_ns,0.005931
+rmsc,hold_slack_ns,0.006177
 rmsc,latency_spread_cycles,0
 rmsc,period_ns,0.909
-rmsc,power_mw,70.0575
-rmsc,setup_slack_ns,0.053751
-rmsc,synth_cells,45444
-rmsc,timed_endpoints,42816
-rmsc,wire_length_um,505351
+rmsc,power_mw,72.9926
+rmsc,setup_slack_ns,0.146792
+rmsc,synth_cells,49926
+rmsc,timed_endpoints,50116
+rmsc,wire_length_um,538151
+rmsc_1250mhz,bench_cycles,47677
+rmsc_1250mhz,bench_latency_cycles,23
+rmsc_1250mhz,bench_sustained_px_per_clk,2
+rmsc_1250mhz,cell_area_um2,8581.89
+rmsc_1250mhz,core_area_um2,36158.4
+rmsc_1250mhz,die_area_um2,37035.5
+rmsc_1250mhz,excepted_endpoints,0
+rmsc_1250mhz,exceptions,2
+rmsc_1250mhz,hold_slack_ns,0.006177
+rmsc_1250mhz,latency_spread_cycles,0
+rmsc_1250mhz,period_ns,0.8
+rmsc_1250mhz,pixel_rate_gpx_per_s,2.5
+rmsc_1250mhz,power_mw,82.8149
+rmsc_1250mhz,setup_slack_ns,0.037792
+rmsc_1250mhz,synth_cells,49926
+rmsc_1250mhz,timed_endpoints,50116
+rmsc_1250mhz,wire_length_um,538151
