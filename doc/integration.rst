@@ -4,20 +4,55 @@ Sundial-RMSC integration guide
 
 ``rmsc`` is a flat ASAP7 hard macro of 272.160 x 136.080 um that turns the
 Tetra2 stripes from the stripe sequencer into Bayer pixels for the packer. It
-has one clock, ``clk``, at 1.1 GHz (909 ps). It takes two pixels in every
-cycle on the west edge and gives out two Bayer pixels per cycle on the east
-edge, 21 cycles after the beat that completes their window. It holds ten SRAM
-macros and 49,850 placed standard cells, with 14 taps per output pixel. Of
-these cells 684 are spare and tie cells kept for late fixes, and the design
-takes the other 49,166. The function is in the specification and the beat,
-packet and register formats in the interface description.
+has one clock, ``clk``, and one layout that is signed off at two speed grades,
+1.1 GHz (909 ps) and 1.25 GHz (800 ps). It takes two pixels in every cycle on
+the west edge and gives out two Bayer pixels per cycle on the east edge, 23
+cycles after the beat that completes their window. It holds ten SRAM macros
+and 54,097 placed standard cells, with 14 taps per output pixel. Of these
+cells 672 are spare and tie cells kept for late fixes, and the design takes
+the other 53,425. The function is in the specification and the beat, packet
+and register formats in the interface description.
 
-This guide describes release 1.2. Its figures come from run S13, the sign-off
-of commit 05f16de on a clean checkout (``make signoff THREADS=8
-SIGNOFF_ARGS=--record``). Run S14 rebuilt the same layout from the release
-commit 298f3ac and wrote the hand-off views with the SPEF that sign-off
-extracts, so the Liberty and port timing figures come from the views of S14. Releases 1.0 and
-1.1 fit the same footprint, and the last two sections list what changed.
+This guide describes release 1.3. Its figures come from run S17, ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of commit a346e3a.
+That run built the layout once, signed it off at both grades, ran the
+project's own checks and the hold comparison, and wrote the hand-off views.
+Sign-off with the release bars (``signoff run --release``) was not part of
+S17. Releases 1.0 to 1.2 fit the same footprint, and the last two sections
+list what changed.
+
+Speed grades
+============
+
+You choose the grade by the clock that you deliver. Both grades use the same
+GDS, LEF, netlists, SPEF and Liberty views, and only the functional
+constraints differ.
+
+.. table:: Speed grades of release 1.3 (run S17)
+   :widths: 34 33 33
+
+   ==============================  ============================  ============================
+   Figure                          1.1 GHz                       1.25 GHz
+   ==============================  ============================  ============================
+   ``clk`` period, mode ``func``   909 ps                        800 ps
+   Scan shift period               5,000 ps                      5,000 ps
+   Sign-off configuration          signoff/rmsc.toml             signoff/rmsc_1250mhz.toml
+   Sign-off verdict                SIGNOFF PASS, 28 checks       SIGNOFF PASS, 28 checks
+   Functional constraints          rmsc_func1100_slow.sdc,       rmsc_func1250_slow.sdc,
+                                   rmsc_func1100_fast.sdc        rmsc_func1250_fast.sdc
+   Pixel rate at 2 pixels/clock    2.20 Gpixel/s                 2.50 Gpixel/s
+   Latency                         23 cycles, 20.9 ns            23 cycles, 18.4 ns
+   Setup slack at SS               +146.8 ps                     +37.8 ps
+   Hold slack at FF, both modes    +6.2 ps                       +6.2 ps
+   Power at TT (estimate)          73.0 mW                       82.8 mW
+   Static drop, VDD and VSS        1.27%, 1.05%                  1.44%, 1.20%
+   ==============================  ============================  ============================
+
+Each sign-off run held the same layout to its grade's period and limits and
+passed 28 checks. Five checks had nothing to judge (``frozen``, ``antenna``,
+``rebuilt``, ``levels`` and ``faults``), and ``record`` wrote the figures
+without comparing them. The power and IR-drop figures of each grade come from
+the bench's workload run at that grade's period.
 
 Hand-off views
 ==============
@@ -26,47 +61,55 @@ Hand-off views
 ``build/rmsc/handoff/``.
 
 .. table:: Hand-off views in ``build/rmsc/handoff/``
-   :widths: 25 35 40
+   :widths: 22 42 36
 
-   ===========================  ========================================  ===============================================
-   View                         File                                      Use
-   ===========================  ========================================  ===============================================
-   Layout                       rmsc.gds                                  GDS of the block, for the chip's GDS and DRC
-   Abstract                     rmsc.lef                                  LEF with the outline, pins and obstructions
-   Timing model, slow           rmsc_slow.lib                             Liberty at SS
-   Timing model, fast           rmsc_fast.lib                             Liberty at FF
-   Netlist                      rmsc.v                                    logic and spare cells, for simulation and timing
-   Netlist with physical cells  rmsc_physical.v                           with taps and fill, for LVS
-   Parasitics                   rmsc_slow.spef, rmsc_fast.spef            SPEF at SS and at FF
-   Constraints, functional      rmsc_func_slow.sdc, rmsc_func_fast.sdc    SDC of mode ``func`` at SS and at FF
-   Constraints, scan shift      rmsc_shift_slow.sdc, rmsc_shift_fast.sdc  SDC of mode ``shift`` at SS and at FF
-   Slice script                 slices.tcl, floorplan_geometry.tcl        the script that places the bit-sliced registers
-   Slice sites                  slice_sites.tsv                           the site of every bit-sliced register
-   Port timing                  port_timing.txt                           the table of port timing below
-   ===========================  ========================================  ===============================================
+   ===========================  ==============================================  ================================================
+   View                         File                                            Use
+   ===========================  ==============================================  ================================================
+   Layout                       rmsc.gds                                        GDS of the block, for the chip's GDS and DRC
+   Abstract                     rmsc.lef                                        LEF with the outline, pins and obstructions
+   Timing model, slow           rmsc_slow.lib                                   Liberty at SS, both grades
+   Timing model, fast           rmsc_fast.lib                                   Liberty at FF, both grades
+   Netlist                      rmsc.v                                          logic and spare cells, for simulation and timing
+   Netlist with physical cells  rmsc_physical.v                                 with taps and fill, for LVS
+   Parasitics                   rmsc_slow.spef, rmsc_fast.spef                  SPEF at SS and at FF
+   Constraints, 1.25 GHz        rmsc_func1250_slow.sdc, rmsc_func1250_fast.sdc  SDC of mode ``func`` at 800 ps, SS and FF
+   Constraints, 1.1 GHz         rmsc_func1100_slow.sdc, rmsc_func1100_fast.sdc  SDC of mode ``func`` at 909 ps, SS and FF
+   Constraints, scan shift      rmsc_shift_slow.sdc, rmsc_shift_fast.sdc        SDC of mode ``shift`` at SS and FF, both grades
+   Slice script                 slices.tcl, floorplan_geometry.tcl              the script that places the bit-sliced registers
+   Slice sites                  slice_sites.tsv                                 the site of every bit-sliced register
+   Port timing                  port_timing.txt                                 the port timing at 800 ps, as below
+   ===========================  ==============================================  ================================================
 
 Each SDC stands alone, so you can read it without the project's scripts. Its
 port budgets are written as numbers against the built tree, counted from the
 clock of the register that lies nearest the mean arrival at that corner, so
-there is one file for each corner. ``make handoff`` reads every view back: the
-LEF and Liberty in OpenROAD, each netlist linked against them, the SPEF and the
-SDC on the netlist, and the GDS in KLayout.
+there is one file for each corner. The two functional SDCs of a corner
+differ only in the period. ``make handoff`` reads every view back: the LEF
+and Liberty in OpenROAD, each netlist linked against them, the SPEF and every
+SDC on the netlist, and the GDS in KLayout. Read back in run S17, the SDCs of
+each grade give sign-off's worst slacks for that grade (setup +37.8 ps at
+800 ps and +146.8 ps at 909 ps at SS, hold +6.2 ps at FF).
+
+The Liberty views were written from the 1.25 GHz functional constraints with
+``scan_en`` free. Their arcs do not depend on the period, so they serve both
+grades, and your own constraints set the period.
 
 The SPEF views are extracted as sign-off extracts the layout, and the block's
-hold was repaired on the same extraction, so internal slacks that you read with
-these views agree with sign-off's. In release 1.1 they came from the router's
-own extractor, which reads the 100 worst hold ends at FF from 1.2 ps below to
-4.9 ps above sign-off (run S13, ``make hold-terms-fails``).
+hold was repaired on the same extraction, so internal slacks that you read
+with these views agree with sign-off's. On the 100 worst hold ends at FF the
+flow's timing agrees with sign-off's to 0.10 ps (run S17, ``make
+hold-terms``).
 
-The SRAMs are the kit's ``fakeram`` macros, whose Liberty views exist only at the
-typical corner. The block's constraints derate their delays by 10% both ways,
-and every timing or power figure that involves an SRAM is an estimate.
+The SRAMs are the kit's ``fakeram`` macros, whose Liberty views exist only at
+the typical corner. The block's constraints derate their delays by 10% both
+ways, and every timing or power figure that involves an SRAM is an estimate.
 
 Outline and placement
 =====================
 
-The block is a rectangle of 272.160 x 136.080 um (37,035.5 um2), long side
-west to east. Its core is inset by 1.08 um on every side. Place it in R0, so
+The block is a rectangle of 272.160 x 136.080 um (37,035.5 um2, run S17),
+long side west to east. Its core is inset by 1.08 um on every side. Place it in R0, so
 that ``w_stream`` faces the stripe sequencer on the west and ``e_stream`` the
 packer on the east. MX, MY and R180 are also legal, but a turn by 90 degrees
 is not, because it would turn the SRAMs' fins (specification, Floorplan and
@@ -75,8 +118,8 @@ clocking, Macros).
 .. figure:: floorplan.png
    :width: 100%
 
-   Floorplan of the routed block of release 1.2 (run S14), from ``make
-   floorplan-picture``.
+   Floorplan of the routed block of release 1.3 (run S17), from ``make
+   floorplan-picture``. It keeps the outline, pins and macro places of 1.0.
 
 Keep-outs
 ---------
@@ -99,7 +142,8 @@ The tables below are generated from the routed DEF by
 ``scripts/pin_table.py``. ``make pin-table`` writes them to
 ``build/rmsc/pins.rst``, of which doc/pins.rst is the committed copy. Every
 position is the centre of the pin shape. The committed copy was written from
-the layout of run S10, and the table of run S13 is the same.
+the layout of run S10, and the footprint check of run S17 found all 69 pins
+as they were in release 1.0.
 
 .. include:: pins.rst
 
@@ -110,75 +154,101 @@ The block's grid has rails on M1 and M2 and straps on M5 to M9, each layer
 joined only to its neighbours (``scripts/pdn.tcl``). Its supply pins are the
 M9 straps, 1.6 um wide, which run north to south across the block every
 10.8 um for each net, with VDD and VSS alternating every 5.4 um. The M8
-straps run west to east and end inside the core. Feed the M9 straps from the parent's grid at the north edge, the south edge
-or both, at the positions in the table of supply pins.
+straps run west to east and end inside the core. Feed the M9 straps from the
+parent's grid at the north edge, the south edge or both, at the positions in
+the table of supply pins.
 
-The block's own static drop is 1.27% on VDD and 1.09% on VSS (run S13), with
-every M9 pin an ideal supply and the SRAMs at the specification's assumed
-power. The specification allows 2% per rail for the whole chain from the
-supply, and the parent's drop up to the block's pins adds to the block's own.
-The parent's grid must therefore drop at most 0.73% on VDD and 0.91% on VSS
-at the M9 pins, which is 5.1 mV and 6.4 mV of the 0.70 V at which the drop
-was analysed.
+The block's own static drop was analysed at 0.70 V, with every M9 pin an
+ideal supply and the SRAMs at the specification's assumed power for the
+grade. The specification allows 2% per rail for the whole chain from the
+supply, and the parent's drop up to the block's pins adds to the block's own,
+so the parent's grid may drop at most the rest.
 
-.. table:: Power on the bench's workload run, TT corner (estimate, run S13)
-   :widths: 50 20 30
+.. table:: Static IR drop per rail (run S17)
+   :widths: 22 26 26 26
 
-   ==========================================  =========  ==============================
-   Part                                        Power      Source
-   ==========================================  =========  ==============================
-   Registers                                   10.9 mW    sign-off power report
-   Logic                                       7.3 mW     sign-off power report
-   Clock tree                                  4.1 mW     sign-off power report
-   SRAMs at the specification's figures        16.3 mW    7 x 2.0, 2 x 1.0, 1 x 0.3 mW
-   Added by the SRAMs' typical models          31.5 mW    sign-off power report
-   SRAMs together                              47.8 mW    sign-off power report
-   Total                                       70.1 mW    sign-off power report
-   ==========================================  =========  ==============================
+   ======  ====================  ====================  ==============================
+   Rail    1.1 GHz, block        1.25 GHz, block       Left to the parent's grid
+   ======  ====================  ====================  ==============================
+   VDD     1.27% (8.87 mV)       1.44% (10.06 mV)      0.73% (5.1 mV) at 1.1 GHz,
+                                                       0.56% (3.9 mV) at 1.25 GHz
+   VSS     1.05% (7.37 mV)       1.20% (8.37 mV)       0.95% (6.6 mV) at 1.1 GHz,
+                                                       0.80% (5.6 mV) at 1.25 GHz
+   ======  ====================  ====================  ==============================
 
-Leakage is 1.40 mW of the total at TT, of which the SRAMs' typical models
-give 1.29 mW, and the Liberty views give 2.08 mW at SS and 1.35 mW at FF.
-Every figure of this table is an estimate, because the SRAM part uses the
-specification's assumed figures on top of models that exist only at the
-typical corner.
+If the chip may run the block at 1.25 GHz, design the parent's grid to the
+limits of that grade.
 
-The 684 spare and tie cells draw 0.08 mW, 0.11% of the total, nearly all of
-it in the clock pins of the 57 spare flops. They leak 0.8 uW at TT, 0.05% of
-the block's leakage. These shares are the sums over the instances named
-``spare_*`` in sign-off's power of each instance, which counts the switching
-of the spare flops' clock nets under the clock tree.
+.. table:: Power on the bench's workload run, TT corner (estimate, run S17)
+   :widths: 40 18 18 24
+
+   ==========================================  ==========  ==========  ==============================
+   Part                                        1.1 GHz     1.25 GHz    Source
+                                               (909 ps)    (800 ps)
+   ==========================================  ==========  ==========  ==============================
+   Registers                                   12.81 mW    14.55 mW    sign-off power report
+   Logic                                       7.53 mW     8.55 mW     sign-off power report
+   Clock tree                                  4.81 mW     5.46 mW     sign-off power report
+   SRAMs at the specification's figures        16.30 mW    18.59 mW    7 x 2.0, 2 x 1.0, 1 x 0.3 mW,
+                                                                       or 7 x 2.28, 2 x 1.14,
+                                                                       1 x 0.35 mW
+   Added by the SRAMs' typical models          31.54 mW    35.66 mW    sign-off power report
+   SRAMs together                              47.84 mW    54.25 mW    sign-off power report
+   Total                                       72.99 mW    82.81 mW    sign-off power report
+   ==========================================  ==========  ==========  ==============================
+
+The 1.25 GHz grade's SRAM figures are those of the 1.1 GHz grade scaled by
+1250/1100 and rounded up (specification, Speed grades). The workload takes
+the same energy at both grades (3,168 nJ at 1.1 GHz, 3,163 nJ at 1.25 GHz),
+so the power scales with the clock. Every figure of this table is an estimate, because the SRAM part
+uses the specification's assumed figures on top of models that exist only at
+the typical corner.
+
+Leakage is 1.41 mW at TT at both grades, of which the SRAMs' typical models
+give 1.29 mW. The Liberty views give 2.157 mW at SS and 1.353 mW at FF.
+
+The 672 spare and tie cells draw 0.078 mW at 1.1 GHz and 0.089 mW at
+1.25 GHz, 0.11% of the total at either grade, nearly all of it in the clock
+pins of the 56 spare flops. They leak 0.75 uW at TT, 0.05% of the block's
+leakage. These shares are the sums over the instances named ``spare_*`` in
+sign-off's power of each instance (run S17).
 
 Clock
 =====
 
-Deliver one clock at ``clk``, with a period of 909 ps (1.1 GHz) in functional
-mode and 5,000 ps (200 MHz) in scan shift. The block was closed with a clock
-uncertainty of 30 ps for setup and 8 ps for hold, and 5% OCV at both
-corners. Your clock's jitter must fit within those uncertainties. The
-constraints drive ``clk``, like every input, from a ``BUFx4_ASAP7_75t_L``, so
-the transition at the pin must be no slower than that cell gives into the
-pin's load, 34 ps at SS and 17 ps at FF (run S13).
+Deliver one clock at ``clk``, with a period of 909 ps (1.1 GHz) or 800 ps
+(1.25 GHz) in functional mode and 5,000 ps (200 MHz) in scan shift. The block
+was closed with a clock uncertainty of 30 ps for setup and 8 ps for hold, and
+5% OCV at both corners. Your clock's jitter must fit within those
+uncertainties. The constraints drive ``clk``, like every input, from a
+``BUFx4_ASAP7_75t_L``, so the transition at the pin must be no slower than
+that cell gives into the pin's load, 47 ps at SS and 23 ps at FF (run S17).
 
 Inside the block, one tree of LVT buffers runs from ``clk`` to every register,
-spare flop and clock gate. Each SRAM is clocked 52 to 60 ps at SS (27 to 37 ps
-at FF) ahead of the mean of the registers (specification, Floorplan and
-clocking, Clock tree).
+spare flop and clock gate. Each SRAM is clocked 56 to 73 ps at SS (29 to
+41 ps at FF) ahead of the mean of the registers (run S17, flow's clock
+report), as the specification plans (Floorplan and clocking, Clock tree). The
+tree is the same at both grades.
 
-.. table:: Clock insertion delay from ``clk`` to the registers (run S13; Liberty view of run S14)
+.. table:: Clock insertion delay from ``clk`` to the registers (run S17)
    :widths: 52 24 24
 
    ==================================================  ===========  ===========
    Figure                                              SS           FF
    ==================================================  ===========  ===========
-   Mean, midway between early and late arrival         241.9 ps     140.9 ps
-   Late arrival, earliest to latest register           248.3 ps to  141.3 ps to
-                                                       280.1 ps     165.1 ps
-   In the Liberty view, shortest to longest            169.2 ps to  103.0 ps to
-                                                       252.6 ps     152.6 ps
+   Mean, midway between early and late arrival         314.8 ps     186.5 ps
+   (sign-off)
+   Late arrival, earliest to latest register           325.3 ps to  191.0 ps to
+   (flow's clock report)                               348.0 ps     206.5 ps
+   In the Liberty view, shortest to longest            226.9 ps to  141.6 ps to
+                                                       309.2 ps     190.5 ps
    ==================================================  ===========  ===========
 
 The late arrivals carry the 5% derate of the constraints, and the Liberty
-view carries none, which the parent adds with its own derate.
+view carries none, which the parent adds with its own derate. The latest
+register is clocked 22.6 ps after the earliest at SS (flow's clock report),
+within the 26.2 ps that release 1.0 held. Sign-off's own clock skew figure
+(``clock_skew_ns``) is 23.3 ps.
 
 The port budgets count from the mean clock arrival at the block's registers
 (interface description, Ports), that is from ``clk`` plus the mean
@@ -186,63 +256,83 @@ insertion delay. Clock the sequencer's output registers and the packer's
 input registers at that time, or take the difference out of their budgets.
 The Liberty views count from the ``clk`` pin and include the insertion delay.
 
+The port skew is the largest distance, over both modes and the SS, TT and FF
+corners, between the clock arrival at a register on a port path and the mean
+register clock arrival (sign-off's ``port_skew_ns``). It is 12.0 ps at
+1.1 GHz and 12.0 ps at 1.25 GHz (run S17), set at SS by
+``u_config.shadow_row_phase[4]``, which is clocked 12.0 ps ahead of the mean.
+Sign-off bounds it to 5% of the period in mode ``func`` (45.5 ps at 909 ps,
+40.0 ps at 800 ps) and to 250 ps in mode ``shift``.
+
 Port timing
 ===========
 
 In functional mode the stripe sequencer has 380 ps of the cycle on
-``w_stream``, and every other port has 450 ps outside the block. The
-constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input, 10 fF on each
-``e_stream`` pin and 5 fF on each ``scan_out`` pin. Hold ``scan_en`` low in
-functional mode. In scan shift every port has 2.0 ns outside the block.
+``w_stream``, and every other port has 450 ps outside the block, at both
+grades. The constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input,
+10 fF on each ``e_stream`` pin and 5 fF on each ``scan_out`` pin. In scan
+shift every port has 2.0 ns outside the block.
 
-.. table:: Port timing in functional mode, from the Liberty views of run S14
-   :widths: 20 12 17 17 17 17
+.. table:: Input timing in functional mode, from the Liberty views of run S17
+   :widths: 18 10 12 14 14 12 12
 
-   ======================  ========  ============  ============  ============  ============
-   Inputs                  Budget    Setup, SS     Margin, SS    Hold, FF      Margin, FF
-                           outside   (ps)          (ps)          (ps)          (ps)
-   ======================  ========  ============  ============  ============  ============
-   ``w_stream[23:0]``      380 ps    -36.6         275.4         102.5         19.8
-   ``rst_n``               450 ps    -33.9         202.7         100.3         22.0
-   ``scan_en``             450 ps    101.8         67.0          94.1          28.2
-   ``scan_in[7:0]``        450 ps    31.1          137.7         97.0          25.3
-   ======================  ========  ============  ============  ============  ============
+   ====================  ========  ========  ===========  ===========  ========  ========
+   Inputs                Budget    Setup,    Margin, SS,  Margin, SS,  Hold,     Margin,
+                         outside   SS (ps)   800 ps (ps)  909 ps (ps)  FF (ps)   FF (ps)
+   ====================  ========  ========  ===========  ===========  ========  ========
+   ``w_stream[23:0]``    380 ps    -98.4     151.7        260.7        140.8     24.8
+   ``rst_n``             450 ps    -143.2    126.5        235.5        145.6     19.9
+   ``scan_in[7:0]``      450 ps    -85.8     69.1         178.1        136.0     29.5
+   ``scan_en``           450 ps    294.9     -311.6       -202.6       158.4     7.1
+   ====================  ========  ========  ===========  ===========  ========  ========
 
-.. table:: Output timing in functional mode, from the Liberty views of run S14
-   :widths: 20 12 17 17 17 17
+.. table:: Output timing in functional mode, from the Liberty views of run S17
+   :widths: 18 10 12 14 14 12 12
 
-   ======================  ========  ============  ============  ============  ============
-   Outputs                 Budget    Clock to      Margin, SS    Clock to      Margin, FF
-                           outside   output, max   (ps)          output, min   (ps)
-                                     SS (ps)                     FF (ps)
-   ======================  ========  ============  ============  ============  ============
-   ``e_stream[23:0]``      450 ps    400.7         288.5         196.0         57.7
-   ``scan_out[7:0]``       450 ps    467.3         221.9         216.0         77.7
-   ======================  ========  ============  ============  ============  ============
+   ====================  ========  ========  ===========  ===========  ========  ========
+   Outputs               Budget    Clock to  Margin, SS,  Margin, SS,  Clock to  Margin,
+                         outside   output,   800 ps (ps)  909 ps (ps)  output,   FF (ps)
+                                   max SS                              min FF
+                                   (ps)                                (ps)
+   ====================  ========  ========  ===========  ===========  ========  ========
+   ``e_stream[23:0]``    450 ps    468.4     188.3        297.3        237.4     55.8
+   ``scan_out[7:0]``     450 ps    498.8     158.0        267.0        258.5     77.0
+   ====================  ========  ========  ===========  ===========  ========  ========
 
 The arcs count from the ``clk`` pin at 20 ps transitions, with 10 fF on each
-``e_stream`` pin and 5 fF on each ``scan_out`` pin, and include the
-insertion delay. The margins are what the budget leaves: the period less the
-30 ps uncertainty, the budget outside and the arc, counted from the clock of
-the reference register that the stand-alone SDC names (260.2 ps late at SS,
-130.3 ps early at FF), and for hold the same against the 8 ps uncertainty.
-The Liberty views carry no OCV derate, so sign-off's port slacks lie a few ps
-below these margins. ``scan_en`` is held low in functional mode; its row
-times the clock gates' test enable.
+``e_stream`` pin and 5 fF on each ``scan_out`` pin, and include the insertion
+delay. The margins are what the budget leaves: the period less the 30 ps
+uncertainty, the budget outside and the arc, counted from the clock of the
+reference register that the stand-alone SDC names (336.7 ps late at SS,
+173.5 ps early at FF), and for hold the same against the 8 ps uncertainty.
+``port_timing.txt`` gives them at 800 ps. The SDCs of the two grades share
+the reference register, so every setup and clock-to-output margin is 109 ps
+larger at 909 ps and the hold margins are the same. The Liberty views carry
+no OCV derate, so sign-off's port slacks lie a few ps below these margins.
+
+``scan_en`` must be static in both modes. Sign-off holds it at 0 in mode
+``func`` and at 1 in mode ``shift``, and its row times the clock gates' test
+enable and the scan flops' ``SE`` pins. Its setup arc does not fit one
+functional cycle after a 450 ps budget, so change ``scan_en`` only while the
+clock is stopped or runs at the shift period, or time it as a path of four
+functional cycles, as the layout did. At the 5,000 ps shift period it has
+more than 2 ns of margin.
 
 Latency and throughput
 ======================
 
-A pair leaves the east port exactly 21 cycles after the pixel beat that
-completes its window was on the west port. For the pair at output row ``r``
-and columns ``c`` and ``c+1``, that beat is beat ``(c+6)/2`` of input row
-``r+7`` (specification, Output region). The latency does not change with idle
-cycles, packets or stripe boundaries, and the statement of work allows at
-most 40 cycles.
+A pair leaves the east port exactly 23 cycles after the pixel beat that
+completes its window was on the west port, which is 20.9 ns at 909 ps and
+18.4 ns at 800 ps. For the pair at output row ``r`` and columns ``c`` and
+``c+1``, that beat is beat ``(c+6)/2`` of input row ``r+7`` (specification,
+Output region). The latency does not change with idle cycles, packets or
+stripe boundaries, and the statement of work allows at most 40 cycles. The
+bench measured 23 cycles in every run at both grades (run S17).
 
 The block takes one beat of two pixels in every cycle, 2.2 Gpixel/s at
-1.1 GHz, and has no back-pressure. From input row 15 on, each input row of
-512 beats gives one output row of 505 pairs (stripe columns 8 to 1017).
+1.1 GHz and 2.5 Gpixel/s at 1.25 GHz, and has no back-pressure. From input
+row 15 on, each input row of 512 beats gives one output row of 505 pairs
+(stripe columns 8 to 1017).
 
 Bring-up
 ========
@@ -250,9 +340,9 @@ Bring-up
 ``rst_n`` is active low and synchronous to ``clk``. Hold it low for at least
 one cycle with the clock running. Reset clears the stripe state, the
 registers and the pipeline, and leaves both tables as they are. While
-``rst_n`` is low no beat is taken, and from the second cycle after it falls
-the east port carries zeros. After reset, pixel beats are dropped until a
-frame flag.
+``rst_n`` is low no beat is taken, the pairs in flight are lost, and from the
+second cycle after it falls the east port carries zeros. After reset, pixel
+beats are dropped until a frame flag.
 
 After power-up, load the block with packets before the first stripe. The
 formats are in the interface description, Packets.
@@ -316,20 +406,20 @@ Scan
 .. table:: Scan
    :widths: 40 60
 
-   ============================  =================================================
+   ============================  ===================================================
    Figure                        Value
-   ============================  =================================================
+   ============================  ===================================================
    Chains                        8, from ``scan_in[n]`` to ``scan_out[n]``
-   Flip-flops                    9,920, with 1,240 in each chain (run S13)
-   Shift clock                   5,000 ps (200 MHz)
+   Flip-flops                    11,741, with 1,467 or 1,468 in each chain (run S17)
+   Shift clock                   5,000 ps (200 MHz) at both grades
    ``scan_en``                   high in shift, low in functional mode
-   ============================  =================================================
+   ============================  ===================================================
 
 Every flip-flop is a scan flop with only an inverted output, so the data
 inverts at every link, and a chain of odd length gives out its input
 inverted. Each ``scan_out`` is gated by ``scan_en`` and stays at 0 in
 functional mode. The clock gates pass the clock while ``scan_en`` is high.
-The 57 spare flops stand on no chain, so scan does not test them.
+The 56 spare flops stand on no chain, so scan does not test them.
 
 Shifting cannot write the tables, because each SRAM's enable is held low while
 ``scan_en`` is high. Capture cycles can write them, and scan leaves every
@@ -337,137 +427,150 @@ register with test data. Before functional traffic after scan, set
 ``scan_en`` low, reset the block and load both tables and the registers as
 after power-up.
 
-Changes from release 1.1
-========================
-
-Release 1.2 takes the place of release 1.1 without a change to your floorplan.
-The outline, every pin's position, shape and layer, the M9 supply pins and the
-macros' places and orientations are those of 1.0 and 1.1, which the own check
-``make own-footprint`` passed on the layout of run S13. The RTL is that of
-1.1 (``TAPS`` 14, frozen at commit 3c2b4e8), so the ports, their formats, the
-latency of 21 cycles and the kernel tables are unchanged. The layout adds
-spare cells and repairs hold on the extraction that sign-off uses.
-
-.. table:: Release 1.1 against release 1.2
-   :widths: 40 30 30
-
-   ============================================  ===============  ===============
-   Figure                                        1.1 (run S10)    1.2 (run S13)
-   ============================================  ===============  ===============
-   Placed standard cells                         50,539           49,850
-   Of them spare and tie cells                   none             684
-   Standard-cell area                            7,698 um2        7,703 um2
-   Hold buffers, of them on scan links           1,086, 16        135, 6
-   Clock buffers                                 667              527
-   SLVT share                                    13.4%            11.8%
-   Setup slack at SS                             +40.4 ps         +53.8 ps
-   Hold slack at FF, ``func`` and ``shift``      +7.7, +7.7 ps    +5.9, +6.3 ps
-   Mean clock insertion at SS, FF                252.6, 146.5     241.9, 140.9
-                                                 ps               ps
-   Register clock spread at SS                   24.8 ps          31.8 ps
-   Leakage at TT, SS, FF                         1.412, 2.125,    1.400, 2.077,
-                                                 1.353 mW         1.347 mW
-   Power at TT (estimate)                        70.2 mW          70.1 mW
-   Static drop, VDD and VSS                      1.27%, 1.03%     1.27%, 1.09%
-   ``w_stream`` setup margin at SS               287.2 ps         275.4 ps
-   ``e_stream`` clock to output, max at SS       423.3 ps         400.7 ps
-   ``scan_en`` hold margin at FF                 14.2 ps          28.2 ps
-   ============================================  ===============  ===============
-
-The LEF abstract of 1.2 is the same file as that of 1.1. Take every other
-view anew, because the GDS, both netlists, the SPEF and the Liberty views
-change with the cells and the routing, and the stand-alone SDC with the tree.
-
 Spare cells
------------
+===========
 
-The netlists now hold 570 spare cells in 57 clusters and one tie pair
-(``TIEHIx1``, ``TIELOx1``) in each cluster, 684 cells in all. Their instance
-names start with ``spare_`` and the cluster's number (``spare_12_NAND2x1``),
-and their tie nets are ``spare_<n>_high`` and ``spare_<n>_low``. Every spare
-input is tied and no spare output is connected. A chip-level netlist or LVS
-flow sees these cells, and a netlist check will report their outputs as
-unloaded. The spares and ties
-take 77.3 um2, 1.00% of the 7,703 um2 of standard cells, and are all LVT.
-The kinds of cell and their placement are given in the specification, Spare
-cells.
+The netlists hold 560 spare cells in 56 clusters and one tie pair
+(``TIEHIx1``, ``TIELOx1``) in each cluster, 672 cells in all (run S17). Their
+instance names start with ``spare_`` and the cluster's number
+(``spare_12_NAND2x1``), and their tie nets are ``spare_<n>_high`` and
+``spare_<n>_low``. Every spare input is tied and no spare output is
+connected. A chip-level netlist or LVS flow sees these cells, and a netlist
+check will report their outputs as unloaded. The spares and ties take
+75.9 um2, 0.88% of the 8,582 um2 of standard cells, and are all LVT. Every
+logic cell lies within 28.2 um of a complete cluster. The kinds of cell and
+their placement are given in the specification, Spare cells.
 
-The 57 spare flops (``SDFHx1``) are ungated sinks of the clock tree, balanced
+The 56 spare flops (``SDFHx1``) are ungated sinks of the clock tree, balanced
 with the registers, so a fix that uses one changes no clock wiring. They stand
 on no scan chain. A fix with the spares changes only the metal layers, and
 the ECO procedure is described in doc/eco.rst.
 
-Timing and clock
-----------------
+Changes from release 1.2
+========================
 
-Release 1.1 repaired hold on the router's own extraction, to 12 ps on data
-ends and 8 ps on scan links. Release 1.2 repairs every end to one aim of
-6 ps on an extraction made as sign-off makes it, and needs far fewer hold
-buffers. The worst hold end at FF is the enable (``ce_in``) of SRAM
-``u_linebuf.u_lb3.u_ram`` in mode ``func``. On the 100 worst hold ends the
-flow's timing agrees with sign-off's to 0.70 ps (``make hold-terms``).
+Release 1.3 takes the place of release 1.2 without a change to your floorplan.
+The outline, every pin's position, shape and layer, the M9 supply pins and the
+macros' places and orientations are those of release 1.0, which the own check
+``make own-footprint`` passed on the layout of run S17. The LEF abstract is
+the same file as that of 1.2 (runs S14 and S17). The RTL adds three pipeline
+stages for the 1.25 GHz grade (frozen at commit b984873), so the latency
+rises from 21 to 23 cycles. The ports, the beat and packet formats, the
+registers and the tap rule (``TAPS`` 14) are unchanged, so kernel tables
+written for 1.2 serve 1.3.
 
-The clock tree was built anew with the spare flops as sinks. The mean clock
-insertion is 10.6 ps shorter at SS and 5.6 ps shorter at FF than in 1.1. If
-you clocked the sequencer's output registers and the packer's input
-registers to the mean arrival of 1.1, move them by these amounts or take the
-difference out of their budgets. The stand-alone SDC of 1.2 already counts
-from the new tree. The register clock spread at SS rose from 24.8 to 31.8 ps
-inside the block (runs K1 to K3), and sign-off's clock checks pass with it.
-In mode ``func`` the port registers are clocked within 9.5 ps of the mean
-arrival at SS, against a bound of 45 ps (5% of the period).
+.. table:: Release 1.2 against release 1.3
+   :widths: 34 22 22 22
+
+   ========================================  ================  ================  ================
+   Figure                                    1.2 at 909 ps     1.3 at 909 ps     1.3 at 800 ps
+                                             (runs S13, S14)   (run S17)         (run S17)
+   ========================================  ================  ================  ================
+   Latency                                   21 cycles,        23 cycles,        23 cycles,
+                                             19.1 ns           20.9 ns           18.4 ns
+   Flip-flops                                9,920             11,741            11,741
+   Placed standard cells                     49,850            54,097            54,097
+   Of them spare and tie cells               684               672               672
+   Standard-cell area                        7,703 um2         8,582 um2         8,582 um2
+   Hold buffers, of them on scan links       135, 6            176, 12           176, 12
+   Clock buffers                             527               591               591
+   SLVT share                                11.8%             12.9%             12.9%
+   Setup slack at SS                         +53.8 ps          +146.8 ps         +37.8 ps
+   Hold slack at FF, ``func`` and ``shift``  +5.9, +6.3 ps     +6.2, +6.2 ps     +6.2, +6.2 ps
+   Mean clock insertion at SS, FF            241.9, 140.9 ps   314.8, 186.5 ps   314.8, 186.5 ps
+   Register clock spread at SS               31.8 ps           22.6 ps           22.6 ps
+   Port skew (``port_skew_ns``)              20.9 ps           12.0 ps           12.0 ps
+   Leakage at TT, SS, FF                     1.400, 2.077,     1.406, 2.157,     1.406, 2.157,
+                                             1.347 mW          1.353 mW          1.353 mW
+   Power at TT (estimate)                    70.1 mW           73.0 mW           82.8 mW
+   Static drop, VDD and VSS                  1.27%, 1.09%      1.27%, 1.05%      1.44%, 1.20%
+   ``w_stream`` setup margin at SS           275.4 ps          260.7 ps          151.7 ps
+   ``e_stream`` clock to output, max at SS   400.7 ps          468.4 ps          468.4 ps
+   ``scan_en`` hold margin at FF             28.2 ps           7.1 ps            7.1 ps
+   ========================================  ================  ================  ================
+
+The hold buffers count from ``make hold-report`` and the spread from the
+flow's clock report (``make clock-report``). The Liberty and port figures of
+1.2 are those of the views of run S14.
+
+Take every view anew except the LEF abstract. The GDS, both netlists, the
+SPEF and the Liberty views change with the logic, and the stand-alone SDCs
+with the tree. The functional SDC of 1.2 (``rmsc_func_slow.sdc``,
+``rmsc_func_fast.sdc``) is replaced by one pair for each grade.
+
+Latency
+-------
+
+Every pair now leaves two cycles later than in 1.2. If your design counts
+cycles from a west beat to its east pair, add two. A pair is now lost if
+``rst_n`` is low in any of the 22 cycles from its completing beat on, against
+20 in 1.2, because more pairs are in flight (specification, Reset).
+
+Clock and port timing
+---------------------
+
+The clock tree was built anew on the larger netlist, and its mean insertion
+is 72.9 ps longer at SS and 45.6 ps longer at FF than in 1.2. If you clocked
+the sequencer's output registers and the packer's input registers to the
+mean arrival of 1.2, move them later by these amounts or take the difference
+out of their budgets. The stand-alone SDCs of 1.3 already count from the new
+tree. The load on ``clk`` rose from 8.0 to 12.4 fF, and the transition at the
+pin from 34 to 47 ps at SS.
+
+The clock-to-output arcs of the Liberty views grew with the insertion delay,
+by 67.7 ps on ``e_stream``. Counted from the mean arrival, the setup margins
+at 909 ps fell by 14.7 ps on ``w_stream`` and rose on ``e_stream``, ``rst_n``,
+``scan_in`` and ``scan_out``. The hold margins at FF moved by at most 5.0 ps,
+except on ``scan_en``, which fell from 28.2 to 7.1 ps. The layout now times
+``scan_en`` as a path of four cycles, and its setup arc at SS rose from 101.8
+to 294.9 ps, so read Port timing before you time it at the functional period.
+
+The register clock spread at SS fell from 31.8 ps to 22.6 ps, within the
+26.2 ps that release 1.0 held. The port skew that sign-off reports is 12.0 ps
+at both grades, against 20.9 ps in release 1.2 (runs S13 and S14) under the
+same definition (see Clock), where it was set in mode ``shift``. The 9.5 ps
+that the guide of release 1.2 gave was the figure of mode ``func`` at SS
+alone.
+
+The layout repairs hold to the same aim of 6 ps, on the extraction that
+sign-off uses, and the worst hold end at FF (+6.2 ps) is the register to
+register path ``u_window.s7_tap_pixel[11]`` to ``u_window.s8_tap_pixel[11]``.
+The hold buffers rose from 135 to 176, mostly on register to register paths
+(5 to 36) and on ``w_stream`` (80 to 91). The SLVT share rose from 11.8% to
+12.9%, well within the 28% of the specification, and the kernel table's
+cells have the largest share (35.3%, ``make unit-report``).
 
 Power and IR drop
 -----------------
 
-Leakage fell slightly at every corner. At TT the SLVT cells, 11.8% of the
-cells against 13.4%, leak 14 uW less than in 1.1, which outweighs the 0.8 uW
-of the spares. The static drop on VSS rose from 1.03% to 1.09%, so the
-parent's grid must now drop at most 0.91% on VSS (6.4 mV) at the M9 pins,
-against 0.97% for 1.1. The limit on VDD is unchanged.
+At 909 ps the block draws 73.0 mW on the workload against 70.1 mW, most of it
+in the added registers and their clock, and leaks 1.406 mW at TT against
+1.400 mW. The static drop on VSS fell from 1.09% to 1.05%, and that on VDD is
+unchanged. At 800 ps the block draws 82.8 mW and drops 1.44% on VDD and
+1.20% on VSS, so a parent grid that met the limits of 1.2 must be checked
+again against those of the 1.25 GHz grade (see Power).
 
-Changes from release 1.0
-========================
+Spare cells
+-----------
 
-This section is kept from the guide of release 1.1 as history, and compares
-release 1.0 with release 1.1.
+The spares keep their kinds, names and ties. The new placement holds 56
+clusters in place of 57, 672 cells against 684, and every logic cell lies
+within 28.2 um of a complete cluster, against 26.8 um in 1.2.
 
-Release 1.1 takes the place of release 1.0 without a change to your floorplan.
-The outline, every pin's position, shape and layer, the M9 supply pins and the
-macros' places and orientations are those of 1.0, which the own check
-``make own-footprint`` holds against ``runs/footprint-1.0.txt``, written from
-the layout of 1.0 (run S7). The ports, their formats and the latency of 21
-cycles are unchanged.
+Changes from releases 1.0 and 1.1
+=================================
 
-.. table:: Release 1.0 against release 1.1
-   :widths: 40 30 30
+Release 1.1 raised the taps per output pixel from 12 to 14, and release 1.2
+added the spare cells and repaired hold on the extraction that sign-off
+uses. Both kept the footprint of 1.0 and the latency of 21 cycles.
 
-   ============================================  ==============  ==============
-   Figure                                        1.0 (run S7)    1.1 (run S10)
-   ============================================  ==============  ==============
-   ``TAPS``, taps per output pixel               12              14
-   Standard cells                                46,620          50,539
-   Flip-flops                                    9,365           9,920
-   Setup slack at SS, hold slack at FF           +29.8, +5.0 ps  +40.4, +7.7 ps
-   Mean clock insertion at SS, FF                253.4, 146.9    252.6, 146.5
-                                                 ps              ps
-   ``w_stream`` setup margin at SS               271.1 ps        287.2 ps
-   ``e_stream`` clock to output, max at SS       462.6 ps        423.3 ps
-   ``scan_en`` hold margin at FF                 39.4 ps         14.2 ps
-   Power at TT (estimate)                        69.4 mW         70.2 mW
-   Static drop, VDD and VSS                      1.27%, 1.04%    1.27%, 1.03%
-   ============================================  ==============  ==============
-
-Take every view anew: the GDS, netlists, SPEF and Liberty views change with the
-logic, and the stand-alone SDC with the tree. The LEF abstract keeps its pins
-and outline, and only its obstructions follow the new routing.
-
-Kernel tables written for 1.0 give exactly the same output on 1.1. They hold
-weights 12 to 15 at zero, and the two extra taps of 1.1 are the 13th and 14th
-nearest source pixels, so they add nothing. ``make table-compat``, which CI
-runs, writes four cases (``flat``, ``texture``, ``pdaf`` and ``workload``)
-with tables and expected outputs at 12 taps and runs the bench on the 14-tap
-RTL, and every east beat matches. A table written for 1.1 must hold weights
-14 and 15 at zero and weights 0 to 13 summing to 128 (specification, Kernel
-selection and Taps). Such a table gives other output on 1.0, which ignores
-weights 12 and 13, unless these are zero as well.
+Kernel tables written for 1.0 give exactly the same output on 1.1 and later
+releases. They hold weights 12 to 15 at zero, and the two extra taps of 1.1
+are the 13th and 14th nearest source pixels, so they add nothing. ``make
+table-compat``, which CI runs, writes four cases (``flat``, ``texture``,
+``pdaf`` and ``workload``) with tables and expected outputs at 12 taps and
+runs the bench on the 14-tap RTL, and every east beat matches. A table written
+for 1.1 or later must hold weights 14 and 15 at zero and weights 0 to 13
+summing to 128 (specification, Kernel selection and Taps). Such a table gives
+other output on 1.0, which ignores weights 12 and 13, unless these are zero
+as well.

@@ -71,6 +71,9 @@ constraints leave it free so that its buffer tree and the shift paths' hold are 
 and at 800 ps its 450 ps outside budget and 170 ps of fanout tree miss the SRAM enables
 (``u_flags.u_pdaf.u_ram/ce_in``) and the clock gates' test enables. The repair then judged
 the period out of reach and took fewer steps (its message RSZ-9960). Sign-off holds
-``scan_en`` at 0 in mode func and times it at 5 ns in mode shift, so the layout's
-constraints now give it four cycles from its port (``constraints/rmsc_flow.sdc``),
-stricter than mode shift.
+``scan_en`` constant in both modes (0 in func, 1 in shift), so no sign-off check times a
+change of it, and the layout's constraints now give it four cycles from its port
+(``constraints/rmsc_flow.sdc``). The comment there says that mode shift times it; that is
+wrong, and it stays until the layout's inputs next change. Its arc into the block grew from
+102 to 295 ps at SS (hand-off port table of run S17), which a tester must allow before the
+clock edge that follows a change of ``scan_en``.

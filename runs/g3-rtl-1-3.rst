@@ -5,7 +5,7 @@ G3 and G4: the RTL of release 1.3 placed and routed at 800 ps
 Runs G3 and G4 take the RTL of release 1.3 (commit b984873, the three added stages of the
 specification, Speed grades) through placement (G3, ``make place THREADS=6``) and the whole
 layout (G4, ``make layout THREADS=8``), in a branch build of b984873 with the flow of
-67ac44a. Run S16 rebuilt the same layout from a clean checkout (runs/s16-release-1-3.rst).
+67ac44a. Run S16 rebuilt the same layout from a clean checkout (runs/s16-first-signoff-1-3.rst).
 
 Placement
 ---------

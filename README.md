@@ -159,6 +159,16 @@ Open and known weaknesses:
   port budgets count from the built tree, so the hand-off SDC and Liberty
   views carry it, but a parent that balanced its tree to 1.2's insertion
   must take the difference (integration guide, Changes from release 1.2).
+- Sign-off holds `scan_en` constant in both modes (0 in func, 1 in shift),
+  so no check times a change of it. The layout's constraints give its paths
+  four cycles of the functional clock (their comment says, wrongly, that
+  mode shift times them; the comment stays until the layout's inputs next
+  change), and its arc into the block is 295 ps at SS (102 ps in 1.2).
+  Change `scan_en` only with the clock stopped or that far ahead of an edge
+  (integration guide, Port timing). The multicycle has no proof or bench
+  assertion of its own.
+- The hand-off views read back hold in mode shift at FF as +8.5 ps where
+  sign-off reads +6.2 ps on the same layout; the difference was not traced.
 - The spare flops stand on no scan chain and are not scan-tested.
 - Power (82.8 mW at 800 ps, 73.0 mW at 909 ps, run S17) is an estimate: the
   SRAMs' figures are the specification's assumed values on top of their
