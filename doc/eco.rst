@@ -259,3 +259,11 @@ flag before the 512th beat of a row, or a 513th beat without a row flag
 The error is decoded from the ingress's stripe state on the west side, and
 the flag is read by the east port register, so the patch spans 192 um of the
 block's 272 (run E1).
+
+Run E3 made the same change on the layout of release 1.3 and timed it at
+800 ps (runs/e3-eco-rehearsal-800.rst): 13 spares from seven clusters, 39 nets
+rerouted, the worst slacks of the release kept, and its sign-off PARTIAL with
+every check that it ran passing. The own checks on the changed layout show
+what such a change leaves: the new register, on a spare flop, stands on no
+scan chain, and the spares' reach grows where clusters gave cells (60.7 um
+after E3).

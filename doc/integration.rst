@@ -17,8 +17,9 @@ This guide describes release 1.3. Its figures come from run S17, ``make
 signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of commit a346e3a.
 That run built the layout once, signed it off at both grades, ran the
 project's own checks and the hold comparison, and wrote the hand-off views.
-Sign-off with the release bars (``signoff run --release``) was not part of
-S17. Releases 1.0 to 1.2 fit the same footprint, and the last two sections
+Run S18, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of the
+release commit 8115cbf, rebuilt the same layout (the DEF is identical) and
+passed sign-off with the release bars at both grades, 29 checks each. Releases 1.0 to 1.2 fit the same footprint, and the last two sections
 list what changed.
 
 Speed grades

@@ -642,3 +642,25 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 54,097
      - 8,581.9, 60.9%
      - s17-release-1-3.rst
+   * - S18
+     - 8115cbf (release 1.3), clean clone, ``make signoff SIGNOFF_ARGS=--release``
+     - sign-off with release bars at both grades: PASS, 29 checks each; hold comparison, own checks and hand-off pass, exit 0
+     - +37.8 (800 ps), +146.8 (909 ps)
+     - 0
+     - +6.2 (FF)
+     - none
+     - 0 (deck, 79 windows)
+     - 54,097
+     - 8,581.9, 60.9%
+     - s17-release-1-3.rst
+   * - E3
+     - a346e3a's ``make eco`` on the layout of S17
+     - metal-only ECO at 800 ps, sign-off without bench checks: PARTIAL, every check run passes; own checks 5 of 8
+     - +37.7
+     - 0
+     - +6.2 (FF)
+     - none
+     - 0 (deck, 79 windows)
+     - 54,097
+     - 8,581.9, 60.9%
+     - e3-eco-rehearsal-800.rst

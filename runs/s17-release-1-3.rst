@@ -97,3 +97,25 @@ cause was not traced. The spread fell from 25.7 to 22.6 ps and setup at SS from 
 
 .. image:: s17_routed.png
    :alt: routed layout of run S17
+
+S18
+---
+
+Run S18 is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone of the release
+commit 8115cbf, which adds S17's record to ``runs/signoff.csv``. It rebuilt the layout (its
+final DEF is byte-identical to S17's) and ran ``signoff run --release`` of both grades on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/rmsc_1250mhz.toml --release``
+     - SIGNOFF PASS, 29 passed (``record`` 19 of 19, ``goals`` 6 of 6), release true
+   * - ``signoff run signoff/rmsc.toml --release``
+     - SIGNOFF PASS, 29 passed, release true
+   * - ``make hold-terms``, ``make hold-terms-fails``, ``make own-checks``, ``make handoff``
+     - hold comparison PASS (0.10 ps; the router extraction 3.63 ps, as it must fail), OWN CHECKS PASS, HANDOFF PASS; ``make signoff`` exit 0
+
+Setup at SS +37.8 ps at 800 ps and +146.8 ps at 909 ps, hold at FF +6.2 ps, as in S17.

@@ -27,7 +27,7 @@ Each release is named by its commit. The repository carries no tags.
 | 1.0 | da3f116 | 12 | S7 | S8 | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS | hold at FF exactly +5.0 ps; 17 scan-link hold buffers; three `rmsc_ingress` mutants survive; power an estimate |
 | 1.1 | 3b16783 | 14 | S11 | S12 | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS | three `rmsc_ingress` mutants survive; power an estimate; 1,086 hold buffers |
 | 1.2 | 298f3ac | 14 | S14 | S15 | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS | register clock spread at SS 31.8 ps (bar 26.2 ps); three `rmsc_ingress` mutants survive; power an estimate |
-| 1.3 | this commit, pending its release runs | 14 | S17, S18 | S18 | 1.25 GHz: SIGNOFF PASS, 28 checks; 1.1 GHz: SIGNOFF PASS, 28 checks (S17); release runs pending | three `rmsc_ingress` mutants survive; power an estimate |
+| 1.3 | 8115cbf | 14 | S17, S18 | S18 | 1.25 GHz: SIGNOFF PASS, 28 checks; 1.1 GHz: SIGNOFF PASS, 28 checks (S17); release runs (S18, `--release`): 1.25 GHz SIGNOFF PASS, 29 checks; 1.1 GHz SIGNOFF PASS, 29 checks | three `rmsc_ingress` mutants survive; power an estimate |
 
 To rebuild a release, clone the repository, check out the release's commit
 and run `make signoff` with an empty `build/`. For release 1.0 that is
@@ -37,16 +37,18 @@ RTL of 1.1; release 1.3 serves both grades with the RTL frozen at b984873.
 
 ## Status
 
-**Release 1.3** is this commit, which adds the record of run S17 to
+**Release 1.3** is commit 8115cbf, which adds the record of run S17 to
 `runs/signoff.csv` to the RTL, constraints and flow of commit a346e3a. Run
 S17, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of a346e3a,
 built the layout, ran both sign-off configurations on it, compared the flow's
 hold with sign-off's, ran the project's own checks and built and read back
-the hand-off views: SIGNOFF PASS at both grades (28 checks each, the record written), the hold comparison (0.10 ps on the 100 worst ends), the own checks and the hand-off pass. Its release runs (S18: `make signoff SIGNOFF_ARGS=--release` on a clean checkout of this commit) follow. The RTL adds three pipeline
+the hand-off views: SIGNOFF PASS at both grades (28 checks each, the record written), the hold comparison (0.10 ps on the 100 worst ends), the own checks and the hand-off pass. Run S18, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of 8115cbf, rebuilt the layout and ran `signoff run --release` of both grades on it: 1.25 GHz SIGNOFF PASS with 29 checks (the record among them), 1.1 GHz SIGNOFF PASS, 29 checks; the hold comparison (0.10 ps), the own checks and the hand-off pass, and `make signoff` exits 0. The RTL adds three pipeline
 stages for the 1.25 GHz grade (specification, Speed grades), with a latency
 of 23 cycles, on the outline, pins, supply pins and macro places of release
 1.0, with the spare cells and the metal-only ECO flow of 1.2, rehearsed again
-at 800 ps in run E3. Figures come from run S17
+at 800 ps in run E3. Every bar of the release holds; what stays open is
+listed under the weaknesses below. Figures come from run S17 on commit
+a346e3a, whose layout S18 rebuilt byte for byte from 8115cbf
 ([runs/s17-release-1-3.rst](runs/s17-release-1-3.rst),
 [runs/index.rst](runs/index.rst)).
 
@@ -173,7 +175,9 @@ Open and known weaknesses:
 - Power (82.8 mW at 800 ps, 73.0 mW at 909 ps, run S17) is an estimate: the
   SRAMs' figures are the specification's assumed values on top of their
   models' typical views.
-- The ECO rehearsal on the 1.3 layout (run E3) had not ended at this commit.
+- On the layout of an ECO the own scan checks fail, since a new register
+  stands on a spare flop on no chain, and the spare reach falls (60.7 um
+  after the seven clusters of run E3); both stay listed in run E3.
 
 ## Hand-off
 
@@ -200,7 +204,7 @@ release in a `[frozen]` table (`ECO_CONFIG=signoff/rmsc-eco.toml` gives the
 changed layout, `make eco-slack-change` compares every end's slack at
 sign-off before and after, and `make eco-trace ECO_TRACE_ENDS=...` reports
 named hold paths arc by arc on both layouts. [doc/eco.rst](doc/eco.rst) is
-the guide. The rehearsal on the layout of release 1.3 (run E3) follows its release runs; that on release 1.2 (run E2, [runs/e1-eco-rehearsal.rst](runs/e1-eco-rehearsal.rst)) passed every check it ran.
+the guide. The rehearsal on the layout of release 1.3 (run E3, [runs/e3-eco-rehearsal-800.rst](runs/e3-eco-rehearsal-800.rst)) set the east packet flag after a stripe error with 13 spares from seven clusters (12 gates and a flop), moved and resized no cell, rerouted 39 nets with no router marker and kept the worst slacks of the release at 800 ps (+37.7 ps setup, +6.2 ps hold at sign-off). Its sign-off at 800 ps ended in SIGNOFF PARTIAL, 24 passed, leaving out `bench`, `gatesim`, `coverage`, `mutants` and `goals` by name, which judge the released function. Of every end, the worst did not move, the nets that the patch taps lost up to 84 ps of setup slack (over 187 ps left), and every input's hold fell by under 1 ps, because sign-off's reference register for the port budgets moved to another one as the mean arrival moved by 0.002 ps. The own checks on the changed layout passed five of eight: the scan checks miss the new register, which stands on a spare flop on no chain, and the spare reach is 60.7 um once seven clusters gave cells. The rehearsal on release 1.2 is run E2 ([runs/e1-eco-rehearsal.rst](runs/e1-eco-rehearsal.rst)).
 
 ## Building and testing
 
