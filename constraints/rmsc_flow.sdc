@@ -2,19 +2,20 @@
 source $::env(PROJECT_ROOT)/constraints/rmsc_1250mhz_func.sdc
 
 # Free scan_en, so that layout buffers its tree and repairs hold on the shift paths too.
-# Sign-off holds it in each mode by case analysis.
+# Sign-off holds it by case analysis in modes func and shift, and leaves it free in mode capture.
 unset_case_analysis [get_ports scan_en]
 
 # Give scan_en four cycles from its port
-# Sign-off holds scan_en at 0 in mode func and times its paths only in mode shift, from 2 ns
-# outside at 5 ns, which leaves 3 ns. Here it is free on the functional clock, and its 10,000
-# loads would take the repair's whole effort at 800 ps. Four cycles leave 2.75 ns after its
-# 450 ps outside, stricter than shift; hold stays on the launching edge.
+# Sign-off times scan_en only in mode capture (constraints/rmsc_capture.sdc), where it is free on
+# the 5 ns test clock with 2.0 ns outside, which leaves 3,000 ps. Here it is free on the functional
+# clock, and its 10,000 loads would take the repair's whole effort at 800 ps. Four cycles less its
+# 450 ps outside leave 2,750 ps, stricter than capture; hold stays on the launching edge, as there.
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
 
-# The scan_out gates pass scan_en only in shift mode, where the shift constraints time them at
-# 5 ns. With scan_en free here, the functional port budgets would leave this path 9 ps.
+# Leave out the scan_en path through the scan_out gates
+# Sign-off times it in mode capture, with 1,000 ps between the 2.0 ns budgets on either side for
+# the gate and buffer at the pin. The functional budgets here would leave it minus 100 ps.
 set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 
 # Time input hold 10 ps tighter than sign-off

@@ -20,7 +20,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
 
 # Test mode
-# Hold scan_en low: shift paths and the clock gates' test enable are timed in mode shift.
+# Hold scan_en low: shift paths are timed in mode shift, and every path from scan_en in mode capture.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
