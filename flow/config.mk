@@ -58,8 +58,8 @@ export SLICE_FILL = 0.5
 export SLICE_SITES = $(RESULTS_DIR)/3_slices.tsv
 
 # Spare cells
-# Clusters of one each of SPARE_CELLS and a tie pair are added after the slices and the
-# chains, at a diagonal lattice of SPARE_PITCH (every second point of a square grid), the
+# Clusters of one each of SPARE_CELLS and a tie pair are added after the slices and before the
+# chains are stitched, at a diagonal lattice of SPARE_PITCH (every second point of a square grid), the
 # full grid east of the column-sum SRAM, a column every SPARE_CHANNEL_PITCH down each
 # line-buffer channel, and at any logic cell still beyond SPARE_REACH of a cluster. A reach
 # of 24 um leaves 6 um of the 30 um limit for a cluster's own width and legalization.

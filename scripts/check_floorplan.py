@@ -218,9 +218,9 @@ def check_pins(checker, pins, die):
 
 
 def check_chains(checker, components, nets, scan_master, spare_prefix):
-    # Spare flops stand on no chain
-    flops = {name for name, item in components.items()
-             if item[0].startswith(scan_master) and not name.startswith(spare_prefix)}
+    # Every scan flop, the spare flops included
+    flops = {name for name, item in components.items() if item[0].startswith(scan_master)}
+    spare_flops = {name for name in flops if name.startswith(spare_prefix)}
     plain = [name for name, item in components.items() if re.match(r"DFF|DHL|DLL", item[0])]
     checker.check(not plain, f"every flop is a scan flop ({len(flops)} {scan_master})"
                   + (f", not {plain[0]}" if plain else ""))
@@ -279,6 +279,8 @@ def check_chains(checker, components, nets, scan_master, spare_prefix):
         edge = len(places) // 100
         spans.append((places[edge], places[-1 - edge]) if places else (0.0, 0.0))
     checker.check(seen == flops, f"chains hold all {len(flops)} scan flops once ({len(seen)} found)")
+    checker.check(spare_flops and spare_flops <= seen,
+                  f"chains hold the {len(spare_flops)} spare flops ({len(spare_flops & seen)} found)")
     checker.check(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")
 
     # Each chain keeps its own column, west to east in the order of its pins

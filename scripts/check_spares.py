@@ -11,6 +11,7 @@ from lef_classes import is_physical, read_lef_classes
 OUTPUTS = {"Y", "QN", "Q", "H", "L", "GCLK"}
 CLOCK_CELLS = re.compile(r"(BUF|INV|HB)")
 CLOCK_GATE = re.compile(r"ICG")
+SCAN_PINS = {"SE", "SI", "QN"}
 
 
 def base_name(master):
@@ -131,15 +132,32 @@ def main():
                 return components.get(inst, (None,))[0], inst
         return None, None
 
+    # Return whether a spare flop's scan pin is linked: SE reaches scan_en through buffers, SI is
+    # driven by a cell other than a tie, and QN drives the next link
+    def scan_linked(net, pin):
+        if pin == "QN":
+            return len(nets[net]) > 1
+        cell, inst = driver(net)
+        if pin == "SI":
+            return cell is not None and cell not in ties
+        while cell and CLOCK_CELLS.match(cell):
+            net = net_of.get((inst, "A"))
+            cell, inst = driver(net)
+        return cell is None and ("PIN", "scan_en") in nets.get(net, [])
+
     # Check ties, loads and clocks
     lef_pins = read_lef_pins(args.lef, set(kinds))
-    untied, loaded, gated, unclocked = [], [], [], []
+    untied, loaded, gated, unclocked, unlinked = [], [], [], [], []
     inputs = 0
     for name in gates:
         master = spares[name][0]
         for pin, direction in lef_pins[master].items():
             net = net_of.get((name, pin))
-            if direction == "OUTPUT":
+            if master.startswith("SDF") and pin in SCAN_PINS:
+                # A spare flop stands on a chain like any other scan flop
+                if net is None or not scan_linked(net, pin):
+                    unlinked.append(f"{name}/{pin}")
+            elif direction == "OUTPUT":
                 if net is not None and len(nets[net]) > 1:
                     loaded.append(f"{name}/{pin}")
             elif net is None:
@@ -159,8 +177,8 @@ def main():
                   + (f" (not {untied[0]}, {len(untied)} in all)" if untied else ""))
     checker.check(not loaded, "no spare output loaded" + (f" (not {loaded[0]}, {len(loaded)} in all)" if loaded else ""))
     flops = [name for name in gates if spares[name][0].startswith("SDF")]
-    on_chain = [name for name in flops if (name, "QN") in net_of and len(nets[net_of[(name, "QN")]]) > 1]
-    checker.check(flops and not on_chain, f"{len(flops)} spare flops on no scan chain (SI tied, QN unloaded)")
+    checker.check(flops and not unlinked, f"{len(flops)} spare flops on the scan chains (SE from scan_en, SI and QN linked)"
+                  + (f" (not {unlinked[0]}, {len(unlinked)} pins in all)" if unlinked else ""))
     checker.check(not gated and not unclocked, f"spare flops clocked from clk through buffers alone"
                   + (f" (not {(gated + unclocked)[0]}: {len(gated)} gated, {len(unclocked)} off the tree)"
                      if gated or unclocked else ""))

@@ -25,9 +25,9 @@ SCAN_BENCH := tb/rmsc_scan_enable_monitor.sv tb/rmsc_scan_tb.sv
 RESET_X_BENCH := tb/rmsc_reset_x_tb.sv
 FLOP_PATTERN := ^ *(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_
 
-# Spare cells, which stand on no scan chain
+# Flops on the scan chains, the spare flops included
 SPARE_PREFIX := $(shell sed -n 's/^export SPARE_PREFIX *= *//p' flow/config.mk)
-CHAIN_FLOPS = $$(grep -E '$(FLOP_PATTERN)' $(1) | grep -vc ' $(SPARE_PREFIX)')
+CHAIN_FLOPS = $$(grep -cE '$(FLOP_PATTERN)' $(1))
 
 OWN_CHECKS := own-scan-shift own-floorplan own-reset-x own-vt own-slices own-outline own-footprint own-spares
 .PHONY: review-faults own-checks own-checks-fail $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) \

@@ -1,6 +1,7 @@
 # After global placement
 
-# Fix the sliced registers, stitch the chains by the final places, then add the spares
+# Fix the sliced registers, add the spares, then stitch the chains by the final places
+# The spare flops go on the chains with the others, so the spares come first.
 source [file join [file dirname [info script]] slices.tcl]
-source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -281,11 +281,11 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
   incr flops [llength $launch]
   puts "scan chain $chain: [llength $launch] flops"
 }
-# Count the scan flops that drive a net; spare flops drive nothing and stand on no chain
+# Count the scan flops, spare flops included
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
-  if {[[$inst findITerm QN] getNet] ne "NULL"} { incr scan_flops }
+  incr scan_flops
 }
 if {$flops != $scan_flops} { error "scan chains hold $flops of $scan_flops scan flops" }
 

@@ -59,7 +59,6 @@ set needed [expr {-$::env(SCAN_ORDER_SKEW)}]
 set next {}
 foreach inst [$block getInsts] {
   if {![string match "$::env(SCAN_FLOP_MASTER)*" [[$inst getMaster] getName]]} continue
-  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} continue
   dict set next [scan_source [[$inst findITerm SI] getNet]] $inst
 }
 

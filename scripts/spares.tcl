@@ -17,6 +17,8 @@ foreach name [concat $::env(SPARE_CELLS) $::env(SPARE_TIES)] {
 lassign $::env(SPARE_TIES) tie_high tie_low
 set clock_net [[$block findBTerm clk] getNet]
 if {$clock_net eq "NULL"} { error "spares: the clk port drives nothing" }
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} { error "spares: the scan_en port drives nothing" }
 
 # Collect the row segments and the fixed cells in them
 set rows {}
@@ -245,6 +247,8 @@ while {[llength $queue]} {
 
   # Tie the inputs
   # NOR2 inputs go high, so that its series PMOS stack is off and leaks least; the rest go low.
+  # The flop's scan enable joins scan_en and its scan input is left for the chain stitching, so
+  # that a register that an ECO puts on it is scan-tested.
   set high [spare_net "${prefix}${cluster}_high"]
   set low [spare_net "${prefix}${cluster}_low"]
   [[dict get $placed $tie_high] findITerm H] connect $high
@@ -256,6 +260,10 @@ while {[llength $queue]} {
       set pin [[$iterm getMTerm] getName]
       if {[[$inst getMaster] isSequential] && $pin eq "CLK"} {
         $iterm connect $clock_net
+      } elseif {[[$inst getMaster] isSequential] && $pin eq "SE"} {
+        $iterm connect $scan_enable
+      } elseif {[[$inst getMaster] isSequential] && $pin eq "SI"} {
+        continue
       } elseif {[string match "NOR*" $name]} {
         $iterm connect $high
       } else {
