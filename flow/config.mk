@@ -8,7 +8,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/rmsc_flow.sdc
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 
 # Libraries
-# The first Vt gives the flops and clock buffers.
+# The first Vt gives the flops. The clock tree takes SLVT buffers (Clock tree, below).
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export SRAM_MASTERS = fakeram_256x128 fakeram7_64x256 fakeram7_128x64
@@ -87,12 +87,16 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/scripts/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/scripts/check_placed.tcl
 
 # Clock tree
-# LVT buffers, with skew bounded so that the tree does not spend it on data paths.
+# SLVT buffers, with skew bounded so that the tree does not spend it on data paths. The
+# registers behind the window's clock gates lie three levels below them, 165 ps at SS in LVT,
+# and every other branch is balanced to theirs. In LVT the insertion moved by 70 ps with the
+# builder's first split; in SLVT it stayed within 16 ps on the same placements (run K6), for
+# about 25 uW of leakage.
 # Setup and hold are repaired after the tree in POST_CTS_TCL, once port budgets follow it.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/scripts/cts_post.tcl
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -max_skew 25
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -root_buf BUFx12_ASAP7_75t_SL -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repair aims past zero at both checks. The tree's topology moves with small changes of the
 # placement, and a run that aimed setup at zero ended 6 ps above it (run C2).
