@@ -194,7 +194,7 @@ own-footprint-fails: $(CHECK_DEF)
 	! python3 scripts/footprint.py --def $(BAD)/footprint_pins.def --reference $(FOOTPRINT_REFERENCE) > $(BAD)/footprint.log
 	grep -E "FAIL  pin: 2 of 69" $(BAD)/footprint.log
 
-# Remove the cluster that alone covers the most logic cells
+# Remove the cluster that alone covers the most logic cells, and take one spare flop's scan enable off scan_en
 # The good run's log names it; its cells go from the DEF, and their nets keep dangling names only.
 own-spares-fails: $(CHECK_DEF) own-spares
 	mkdir -p $(BAD)
@@ -204,6 +204,9 @@ own-spares-fails: $(CHECK_DEF) own-spares
 	  awk -v name="$(SPARE_PREFIX)$$cluster"_ 'index($$2, name) == 1 && /^ *- / { next } { print }' $(CHECK_DEF) > $(BAD)/spares.def
 	! $(SPARE_CHECK) $(BAD)/spares.def > $(BAD)/spares.log
 	grep -E "FAIL  every logic cell within" $(BAD)/spares.log
+	sed -E 's/\( $(SPARE_PREFIX)0_SDFHx1 SE \)//' $(CHECK_DEF) > $(BAD)/spare_flop.def
+	! $(SPARE_CHECK) $(BAD)/spare_flop.def > $(BAD)/spare_flop.log
+	grep -E "FAIL  [0-9]+ spare flops on the scan chains" $(BAD)/spare_flop.log
 
 # Kernel tables of release 1.0 (TAPS 12) on the present RTL, and a wrong expected pixel that must fail
 .PHONY: table-compat table-compat-fails
