@@ -823,8 +823,15 @@ on M6. Signals route on M2 to M7.
 Clock tree
 ----------
 
-One tree is built from ``clk`` with LVT buffers, gated branches balanced, and
-a skew bound of 25 ps. Each SRAM clock pin stands behind its own buffer and a
+One tree is built from ``clk`` with SLVT buffers, gated branches balanced, and
+a skew bound of 25 ps. The registers behind the window's clock gates (1,577
+behind ``u_window_gate`` alone) lie three levels below their gate, and every
+other branch is balanced to theirs, so the insertion is the arrival at those
+gates plus their branch. In LVT that was 165 ps below the gates, and the
+arrival at them moved by 76 ps with the builder's first split, which the
+spare flops' places changed: release 1.3 came out at 314.8 ps at sign-off
+against 250 ps for the same RTL with the spares laid as in 1.2 (run K6). SLVT
+buffers shorten every level of the tree, for about 25 uW of leakage. Each SRAM clock pin stands behind its own buffer and a
 chain of three ``BUFx2`` stages while the tree is built, so the tree balances
 the chain's input like a register. The chain is removed once the tree stands,
 so that an SRAM is clocked about 50 ps ahead of the registers that launch its
@@ -840,8 +847,9 @@ Scan
 ----
 
 After the floorplan every flip-flop becomes an LVT ``SDFH`` scan flop. After
-global placement eight chains of equal length (within one flop) are stitched
-by location, each in its own column of the die. Once the clock tree stands,
+global placement the spare cells are laid, and eight chains of equal length
+(within one flop) are stitched by location through every scan flop, the 56
+spare flops included, each chain in its own column of the die. Once the clock tree stands,
 each chain is ordered again within its column, leaf buffer by leaf buffer, so
 that a capturing flop is clocked no later than the launching flop allows once
 the shared part of the tree is counted. A scan link is a wire of a few
@@ -865,13 +873,24 @@ the RTL ``scan_out`` is tied low. Each SRAM wrapper holds ``ce_in`` low while
 still write them, so a reset and a table load must follow scan before
 functional traffic.
 
+Sign-off times three modes. Mode ``func`` holds ``scan_en`` low at the
+grade's period. Mode ``shift`` holds it high on the tester's 200 MHz clock,
+every port 2.0 ns outside. Mode ``capture`` (release 1.4) is the stuck-at
+capture on the same clock and budgets with ``scan_en`` free, so every path
+from ``scan_en`` is timed at SS and FF: the scan enables of the flops, the
+clock gates' test enable, the SRAM enables and the ``scan_out`` gates. The
+layout times ``scan_en`` on the functional clock with four cycles, 2,750 ps
+after its 450 ps outside, which is stricter than the 3,000 ps that capture
+leaves. It leaves out the path through the ``scan_out`` gates, which capture
+times with 1,000 ps between the port budgets. At-speed capture is not timed.
+
 Spare cells
 ===========
 
 Release 1.2 adds spare cells to the layout of 1.1, with the same outline, pins
 and macros, so that a late fix can be made in the metal layers alone.
 ``scripts/spares.tcl`` adds them after global placement, once the bit slices
-are fixed and the chains stitched, and before the clock tree. The spares must
+are fixed, and before the chains are stitched and the clock tree is built. The spares must
 number 400 to 600 cells (about 1% of the placed cells, ties not counted) and
 take at most 2% of the standard-cell area. Every logic cell must lie within
 30 um (Manhattan) of every cell of one complete cluster.
@@ -927,16 +946,18 @@ halos, so no spare stands in one. Release 1.3 has 56 clusters, 560 spares and
 Ties and clocks
 ---------------
 
-Every input is held by the cluster's tie cells: the ``NOR2x1`` inputs high,
-so that its series PMOS stack is off, and all others low, including ``D``,
-``SI`` and ``SE`` of the flop. No output is connected. The gates, the ties and
+Every gate input is held by the cluster's tie cells: the ``NOR2x1`` inputs
+high, so that its series PMOS stack is off, and all others low, including
+``D`` of the flop. The flop's ``SE`` joins ``scan_en`` and its ``SI`` and
+``QN`` are links of a scan chain (release 1.4). No other output is connected. The gates, the ties and
 their nets are marked dont-touch, so that repair leaves them alone. The flop is
 not, because a dont-touch flop stops the tree builder.
 
 Each spare flop's ``CLK`` joins ``clk`` before the clock tree is built, so the
 tree takes it in as an ungated sink, balanced with the registers. A fix that
-uses it touches no clock wiring. The spare flops stand on no scan chain and
-are therefore not scan-tested.
+uses it touches no clock wiring. Since release 1.4 the spare flops stand on
+the scan chains like every other flop, so a register that a fix puts on one
+is scan-tested, and an idle spare flop is tested as a shift stage.
 
 Using a spare
 -------------
@@ -947,9 +968,10 @@ from several (the rehearsal in run E1 took ten spares from six clusters):
 
 #. Disconnect each input that the fix uses from the tie net, and connect it
    to the fix's net. Connect the output to its loads.
-#. For a flop, connect only ``D``. ``SE`` stays low and ``SI`` tied, since
-   the flop is on no chain. ``SDFHx1`` has only the inverted output ``QN``
-   and no reset, so a reset or a true output must be built from spare gates.
+#. For a flop, connect only ``D``, and add the new loads to the net that
+   ``QN`` already drives, so that the chain stays whole. ``SE`` and ``SI``
+   stay on the chain. ``SDFHx1`` has only the inverted output ``QN`` and no
+   reset, so a reset or a true output must be built from spare gates.
 #. Route the changed nets again, and check the result with sign-off's
    ``[frozen]`` table, keeping the base layers.
 
