@@ -22,13 +22,13 @@
    rmsc_egress u_egress (
 -    .clk       (clk),
 -    .rst       (rst),
--    .s20_pair  (s20_pair),
--    .s20_pixel (s20_pixel),
+-    .s22_pair  (s22_pair),
+-    .s22_pixel (s22_pixel),
 -    .e_stream  (e_stream)
 +    .clk           (clk),
 +    .rst           (rst),
-+    .s20_pair      (s20_pair),
-+    .s20_pixel     (s20_pixel),
++    .s22_pair      (s22_pair),
++    .s22_pixel     (s22_pixel),
 +    .stripe_failed (stripe_failed),
 +    .e_stream      (e_stream)
    );
@@ -38,8 +38,8 @@
 +++ b/rtl/rmsc_egress.sv
 @@ -6,15 +6,17 @@
    input  logic         rst,
-   input  pair_t        s20_pair,
-   input  pixel_t [1:0] s20_pixel,
+   input  pair_t        s22_pair,
+   input  pixel_t [1:0] s22_pixel,
 +  input  logic         stripe_failed,
    output logic [23:0]  e_stream
  );
@@ -49,9 +49,9 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        e_stream <= '0;
-     end else if (s20_pair.valid) begin
--      e_stream <= {1'b1, 1'b0, s20_pair.frame, s20_pair.row_start, s20_pixel[1], s20_pixel[0]};
-+      e_stream <= {1'b1, stripe_failed, s20_pair.frame, s20_pair.row_start, s20_pixel[1], s20_pixel[0]};
+     end else if (s22_pair.valid) begin
+-      e_stream <= {1'b1, 1'b0, s22_pair.frame, s22_pair.row_start, s22_pixel[1], s22_pixel[0]};
++      e_stream <= {1'b1, stripe_failed, s22_pair.frame, s22_pair.row_start, s22_pixel[1], s22_pixel[0]};
      end else begin
        e_stream <= '0;
      end

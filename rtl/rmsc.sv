@@ -54,17 +54,17 @@ module rmsc (
 
   // Taps and class
   pixel_t [1:0][TAPS-1:0] taps;
-  logic               s9_pair_valid;
-  pair_t              s13_pair;
-  logic [2:0]         s13_orientation;
-  logic               s13_coherence;
-  logic [2:0]         s13_phase;
+  logic               s10_pair_valid;
+  pair_t              s14_pair;
+  logic [2:0]         s14_orientation;
+  logic               s14_coherence;
+  logic [2:0]         s14_phase;
 
   // Kernel entry and output pair
-  pair_t              s16_pair;
-  logic [255:0]       s16_entry;
-  pair_t              s20_pair;
-  pixel_t [1:0]       s20_pixel;
+  pair_t              s17_pair;
+  logic [255:0]       s17_entry;
+  pair_t              s22_pair;
+  pixel_t [1:0]       s22_pixel;
 
   // Tie the scan outputs until the chains are stitched
   assign scan_out = '0;
@@ -180,45 +180,45 @@ module rmsc (
     .lb_pixel         (lb_pixel),
     .lb_flag          (lb_flag),
     .stripe_coherence (stripe_coherence),
-    .s9_pair_valid    (s9_pair_valid),
-    .s13_pair         (s13_pair),
-    .s13_orientation  (s13_orientation),
-    .s13_coherence    (s13_coherence),
-    .s13_phase        (s13_phase)
+    .s10_pair_valid   (s10_pair_valid),
+    .s14_pair         (s14_pair),
+    .s14_orientation  (s14_orientation),
+    .s14_coherence    (s14_coherence),
+    .s14_phase        (s14_phase)
   );
 
   rmsc_ktable u_ktable (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .s13_pair        (s13_pair),
-    .s13_orientation (s13_orientation),
-    .s13_coherence   (s13_coherence),
-    .s13_phase       (s13_phase),
+    .s14_pair        (s14_pair),
+    .s14_orientation (s14_orientation),
+    .s14_coherence   (s14_coherence),
+    .s14_phase       (s14_phase),
     .kt_write        (kt_write),
     .kt_write_entry  (kt_write_entry),
     .kt_write_data   (kt_write_data),
-    .s16_pair        (s16_pair),
-    .s16_entry       (s16_entry)
+    .s17_pair        (s17_pair),
+    .s17_entry       (s17_entry)
   );
 
   rmsc_interp u_interp (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .taps          (taps),
-    .s9_pair_valid (s9_pair_valid),
-    .s16_pair      (s16_pair),
-    .s16_entry     (s16_entry),
-    .s20_pair      (s20_pair),
-    .s20_pixel     (s20_pixel)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .taps           (taps),
+    .s10_pair_valid (s10_pair_valid),
+    .s17_pair       (s17_pair),
+    .s17_entry      (s17_entry),
+    .s22_pair       (s22_pair),
+    .s22_pixel      (s22_pixel)
   );
 
   rmsc_egress u_egress (
     .clk       (clk),
     .rst       (rst),
-    .s20_pair  (s20_pair),
-    .s20_pixel (s20_pixel),
+    .s22_pair  (s22_pair),
+    .s22_pixel (s22_pixel),
     .e_stream  (e_stream)
   );
 

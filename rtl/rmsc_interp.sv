@@ -6,11 +6,11 @@ module rmsc_interp
   input  logic                   rst,
   input  logic                   scan_en,
   input  pixel_t [1:0][TAPS-1:0] taps,
-  input  logic                   s9_pair_valid,
-  input  pair_t                  s16_pair,
-  input  logic [255:0]           s16_entry,
-  output pair_t                  s20_pair,
-  output pixel_t [1:0]           s20_pixel
+  input  logic                   s10_pair_valid,
+  input  pair_t                  s17_pair,
+  input  logic [255:0]           s17_entry,
+  output pair_t                  s22_pair,
+  output pixel_t [1:0]           s22_pixel
 );
 
   // Products one by one, then two taps a pair, and the pairs summed in two halves
@@ -56,7 +56,7 @@ module rmsc_interp
       s15_valid <= 1'b0;
       s16_valid <= 1'b0;
     end else begin
-      s11_valid <= s9_pair_valid;
+      s11_valid <= s10_pair_valid;
       s12_valid <= s11_valid;
       s13_valid <= s12_valid;
       s14_valid <= s13_valid;
@@ -67,7 +67,7 @@ module rmsc_interp
 
   rmsc_clkgate u_gate_s11 (
     .clk         (clk),
-    .enable      (s9_pair_valid),
+    .enable      (s10_pair_valid),
     .test_enable (scan_en),
     .gated_clk   (s11_clk)
   );
@@ -155,13 +155,13 @@ module rmsc_interp
       s19_pair <= '0;
       s20_flags <= '0;
       s21_pair <= '0;
-      s20_pair <= '0;
+      s22_pair <= '0;
     end else begin
-      s18_pair <= s16_pair;
+      s18_pair <= s17_pair;
       s19_pair <= s18_pair;
       s20_flags <= s19_pair;
       s21_pair <= s20_flags;
-      s20_pair <= s21_pair;
+      s22_pair <= s21_pair;
     end
   end
 
@@ -175,13 +175,13 @@ module rmsc_interp
   for (genvar pixel = 0; pixel < 2; pixel++) begin : g_pixel
     for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
       assign product[pixel][tap] = PRODUCT_BITS'($signed({1'b0, s17_taps[pixel][tap]}) *
-                                                 $signed(s16_entry[128 * pixel + 8 * tap +: 8]));
+                                                 $signed(s17_entry[128 * pixel + 8 * tap +: 8]));
     end
   end
 
   rmsc_clkgate u_gate_s18 (
     .clk         (clk),
-    .enable      (s16_pair.valid),
+    .enable      (s17_pair.valid),
     .test_enable (scan_en),
     .gated_clk   (s18_clk)
   );
@@ -255,11 +255,11 @@ module rmsc_interp
   always_ff @(posedge clk) begin
     for (int pixel = 0; pixel < 2; pixel++) begin
       if (s21_scaled[pixel][SCALED_BITS-1]) begin
-        s20_pixel[pixel] <= '0;
+        s22_pixel[pixel] <= '0;
       end else if (s21_scaled[pixel][SCALED_BITS-2:PIXEL_BITS] != '0) begin
-        s20_pixel[pixel] <= '1;
+        s22_pixel[pixel] <= '1;
       end else begin
-        s20_pixel[pixel] <= s21_scaled[pixel][PIXEL_BITS-1:0];
+        s22_pixel[pixel] <= s21_scaled[pixel][PIXEL_BITS-1:0];
       end
     end
   end

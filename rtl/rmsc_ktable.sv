@@ -5,15 +5,15 @@ module rmsc_ktable
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
-  input  pair_t        s13_pair,
-  input  logic [2:0]   s13_orientation,
-  input  logic         s13_coherence,
-  input  logic [2:0]   s13_phase,
+  input  pair_t        s14_pair,
+  input  logic [2:0]   s14_orientation,
+  input  logic         s14_coherence,
+  input  logic [2:0]   s14_phase,
   input  logic         kt_write,
   input  logic [6:0]   kt_write_entry,
   input  logic [255:0] kt_write_data,
-  output pair_t        s16_pair,
-  output logic [255:0] s16_entry
+  output pair_t        s17_pair,
+  output logic [255:0] s17_entry
 );
 
   // S15 entry address
@@ -25,16 +25,15 @@ module rmsc_ktable
     if (rst) begin
       s15_pair <= '0;
     end else begin
-      s15_pair <= s13_pair;
+      s15_pair <= s14_pair;
     end
   end
 
   always_ff @(posedge clk) begin
-    s15_entry <= {s13_orientation, s13_coherence, s13_phase};
+    s15_entry <= {s14_orientation, s14_coherence, s14_phase};
   end
 
   // S16 SRAM access; a configuration write takes the SRAMs
-  // The ports keep the names s16_pair and s16_entry for the S17 registers, so the S16 pair is s16_read_pair.
 
   pair_t s16_read_pair;
   logic [1:0] read;
@@ -85,9 +84,9 @@ module rmsc_ktable
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s16_pair <= '0;
+      s17_pair <= '0;
     end else begin
-      s16_pair <= s16_read_pair;
+      s17_pair <= s16_read_pair;
     end
   end
 
@@ -99,7 +98,7 @@ module rmsc_ktable
   );
 
   always_ff @(posedge s17_clk) begin
-    s16_entry <= s16_read[1] ? read_data[1] : read_data[0];
+    s17_entry <= s16_read[1] ? read_data[1] : read_data[0];
   end
 
 endmodule

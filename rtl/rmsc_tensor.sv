@@ -11,11 +11,11 @@ module rmsc_tensor
   input  pixel_t [1:0]       lb_pixel,
   input  logic   [1:0]       lb_flag,
   input  coherence_t         stripe_coherence,
-  output logic               s9_pair_valid,
-  output pair_t              s13_pair,
-  output logic [2:0]         s13_orientation,
-  output logic               s13_coherence,
-  output logic [2:0]         s13_phase
+  output logic               s10_pair_valid,
+  output pair_t              s14_pair,
+  output logic [2:0]         s14_orientation,
+  output logic               s14_coherence,
+  output logic [2:0]         s14_phase
 );
 
   localparam int GRADIENT_BITS = 12;
@@ -483,7 +483,7 @@ module rmsc_tensor
   end
 
   // Send the pair valid bit at S10, beside the window's taps
-  assign s9_pair_valid = s10_pair.valid;
+  assign s10_pair_valid = s10_pair.valid;
 
   // Take |A| from whichever difference is positive
   assign forward_difference = {1'b0, s9_sxx} - {1'b0, s9_syy};
@@ -665,8 +665,6 @@ module rmsc_tensor
   end
 
   // S13 256 * (A^2 + B^2) and RATIO * T^2 in four parts
-  // The s13_ ports keep the class registers of S14, so this stage's pair, phase and orientation
-  // registers are named s13_carried_.
 
   pair_t s13_carried_pair;
   logic s13_clk;
@@ -710,9 +708,9 @@ module rmsc_tensor
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s13_pair <= '0;
+      s14_pair <= '0;
     end else begin
-      s13_pair <= s13_carried_pair;
+      s14_pair <= s13_carried_pair;
     end
   end
 
@@ -724,9 +722,9 @@ module rmsc_tensor
   );
 
   always_ff @(posedge s14_clk) begin
-    s13_phase <= s13_carried_phase;
-    s13_orientation <= s13_carried_orientation;
-    s13_coherence <= s13_floor_ok & (s13_energy >= 61'(s13_ratio_part[0])
+    s14_phase <= s13_carried_phase;
+    s14_orientation <= s13_carried_orientation;
+    s14_coherence <= s13_floor_ok & (s13_energy >= 61'(s13_ratio_part[0])
                                                   + (61'(s13_ratio_part[1]) << 2)
                                                   + (61'(s13_ratio_part[2]) << 4)
                                                   + (61'(s13_ratio_part[3]) << 6));

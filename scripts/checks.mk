@@ -156,8 +156,8 @@ own-floorplan-fails: $(CHECK_DEF)
 own-reset-x-fails:
 	rm -rf $(BAD)/rtl && mkdir -p $(BAD)/rtl
 	cp rtl/*.sv rtl/*.svh $(BAD)/rtl/
-	sed -i "/end else begin/,/end/ s/e_stream <= '0;/e_stream <= {s20_pixel[0][0], 23'h0};/" $(BAD)/rtl/rmsc_egress.sv
-	grep -q "s20_pixel\[0\]\[0\], 23'h0" $(BAD)/rtl/rmsc_egress.sv
+	sed -i "/end else begin/,/end/ s/e_stream <= '0;/e_stream <= {s22_pixel[0][0], 23'h0};/" $(BAD)/rtl/rmsc_egress.sv
+	grep -q "s22_pixel\[0\]\[0\], 23'h0" $(BAD)/rtl/rmsc_egress.sv
 	printf '%s\n' +incdir+$(BAD)/rtl $(addprefix $(BAD)/,$(RTL_FILES)) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv \
 	  $(RESET_X_BENCH) > $(BAD)/reset_x.f
 	! $(call simulate,$(BAD)/reset_x.f,rmsc_reset_x_tb,) > $(BAD)/reset_x.log 2>&1

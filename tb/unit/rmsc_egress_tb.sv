@@ -6,8 +6,8 @@ module rmsc_egress_tb;
 
   logic clk = 1'b0;
   logic rst;
-  pair_t s20_pair;
-  pixel_t [1:0] s20_pixel;
+  pair_t s22_pair;
+  pixel_t [1:0] s22_pixel;
   logic [23:0] e_stream;
 
   logic [23:0] expected;
@@ -17,8 +17,8 @@ module rmsc_egress_tb;
   rmsc_egress dut (
     .clk       (clk),
     .rst       (rst),
-    .s20_pair  (s20_pair),
-    .s20_pixel (s20_pixel),
+    .s22_pair  (s22_pair),
+    .s22_pixel (s22_pixel),
     .e_stream  (e_stream)
   );
 
@@ -33,8 +33,8 @@ module rmsc_egress_tb;
     $display("rmsc_egress_tb: seed %0d", seed);
 
     rst = 1'b1;
-    s20_pair = '0;
-    s20_pixel = '0;
+    s22_pair = '0;
+    s22_pixel = '0;
     expected = '0;
     repeat (2) @(negedge clk);
 
@@ -48,14 +48,14 @@ module rmsc_egress_tb;
         end
       end
       rst = $urandom_range(0, 199) == 0;
-      s20_pair.valid = $urandom_range(0, 2) != 0;
-      s20_pair.row_start = 1'($urandom);
-      s20_pair.frame = 1'($urandom);
-      s20_pixel = {pixel_t'($urandom), pixel_t'($urandom)};
-      if (rst || !s20_pair.valid) begin
+      s22_pair.valid = $urandom_range(0, 2) != 0;
+      s22_pair.row_start = 1'($urandom);
+      s22_pair.frame = 1'($urandom);
+      s22_pixel = {pixel_t'($urandom), pixel_t'($urandom)};
+      if (rst || !s22_pair.valid) begin
         expected = '0;
       end else begin
-        expected = {1'b1, 1'b0, s20_pair.frame, s20_pair.row_start, s20_pixel[1], s20_pixel[0]};
+        expected = {1'b1, 1'b0, s22_pair.frame, s22_pair.row_start, s22_pixel[1], s22_pixel[0]};
         pairs++;
       end
       if (cycle % 1000 == 0) begin

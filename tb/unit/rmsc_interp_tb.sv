@@ -26,11 +26,11 @@ module rmsc_interp_tb;
   logic rst;
   logic scan_en;
   taps_t taps;
-  logic s9_pair_valid;
-  pair_t s16_pair;
-  logic [255:0] s16_entry;
-  pair_t s20_pair;
-  pixel_t [1:0] s20_pixel;
+  logic s10_pair_valid;
+  pair_t s17_pair;
+  logic [255:0] s17_entry;
+  pair_t s22_pair;
+  pixel_t [1:0] s22_pixel;
 
   entry_t entries [$];
   expected_t expected [$];
@@ -42,15 +42,15 @@ module rmsc_interp_tb;
   int rounding_edges = 0;
 
   rmsc_interp dut (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .taps          (taps),
-    .s9_pair_valid (s9_pair_valid),
-    .s16_pair      (s16_pair),
-    .s16_entry     (s16_entry),
-    .s20_pair      (s20_pair),
-    .s20_pixel     (s20_pixel)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .taps           (taps),
+    .s10_pair_valid (s10_pair_valid),
+    .s17_pair       (s17_pair),
+    .s17_entry      (s17_entry),
+    .s22_pair       (s22_pair),
+    .s22_pixel      (s22_pixel)
   );
 
   always #5 clk = ~clk;
@@ -142,9 +142,9 @@ module rmsc_interp_tb;
 
     scan_en = 1'b0;
     rst = 1'b1;
-    s9_pair_valid = 1'b0;
-    s16_pair = '0;
-    s16_entry = '0;
+    s10_pair_valid = 1'b0;
+    s17_pair = '0;
+    s17_entry = '0;
     taps = '0;
     repeat (3) @(negedge clk);
     rst = 1'b0;
@@ -156,10 +156,10 @@ module rmsc_interp_tb;
       @(negedge clk);
 
       // Check the output pixels
-      if ($isunknown(s20_pair.valid)) begin
+      if ($isunknown(s22_pair.valid)) begin
         errors++;
         $display("ERROR edge %0d: unknown pair valid", edge_number);
-      end else if (s20_pair.valid) begin
+      end else if (s22_pair.valid) begin
         expected_t pair;
         if (expected.size() == 0) begin
           errors++;
@@ -167,12 +167,12 @@ module rmsc_interp_tb;
         end else begin
           pair = expected.pop_front();
           checked++;
-          if (pair.edge_number != edge_number || s20_pixel !== pair.pixel ||
-              s20_pair.row_start !== pair.row_start || s20_pair.frame !== pair.frame) begin
+          if (pair.edge_number != edge_number || s22_pixel !== pair.pixel ||
+              s22_pair.row_start !== pair.row_start || s22_pair.frame !== pair.frame) begin
             errors++;
             if (errors <= 20) begin
               $display("ERROR edge %0d: got %0d %0d row %0d frame %0d, expected %0d %0d row %0d frame %0d at edge %0d",
-                       edge_number, s20_pixel[0], s20_pixel[1], s20_pair.row_start, s20_pair.frame,
+                       edge_number, s22_pixel[0], s22_pixel[1], s22_pair.row_start, s22_pair.frame,
                        pair.pixel[0], pair.pixel[1], pair.row_start, pair.frame, pair.edge_number);
             end
           end
@@ -187,8 +187,8 @@ module rmsc_interp_tb;
       if (sent == PAIRS / 2 && !reset_done) begin
         reset_done = 1'b1;
         rst = 1'b1;
-        s9_pair_valid = 1'b0;
-        s16_pair = '0;
+        s10_pair_valid = 1'b0;
+        s17_pair = '0;
         entries.delete();
         expected.delete();
         $display("rmsc_interp_tb: reset in mid-traffic after %0d pairs", sent);
@@ -196,25 +196,25 @@ module rmsc_interp_tb;
       end
       rst = 1'b0;
 
-      // Present the entry of the pair that reaches S16 now
-      s16_pair = '0;
-      s16_entry = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      // Present the entry of the pair that reaches S17 now
+      s17_pair = '0;
+      s17_entry = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       if (entries.size() != 0 && entries[0].edge_number == edge_number) begin
         entry_t pair;
         pair = entries.pop_front();
-        s16_pair.valid = 1'b1;
-        s16_pair.row_start = pair.row_start;
-        s16_pair.frame = pair.frame;
-        s16_entry = pair.entry;
+        s17_pair.valid = 1'b1;
+        s17_pair.row_start = pair.row_start;
+        s17_pair.frame = pair.frame;
+        s17_entry = pair.entry;
       end
 
-      // Send the next pair's taps at S9, or an idle cycle with junk taps
+      // Send the next pair's taps at S10, or an idle cycle with junk taps
       if (sent % 1000 == 0) begin
         idle_rate = $urandom_range(0, 2) * 30;
       end
       taps = draw_taps();
-      s9_pair_valid = sent < PAIRS && $urandom_range(0, 99) >= idle_rate;
-      if (s9_pair_valid) begin
+      s10_pair_valid = sent < PAIRS && $urandom_range(0, 99) >= idle_rate;
+      if (s10_pair_valid) begin
         entry_t pair_entry;
         expected_t pair;
         pair_entry.edge_number = edge_number + ENTRY_DELAY;

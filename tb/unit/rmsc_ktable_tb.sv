@@ -16,15 +16,15 @@ module rmsc_ktable_tb;
   logic clk = 1'b0;
   logic rst;
   logic scan_en;
-  pair_t s13_pair;
-  logic [2:0] s13_orientation;
-  logic s13_coherence;
-  logic [2:0] s13_phase;
+  pair_t s14_pair;
+  logic [2:0] s14_orientation;
+  logic s14_coherence;
+  logic [2:0] s14_phase;
   logic kt_write;
   logic [6:0] kt_write_entry;
   logic [255:0] kt_write_data;
-  pair_t s16_pair;
-  logic [255:0] s16_entry;
+  pair_t s17_pair;
+  logic [255:0] s17_entry;
 
   logic [255:0] table_model [128];
   expected_t expected [$];
@@ -39,15 +39,15 @@ module rmsc_ktable_tb;
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .s13_pair        (s13_pair),
-    .s13_orientation (s13_orientation),
-    .s13_coherence   (s13_coherence),
-    .s13_phase       (s13_phase),
+    .s14_pair        (s14_pair),
+    .s14_orientation (s14_orientation),
+    .s14_coherence   (s14_coherence),
+    .s14_phase       (s14_phase),
     .kt_write        (kt_write),
     .kt_write_entry  (kt_write_entry),
     .kt_write_data   (kt_write_data),
-    .s16_pair        (s16_pair),
-    .s16_entry       (s16_entry)
+    .s17_pair        (s17_pair),
+    .s17_entry       (s17_entry)
   );
 
   always #5 clk = ~clk;
@@ -68,19 +68,19 @@ module rmsc_ktable_tb;
     end
   endtask
 
-  // Drive a class at S13, or an idle cycle with junk on the class
+  // Drive a class at S14, or an idle cycle with junk on the class
   task automatic drive_class(bit valid, int entry);
     expected_t pair;
-    s13_pair.valid = valid;
-    s13_pair.row_start = 1'($urandom);
-    s13_pair.frame = 1'($urandom);
-    {s13_orientation, s13_coherence, s13_phase} = valid ? 7'(entry) : 7'($urandom);
+    s14_pair.valid = valid;
+    s14_pair.row_start = 1'($urandom);
+    s14_pair.frame = 1'($urandom);
+    {s14_orientation, s14_coherence, s14_phase} = valid ? 7'(entry) : 7'($urandom);
     if (valid) begin
       pair.edge_number = edge_number + LATENCY;
       pair.entry = entry;
       pair.data = table_model[entry];
-      pair.row_start = s13_pair.row_start;
-      pair.frame = s13_pair.frame;
+      pair.row_start = s14_pair.row_start;
+      pair.frame = s14_pair.frame;
       expected.push_back(pair);
     end
   endtask
@@ -91,10 +91,10 @@ module rmsc_ktable_tb;
       errors++;
       $display("ERROR edge %0d: both kernel SRAMs enabled", edge_number);
     end
-    if ($isunknown(s16_pair.valid)) begin
+    if ($isunknown(s17_pair.valid)) begin
       errors++;
       $display("ERROR edge %0d: unknown pair valid", edge_number);
-    end else if (s16_pair.valid) begin
+    end else if (s17_pair.valid) begin
       expected_t pair;
       if (expected.size() == 0) begin
         errors++;
@@ -103,12 +103,12 @@ module rmsc_ktable_tb;
       end
       pair = expected.pop_front();
       checked++;
-      if (pair.edge_number != edge_number || s16_entry !== pair.data ||
-          s16_pair.row_start !== pair.row_start || s16_pair.frame !== pair.frame) begin
+      if (pair.edge_number != edge_number || s17_entry !== pair.data ||
+          s17_pair.row_start !== pair.row_start || s17_pair.frame !== pair.frame) begin
         errors++;
         if (errors <= 20) begin
           $display("ERROR edge %0d: entry %0d expected at edge %0d, got %h, expected %h",
-                   edge_number, pair.entry, pair.edge_number, s16_entry, pair.data);
+                   edge_number, pair.entry, pair.edge_number, s17_entry, pair.data);
         end
       end
     end else if (expected.size() != 0 && expected[0].edge_number == edge_number) begin
@@ -152,7 +152,7 @@ module rmsc_ktable_tb;
     drive_write(1'b0, 0);
     $display("rmsc_ktable_tb: %0d entries loaded", writes);
 
-    // Read with idle cycles, and write between the reads where no read is in S14
+    // Read with idle cycles, and write between the reads where no read is in S15
     reads = 0;
     read_before = 1'b0;
     reset_done = 1'b0;

@@ -41,11 +41,11 @@ module rmsc_tensor_tb;
   pixel_t [1:0] lb_pixel;
   logic [1:0] lb_flag;
   coherence_t stripe_coherence;
-  logic s9_pair_valid;
-  pair_t s13_pair;
-  logic [2:0] s13_orientation;
-  logic s13_coherence;
-  logic [2:0] s13_phase;
+  logic s10_pair_valid;
+  pair_t s14_pair;
+  logic [2:0] s14_orientation;
+  logic s14_coherence;
+  logic [2:0] s14_phase;
 
   pixel_t image [STRIPES][ROWS_MAX][COLUMNS];
   logic flagged [STRIPES][ROWS_MAX][COLUMNS];
@@ -73,11 +73,11 @@ module rmsc_tensor_tb;
     .lb_pixel         (lb_pixel),
     .lb_flag          (lb_flag),
     .stripe_coherence (stripe_coherence),
-    .s9_pair_valid    (s9_pair_valid),
-    .s13_pair         (s13_pair),
-    .s13_orientation  (s13_orientation),
-    .s13_coherence    (s13_coherence),
-    .s13_phase        (s13_phase)
+    .s10_pair_valid   (s10_pair_valid),
+    .s14_pair         (s14_pair),
+    .s14_orientation  (s14_orientation),
+    .s14_coherence    (s14_coherence),
+    .s14_phase        (s14_phase)
   );
 
   always #5 clk = ~clk;
@@ -289,24 +289,24 @@ module rmsc_tensor_tb;
 
   // Compare the outputs after each edge
   task automatic check_outputs();
-    if ($isunknown(s13_pair.valid) || $isunknown(s9_pair_valid)) begin
+    if ($isunknown(s14_pair.valid) || $isunknown(s10_pair_valid)) begin
       errors++;
       $display("ERROR edge %0d: unknown pair valid", edge_number);
       return;
     end
-    if (s9_pair_valid) begin
+    if (s10_pair_valid) begin
       if (pair_valid_edges.size() == 0 || pair_valid_edges[0] != edge_number) begin
         errors++;
-        $display("ERROR edge %0d: unexpected s9_pair_valid", edge_number);
+        $display("ERROR edge %0d: unexpected s10_pair_valid", edge_number);
       end else begin
         void'(pair_valid_edges.pop_front());
       end
     end else if (pair_valid_edges.size() != 0 && pair_valid_edges[0] == edge_number) begin
       errors++;
-      $display("ERROR edge %0d: missing s9_pair_valid", edge_number);
+      $display("ERROR edge %0d: missing s10_pair_valid", edge_number);
       void'(pair_valid_edges.pop_front());
     end
-    if (s13_pair.valid) begin
+    if (s14_pair.valid) begin
       expected_t pair;
       if (expected.size() == 0) begin
         errors++;
@@ -320,13 +320,13 @@ module rmsc_tensor_tb;
         $display("ERROR edge %0d: pair stripe %0d r %0d c %0d expected at edge %0d",
                  edge_number, pair.stripe, pair.row, pair.column, pair.edge_number);
       end
-      if (s13_orientation !== pair.orientation || s13_coherence !== pair.coherence ||
-          s13_phase !== pair.phase || s13_pair.row_start !== pair.row_start || s13_pair.frame !== pair.frame) begin
+      if (s14_orientation !== pair.orientation || s14_coherence !== pair.coherence ||
+          s14_phase !== pair.phase || s14_pair.row_start !== pair.row_start || s14_pair.frame !== pair.frame) begin
         errors++;
         if (errors <= 20) begin
           $display("ERROR edge %0d: stripe %0d r %0d c %0d got o %0d h %0d q %0d row %0d frame %0d, expected o %0d h %0d q %0d row %0d frame %0d",
                    edge_number, pair.stripe, pair.row, pair.column,
-                   s13_orientation, s13_coherence, s13_phase, s13_pair.row_start, s13_pair.frame,
+                   s14_orientation, s14_coherence, s14_phase, s14_pair.row_start, s14_pair.frame,
                    pair.orientation, pair.coherence, pair.phase, pair.row_start, pair.frame);
         end
       end
