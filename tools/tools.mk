@@ -99,6 +99,27 @@ endef
 space := $(subst ,, )
 comma := ,
 
+# Synthesized netlist without some ports, for equivalence: $(1) netlist, $(2) copy, $(3) ports to drop
+define run_drop_ports
+	NETLIST_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS)" NETLIST_IN=$(1) NETLIST_TOP=$(DESIGN) \
+	NETLIST_OUT=$(2) NETLIST_DROP_PORTS="$(3)" $(LAYPNR) -exit scripts/drop_ports.tcl > $(2).log 2>&1 || (tail $(2).log; exit 1)
+	grep "^Wrote" $(2).log
+endef
+
+# Equivalence of the synthesized netlist with the RTL of a release, in the real folder $(1), inputs one
+# folder below it: $(2) the release's RTL files, $(3) the exit status expected (0 equivalent, 1 different).
+# Synthesis ties the scan outputs low, as the RTL does, but they are left out as in the placed comparison.
+define run_release_equivalence
+	rm -rf $(1) && mkdir -p $(1)/ref $(1)/netlist
+	cp -r $(SYNTH_DIR)/stages $(1)/stages
+	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(1)/ref/rmsc_ref.v --findings $(1)/ref/findings.txt $(2) > $(1)/ref.log 2>&1 || (tail $(1)/ref.log; exit 1)
+	$(call run_drop_ports,$(SYNTH_NETLIST),$(1)/netlist/rmsc.v,scan_out*)
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck.yaml.in > $(1)/job.yaml
+	cd $(1) && { $(EQCHECK) --config job.yaml; status=$$?; echo "eqcheck exit $$status, expected $(3)"; test $$status = $(3); }
+endef
+
 # Router markers left in a DRC report: $(1) report
 define count_router_markers
 	@echo "router_markers $$(grep -c '^violation type' $(1) || true)"
