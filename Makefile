@@ -174,6 +174,27 @@ early: $(BUILD)/place.done
 equivalence: $(BUILD)/place.done
 	$(call run_equivalence,$(realpath $(BUILD))/equivalence)
 
+# Equivalence of the synthesized netlist with the RTL of release 1.3, written from its commit
+# The list of RTL files and the include folders come from design.json at that commit.
+RELEASE_1_3 := 8115cbf
+release_list = $(shell git show $(1):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["$(2)"]))')
+write_release = rm -rf $(2) && mkdir -p $(2) && \
+  git archive $(1) $(call release_list,$(1),files) $(call release_list,$(1),inc) | tar -x -C $(2)
+RELEASE_1_3_FILES = $(addprefix $(1)/,$(call release_list,$(RELEASE_1_3),files))
+.PHONY: equivalence-1-3 equivalence-1-3-fails
+equivalence-1-3: $(SYNTH_DIR)/done
+	$(call write_release,$(RELEASE_1_3),$(realpath $(BUILD))/release_1_3)
+	$(call run_release_equivalence,$(realpath $(BUILD))/equivalence_1_3, \
+	  $(call RELEASE_1_3_FILES,$(realpath $(BUILD))/release_1_3),0)
+
+# Show the check failing on release 1.3's RTL with the reset inverted
+equivalence-1-3-fails: $(SYNTH_DIR)/done
+	$(call write_release,$(RELEASE_1_3),$(realpath $(BUILD))/release_1_3_bad)
+	sed -i 's/  assign rst = !rst_n_q;/  assign rst = rst_n_q;/' $(BUILD)/release_1_3_bad/rtl/rmsc_reset.sv
+	grep -q "  assign rst = rst_n_q;" $(BUILD)/release_1_3_bad/rtl/rmsc_reset.sv
+	$(call run_release_equivalence,$(realpath $(BUILD))/equivalence_1_3_fails, \
+	  $(call RELEASE_1_3_FILES,$(realpath $(BUILD))/release_1_3_bad),1)
+
 # Picture of the placed layout
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/place.done scripts/picture.tcl
