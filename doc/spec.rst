@@ -989,6 +989,13 @@ b984873: the three stages of the 1.25 GHz grade on the RTL of 1.1, with
 lines and branches, and catches 29 of 30 mutants over all modules and 18 of 20
 in control logic, the same three ``rmsc_ingress`` mutants surviving as at 1.1.
 
+The RTL of release 1.4 is frozen at commit b15a550. It renames the ports
+between units to the stages of the register that drives each one (pair valid
+S10, the classifier's outputs S14, the kernel entry S17, the output pixels
+S22), with the registers behind them, and changes nothing else: the
+equivalence checker proves its synthesized netlist equal to the RTL of
+release 1.3 (``make equivalence-1-3``).
+
 The outline was fixed at the freeze of release 1.0 (commit 11dba70, ``TAPS`` =
 12), sized so that that netlist's standard cells and the macros filled 54% of
 the core, and release 1.1 keeps it, with the pins and macros of 1.0, so that a
