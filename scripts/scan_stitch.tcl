@@ -26,6 +26,15 @@ set chains $::env(SCAN_CHAINS)
 # Find the scan enable net
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} { error "scan_en drives nothing" }
+
+# Take scan_en behind its port buffer
+# Placement has buffered the ports by now; a gate on the port's own net would meet the pin
+# unbuffered, which sign-off's electrical check fails in mode capture, where scan_en switches.
+set port_buffer [$scan_enable getITerms]
+if {[llength $port_buffer] != 1 || ![string match "BUF*" [[[[lindex $port_buffer 0] getInst] getMaster] getName]]} {
+  error "scan_en drives [llength $port_buffer] pins, not its port buffer alone"
+}
+set scan_enable [[[[lindex $port_buffer 0] getInst] findITerm Y] getNet]
 if {[llength $flops] < $chains} { error "only [llength $flops] scan flops for $chains chains" }
 
 # Order each chain

@@ -20,6 +20,13 @@ if {$clock_net eq "NULL"} { error "spares: the clk port drives nothing" }
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} { error "spares: the scan_en port drives nothing" }
 
+# Take scan_en behind its port buffer, as the chain stitching does
+set port_buffer [$scan_enable getITerms]
+if {[llength $port_buffer] != 1 || ![string match "BUF*" [[[[lindex $port_buffer 0] getInst] getMaster] getName]]} {
+  error "spares: scan_en drives [llength $port_buffer] pins, not its port buffer alone"
+}
+set scan_enable [[[[lindex $port_buffer 0] getInst] findITerm Y] getNet]
+
 # Collect the row segments and the fixed cells in them
 set rows {}
 set taken {}
