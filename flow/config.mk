@@ -104,6 +104,14 @@ export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 6
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/rmsc_flow.sdc
 
+# Clock spread
+# The routed spread came out 3 ps wider than the tree's, at 26.4 ps against the release bar
+# of 26.2 ps (run S19). Leaves whose earliest register lies over CLOCK_SPREAD_AIM below the
+# latest get a pad in front of their driver, the smallest of CLOCK_PAD_CELLS that closes the
+# gap without passing the latest register.
+export CLOCK_SPREAD_AIM = 20
+export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+
 # Scan order by the tree
 # After the tree, each chain is walked leaf by leaf so that a capturing flop's late clock
 # comes at most SCAN_ORDER_SKEW after the launching flop's early clock, once the shared part

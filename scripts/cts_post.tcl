@@ -11,6 +11,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_spread tree
 
+# Pad the earliest leaves, before the chains are ordered
+source [file join [file dirname [info script]] clock_pad.tcl]
+report_clock_spread padded
+
 # Order the scan chains by the tree
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
