@@ -259,12 +259,18 @@ include eco/eco.mk
 
 # Whole sign-off: the layout to GDS, then the sign-off command at both grades on the same layout,
 # the own checks and the hand-off views
+# The two grades run side by side, which peaks at about 22 GB, and each prints its log when it ends.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
 .PHONY: signoff
 signoff: layout
 	status=0; \
-	$(SIGNOFF) run signoff/rmsc_1250mhz.toml -j 10 $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/rmsc.toml -j 10 $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/rmsc_1250mhz.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1250mhz.log 2>&1 & first=$$!; \
+	sleep 60; \
+	$(SIGNOFF) run signoff/rmsc.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1100mhz.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	cat build/signoff_1250mhz.log; \
+	wait $$second || status=1; \
+	cat build/signoff_1100mhz.log; \
 	$(MAKE) --no-print-directory hold-terms hold-terms-fails || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
