@@ -847,9 +847,12 @@ Scan
 ----
 
 After the floorplan every flip-flop becomes an LVT ``SDFH`` scan flop. After
-global placement the spare cells are laid, and eight chains of equal length
-(within one flop) are stitched by location through every scan flop, the 56
-spare flops included, each chain in its own column of the die. Once the clock tree stands,
+global placement the spare cells are laid, and after detailed placement eight
+chains of equal length (within one flop) are stitched by the legal places
+through every scan flop, the spare flops included, each chain in its own
+column of the die. Stitched before legalization, the chain borders fell in
+the bit-slice columns, and legalization moved flops up to 1.9 um into the
+neighbouring chain's column (run S19). Once the clock tree stands,
 each chain is ordered again within its column, leaf buffer by leaf buffer, so
 that a capturing flop is clocked no later than the launching flop allows once
 the shared part of the tree is counted. A scan link is a wire of a few

@@ -1,7 +1,6 @@
 # After global placement
 
-# Fix the sliced registers, add the spares, then stitch the chains by the final places
-# The spare flops go on the chains with the others, so the spares come first.
+# Fix the sliced registers and add the spares
+# The chains are stitched after detailed placement (check_placed.tcl), with the spare flops.
 source [file join [file dirname [info script]] slices.tcl]
 source [file join [file dirname [info script]] spares.tcl]
-source [file join [file dirname [info script]] scan_stitch.tcl]

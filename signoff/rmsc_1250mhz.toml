@@ -51,7 +51,7 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after detailed placement"
 
 # Power of the grade: the workload run at its own period
 # The bench takes the first period it is given, and the design's clock is the 1.1 GHz one.
