@@ -45,7 +45,7 @@ $(BUILD)/grt.sha: $(BUILD)/cts.sha FORCE
 	@$(STAMP) $@ $< scripts/grt_post.tcl scripts/report_congestion.tcl scripts/report_corners.tcl scripts/clock_spread.tcl
 
 $(BUILD)/route.sha: $(BUILD)/grt.sha FORCE
-	@$(STAMP) $@ $< tools/eco_routed.tcl scripts/read_routed_rc.tcl scripts/extract_rc.tcl scripts/report_corners.tcl scripts/clock_spread.tcl
+	@$(STAMP) $@ $< tools/eco_routed.tcl scripts/clock_pad.tcl scripts/read_routed_rc.tcl scripts/extract_rc.tcl scripts/report_corners.tcl scripts/clock_spread.tcl
 
 $(BUILD)/final.sha: $(BUILD)/route.sha FORCE
 	@$(STAMP) $@ $< scripts/final_timing.tcl scripts/read_routed_rc.tcl scripts/extract_rc.tcl scripts/report_corners.tcl scripts/clock_spread.tcl

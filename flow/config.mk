@@ -105,11 +105,13 @@ export HOLD_SLACK_MARGIN = 6
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/rmsc_flow.sdc
 
 # Clock spread
-# The routed spread came out 3 ps wider than the tree's, at 26.4 ps against the release bar
-# of 26.2 ps (run S19). Leaves whose earliest register lies over CLOCK_SPREAD_AIM below the
-# latest get a pad in front of their driver, the smallest of CLOCK_PAD_CELLS that closes the
-# gap without passing the latest register.
+# The routed spread came out 3 to 7 ps wider than the tree's, 26.4 and 26.6 ps against the
+# release bar of 26.2 ps (run S19). Leaves whose earliest register lies over CLOCK_SPREAD_AIM
+# below the latest get a pad in front of their driver after the tree, and over
+# CLOCK_ROUTED_AIM after routing, on sign-off's extraction: the smallest of CLOCK_PAD_CELLS
+# that closes the gap without passing the latest register.
 export CLOCK_SPREAD_AIM = 20
+export CLOCK_ROUTED_AIM = 22
 export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
 
 # Scan order by the tree

@@ -13,6 +13,8 @@ report_clock_spread tree
 
 # Pad the earliest leaves, before the chains are ordered
 source [file join [file dirname [info script]] clock_pad.tcl]
+pad_early_leaves $::env(CLOCK_SPREAD_AIM) clock_pad
+estimate_parasitics -placement
 report_clock_spread padded
 
 # Order the scan chains by the tree
