@@ -19,13 +19,16 @@ define run_handoff_layout
 	@grep -E "^wrote [^ ]+( without .*)?$$" $(6)
 endef
 
-# Constraints of a mode and corner: $(1) corner, $(2) libraries, $(3) database, $(4) SPEF, $(5) mode's SDC,
-# $(6) stand-alone SDC, $(7) log; for the timing model also $(8) its source SDC and $(9) its SDC
+# Constraints of a mode and corner, in OpenROAD as sign-off times them: $(1) corner, $(2) libraries,
+# $(3) netlist, $(4) SPEF, $(5) mode's SDC, $(6) stand-alone SDC, $(7) log; for the timing model also
+# $(8) its source SDC and $(9) its SDC
 define run_handoff_sdc
-	$(call run_handoff_router,scripts/handoff_sdc.tcl,$(7),HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2)" \
-	  HANDOFF_ODB=$(3) HANDOFF_SPEF=$(4) HANDOFF_MODE_SDC=$(5) HANDOFF_SDC=$(6) \
-	  HANDOFF_MODEL_FROM=$(8) HANDOFF_MODEL_SDC=$(9))
-	@grep -E "^(clock arrival|wrote)" $(7)
+	@PROJECT_ROOT=$(PROJECT_ROOT) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2)" HANDOFF_LEFS="$(HANDOFF_KIT_LEFS)" \
+	HANDOFF_DESIGN=$(DESIGN) HANDOFF_NETLIST=$(3) HANDOFF_SPEF=$(4) HANDOFF_MODE_SDC=$(5) HANDOFF_SDC=$(6) \
+	HANDOFF_MODEL_FROM=$(8) HANDOFF_MODEL_SDC=$(9) \
+	  $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(7) 2>&1 \
+	  || (tail -20 $(7); exit 1)
+	@grep -E "^(clock gates|clock arrival|wrote)" $(7)
 endef
 
 # Timing model of a corner: $(1) corner, $(2) libraries, $(3) database, $(4) SPEF, $(5) model's SDC,
@@ -51,7 +54,17 @@ define run_handoff_read_netlist
 	HANDOFF_NETLIST=$(1) $(if $(strip $(3)),HANDOFF_SPEF=$(3)) HANDOFF_SDC="$(4)" \
 	$(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_read.tcl > $(5) 2>&1 \
 	  || (tail -20 $(5); exit 1)
-	@grep -E "^(netlist|spef|sdc):" $(5)
+	@grep -E "^(netlist|spef|sdc|ports):" $(5)
+endef
+
+# Read back a timing model in a parent cell under a mode's constraints: $(1) abstract, $(2) libraries,
+# $(3) model, $(4) SDC, $(5) parent netlist to write, $(6) log
+define run_handoff_read_model
+	@HANDOFF_READ=model HANDOFF_DESIGN=$(DESIGN) HANDOFF_LEFS="$(HANDOFF_KIT_LEFS) $(1)" \
+	HANDOFF_LIBERTY="$(2)" HANDOFF_MODEL=$(3) HANDOFF_SDC=$(4) HANDOFF_PARENT=$(5) \
+	$(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_read.tcl > $(6) 2>&1 \
+	  || (tail -20 $(6); exit 1)
+	@grep -E "^(model|sdc|ports):" $(6)
 endef
 
 # Read back the GDS in KLayout: $(1) GDS, $(2) abstract, $(3) log
