@@ -26,7 +26,8 @@ HANDOFF_VIEWS = $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HAND
   $(addprefix $(HANDOFF_DIR)/,slices.tcl floorplan_geometry.tcl slice_sites.tsv)
 
 HANDOFF_READS := handoff-read-gds handoff-read-views handoff-read-physical \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-read-$(mode)-$(corner)))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-read-$(mode)-$(corner) \
+    handoff-read-model-$(mode)-$(corner)))
 HANDOFF_JOBS ?= 2
 
 .PHONY: handoff handoff-views handoff-read $(HANDOFF_READS)
@@ -71,6 +72,14 @@ handoff-read-$(1)-$(2): $(HANDOFF_STEM).v $(HANDOFF_STEM)_$(2).spef $(HANDOFF_ST
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_read_rule,$(mode),$(corner)))))
 
+# Read each corner's timing model in a parent under each mode's constraints
+define handoff_read_model_rule
+handoff-read-model-$(1)-$(2): $(HANDOFF_STEM).lef $(HANDOFF_STEM)_$(2).lib $(HANDOFF_STEM)_$(1)_$(2).sdc
+	$$(call run_handoff_read_model,$(HANDOFF_STEM).lef,$(HANDOFF_LIBS_$(2)),$(HANDOFF_STEM)_$(2).lib\
+	  ,$(HANDOFF_STEM)_$(1)_$(2).sdc,$(HANDOFF_WORK)/model_$(1)_$(2).v,$(HANDOFF_WORK)/read_model_$(1)_$(2).log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_read_model_rule,$(mode),$(corner)))))
+
 # Copy the GDS as the flow merged it
 $(HANDOFF_STEM).gds: $(ORFS_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
@@ -99,8 +108,8 @@ $(HANDOFF_STEM)_%.spef: $(ORFS_RESULTS)/6_final.def scripts/extract_rc.tcl
 # Write each mode's constraints at each corner, and at the functional mode the timing model's
 define handoff_sdc_rule
 $(HANDOFF_STEM)_$(1)_$(2).sdc $(if $(filter func1250,$(1)),$(HANDOFF_WORK)/model_$(2).sdc) &: $(HANDOFF_STEM)_$(2).spef $(HANDOFF_SDC_$(1)) \
-    $(FLOW_SDC) scripts/handoff_sdc.tcl
-	$$(call run_handoff_sdc,$(2),$(HANDOFF_LIBS_$(2)),$(HANDOFF_ODB),$$<,$(HANDOFF_SDC_$(1)),$(HANDOFF_STEM)_$(1)_$(2).sdc\
+    $(HANDOFF_STEM).v $(FLOW_SDC) scripts/handoff_sdc.tcl
+	$$(call run_handoff_sdc,$(2),$(HANDOFF_LIBS_$(2)),$(HANDOFF_STEM).v,$$<,$(HANDOFF_SDC_$(1)),$(HANDOFF_STEM)_$(1)_$(2).sdc\
 	  ,$(HANDOFF_WORK)/sdc_$(1)_$(2).log,$(if $(filter func1250,$(1)),$(FLOW_SDC)),$(if $(filter func1250,$(1)),$(HANDOFF_WORK)/model_$(2).sdc))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
@@ -123,3 +132,4 @@ $(HANDOFF_DIR)/slice_sites.tsv: $(ORFS_RESULTS)/3_slices.tsv
 	@mkdir -p $(@D)
 	@cp $< $@
 	@echo "copied $@"
+

@@ -13,6 +13,12 @@ proc quietly {label command} {
       set master [[ord::get_db] findMaster $name]
       if {$master ne "NULL" && [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     }
+    # A mode that holds the test enable at 1 holds each clock gate's SE at 0, which the timer notes.
+    if {[regexp {\[WARNING STA-1521\] propagated logic value 1 differs from constraint value of 0 on pin (\S+)/SE\.$} \
+          $line -> name]} {
+      set cell [get_cells -quiet $name]
+      if {[llength $cell] && [string match "ICG*" [get_property $cell ref_name]]} continue
+    }
     lappend warnings $line
   }
   if {[llength $warnings]} { error "$label: [llength $warnings] warnings, the first: [lindex $warnings 0]" }
@@ -32,6 +38,41 @@ proc overlap {a b} {
   lassign $a layer_a xl_a yl_a xh_a yh_a
   lassign $b layer_b xl_b yl_b xh_b yh_b
   expr {$layer_a eq $layer_b && $xl_a < $xh_b && $xl_b < $xh_a && $yl_a < $yh_b && $yl_b < $yh_a}
+}
+
+# Return the worst port path of a side as {slack start end}, slack in ps
+# As at sign-off, each end counts with its worst path, and a port path starts at an input or ends
+# at an output.
+proc port_slack {side} {
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -sort_by_slack] {
+    set start [[[$end path] start_path] pin]
+    set stop [$end pin]
+    if {([$start is_top_level_port] && [sta::pin_direction $start] eq "input")
+        || ([$stop is_top_level_port] && [sta::pin_direction $stop] eq "output")} {
+      return [list [sta::time_sta_ui [$end slack]] [get_full_name $start] [get_full_name $stop]]
+    }
+  }
+  return {}
+}
+
+# Read an SDC, check that it constrains every end, and report its worst slacks
+# Recovery, removal and gating checks are timed, as at sign-off.
+proc read_constraints {sdc} {
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+  quietly "sdc" {
+    read_sdc $sdc
+    set setup [port_slack max]
+    set hold [port_slack min]
+  }
+  with_output_to_variable problems { check_setup -verbose }
+  if {[string trim $problems] ne ""} {
+    error "sdc: $sdc leaves the design under-constrained: [lindex [split [string trim $problems] \n] 0]"
+  }
+  puts [format "sdc: %s read, every end constrained, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    [file tail $sdc] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if {![llength $setup] || ![llength $hold]} { error "ports: $sdc times no port path" }
+  puts [format "ports: %s setup %.2f ps from %s to %s, hold %.2f ps from %s to %s" [file tail $sdc] {*}$setup {*}$hold]
 }
 
 set design $::env(HANDOFF_DESIGN)
@@ -148,7 +189,7 @@ if {$::env(HANDOFF_READ) eq "views"} {
     puts [format "liberty: %s, library %s, cell %s, %d pins as in the abstract, area %.2f um2" \
       [file tail $liberty] [$library name] $design [llength $ports] $area]
   }
-} else {
+} elseif {$::env(HANDOFF_READ) eq "netlist"} {
   # Link the netlist against the kit
   foreach lef $::env(HANDOFF_LEFS) { read_lef $lef }
   foreach liberty $::env(HANDOFF_LIBERTY) { read_liberty $liberty }
@@ -180,9 +221,69 @@ if {$::env(HANDOFF_READ) eq "views"} {
   }
 
   # Read each SDC, with nothing left unmatched
-  foreach sdc $::env(HANDOFF_SDC) {
-    quietly "sdc" { read_sdc $sdc }
-    puts [format "sdc: %s read, worst setup slack %.1f ps, worst hold slack %.1f ps" [file tail $sdc] \
-      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  foreach sdc $::env(HANDOFF_SDC) { read_constraints $sdc }
+} elseif {$::env(HANDOFF_READ) eq "model"} {
+  # Load the kit, the abstract and the model
+  foreach lef $::env(HANDOFF_LEFS) { read_lef $lef }
+  foreach liberty $::env(HANDOFF_LIBERTY) { read_liberty $liberty }
+  quietly "model" { read_liberty $::env(HANDOFF_MODEL) }
+  set library [sta::find_liberty [file rootname [file tail $::env(HANDOFF_MODEL)]]]
+  set cell [$library find_liberty_cell $design]
+
+  # Write a parent that holds the block alone, with each pin wired to a port of its name
+  set declarations {}
+  set names {}
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port is_pwr_gnd]} continue
+    set direction [expr {[sta::liberty_port_direction $port] eq "input" ? "input" : "output"}]
+    set range ""
+    if {[$port is_bus]} {
+      set bits {}
+      set members [$port member_iterator]
+      while {[$members has_next]} { regexp {\[(\d+)\]$} [[$members next] name] -> bit; lappend bits $bit }
+      $members finish
+      set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
+    }
+    lappend declarations "  $direction $range[$port name];"
+    lappend names [$port name]
   }
+  $ports finish
+  set parent ${design}_parent
+  set channel [open $::env(HANDOFF_PARENT) w]
+  puts $channel "module $parent ([join $names {, }]);"
+  puts $channel [join $declarations "\n"]
+  puts $channel "  $design u_$design ([join [lmap name $names { string cat .$name ( $name ) }] {, }]);"
+  puts $channel "endmodule"
+  close $channel
+  quietly "model" {
+    read_verilog $::env(HANDOFF_PARENT)
+    link_design $parent
+  }
+
+  # Leave out the commands that name the block's inner pins, which the model does not have
+  set text [read [set channel [open $::env(HANDOFF_SDC)]]][close $channel]
+  set kept ""
+  set command ""
+  set dropped 0
+  foreach line [split $text "\n"] {
+    append command $line "\n"
+    if {![info complete $command]} continue
+    if {[string first {[get_pins} $command] >= 0} {
+      incr dropped
+    } else {
+      append kept $command
+    }
+    set command ""
+  }
+  set sdc [file rootname $::env(HANDOFF_PARENT)]_[file tail $::env(HANDOFF_SDC)]
+  set channel [open $sdc w]
+  puts -nonewline $channel $kept
+  close $channel
+  puts "model: [file tail $::env(HANDOFF_MODEL)] in a parent under [file tail $::env(HANDOFF_SDC)],\
+    $dropped commands on inner pins left out"
+  read_constraints $sdc
+} else {
+  error "no read-back named $::env(HANDOFF_READ)"
 }

@@ -1,8 +1,11 @@
 # Stand-alone constraints of one mode and corner
 
-# Load the corner and the routed layout
+# Load the corner and the hand-off netlist
+# The timer here is the one that sign-off runs, so that at_mean_arrival names the same register.
+foreach lef $::env(HANDOFF_LEFS) { read_lef $lef }
 foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
-read_db $::env(HANDOFF_ODB)
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_DESIGN)
 read_spef $::env(HANDOFF_SPEF)
 
 # Read the mode's constraints against the built tree
@@ -10,6 +13,24 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
 set_propagated_clock [all_clocks]
 set corner $::env(HANDOFF_CORNER)
+
+# Find the clock gates that the mode holds open by a constant
+# The kit's clock gate passes no rising edge in OpenSTA while its SE or ENA is held at 1, so every
+# register behind it would go untimed. Sign-off reads a copy of the kit's Liberty without that
+# condition. The stand-alone SDC holds SE at 0 instead: with ENA unknown, the gate then passes the
+# clock, as the held test enable does in the layout.
+set held_gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  if {[sta::pin_sim_logic_value [get_pins -of_objects $cell -filter "name == ENA"]] eq "1"} {
+    error "clock gate [get_full_name $cell] has ENA held at 1, which no constraint on SE can open"
+  }
+  set pin [get_pins -of_objects $cell -filter "name == SE"]
+  if {[sta::pin_sim_logic_value $pin] eq "1"} { lappend held_gates [get_full_name $pin] }
+}
+if {[llength $held_gates]} { set_case_analysis 0 [get_pins $held_gates] }
+puts [format "clock gates %s %s: %d of %d held open by the mode, their SE held at 0" \
+  [file rootname [file tail $::env(HANDOFF_MODE_SDC)]] $corner [llength $held_gates] \
+  [llength [get_cells -hierarchical -filter "ref_name =~ ICG*"]]]
 
 # Find the clock arrival that each clock's budgets count from
 # The budgets count from the register that at_mean_arrival names. The timer takes that register's late
@@ -23,7 +44,9 @@ foreach {match inner} [regexp -all -inline -line {^\s*source\s+\[file join \[fil
 set arrival {}
 foreach {match clock} [regexp -all -inline -line {^\s*set \w+ \[at_mean_arrival (\S+)\]\s*$} $text] {
   set pin [lindex [dict get [lrange [at_mean_arrival $clock] 2 end] -reference_pin] 0]
-  with_output_to_variable report { report_arrival -digits 6 $pin }
+  utl::teeStringBegin
+  report_arrival -digits 6 $pin
+  set report [utl::teeStringEnd]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
     error "no rising clock arrival of $clock at [get_full_name $pin]"
   }
@@ -37,7 +60,7 @@ if {![dict size $arrival]} { error "no at_mean_arrival in $::env(HANDOFF_MODE_SD
 # Return the lines of an SDC with the budgets as numbers
 # Other project SDCs that it sources are taken in, without their title line. As with source, the
 # names that they set hold in the file that sourced them.
-proc standalone {path arrival drivers {title ""}} {
+proc standalone {path arrival drivers {title ""} {gates {}}} {
   upvar #0 budget_clocks budgets sdc_numbers numbers
   set default ""
   set lines {}
@@ -50,12 +73,12 @@ proc standalone {path arrival drivers {title ""}} {
     }
     if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} continue
     if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> inner]} {
-      lappend lines {*}[standalone [file join [file dirname $path] $inner] $arrival $drivers]
+      lappend lines {*}[standalone [file join [file dirname $path] $inner] $arrival $drivers "" $gates]
       continue
     }
     if {[regexp {^\s*source\s+(\S+)\s*$} $line -> inner]} {
       set inner [string map [list {$::env(PROJECT_ROOT)} $::env(PROJECT_ROOT)] $inner]
-      lappend lines {*}[standalone $inner $arrival $drivers]
+      lappend lines {*}[standalone $inner $arrival $drivers "" $gates]
       continue
     }
     if {!$drivers && [regexp {^\s*set_driving_cell\s} $line]} continue
@@ -100,6 +123,17 @@ proc standalone {path arrival drivers {title ""}} {
       error "$path:$number: cannot write out '$line'"
     }
     lappend lines $line
+
+    # Follow the mode's case analysis with the clock gates that it holds open
+    if {[llength $gates] && !$::gates_written && [regexp {^\s*set_case_analysis 1 } $line]} {
+      lappend lines "" "# Clock gates held open by the line above"
+      lappend lines "# The kit's clock gate passes no rising edge in OpenSTA while SE is held at 1. Holding SE at 0"
+      lappend lines "# with ENA unknown passes the clock, as in the layout. The timer warns once for each pin."
+      lappend lines "set_case_analysis 0 \[get_pins \{"
+      foreach pin $gates { lappend lines "  $pin" }
+      lappend lines "\}\]"
+      set ::gates_written 1
+    }
   }
   while {[llength $lines] && [lindex $lines end] eq ""} { set lines [lrange $lines 0 end-1] }
   return $lines
@@ -108,9 +142,13 @@ proc standalone {path arrival drivers {title ""}} {
 # Write the mode's constraints
 set budget_clocks {}
 set sdc_numbers {}
+set gates_written 0
 set channel [open $::env(HANDOFF_SDC) w]
-puts $channel [join [standalone $::env(HANDOFF_MODE_SDC) $arrival 1 "$corner corner"] "\n"]
+puts $channel [join [standalone $::env(HANDOFF_MODE_SDC) $arrival 1 "$corner corner" $held_gates] "\n"]
 close $channel
+if {[llength $held_gates] && !$gates_written} {
+  error "$::env(HANDOFF_MODE_SDC): no 'set_case_analysis 1' line to place the clock gates after"
+}
 puts "wrote $::env(HANDOFF_SDC)"
 
 # Write the constraints of the timing model, where asked
