@@ -13,6 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC := constraints/rmsc_1250mhz_func.sdc
 FUNC_SDC_1100 := constraints/rmsc_func.sdc
 SHIFT_SDC := constraints/rmsc_shift.sdc
+CAPTURE_SDC := constraints/rmsc_capture.sdc
 FLOW_SDC := constraints/rmsc_flow.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v

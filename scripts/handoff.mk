@@ -9,13 +9,15 @@ HANDOFF_STEM = $(HANDOFF_DIR)/$(DESIGN)
 HANDOFF_FROM = $(addprefix $(ORFS_RESULTS)/,6_final.odb 6_final.gds 3_slices.tsv)
 HANDOFF_CORNERS := slow fast
 # Mode func1250 times the 1.25 GHz grade and gives the timing models; func1100 the 1.1 GHz grade.
-HANDOFF_MODES := func1250 func1100 shift
+# The scan modes run at the tester's clock at both grades.
+HANDOFF_MODES := func1250 func1100 shift capture
 HANDOFF_ODB = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_LIBS_slow = $(SLOW_TIMING_LIBS)
 HANDOFF_LIBS_fast = $(FAST_TIMING_LIBS)
 HANDOFF_SDC_func1250 = $(FUNC_SDC)
 HANDOFF_SDC_func1100 = $(FUNC_SDC_1100)
 HANDOFF_SDC_shift = $(SHIFT_SDC)
+HANDOFF_SDC_capture = $(CAPTURE_SDC)
 
 # Loads and transition of the port timing table
 PORT_TIMING_ARGS := --slew 20 --load 'e_stream*=10' --load 'scan_out*=5'
