@@ -238,7 +238,7 @@ hold-terms-router:
 include eco/eco.mk
 
 # Whole sign-off: the layout to GDS, then the sign-off command at both grades on the same layout,
-# the own checks and the hand-off views
+# the own checks, the hand-off views and their comparison with sign-off
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
 .PHONY: signoff
 signoff: layout
@@ -248,4 +248,5 @@ signoff: layout
 	$(MAKE) --no-print-directory hold-terms hold-terms-fails || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-compare handoff-compare-fails || status=1; \
 	exit $$status

@@ -135,3 +135,29 @@ $(HANDOFF_DIR)/slice_sites.tsv: $(ORFS_RESULTS)/3_slices.tsv
 	@cp $< $@
 	@echo "copied $@"
 
+# Compare the views' port slacks with sign-off's on the same layout
+# Each grade's sign-off runs are named GRADE=FOLDER, and the first that times a mode serves it.
+SIGNOFF_DIRS ?= 1250=build/signoff/rmsc_1250mhz 1100=build/signoff/rmsc
+HANDOFF_MODEL_MODES := $(HANDOFF_MODES)
+HANDOFF_COMPARE = python3 scripts/handoff_compare.py --layout $(ORFS_RESULTS)/6_final.def \
+  $(addprefix --signoff ,$(SIGNOFF_DIRS)) $(addprefix --model ,$(HANDOFF_MODEL_MODES))
+HANDOFF_BAD = $(HANDOFF_WORK)/compare_bad
+
+.PHONY: handoff-compare handoff-compare-fails
+handoff-compare:
+	$(HANDOFF_COMPARE) --views $(HANDOFF_DIR)
+
+# Show the comparison failing on views that read 2.3 ps more hold in mode shift at FF, as release 1.3's
+# did, and on a missing read-back
+handoff-compare-fails:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/work
+	cp $(HANDOFF_WORK)/read_*.log $(HANDOFF_BAD)/work/
+	awk '/^ports: / { $$11 = sprintf("%.2f", $$11 + 2.3) } { print }' \
+	  $(HANDOFF_WORK)/read_shift_fast.log > $(HANDOFF_BAD)/work/read_shift_fast.log
+	! $(HANDOFF_COMPARE) --views $(HANDOFF_BAD) > $(HANDOFF_BAD)/hold.log 2>&1
+	grep -E "^FAIL  1250 shift FF hold: the netlist view reads .* above sign-off" $(HANDOFF_BAD)/hold.log
+	grep -E "^HANDOFF COMPARE FAIL$$" $(HANDOFF_BAD)/hold.log
+	rm $(HANDOFF_BAD)/work/read_model_func1100_slow.log
+	! $(HANDOFF_COMPARE) --views $(HANDOFF_BAD) > $(HANDOFF_BAD)/missing.log 2>&1
+	grep -E "^FAIL  1100 func SS: .*read_model_func1100_slow.log: missing$$" $(HANDOFF_BAD)/missing.log
