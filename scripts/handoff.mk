@@ -6,6 +6,7 @@ include tools/handoff.mk
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_STEM = $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_UNPADDED = $(HANDOFF_WORK)/unpadded/$(DESIGN)
 HANDOFF_FROM = $(addprefix $(ORFS_RESULTS)/,6_final.odb 6_final.gds 3_slices.tsv)
 HANDOFF_CORNERS := slow fast
 # Mode func1250 times the 1.25 GHz grade and gives the timing models; func1100 the 1.1 GHz grade.
@@ -32,7 +33,10 @@ HANDOFF_READS := handoff-read-gds handoff-read-views handoff-read-physical \
     handoff-read-model-$(mode)-$(corner)))
 HANDOFF_JOBS ?= 2
 
-.PHONY: handoff handoff-views handoff-read $(HANDOFF_READS)
+HANDOFF_UNPADDED_READS := \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-read-unpadded-$(mode)-$(corner)))
+
+.PHONY: handoff handoff-views handoff-read $(HANDOFF_READS) $(HANDOFF_UNPADDED_READS)
 
 # Build every view, read each back and tabulate the port timing
 handoff:
@@ -117,9 +121,29 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # Write each corner's timing model in a session of its own
-$(HANDOFF_STEM)_%.lib: $(HANDOFF_WORK)/model_%.sdc $(HANDOFF_STEM)_%.spef scripts/handoff_model.tcl
+$(HANDOFF_UNPADDED)_%.lib: $(HANDOFF_WORK)/model_%.sdc $(HANDOFF_STEM)_%.spef scripts/handoff_model.tcl
+	@mkdir -p $(@D)
 	$(call run_handoff_model,$*,$(HANDOFF_LIBS_$*),$(HANDOFF_ODB),$(HANDOFF_STEM)_$*.spef,$<,$(HANDOFF_WORK)/$(DESIGN)_$*_raw.lib\
 	  ,$@,$(HANDOFF_WORK)/model_$*.log)
+
+# Read it in a parent under each mode's constraints
+define handoff_read_unpadded_rule
+handoff-read-unpadded-$(1)-$(2): $(HANDOFF_STEM).lef $(HANDOFF_UNPADDED)_$(2).lib $(HANDOFF_STEM)_$(1)_$(2).sdc
+	$$(call run_handoff_read_model,$(HANDOFF_STEM).lef,$(HANDOFF_LIBS_$(2)),$(HANDOFF_UNPADDED)_$(2).lib\
+	  ,$(HANDOFF_STEM)_$(1)_$(2).sdc,$(HANDOFF_WORK)/unpadded/model_$(1)_$(2).v,$(HANDOFF_WORK)/read_unpadded_$(1)_$(2).log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_read_unpadded_rule,$(mode),$(corner)))))
+
+# Pad each model by the most that its worst port slack lies above the netlist's under one mode
+# The model starts its clock tree from an ideal ramp at the clk pin. Behind the driver that the
+# constraints put on that pin, its input setup slacks read 2.3 ps (FF) and 2.4 ps (SS) higher than
+# flat timing, because the clock reached the first tree buffer about 2 ps later (run H2).
+$(HANDOFF_STEM)_%.lib: $(HANDOFF_UNPADDED)_%.lib scripts/handoff_pad.py \
+    $(foreach mode,$(HANDOFF_MODES),handoff-read-$(mode)-% handoff-read-unpadded-$(mode)-%)
+	@python3 scripts/handoff_pad.py --model $< --out $@ $(foreach mode,$(HANDOFF_MODES),\
+	  --pair $(HANDOFF_WORK)/read_$(mode)_$*.log $(HANDOFF_WORK)/read_unpadded_$(mode)_$*.log) \
+	  > $(HANDOFF_WORK)/pad_$*.log 2>&1 || (cat $(HANDOFF_WORK)/pad_$*.log; exit 1)
+	@grep -E "^pad: .* tables" $(HANDOFF_WORK)/pad_$*.log
 
 # Copy the slice script, its geometry procedures and the sites that the run wrote
 $(HANDOFF_DIR)/slices.tcl: scripts/slices.tcl
