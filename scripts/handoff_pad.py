@@ -7,9 +7,12 @@ import re
 import sys
 from pathlib import Path
 
-from handoff_compare import Failed, view_ports
+from handoff_compare import Failed
 
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
+SIDES_LINE = re.compile(r"^ports in and out: \S+ in setup (\S+) ps, in hold (\S+) ps, "
+                        r"out setup (\S+) ps, out hold (\S+) ps$")
+SIDES = ["in setup", "in hold", "out setup", "out hold"]
 TABLE = re.compile(r"\b(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\([^)]*\)\s*\{")
 
 
@@ -48,11 +51,21 @@ def shift_values(group, kinds, amount):
     return "".join(pieces), count
 
 
-def pad(text, setup, hold):
-    """Return the model with its setup side later by setup ps and its hold side earlier by hold ps."""
+def port_sides(log):
+    """Return {side: ps or None} from a read-back log's line of paths in and out."""
+    if not log.is_file():
+        raise Failed(f"{log}: missing")
+    found = [SIDES_LINE.match(line) for line in log.read_text().splitlines() if line.startswith("ports in and out:")]
+    if len(found) != 1 or not found[0]:
+        raise Failed(f"{log}: no single line of paths in and out that can be read")
+    return {side: None if value == "none" else float(value) for side, value in zip(SIDES, found[0].groups())}
+
+
+def pad(text, amounts):
+    """Return the model with each side's arcs moved against it by the amount in ps."""
     pieces = []
     position = 0
-    counts = {"setup": 0, "hold": 0}
+    counts = dict.fromkeys(SIDES, 0)
     for match in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text):
         if match.start() < position:
             continue
@@ -62,20 +75,19 @@ def pad(text, setup, hold):
         kind = kind.group(1) if kind else "combinational"
         early = re.search(r"\bsdf_cond\s*:", group) is not None
 
-        # Checks need the data earlier and clock-to-output arcs grow on the setup side, the reverse on hold.
+        # Checks need the data earlier, and clock-to-output arcs grow on the setup side and shrink on hold.
         # The model keeps early clock-to-output times in the groups with an sdf_cond.
-        if kind in ("setup_rising", "recovery_rising") and setup:
-            group, count = shift_values(group, ("rise_constraint", "fall_constraint"), setup)
-            counts["setup"] += count
-        elif kind in ("hold_rising", "removal_rising") and hold:
-            group, count = shift_values(group, ("rise_constraint", "fall_constraint"), hold)
-            counts["hold"] += count
-        elif kind == "rising_edge" and not early and setup:
-            group, count = shift_values(group, ("cell_rise", "cell_fall"), setup)
-            counts["setup"] += count
-        elif kind == "rising_edge" and early and hold:
-            group, count = shift_values(group, ("cell_rise", "cell_fall"), -hold)
-            counts["hold"] += count
+        side = None
+        if kind in ("setup_rising", "recovery_rising"):
+            side, kinds, sign = "in setup", ("rise_constraint", "fall_constraint"), 1
+        elif kind in ("hold_rising", "removal_rising"):
+            side, kinds, sign = "in hold", ("rise_constraint", "fall_constraint"), 1
+        elif kind == "rising_edge":
+            side, kinds, sign = ("out hold", ("cell_rise", "cell_fall"), -1) if early else \
+                ("out setup", ("cell_rise", "cell_fall"), 1)
+        if side and amounts[side]:
+            group, count = shift_values(group, kinds, sign * amounts[side])
+            counts[side] += count
         pieces.append(text[position:match.start()])
         pieces.append(group)
         position = end
@@ -91,29 +103,28 @@ def main():
                         help="read-back logs of the netlist and of the model under one SDC")
     args = parser.parse_args()
 
-    # Find how far the model's worst port slacks lie above the netlist's, under each SDC
+    # Find how far the model's worst slacks in and out lie above the netlist's, under each SDC
     try:
-        worst = {"setup": (0.0, ""), "hold": (0.0, "")}
+        worst = dict.fromkeys(SIDES, 0.0)
         for netlist_log, model_log in args.pair:
-            netlist = view_ports(Path(netlist_log))
-            model = view_ports(Path(model_log))
-            for side in worst:
-                above = model[side][0] - netlist[side][0]
-                print(f"pad: {Path(model_log).name} {side} {model[side][0]:.2f} ps, netlist {netlist[side][0]:.2f} ps "
+            netlist = port_sides(Path(netlist_log))
+            model = port_sides(Path(model_log))
+            for side in SIDES:
+                if netlist[side] is None or model[side] is None:
+                    continue
+                above = model[side] - netlist[side]
+                print(f"pad: {Path(model_log).name} {side} {model[side]:.2f} ps, netlist {netlist[side]:.2f} ps "
                       f"({above:+.2f})")
-                if above > worst[side][0]:
-                    worst[side] = (above, Path(model_log).name)
-        setup = math.ceil(round(worst["setup"][0] * 100, 6)) / 100
-        hold = math.ceil(round(worst["hold"][0] * 100, 6)) / 100
-        text, counts = pad(args.model.read_text(), setup, hold)
+                worst[side] = max(worst[side], above)
+        amounts = {side: math.ceil(round(above * 100, 6)) / 100 for side, above in worst.items()}
+        text, counts = pad(args.model.read_text(), amounts)
     except (Failed, OSError) as error:
         sys.exit(f"FAIL  {error}")
 
     args.out.write_text(text)
-    print(f"pad: {args.out.name} setup side +{setup:.2f} ps on {counts['setup']} tables, "
-          f"hold side +{hold:.2f} ps on {counts['hold']} tables")
+    print(f"pad: {args.out.name} " + ", ".join(f"{side} +{amounts[side]:.2f} ps on {counts[side]} tables"
+                                               for side in SIDES))
     print(f"wrote {args.out}")
-
 
 if __name__ == "__main__":
     main()

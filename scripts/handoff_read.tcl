@@ -40,19 +40,31 @@ proc overlap {a b} {
   expr {$layer_a eq $layer_b && $xl_a < $xh_b && $xl_b < $xh_a && $yl_a < $yh_b && $yl_b < $yh_a}
 }
 
-# Return the worst port path of a side as {slack start end}, slack in ps
-# As at sign-off, each end counts with its worst path, and a port path starts at an input or ends
-# at an output.
-proc port_slack {side} {
+# Return the worst path into the block and out of it on one side, each as {slack start end} in ps
+# As at sign-off, each end counts with its worst path. A path out ends at an output, and a path in
+# starts at an input and ends inside.
+proc port_slacks {side} {
+  set found {}
   foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -sort_by_slack] {
     set start [[[$end path] start_path] pin]
     set stop [$end pin]
-    if {([$start is_top_level_port] && [sta::pin_direction $start] eq "input")
-        || ([$stop is_top_level_port] && [sta::pin_direction $stop] eq "output")} {
-      return [list [sta::time_sta_ui [$end slack]] [get_full_name $start] [get_full_name $stop]]
+    if {[$stop is_top_level_port] && [sta::pin_direction $stop] eq "output"} {
+      set direction out
+    } elseif {[$start is_top_level_port] && [sta::pin_direction $start] eq "input"} {
+      set direction in
+    } else {
+      continue
     }
+    if {[dict exists $found $direction]} continue
+    dict set found $direction [list [sta::time_sta_ui [$end slack]] [get_full_name $start] [get_full_name $stop]]
+    if {[dict size $found] == 2} break
   }
-  return {}
+  return $found
+}
+
+# Return the worse of the paths in and out
+proc worse {paths} {
+  lindex [lsort -real -index 0 [dict values $paths]] 0
 }
 
 # Read an SDC, check that it constrains every end, and report its worst slacks
@@ -62,8 +74,8 @@ proc read_constraints {sdc} {
   set ::sta_gated_clock_checks_enabled 1
   quietly "sdc" {
     read_sdc $sdc
-    set setup [port_slack max]
-    set hold [port_slack min]
+    set setup [port_slacks max]
+    set hold [port_slacks min]
   }
   with_output_to_variable problems { check_setup -verbose }
   if {[string trim $problems] ne ""} {
@@ -71,8 +83,21 @@ proc read_constraints {sdc} {
   }
   puts [format "sdc: %s read, every end constrained, worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [file tail $sdc] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  if {![llength $setup] || ![llength $hold]} { error "ports: $sdc times no port path" }
-  puts [format "ports: %s setup %.2f ps from %s to %s, hold %.2f ps from %s to %s" [file tail $sdc] {*}$setup {*}$hold]
+  if {![dict size $setup] || ![dict size $hold]} { error "ports: $sdc times no port path" }
+  puts [format "ports: %s setup %.2f ps from %s to %s, hold %.2f ps from %s to %s" [file tail $sdc] \
+    {*}[worse $setup] {*}[worse $hold]]
+  set sides {}
+  foreach direction {in out} {
+    foreach {label paths} [list setup $setup hold $hold] {
+      if {[dict exists $paths $direction]} {
+        lappend sides [format %.2f [lindex [dict get $paths $direction] 0]]
+      } else {
+        lappend sides none
+      }
+    }
+  }
+  puts [format "ports in and out: %s in setup %s ps, in hold %s ps, out setup %s ps, out hold %s ps" \
+    [file tail $sdc] {*}$sides]
 }
 
 set design $::env(HANDOFF_DESIGN)
