@@ -122,6 +122,7 @@ def main():
     parser.add_argument("--limit", type=float, default=1.0, help="ps that a view may lie above sign-off")
     args = parser.parse_args()
 
+    # Read the sign-off folders of each grade and the layout's digest
     failures = []
     folders = {grade: [] for grade, _ in GRADES}
     for entry in args.signoff:
@@ -134,6 +135,7 @@ def main():
     layout = hashlib.sha256(args.layout.read_bytes()).hexdigest()
     print(f"compare: layout {args.layout} ({layout[:12]})")
 
+    # Read sign-off's and each view's worst port slacks, and hold each view against sign-off
     rows = []
     for grade, func in GRADES:
         for mode in MODES:
