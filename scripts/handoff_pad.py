@@ -10,9 +10,8 @@ from pathlib import Path
 from handoff_compare import Failed
 
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
-SIDES_LINE = re.compile(r"^ports in and out: \S+ in setup (\S+) ps, in hold (\S+) ps, "
-                        r"out setup (\S+) ps, out hold (\S+) ps$")
-SIDES = ["in setup", "in hold", "out setup", "out hold"]
+SIDES = ["in setup", "in hold", "out setup", "out hold", "through setup", "through hold"]
+KIND_ENTRY = re.compile(r"^(in|out|through) (setup|hold) (?:(-?\d+\.\d+) ps|none)$")
 TABLE = re.compile(r"\b(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\([^)]*\)\s*\{")
 
 
@@ -52,13 +51,21 @@ def shift_values(group, kinds, amount):
 
 
 def port_sides(log):
-    """Return {side: ps or None} from a read-back log's line of paths in and out."""
+    """Return {side: ps or None} from a read-back log's line of paths by kind."""
     if not log.is_file():
         raise Failed(f"{log}: missing")
-    found = [SIDES_LINE.match(line) for line in log.read_text().splitlines() if line.startswith("ports in and out:")]
-    if len(found) != 1 or not found[0]:
-        raise Failed(f"{log}: no single line of paths in and out that can be read")
-    return {side: None if value == "none" else float(value) for side, value in zip(SIDES, found[0].groups())}
+    lines = [line for line in log.read_text().splitlines() if line.startswith("ports by kind: ")]
+    if len(lines) != 1:
+        raise Failed(f"{log}: {len(lines)} lines of paths by kind, not one")
+    sides = {}
+    for entry in lines[0].split(" ", 4)[4].split(", "):
+        match = KIND_ENTRY.match(entry)
+        if not match:
+            raise Failed(f"{log}: cannot read '{entry}'")
+        sides[f"{match.group(1)} {match.group(2)}"] = float(match.group(3)) if match.group(3) else None
+    if sorted(sides) != sorted(SIDES):
+        raise Failed(f"{log}: paths by kind are {', '.join(sides)}")
+    return sides
 
 
 def pad(text, amounts):
@@ -75,8 +82,8 @@ def pad(text, amounts):
         kind = kind.group(1) if kind else "combinational"
         early = re.search(r"\bsdf_cond\s*:", group) is not None
 
-        # Checks need the data earlier, and clock-to-output arcs grow on the setup side and shrink on hold.
-        # The model keeps early clock-to-output times in the groups with an sdf_cond.
+        # Checks need the data earlier, and delay arcs grow on the setup side and shrink on hold.
+        # The model keeps early delays in the groups with an sdf_cond.
         side = None
         if kind in ("setup_rising", "recovery_rising"):
             side, kinds, sign = "in setup", ("rise_constraint", "fall_constraint"), 1
@@ -85,6 +92,9 @@ def pad(text, amounts):
         elif kind == "rising_edge":
             side, kinds, sign = ("out hold", ("cell_rise", "cell_fall"), -1) if early else \
                 ("out setup", ("cell_rise", "cell_fall"), 1)
+        elif kind in ("combinational", "combinational_rise", "combinational_fall"):
+            side, kinds, sign = ("through hold", ("cell_rise", "cell_fall"), -1) if early else \
+                ("through setup", ("cell_rise", "cell_fall"), 1)
         if side and amounts[side]:
             group, count = shift_values(group, kinds, sign * amounts[side])
             counts[side] += count
@@ -103,7 +113,7 @@ def main():
                         help="read-back logs of the netlist and of the model under one SDC")
     args = parser.parse_args()
 
-    # Find how far the model's worst slacks in and out lie above the netlist's, under each SDC
+    # Find how far the model's worst slack of each kind lies above the netlist's, under each SDC
     try:
         worst = dict.fromkeys(SIDES, 0.0)
         for netlist_log, model_log in args.pair:

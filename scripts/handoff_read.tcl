@@ -40,29 +40,26 @@ proc overlap {a b} {
   expr {$layer_a eq $layer_b && $xl_a < $xh_b && $xl_b < $xh_a && $yl_a < $yh_b && $yl_b < $yh_a}
 }
 
-# Return the worst path into the block and out of it on one side, each as {slack start end} in ps
-# As at sign-off, each end counts with its worst path. A path out ends at an output, and a path in
-# starts at an input and ends inside.
+# Return the worst path of each kind on one side, each as {slack start end} in ps
+# As at sign-off, each end counts with its worst path. A path in starts at an input and ends inside,
+# a path out starts inside and ends at an output, and a path through runs from an input to an output.
 proc port_slacks {side} {
   set found {}
   foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -sort_by_slack] {
     set start [[[$end path] start_path] pin]
     set stop [$end pin]
-    if {[$stop is_top_level_port] && [sta::pin_direction $stop] eq "output"} {
-      set direction out
-    } elseif {[$start is_top_level_port] && [sta::pin_direction $start] eq "input"} {
-      set direction in
-    } else {
-      continue
-    }
-    if {[dict exists $found $direction]} continue
-    dict set found $direction [list [sta::time_sta_ui [$end slack]] [get_full_name $start] [get_full_name $stop]]
-    if {[dict size $found] == 2} break
+    set from_input [expr {[$start is_top_level_port] && [sta::pin_direction $start] eq "input"}]
+    set to_output [expr {[$stop is_top_level_port] && [sta::pin_direction $stop] eq "output"}]
+    if {!$from_input && !$to_output} continue
+    set kind [expr {$from_input && $to_output ? "through" : $from_input ? "in" : "out"}]
+    if {[dict exists $found $kind]} continue
+    dict set found $kind [list [sta::time_sta_ui [$end slack]] [get_full_name $start] [get_full_name $stop]]
+    if {[dict size $found] == 3} break
   }
   return $found
 }
 
-# Return the worse of the paths in and out
+# Return the worst of the paths of every kind
 proc worse {paths} {
   lindex [lsort -real -index 0 [dict values $paths]] 0
 }
@@ -86,18 +83,17 @@ proc read_constraints {sdc} {
   if {![dict size $setup] || ![dict size $hold]} { error "ports: $sdc times no port path" }
   puts [format "ports: %s setup %.2f ps from %s to %s, hold %.2f ps from %s to %s" [file tail $sdc] \
     {*}[worse $setup] {*}[worse $hold]]
-  set sides {}
-  foreach direction {in out} {
+  set kinds {}
+  foreach kind {in out through} {
     foreach {label paths} [list setup $setup hold $hold] {
-      if {[dict exists $paths $direction]} {
-        lappend sides [format %.2f [lindex [dict get $paths $direction] 0]]
+      if {[dict exists $paths $kind]} {
+        lappend kinds "$kind $label [format %.2f [lindex [dict get $paths $kind] 0]] ps"
       } else {
-        lappend sides none
+        lappend kinds "$kind $label none"
       }
     }
   }
-  puts [format "ports in and out: %s in setup %s ps, in hold %s ps, out setup %s ps, out hold %s ps" \
-    [file tail $sdc] {*}$sides]
+  puts "ports by kind: [file tail $sdc] [join $kinds {, }]"
 }
 
 set design $::env(HANDOFF_DESIGN)
