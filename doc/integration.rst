@@ -77,6 +77,7 @@ Hand-off views
    Constraints, 1.25 GHz        rmsc_func1250_slow.sdc, rmsc_func1250_fast.sdc  SDC of mode ``func`` at 800 ps, SS and FF
    Constraints, 1.1 GHz         rmsc_func1100_slow.sdc, rmsc_func1100_fast.sdc  SDC of mode ``func`` at 909 ps, SS and FF
    Constraints, scan shift      rmsc_shift_slow.sdc, rmsc_shift_fast.sdc        SDC of mode ``shift`` at SS and FF, both grades
+   Constraints, scan capture    rmsc_capture_slow.sdc, rmsc_capture_fast.sdc    SDC of mode ``capture`` at SS and FF, both grades
    Slice script                 slices.tcl, floorplan_geometry.tcl              the script that places the bit-sliced registers
    Slice sites                  slice_sites.tsv                                 the site of every bit-sliced register
    Port timing                  port_timing.txt                                 the port timing at 800 ps, as below
@@ -85,16 +86,61 @@ Hand-off views
 Each SDC stands alone, so you can read it without the project's scripts. Its
 port budgets are written as numbers against the built tree, counted from the
 clock of the register that lies nearest the mean arrival at that corner, so
-there is one file for each corner. The two functional SDCs of a corner
-differ only in the period. ``make handoff`` reads every view back: the LEF
-and Liberty in OpenROAD, each netlist linked against them, the SPEF and every
-SDC on the netlist, and the GDS in KLayout. Read back in run S17, the SDCs of
-each grade give sign-off's worst slacks for that grade (setup +37.8 ps at
-800 ps and +146.8 ps at 909 ps at SS, hold +6.2 ps at FF).
+there is one file for each corner. It names the same register as sign-off,
+because it is written in the same timer. The two functional SDCs of a corner
+differ only in the period. Mode ``capture`` leaves ``scan_en`` free, so that
+its paths into the scan flops, the clock gates and the ``scan_out`` gates are
+timed at the 5,000 ps tester clock.
+
+Mode ``shift`` holds ``scan_en`` at 1, and that reaches the test enable
+(``SE``) of all 70 clock gates. With ``SE`` held at 1, OpenSTA passes no
+rising edge through the kit's ``ICGx1_ASAP7_75t_L``. Its Liberty view gives
+the falling arc from ``CLK`` to ``GCLK`` the condition ``ENA + !ENA * SE``,
+and wherever such a condition holds, OpenSTA drops the arcs that have none,
+the rising one among them. Every register behind a gate is then left
+untimed. The shift SDCs therefore hold the 70 ``SE`` pins at 0 by name, right
+after the line that holds ``scan_en``. With ``ENA`` unknown the gates then
+pass the clock, as they do in the layout, and the timer warns once for each
+pin (STA-1521). Do the same if you time the block flat in a mode that holds
+``scan_en`` at 1. Sign-off reads a copy of the kit's view without that
+condition.
+
+``make handoff`` reads every view back: the LEF and Liberty in OpenROAD, each
+netlist linked against them, the SPEF and every SDC on the netlist, each
+timing model in a parent that holds the block alone, under every SDC of its
+corner, and the GDS in KLayout. A read fails if its SDC leaves any end
+unconstrained or any register unclocked. The read-backs report their worst
+port slacks, and ``make handoff-compare`` holds them against sign-off's (see
+below).
 
 The Liberty views were written from the 1.25 GHz functional constraints with
-``scan_en`` free. Their arcs do not depend on the period, so they serve both
-grades, and your own constraints set the period.
+``scan_en`` free, and without a driving cell, which the model would otherwise
+count into every arc. Their arcs do not depend on the period, so they serve
+both grades, and your own constraints set the period. A model starts the
+clock tree from an ideal ramp at the ``clk`` pin. Behind the
+``BUFx4_ASAP7_75t_L`` that the SDCs put on ``clk``, the clock then reached the
+first tree buffer about 2 ps later than in flat timing, and the input setup
+slacks read 2.4 ps (SS) and 2.3 ps (FF) too high. Each model is therefore
+padded. Its setup and hold checks on inputs, its clock-to-output arcs and its
+arcs from inputs to outputs each take, setup and hold apart, the most that
+the model's worst path of that kind read above the netlist's under any mode.
+The table gives the pads of run H2, and ``work/pad_slow.log`` and
+``work/pad_fast.log`` give those of your run.
+
+.. table:: Pads of the timing models (run H2)
+   :widths: 5 16 7 15 7 15 7
+
+   =====  ================  =======  ===============  =======  ===============  =======
+   Model  Checks on inputs           Clock to output           Input to output
+          setup             hold     setup            hold     setup            hold
+   =====  ================  =======  ===============  =======  ===============  =======
+   SS     2.40 ps           0        0                2.42 ps  0                2.18 ps
+   FF     2.30 ps           0.20 ps  0                2.16 ps  0                2.80 ps
+   =====  ================  =======  ===============  =======  ===============  =======
+
+The pads leave each kind of path in every mode within 0.14 ps of the
+netlist or below it. An early arc shrinks by 95% of its pad, since the
+constraints derate it by 0.95.
 
 The SPEF views are extracted as sign-off extracts the layout, and the block's
 hold was repaired on the same extraction, so internal slacks that you read
@@ -105,6 +151,54 @@ hold-terms``).
 The SRAMs are the kit's ``fakeram`` macros, whose Liberty views exist only at
 the typical corner. The block's constraints derate their delays by 10% both
 ways, and every timing or power figure that involves an SRAM is an estimate.
+
+Views against sign-off
+----------------------
+
+``make handoff-compare SIGNOFF_DIRS="1250=DIR 1100=DIR"`` holds the worst
+port setup and hold slacks of the read-backs against sign-off's, for each
+grade, mode and corner. A port path starts at an input or ends at an output,
+and, as in sign-off's report, each end counts with its worst path. Sign-off's
+figures are read from its run folders: the output items of ``report.json``
+and the input ends of ``timing/MODE/CORNER/sta.tsv``, which must agree with
+the items. Name several folders for one grade where one run lacks a mode, and
+the first that times the mode serves it. Every folder must have signed off
+the DEF that the views were written from. A view may read at most 1 ps more
+slack than sign-off, and any number of ps less. ``make signoff`` runs the
+comparison on its own sign-off runs.
+
+The table gives run H2 on the layout of release 1.3 (run S17), in ps, with
+each view's slack less sign-off's in parentheses. Both grades' sign-off runs
+give the same figures in the scan modes.
+
+.. table:: Worst port slacks of the views against sign-off (run H2, layout of S17)
+   :widths: 8 7 6 8 14 15 8 13 13
+
+   ========  =======  ======  ========  ==============  ===============  ========  =============  =============
+   Grade     Mode     Corner  Setup,    Setup,          Setup,           Hold,     Hold,          Hold,
+                              sign-off  netlist         model            sign-off  netlist        model
+   ========  =======  ======  ========  ==============  ===============  ========  =============  =============
+   1.25 GHz  func     SS      90.54     90.54 (0.00)    90.54 (0.00)     43.37     43.36 (-0.01)  40.55 (-2.82)
+   1.25 GHz  func     FF      188.23    188.23 (0.00)   188.23 (0.00)    18.61     18.61 (0.00)   16.70 (-1.91)
+   1.1 GHz   func     SS      199.54    199.54 (0.00)   199.54 (0.00)    43.37     43.36 (-0.01)  40.55 (-2.82)
+   1.1 GHz   func     FF      297.23    297.23 (0.00)   297.23 (0.00)    18.61     18.61 (0.00)   16.70 (-1.91)
+   both      shift    SS      2740.54   2740.54 (0.00)  2740.54 (0.00)   43.37     43.36 (-0.01)  40.55 (-2.82)
+   both      shift    FF      2838.23   2838.23 (0.00)  2837.73 (-0.50)  18.61     18.61 (0.00)   16.70 (-1.91)
+   both      capture  SS      844.87    844.87 (0.00)   842.97 (-1.90)   23.79     23.78 (-0.01)  23.36 (-0.43)
+   both      capture  FF      902.68    902.68 (0.00)   899.17 (-3.51)   13.40     13.40 (0.00)   13.40 (0.00)
+   ========  =======  ======  ========  ==============  ===============  ========  =============  =============
+
+The worst setup port is ``scan_in[7]`` in modes ``func`` and ``shift`` and
+``scan_en`` to ``scan_out[0]`` in mode ``capture``. The worst hold port is
+``scan_in[0]`` at SS, ``rst_n`` at FF, and ``scan_en`` into the scan flops'
+``SE`` in mode ``capture``. The netlist with SPEF and SDC reads sign-off's
+slacks to 0.01 ps, so time the block flat where the margin is thin. The
+models lie up to 3.5 ps below sign-off after their pads. Unpadded, they
+also read output hold 2.2 to 2.8 ps above the netlist, on ``e_stream`` and,
+in mode ``capture``, from ``scan_en`` to ``scan_out``. Worse input hold
+paths hid that from the worst port. Release 1.3's views
+read hold in mode ``shift`` at FF as +8.5 ps where sign-off reads +6.2 ps,
+because they left every register behind a clock gate untimed (see above).
 
 Outline and placement
 =====================
@@ -308,8 +402,12 @@ reference register that the stand-alone SDC names (336.7 ps late at SS,
 173.5 ps early at FF), and for hold the same against the 8 ps uncertainty.
 ``port_timing.txt`` gives them at 800 ps. The SDCs of the two grades share
 the reference register, so every setup and clock-to-output margin is 109 ps
-larger at 909 ps and the hold margins are the same. The Liberty views carry
-no OCV derate, so sign-off's port slacks lie a few ps below these margins.
+larger at 909 ps and the hold margins are the same. These margins leave out
+the driver on ``clk`` and the OCV derates that your constraints apply to the
+model's arcs, so they are no slacks. Sign-off's port slacks differ from them
+by up to 46 ps, most on ``e_stream`` setup at SS, where sign-off reads
+142.6 ps against a margin of 188.3 ps. For slacks, read the models under the
+stand-alone SDCs, as ``make handoff`` does (see Views against sign-off).
 
 ``scan_en`` must be static in both modes. Sign-off holds it at 0 in mode
 ``func`` and at 1 in mode ``shift``, and its row times the clock gates' test

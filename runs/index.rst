@@ -664,3 +664,14 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 54,097
      - 8,581.9, 60.9%
      - e3-eco-rehearsal-800.rst
+   * - H2
+     - 24a1fa7's ``make handoff`` and ``make handoff-compare`` on the layout of S17
+     - hand-off views against sign-off: the shift views time every gated register, no view reads a port slack over 1 ps above sign-off's (PASS)
+     - +37.8 (800 ps), +146.8 (909 ps)
+     - 0
+     - +6.2 (FF)
+     - not run
+     - not run
+     - 54,097
+     - 8,581.9, 60.9%
+     - h2-handoff-views.rst

@@ -134,8 +134,9 @@ handoff-read-unpadded-$(1)-$(2): $(HANDOFF_STEM).lef $(HANDOFF_UNPADDED)_$(2).li
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_read_unpadded_rule,$(mode),$(corner)))))
 
-# Pad each model's checks on inputs and its arcs to outputs, setup and hold apart, by the most that
-# its worst path in or out reads above the netlist's under any mode
+# Pad each model's checks on inputs, its clock-to-output arcs and its arcs from inputs to outputs,
+# setup and hold apart, by the most that its worst path of that kind reads above the netlist's
+# under any mode
 # The model starts its clock tree from an ideal ramp at the clk pin. Behind the driver that the
 # constraints put on that pin, its input setup slacks read 2.3 ps (FF) and 2.4 ps (SS) higher than
 # flat timing, because the clock reached the first tree buffer about 2 ps later (run H2).

@@ -169,8 +169,12 @@ Open and known weaknesses:
   Change `scan_en` only with the clock stopped or that far ahead of an edge
   (integration guide, Port timing). The multicycle has no proof or bench
   assertion of its own.
-- The hand-off views read back hold in mode shift at FF as +8.5 ps where
-  sign-off reads +6.2 ps on the same layout; the difference was not traced.
+- The hand-off views of release 1.3 read back hold in mode shift at FF as
+  +8.5 ps where sign-off reads +6.2 ps on the same layout: holding `scan_en`
+  at 1 held the clock gates' test enable at 1, and the kit's clock gate then
+  passes no rising edge in OpenSTA, so every register behind a gate went
+  untimed. The views now hold those pins at 0 and read sign-off's port
+  slacks to 0.01 ps (run H2, integration guide, Hand-off views).
 - The spare flops stand on no scan chain and are not scan-tested.
 - Power (82.8 mW at 800 ps, 73.0 mW at 909 ps, run S17) is an estimate: the
   SRAMs' figures are the specification's assumed values on top of their
@@ -185,10 +189,12 @@ Open and known weaknesses:
 `build/rmsc/handoff/` and reads each back: the GDS, the LEF abstract, Liberty
 timing models at SS and FF, the netlist with and without physical cells, SPEF
 at SS and FF, stand-alone SDC for each grade's functional mode, the scan shift
-mode and each corner (`rmsc_func1250_*.sdc`, `rmsc_func1100_*.sdc`,
-`rmsc_shift_*.sdc`), and the slice script with its sites. [doc/integration.rst](doc/integration.rst) is the guide for
+and capture modes and each corner (`rmsc_func1250_*.sdc`, `rmsc_func1100_*.sdc`,
+`rmsc_shift_*.sdc`, `rmsc_capture_*.sdc`), and the slice script with its sites.
+`make handoff-compare` holds the views' worst port slacks against sign-off's
+on the same layout, at most 1 ps above them. [doc/integration.rst](doc/integration.rst) is the guide for
 placing the block in a chip: pins, power, clock, port timing and latency,
-bring-up and scan. `make signoff` ends with `make handoff`.
+bring-up and scan. `make signoff` ends with `make handoff` and the comparison.
 
 ## Metal-only ECO
 
