@@ -13,6 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC := constraints/rmsc_1250mhz_func.sdc
 FUNC_SDC_1100 := constraints/rmsc_func.sdc
 SHIFT_SDC := constraints/rmsc_shift.sdc
+CAPTURE_SDC := constraints/rmsc_capture.sdc
 FLOW_SDC := constraints/rmsc_flow.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -258,7 +259,7 @@ hold-terms-router:
 include eco/eco.mk
 
 # Whole sign-off: the layout to GDS, then the sign-off command at both grades on the same layout,
-# the own checks and the hand-off views
+# the own checks, the hand-off views and their comparison with sign-off
 # The two grades run side by side, which peaks at about 22 GB, and each prints its log when it ends.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
 .PHONY: signoff
@@ -274,4 +275,5 @@ signoff: layout
 	$(MAKE) --no-print-directory hold-terms hold-terms-fails || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-compare handoff-compare-fails || status=1; \
 	exit $$status
