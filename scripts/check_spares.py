@@ -39,6 +39,57 @@ def read_lef_pins(paths, masters):
     return found
 
 
+def sort_cells(components, sizes, classes, prefix, used=()):
+    """Return the centres of the logic cells, {spare: (master, centre)} and the area of each."""
+    logic = []
+    spares = {}
+    area = Counter()
+    for name, (master, x, y, _) in components.items():
+        kind = classes[master]
+        if kind == "BLOCK" or is_physical(kind):
+            continue
+        width, height, _ = sizes[master]
+        centre = (x + width / 2, y + height / 2)
+        if name.startswith(prefix) and name not in used:
+            spares[name] = (master, centre)
+            area["spares"] += width * height
+        else:
+            logic.append(centre)
+            area["logic"] += width * height
+    return logic, spares, area
+
+
+def cluster_of(name, prefix):
+    match = re.match(re.escape(prefix) + r"(\d+)_", name)
+    return int(match.group(1)) if match else None
+
+
+def group_clusters(spares, prefix, kinds):
+    """Return {cluster: {master: centre}} of every cluster and of those that hold every kind."""
+    clusters = defaultdict(dict)
+    for name, (master, centre) in spares.items():
+        index = cluster_of(name, prefix)
+        if index is not None:
+            clusters[index][master] = centre
+    complete = {index: cells for index, cells in clusters.items() if set(kinds) <= cells.keys()}
+    return clusters, complete
+
+
+def cluster_bounds(complete):
+    """Return [(cluster, bounds)], from which cluster_distance measures to the farthest cell.
+
+    A cluster counts at its farthest cell, so that every kind lies within reach.
+    """
+    return [(index, [max(-sx * x - sy * y for x, y in cells.values()) for sx, sy in
+                     ((1, 1), (1, -1), (-1, 1), (-1, -1))])
+            for index, cells in sorted(complete.items())]
+
+
+def cluster_distance(bounds, x, y):
+    a, b, c, d = bounds
+    return max(x + y + a, x - y + b, -x + y + c, -x - y + d)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
@@ -75,21 +126,7 @@ def main():
         print(f"info  {len(used)} spares taken by the change: {' '.join(sorted(used))}")
 
     # Sort the standard cells into logic and spares
-    logic = []
-    spares = {}
-    area = Counter()
-    for name, (master, x, y, _) in components.items():
-        kind = classes[master]
-        if kind == "BLOCK" or is_physical(kind):
-            continue
-        width, height, _ = sizes[master]
-        centre = (x + width / 2, y + height / 2)
-        if name.startswith(prefix) and name not in used:
-            spares[name] = (master, centre)
-            area["spares"] += width * height
-        else:
-            logic.append(centre)
-            area["logic"] += width * height
+    logic, spares, area = sort_cells(components, sizes, classes, prefix, used)
     gates = [name for name, (master, _) in spares.items() if master not in ties]
     print(f"info  placed cells {len(logic) + len(spares)} with spares, {len(logic)} without")
 
@@ -97,13 +134,8 @@ def main():
     by_kind = Counter(base_name(spares[name][0]) for name in spares)
     for kind, count in sorted(by_kind.items()):
         print(f"info  {kind:10s} {count:5d}")
-    clusters = defaultdict(dict)
-    for name, (master, centre) in spares.items():
-        match = re.match(re.escape(prefix) + r"(\d+)_", name)
-        if match:
-            clusters[int(match.group(1))][master] = centre
-    complete = {index: cells for index, cells in clusters.items() if set(kinds + ties) <= cells.keys()}
-    used_clusters = {int(m.group(1)) for m in (re.match(re.escape(prefix) + r"(\d+)_", name) for name in used) if m}
+    clusters, complete = group_clusters(spares, prefix, kinds + ties)
+    used_clusters = {cluster_of(name, prefix) for name in used} - {None}
     broken = sorted(set(clusters) - set(complete) - used_clusters)
     if used_clusters:
         print(f"info  clusters that gave cells to the change: {sorted(used_clusters)}")
@@ -184,18 +216,13 @@ def main():
                      if gated or unclocked else ""))
 
     # Measure each logic cell's distance to the nearest complete cluster
-    # A cluster counts at its farthest cell, so that every kind lies within reach.
-    corners = []
-    for index, cells in sorted(complete.items()):
-        points = list(cells.values())
-        corners.append((index, [max(-sx * x - sy * y for x, y in points) for sx, sy in
-                                ((1, 1), (1, -1), (-1, 1), (-1, -1))]))
+    corners = cluster_bounds(complete)
     alone = Counter()
     worst, worst_cell = 0.0, None
     for x, y in logic:
         nearest, second, owner = 1e9, 1e9, None
-        for index, (a, b, c, d) in corners:
-            distance = max(x + y + a, x - y + b, -x + y + c, -x - y + d)
+        for index, bounds in corners:
+            distance = cluster_distance(bounds, x, y)
             if distance < nearest:
                 nearest, second, owner = distance, nearest, index
             elif distance < second:
