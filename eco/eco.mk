@@ -49,6 +49,7 @@ $(ECO_START_DIR)/6_final.def:
 	@echo "eco: $@ is missing, run make layout first"; exit 1
 
 # Find the changed logic, remap it onto the spare kinds and pick the spares
+# The spares are taken so that the own spare check still passes on the changed layout.
 ECO_PATCH_DIR := $(ECO_BUILD)/patch
 ECO_EDITS := $(ECO_PATCH_DIR)/edits.tsv
 ECO_SPARES ?= spare_*
@@ -56,14 +57,15 @@ ECO_NETLISTS = --old $(ECO_START_DIR)/6_final.v --new $(ECO_NETLIST) --lib $(SYN
   --spares '$(ECO_SPARES)'
 eco-map: $(ECO_EDITS)
 $(ECO_EDITS): $(ECO_SYNTH_DIR)/done $(ECO_BUILD)/start.def eco/cone_diff.py eco/map_spares.py eco/netlist.py \
-    tools/eco_remap.tcl
+    scripts/check_spares.py scripts/check_floorplan.py scripts/lef_classes.py tools/eco_remap.tcl
 	rm -rf $(ECO_PATCH_DIR) && mkdir -p $(ECO_PATCH_DIR)
 	python3 eco/cone_diff.py $(ECO_NETLISTS) --out $(ECO_PATCH_DIR) --dont-use $(ECO_PATCH_DIR)/dont_use.txt \
 	  > $(ECO_PATCH_DIR)/cone_diff.log 2>&1 || (cat $(ECO_PATCH_DIR)/cone_diff.log; exit 1)
 	cat $(ECO_PATCH_DIR)/cone_diff.log
 	$(call run_eco_remap,$(ECO_PATCH_DIR),$(ECO_PATCH_DIR)/dont_use.txt)
 	python3 eco/map_spares.py $(ECO_NETLISTS) --def $(ECO_BUILD)/start.def --patch $(ECO_PATCH_DIR) \
-	  --edits $@.part > $(ECO_PATCH_DIR)/map_spares.log 2>&1 || (cat $(ECO_PATCH_DIR)/map_spares.log; exit 1)
+	  --lef $(CHECK_LEFS) --config flow/config.mk --reach $(SPARE_REACH_UM) --edits $@.part \
+	  > $(ECO_PATCH_DIR)/map_spares.log 2>&1 || (cat $(ECO_PATCH_DIR)/map_spares.log; exit 1)
 	cat $(ECO_PATCH_DIR)/map_spares.log
 	mv $@.part $@
 
