@@ -138,7 +138,8 @@ def choose_spares(nodes, where, free, places, centres, prefix, logic, complete, 
                   f"{best[0]:.1f} um from where the cells want to be in all, "
                   f"the nearest {pool} of {len(ranked)} clusters tried")
             return best[2], best[1]
-    raise SystemExit(f"map_spares: FAIL no set of spare clusters gives {dict(needed)} and keeps every logic cell "
+    kinds = ", ".join(f"{count} {master}" for master, count in sorted(needed.items()))
+    raise SystemExit(f"map_spares: FAIL no set of spare clusters gives {kinds} and keeps every logic cell "
                      f"within {reach:g} um of a complete cluster")
 
 
