@@ -62,12 +62,27 @@ with another function. What lies between the cuts and the registers is
 written as a small module and synthesized again with only the kinds of the
 free spares allowed.
 
-Each remapped gate then takes the nearest free spare of its kind, after the
-gates have been drawn to the mean place of what they connect to. A new
-register takes a spare flop, which is renamed after it where it stands, so
-that the equivalence check pairs the two by name. A changed register keeps its
-flop and has its ``D`` pin moved to the new logic, and its old driver stays in
-place, unloaded.
+The spares are then chosen cluster by cluster. A spare gate is free when no
+output has a load. A spare flop stands on a scan chain, so it is free when its
+``QN`` reaches nothing but the next link, which is an ``SI`` pin (directly or
+through hold buffers and inverters) or the ``A`` pin of a ``scan_out`` gate.
+The changed layout must still pass the spare check, so a cluster gives cells
+only if no logic cell depends on it alone, and a set of clusters is refused if
+a logic cell, or a spare that the change puts to use, then lies beyond the
+spare reach of every complete cluster outside the set. The reach is measured
+as the spare check measures it, to a cluster's farthest cell. Of the sets
+that remain, ``eco-map`` takes one with the fewest clusters, and among those
+the one whose spares lie nearest to where the gates want to be, after the
+gates have been drawn to the mean place of what they connect to. It stops
+with a message if no set can give every kind that the fix needs.
+
+A new register takes a spare flop, which is renamed after it where it stands,
+so that the equivalence check pairs the two by name. Only its ``D`` pin is
+moved to the new logic. ``SE``, ``SI`` and the ``QN`` net stay as they are,
+and the register's loads join the ``QN`` net, which is the chain's next link.
+The chain therefore stays whole, and the new register is scan-tested like any
+other. A changed register keeps its flop and has its ``D`` pin moved to the
+new logic, and its old driver stays in place, unloaded.
 
 Before anything is routed, the edits are applied to a copy of the routed
 netlist and simulated against the new netlist again, with other patterns, and
@@ -92,8 +107,9 @@ Before the layout, check the patched RTL and its cost:
   will fail on the runs whose outcome the change alters, and you must
   confirm that these are exactly the runs that you expect.
 - Run ``make eco-map`` and read ``build/eco/patch/map_spares.log``. It lists
-  each gate with the spare that it took, how far that spare lies from where
-  the gate wanted to be, and the span of the patch.
+  the clusters taken and the spare reach after the change, each gate with the
+  spare that it took, how far that spare lies from where the gate wanted to
+  be, and the span of the patch.
 
 Running it
 ==========
@@ -148,11 +164,13 @@ a complete cluster.
    ``SDFHx1`` (flop)                   1            56
    ==================================  ===========  =========
 
-A fix of up to about one cluster (nine gates and one register, one NAND2 and
-one NOR2 among them) stays within 30 um of its logic. A larger fix, or one
-that needs more of one kind, takes the next clusters, and its wires grow
-accordingly. The rehearsal below needed three NAND2 and two NOR2 gates and
-drew on six clusters.
+A cluster that a change takes cells from is no longer complete, so only
+clusters whose logic is also covered by their neighbours can give cells.
+Many clusters are the only cover of some logic cell and give none, and
+``map_spares.log`` states how many can. A fix takes at least as many clusters
+as it needs gates of its most used kind, and its gates can stand tens of
+micrometres from their loads. The rehearsal below needed five NOR2 gates, so
+it took its 13 spares from five clusters.
 
 What the sign-off holds
 =======================
@@ -214,12 +232,13 @@ Limits
   wire as extra load on all its paths. Read the changed registers' slack
   and the worst slack that ``make eco`` prints, and prefer a patch whose
   ends lie within a few clusters.
-- Spares are picked by distance, not by slack, and once a kind runs out in
-  the near clusters the gate goes farther.
+- Spares are picked by the count of clusters and by distance, not by slack.
+  A gate goes farther when the near clusters are the only cover of their
+  logic or lack its kind.
 - The spare flop ``SDFHx1`` has no reset and only ``QN``. A reset is built
-  into its ``D`` logic, and loads take the inverted output. It stands on no
-  scan chain, so a register added by an ECO is not scan-tested, and in scan
-  shift it keeps taking its ``D`` input.
+  into its ``D`` logic, and loads take the inverted output. Since ``QN`` is
+  also the chain's next link, the register's loads see the shifted data in
+  scan shift, as the loads of every other scan flop do.
 - Cut points come from random simulation. A net that is rare in the
   patterns is rebuilt from its inputs rather than taken where it already
   exists, which costs gates. A cut net can also differ from the cone that it
@@ -263,7 +282,8 @@ block's 272 (run E1).
 Run E3 made the same change on the layout of release 1.3 and timed it at
 800 ps (runs/e3-eco-rehearsal-800.rst): 13 spares from seven clusters, 39 nets
 rerouted, the worst slacks of the release kept, and its sign-off PARTIAL with
-every check that it ran passing. The own checks on the changed layout show
-what such a change leaves: the new register, on a spare flop, stands on no
-scan chain, and the spares' reach grows where clusters gave cells (60.7 um
-after E3).
+every check that it ran passing. Three of the eight own checks failed on the
+changed layout, because the new register stood on no scan chain and the
+spare reach grew to 60.7 um where clusters gave cells. From release 1.4 the
+spare flops are on the chains, and ``eco-map`` keeps both the chain and the
+reach.
