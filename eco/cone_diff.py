@@ -89,6 +89,12 @@ def main():
             continue
         by_signature.setdefault(gates.signature(value), []).append(net)
 
+    # Tell the nets that an inverter of the routed netlist drives
+    def inverted_copy(net):
+        kind, pin = old_sim.driver.get(net, (None, None))
+        cell = cells.get(old.instances[kind][0]) if kind in old.instances else None
+        return cell is not None and cell.inputs == ["A"] and cell.outputs.get(pin) == "!A"
+
     # Cut each changed cone at nets that the routed netlist already has
     new_registers = {}
     for key in added:
@@ -113,11 +119,16 @@ def main():
         value = new_sim.value(net)
         count = gates.ones(value)
         if min(count, total - count) >= RARE:
-            for polarity, look in ((False, value), (True, ~value)):
-                found = by_signature.get(gates.signature(look))
-                if found:
-                    leaves[net] = {"nets": sorted(found), "inverted": polarity}
-                    return
+            # Inverters that synthesis left are often the smallest cells, and a spare can stand far from
+            # them, so the net at an inverter's input is taken in the other polarity where it exists.
+            groups = [(polarity, by_signature.get(gates.signature(look), []))
+                      for polarity, look in ((False, value), (True, ~value))]
+            groups = [(polarity, found) for polarity, found in groups if found]
+            groups.sort(key=lambda group: all(inverted_copy(other) for other in group[1]))
+            if groups:
+                polarity, found = groups[0]
+                leaves[net] = {"nets": sorted(found), "inverted": polarity}
+                return
         kind, source = new_sim.driver.get(net, (None, None))
         if kind != None and kind not in ("port", "macro", "assign") and new.instances[kind][0] in cells \
                 and cells[new.instances[kind][0]].kind == "comb":
