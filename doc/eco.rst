@@ -58,7 +58,9 @@ differs is changed, and a register that only the new netlist has is new.
 Each such cone is then cut at the nets that the routed netlist already
 carries (equal or inverted signatures). A net that is 1 or 0 in fewer than 24
 patterns is never taken as a cut, because a rare net can share its signature
-with another function. What lies between the cuts and the registers is
+with another function. Where every net of one polarity is driven by an
+inverter, the inverter's input is taken in the other polarity, because such
+inverters are often the smallest cells and a spare can stand far from them. What lies between the cuts and the registers is
 written as a small module and synthesized again with only the kinds of the
 free spares allowed.
 
@@ -169,8 +171,8 @@ clusters whose logic is also covered by their neighbours can give cells.
 Many clusters are the only cover of some logic cell and give none, and
 ``map_spares.log`` states how many can. A fix takes at least as many clusters
 as it needs gates of its most used kind, and its gates can stand tens of
-micrometres from their loads. The rehearsal below needed five NOR2 gates, so
-it took its 13 spares from five clusters.
+micrometres from their loads. The rehearsal below needed four NAND2 gates, so
+it took its 11 spares from four clusters.
 
 What the sign-off holds
 =======================
