@@ -8,19 +8,20 @@ has one clock, ``clk``, and one layout that is signed off at two speed grades,
 1.1 GHz (909 ps) and 1.25 GHz (800 ps). It takes two pixels in every cycle on
 the west edge and gives out two Bayer pixels per cycle on the east edge, 23
 cycles after the beat that completes their window. It holds ten SRAM macros
-and 54,097 placed standard cells, with 14 taps per output pixel. Of these
-cells 672 are spare and tie cells kept for late fixes, and the design takes
-the other 53,425. The function is in the specification and the beat, packet
+and 54,565 placed standard cells, with 14 taps per output pixel. Of these
+cells 696 are spare and tie cells kept for late fixes, and the design takes
+the other 53,869. The function is in the specification and the beat, packet
 and register formats in the interface description.
 
-This guide describes release 1.3. Its figures come from run S17, ``make
-signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of commit a346e3a.
-That run built the layout once, signed it off at both grades, ran the
-project's own checks and the hold comparison, and wrote the hand-off views.
-Run S18, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of the
-release commit 8115cbf, rebuilt the same layout (the DEF is identical) and
-passed sign-off with the release bars at both grades, 29 checks each. Releases 1.0 to 1.2 fit the same footprint, and the last two sections
-list what changed.
+This guide describes release 1.4. Its figures come from run S20, ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of commit 03f7f03.
+That run built the layout once, signed it off at both grades in modes
+``func``, ``shift`` and ``capture``, ran the project's own checks and the hold
+comparison, and wrote the hand-off views. Run S21, ``make signoff
+SIGNOFF_ARGS=--release`` on a clean clone of the release commit 12bd6de,
+rebuilt the layout and ran sign-off with the release bars at both grades, the
+hand-off views and their comparison with sign-off. Releases 1.0 to 1.3 fit
+the same footprint, and the last sections list what changed.
 
 Speed grades
 ============
@@ -29,24 +30,24 @@ You choose the grade by the clock that you deliver. Both grades use the same
 GDS, LEF, netlists, SPEF and Liberty views, and only the functional
 constraints differ.
 
-.. table:: Speed grades of release 1.3 (run S17)
+.. table:: Speed grades of release 1.4 (run S20)
    :widths: 34 33 33
 
    ==============================  ============================  ============================
    Figure                          1.1 GHz                       1.25 GHz
    ==============================  ============================  ============================
    ``clk`` period, mode ``func``   909 ps                        800 ps
-   Scan shift period               5,000 ps                      5,000 ps
+   Scan shift and capture period   5,000 ps                      5,000 ps
    Sign-off configuration          signoff/rmsc.toml             signoff/rmsc_1250mhz.toml
    Sign-off verdict                SIGNOFF PASS, 28 checks       SIGNOFF PASS, 28 checks
    Functional constraints          rmsc_func1100_slow.sdc,       rmsc_func1250_slow.sdc,
                                    rmsc_func1100_fast.sdc        rmsc_func1250_fast.sdc
    Pixel rate at 2 pixels/clock    2.20 Gpixel/s                 2.50 Gpixel/s
    Latency                         23 cycles, 20.9 ns            23 cycles, 18.4 ns
-   Setup slack at SS               +146.8 ps                     +37.8 ps
-   Hold slack at FF, both modes    +6.2 ps                       +6.2 ps
-   Power at TT (estimate)          73.0 mW                       82.8 mW
-   Static drop, VDD and VSS        1.27%, 1.05%                  1.44%, 1.20%
+   Setup slack at SS               +152.2 ps                     +43.2 ps
+   Hold slack at FF, three modes   +6.0 ps                       +6.0 ps
+   Power at TT (estimate)          73.2 mW                       83.0 mW
+   Static drop, VDD and VSS        1.27%, 1.03%                  1.44%, 1.17%
    ==============================  ============================  ============================
 
 Each sign-off run held the same layout to its grade's period and limits and
@@ -145,7 +146,7 @@ constraints derate it by 0.95.
 The SPEF views are extracted as sign-off extracts the layout, and the block's
 hold was repaired on the same extraction, so internal slacks that you read
 with these views agree with sign-off's. On the 100 worst hold ends at FF the
-flow's timing agrees with sign-off's to 0.10 ps (run S17, ``make
+flow's timing agrees with sign-off's to 0.07 ps (run S20, ``make
 hold-terms``).
 
 The SRAMs are the kit's ``fakeram`` macros, whose Liberty views exist only at
@@ -203,7 +204,7 @@ because they left every register behind a clock gate untimed (see above).
 Outline and placement
 =====================
 
-The block is a rectangle of 272.160 x 136.080 um (37,035.5 um2, run S17),
+The block is a rectangle of 272.160 x 136.080 um (37,035.5 um2, run S20),
 long side west to east. Its core is inset by 1.08 um on every side. Place it in R0, so
 that ``w_stream`` faces the stripe sequencer on the west and ``e_stream`` the
 packer on the east. MX, MY and R180 are also legal, but a turn by 90 degrees
@@ -213,7 +214,7 @@ clocking, Macros).
 .. figure:: floorplan.png
    :width: 100%
 
-   Floorplan of the routed block of release 1.3 (run S17), from ``make
+   Floorplan of the routed block of release 1.4 (run S20), from ``make
    floorplan-picture``. It keeps the outline, pins and macro places of 1.0.
 
 Keep-outs
@@ -237,7 +238,7 @@ The tables below are generated from the routed DEF by
 ``scripts/pin_table.py``. ``make pin-table`` writes them to
 ``build/rmsc/pins.rst``, of which doc/pins.rst is the committed copy. Every
 position is the centre of the pin shape. The committed copy was written from
-the layout of run S10, and the footprint check of run S17 found all 69 pins
+the layout of run S10, and the footprint check of run S20 found all 69 pins
 as they were in release 1.0.
 
 .. include:: pins.rst
@@ -259,54 +260,53 @@ grade. The specification allows 2% per rail for the whole chain from the
 supply, and the parent's drop up to the block's pins adds to the block's own,
 so the parent's grid may drop at most the rest.
 
-.. table:: Static IR drop per rail (run S17)
+.. table:: Static IR drop per rail (run S20)
    :widths: 22 26 26 26
 
    ======  ====================  ====================  ==============================
    Rail    1.1 GHz, block        1.25 GHz, block       Left to the parent's grid
    ======  ====================  ====================  ==============================
-   VDD     1.27% (8.87 mV)       1.44% (10.06 mV)      0.73% (5.1 mV) at 1.1 GHz,
+   VDD     1.27% (8.87 mV)       1.44% (10.05 mV)      0.73% (5.1 mV) at 1.1 GHz,
                                                        0.56% (3.9 mV) at 1.25 GHz
-   VSS     1.05% (7.37 mV)       1.20% (8.37 mV)       0.95% (6.6 mV) at 1.1 GHz,
-                                                       0.80% (5.6 mV) at 1.25 GHz
+   VSS     1.03% (7.18 mV)       1.17% (8.16 mV)       0.97% (6.8 mV) at 1.1 GHz,
+                                                       0.83% (5.8 mV) at 1.25 GHz
    ======  ====================  ====================  ==============================
 
 If the chip may run the block at 1.25 GHz, design the parent's grid to the
 limits of that grade.
 
-.. table:: Power on the bench's workload run, TT corner (estimate, run S17)
+.. table:: Power on the bench's workload run, TT corner (estimate, run S20)
    :widths: 40 18 18 24
 
    ==========================================  ==========  ==========  ==============================
    Part                                        1.1 GHz     1.25 GHz    Source
                                                (909 ps)    (800 ps)
    ==========================================  ==========  ==========  ==============================
-   Registers                                   12.81 mW    14.55 mW    sign-off power report
-   Logic                                       7.53 mW     8.55 mW     sign-off power report
-   Clock tree                                  4.81 mW     5.46 mW     sign-off power report
+   Registers                                   12.89 mW    14.64 mW    sign-off power report
+   Logic                                       7.68 mW     8.72 mW     sign-off power report
+   Clock tree                                  4.77 mW     5.42 mW     sign-off power report
    SRAMs at the specification's figures        16.30 mW    18.59 mW    7 x 2.0, 2 x 1.0, 1 x 0.3 mW,
                                                                        or 7 x 2.28, 2 x 1.14,
                                                                        1 x 0.35 mW
    Added by the SRAMs' typical models          31.54 mW    35.66 mW    sign-off power report
    SRAMs together                              47.84 mW    54.25 mW    sign-off power report
-   Total                                       72.99 mW    82.81 mW    sign-off power report
+   Total                                       73.18 mW    83.02 mW    sign-off power report
    ==========================================  ==========  ==========  ==============================
 
 The 1.25 GHz grade's SRAM figures are those of the 1.1 GHz grade scaled by
 1250/1100 and rounded up (specification, Speed grades). The workload takes
-the same energy at both grades (3,168 nJ at 1.1 GHz, 3,163 nJ at 1.25 GHz),
-so the power scales with the clock. Every figure of this table is an estimate, because the SRAM part
+about the same energy at both grades, so the power scales with the clock. Every figure of this table is an estimate, because the SRAM part
 uses the specification's assumed figures on top of models that exist only at
 the typical corner.
 
-Leakage is 1.41 mW at TT at both grades, of which the SRAMs' typical models
-give 1.29 mW. The Liberty views give 2.157 mW at SS and 1.353 mW at FF.
+Leakage is 1.43 mW at TT at both grades (run S20), of which the SRAMs'
+typical models gave 1.29 mW in release 1.3 (run S17).
 
-The 672 spare and tie cells draw 0.078 mW at 1.1 GHz and 0.089 mW at
-1.25 GHz, 0.11% of the total at either grade, nearly all of it in the clock
-pins of the 56 spare flops. They leak 0.75 uW at TT, 0.05% of the block's
-leakage. These shares are the sums over the instances named ``spare_*`` in
-sign-off's power of each instance (run S17).
+In release 1.3 the 672 spare and tie cells drew 0.078 mW at 1.1 GHz and
+0.089 mW at 1.25 GHz, 0.11% of the total at either grade, nearly all of it
+in the clock pins of the 56 spare flops, and leaked 0.75 uW at TT (sums over
+the instances named ``spare_*`` in sign-off's power of each instance, run
+S17). Release 1.4 has 696 of them and was not measured so.
 
 Clock
 =====
@@ -317,33 +317,37 @@ was closed with a clock uncertainty of 30 ps for setup and 8 ps for hold, and
 5% OCV at both corners. Your clock's jitter must fit within those
 uncertainties. The constraints drive ``clk``, like every input, from a
 ``BUFx4_ASAP7_75t_L``, so the transition at the pin must be no slower than
-that cell gives into the pin's load, 47 ps at SS and 23 ps at FF (run S17).
+that cell gives into the pin's load, 47 ps at SS and 23 ps at FF (run S17,
+the same pin and driver in 1.4).
 
-Inside the block, one tree of LVT buffers runs from ``clk`` to every register,
-spare flop and clock gate. Each SRAM is clocked 56 to 73 ps at SS (29 to
-41 ps at FF) ahead of the mean of the registers (run S17, flow's clock
-report), as the specification plans (Floorplan and clocking, Clock tree). The
-tree is the same at both grades.
+Inside the block, one tree of SLVT buffers runs from ``clk`` to every register,
+spare flop and clock gate, with 32 pads in front of its earliest leaves, 7
+after the tree and 25 after routing, that keep the registers within 22 ps of
+each other. Each SRAM is clocked 58 to 74 ps at SS (35 to 48 ps at FF) ahead
+of the mean of the registers (run S20, flow's clock report), as the
+specification plans (Floorplan and clocking, Clock tree). The tree is the same
+at both grades.
 
-.. table:: Clock insertion delay from ``clk`` to the registers (run S17)
+.. table:: Clock insertion delay from ``clk`` to the registers (run S20)
    :widths: 52 24 24
 
    ==================================================  ===========  ===========
    Figure                                              SS           FF
    ==================================================  ===========  ===========
-   Mean, midway between early and late arrival         314.8 ps     186.5 ps
+   Mean, midway between early and late arrival         238.9 ps     148.5 ps
    (sign-off)
-   Late arrival, earliest to latest register           325.3 ps to  191.0 ps to
-   (flow's clock report)                               348.0 ps     206.5 ps
+   Late arrival, earliest to latest register           247.0 ps to  150.3 ps to
+   (flow's clock report)                               268.9 ps     169.3 ps
    In the Liberty view, shortest to longest            226.9 ps to  141.6 ps to
                                                        309.2 ps     190.5 ps
    ==================================================  ===========  ===========
 
 The late arrivals carry the 5% derate of the constraints, and the Liberty
 view carries none, which the parent adds with its own derate. The latest
-register is clocked 22.6 ps after the earliest at SS (flow's clock report),
+register is clocked 21.9 ps after the earliest at SS (flow's clock report),
 within the 26.2 ps that release 1.0 held. Sign-off's own clock skew figure
-(``clock_skew_ns``) is 23.3 ps.
+(``clock_skew_ns``) is 22.6 ps. The tree's own power at TT on the workload is
+5.42 mW at 800 ps and 4.77 mW at 909 ps (sign-off's ``clock_power_mw``).
 
 The port budgets count from the mean clock arrival at the block's registers
 (interface description, Ports), that is from ``clk`` plus the mean
@@ -351,13 +355,15 @@ insertion delay. Clock the sequencer's output registers and the packer's
 input registers at that time, or take the difference out of their budgets.
 The Liberty views count from the ``clk`` pin and include the insertion delay.
 
-The port skew is the largest distance, over both modes and the SS, TT and FF
+The port skew is the largest distance, over every mode and the SS, TT and FF
 corners, between the clock arrival at a register on a port path and the mean
-register clock arrival (sign-off's ``port_skew_ns``). It is 12.0 ps at
-1.1 GHz and 12.0 ps at 1.25 GHz (run S17), set at SS by
-``u_config.shadow_row_phase[4]``, which is clocked 12.0 ps ahead of the mean.
-Sign-off bounds it to 5% of the period in mode ``func`` (45.5 ps at 909 ps,
-40.0 ps at 800 ps) and to 250 ps in mode ``shift``.
+register clock arrival (sign-off's ``port_skew_ns``). It is 14.6 ps at both
+grades (run S20), set in mode ``capture`` at SS by
+``u_config.g_chunk[2].chunk_data[0]``, 14.6 ps after the mean: in capture
+``scan_en`` reaches every register, so every register is on a port path. In
+mode ``func`` it is 7.9 ps. Sign-off bounds it to 5% of the period in mode
+``func`` (45.5 ps at 909 ps, 40.0 ps at 800 ps) and to 250 ps in modes
+``shift`` and ``capture``.
 
 Port timing
 ===========
@@ -409,13 +415,10 @@ by up to 46 ps, most on ``e_stream`` setup at SS, where sign-off reads
 142.6 ps against a margin of 188.3 ps. For slacks, read the models under the
 stand-alone SDCs, as ``make handoff`` does (see Views against sign-off).
 
-``scan_en`` must be static in both modes. Sign-off holds it at 0 in mode
-``func`` and at 1 in mode ``shift``, and its row times the clock gates' test
-enable and the scan flops' ``SE`` pins. Its setup arc does not fit one
-functional cycle after a 450 ps budget, so change ``scan_en`` only while the
-clock is stopped or runs at the shift period, or time it as a path of four
-functional cycles, as the layout did. At the 5,000 ps shift period it has
-more than 2 ns of margin.
+``scan_en`` is held by case analysis in modes ``func`` and ``shift``, and
+sign-off times its changes in mode ``capture`` on the 5,000 ps test clock,
+2.0 ns outside the block. Its setup arc does not fit one functional cycle
+after a 450 ps budget, so change it only under the test clock (see Scan).
 
 Latency and throughput
 ======================
@@ -426,7 +429,7 @@ completes its window was on the west port, which is 20.9 ns at 909 ps and
 ``c+1``, that beat is beat ``(c+6)/2`` of input row ``r+7`` (specification,
 Output region). The latency does not change with idle cycles, packets or
 stripe boundaries, and the statement of work allows at most 40 cycles. The
-bench measured 23 cycles in every run at both grades (run S17).
+bench measured 23 cycles in every run at both grades (run S20).
 
 The block takes one beat of two pixels in every cycle, 2.2 Gpixel/s at
 1.1 GHz and 2.5 Gpixel/s at 1.25 GHz, and has no back-pressure. From input
@@ -509,16 +512,34 @@ Scan
    Figure                        Value
    ============================  ===================================================
    Chains                        8, from ``scan_in[n]`` to ``scan_out[n]``
-   Flip-flops                    11,741, with 1,467 or 1,468 in each chain (run S17)
-   Shift clock                   5,000 ps (200 MHz) at both grades
-   ``scan_en``                   high in shift, low in functional mode
+   Flip-flops                    11,799, the 58 spare flops among them, with 1,474
+                                 or 1,475 in each chain (run S20)
+   Shift and capture clock       5,000 ps (200 MHz) at both grades
+   ``scan_en``                   high in shift, low in functional mode, free in
+                                 capture
    ============================  ===================================================
 
 Every flip-flop is a scan flop with only an inverted output, so the data
 inverts at every link, and a chain of odd length gives out its input
 inverted. Each ``scan_out`` is gated by ``scan_en`` and stays at 0 in
 functional mode. The clock gates pass the clock while ``scan_en`` is high.
-The 56 spare flops stand on no chain, so scan does not test them.
+The spare flops stand on the chains like every other flop, so scan tests an
+idle spare flop as a shift stage, and a register that a metal-only ECO puts
+on a spare flop keeps its chain link and is scan-tested with the rest.
+
+Sign-off times three modes at both grades: ``func`` with ``scan_en`` held low
+at the grade's period, ``shift`` with ``scan_en`` held high on the 5,000 ps
+test clock, and ``capture`` on the same clock with ``scan_en`` free, which
+times every path from ``scan_en`` at SS and FF. In shift and capture every
+port has 2.0 ns outside the block. For the chip this means:
+
+* hold ``scan_en`` low in functional operation;
+* change it only under the test clock, no later than 2.0 ns after a rising
+  edge of ``clk``, and no earlier than the edge itself, since its hold is
+  checked against the same edge;
+* run stuck-at capture on the 200 MHz test clock. At-speed capture is not
+  timed, so a launch-on-capture or launch-on-shift test at the functional
+  period is outside what sign-off covers.
 
 Shifting cannot write the tables, because each SRAM's enable is held low while
 ``scan_en`` is high. Capture cycles can write them, and scan leaves every
@@ -529,21 +550,69 @@ after power-up.
 Spare cells
 ===========
 
-The netlists hold 560 spare cells in 56 clusters and one tie pair
-(``TIEHIx1``, ``TIELOx1``) in each cluster, 672 cells in all (run S17). Their
+The netlists hold 580 spare cells in 58 clusters and one tie pair
+(``TIEHIx1``, ``TIELOx1``) in each cluster, 696 cells in all (run S20). Their
 instance names start with ``spare_`` and the cluster's number
 (``spare_12_NAND2x1``), and their tie nets are ``spare_<n>_high`` and
-``spare_<n>_low``. Every spare input is tied and no spare output is
+``spare_<n>_low``. Every spare gate input is tied and no spare gate output is
 connected. A chip-level netlist or LVS flow sees these cells, and a netlist
 check will report their outputs as unloaded. The spares and ties take
-75.9 um2, 0.88% of the 8,582 um2 of standard cells, and are all LVT. Every
-logic cell lies within 28.2 um of a complete cluster. The kinds of cell and
+78.6 um2, 0.91% of the 8,619 um2 of standard cells, and are all LVT. Every
+logic cell lies within 28.1 um of a complete cluster. The kinds of cell and
 their placement are given in the specification, Spare cells.
 
-The 56 spare flops (``SDFHx1``) are ungated sinks of the clock tree, balanced
-with the registers, so a fix that uses one changes no clock wiring. They stand
-on no scan chain. A fix with the spares changes only the metal layers, and
-the ECO procedure is described in doc/eco.rst.
+The 58 spare flops (``SDFHx1``) are ungated sinks of the clock tree, balanced
+with the registers, so a fix that uses one changes no clock wiring. Each
+stands on a scan chain: ``SE`` on ``scan_en``, ``SI`` and ``QN`` links of its
+chain, ``D`` tied low. A fix with the spares changes only the metal layers,
+and the ECO procedure is described in doc/eco.rst.
+
+Changes from release 1.3
+========================
+
+Release 1.4 takes the place of release 1.3 without a change to your
+floorplan: the outline, every pin, the M9 supply pins and the macros' places
+are those of release 1.0 (``make own-footprint`` on the layout of run S20).
+The function, the ports, the latency of 23 cycles and the kernel tables are
+unchanged, and the RTL is that of 1.3 under new names for the ports between
+units, proven equal to it. What changes for you:
+
+* Scan timing. Sign-off has a third mode, ``capture``, and the hand-off views
+  carry its SDCs (``rmsc_capture_slow.sdc``, ``rmsc_capture_fast.sdc``).
+  ``scan_en`` must be held low in functional operation and changed only under
+  the 200 MHz test clock, no later than 2.0 ns after its edge (see Scan).
+* Scan chains. The 58 spare flops stand on the chains, which now hold 11,799
+  flops, 1,474 or 1,475 each. Your test patterns need the new chain lengths
+  and order, from the netlist.
+* Clock insertion. The tree is built of SLVT buffers, and the mean register
+  insertion at SS is 238.9 ps (1.3: 314.8 ps), at FF 148.5 ps. A parent that
+  balanced its tree to 1.3's insertion must take the difference. The port
+  budgets count from the built tree, so the hand-off SDCs and Liberty views
+  carry it.
+* Hand-off views. The shift views time every register behind a clock gate,
+  and every SDC names sign-off's reference register. The Liberty models are
+  padded so that no port slack that they give lies above sign-off's (see
+  Views against sign-off).
+
+.. table:: Release 1.3 against release 1.4
+   :widths: 40 30 30
+
+   ============================================  ===================  ===================
+   Figure                                        1.3 (run S17)        1.4 (run S20)
+   ============================================  ===================  ===================
+   Setup slack at SS, 800 ps and 909 ps          +37.8, +146.8 ps     +43.2, +152.2 ps
+   Hold slack at FF, ``func``, ``shift``,        +6.2, +6.2 ps, no    +6.0, +6.0, +6.0 ps
+   ``capture``                                   capture mode
+   Mean clock insertion at SS, FF                314.8, 186.5 ps      238.9, 148.5 ps
+   Register clock spread at SS                   22.6 ps              21.9 ps
+   Port skew (``port_skew_ns``)                  12.0 ps              14.6 ps
+   Clock buffers                                 591                  584, of them 32 pads
+   Placed standard cells                         54,097               54,565
+   Of them spare and tie cells                   672                  696
+   Flip-flops on the scan chains                 11,741               11,799
+   SLVT share, leakage at TT                     12.9%, 1.41 mW       14.9%, 1.43 mW
+   Power at TT, 800 ps and 909 ps (estimate)     82.8, 73.0 mW        83.0, 73.2 mW
+   ============================================  ===================  ===================
 
 Changes from release 1.2
 ========================

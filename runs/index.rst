@@ -675,3 +675,36 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 54,097
      - 8,581.9, 60.9%
      - h2-handoff-views.rst
+   * - K6
+     - 9050f02's tree step on the placements of S17 and G4, six settings
+     - clock insertion traced: the window's gates, three levels deep, reached late by the builder's first split; SLVT tree buffers taken
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - k6-clock-insertion.rst
+   * - S19
+     - cd79a68, bf7cf94, 2bbc39d, clean clones, ``make layout``
+     - first layouts of 1.4: scan_en unbuffered at its port in mode capture, routed clock spread 26.4 ps, chains across their columns; each fixed
+     - +52.7, +51.8 (flow, 800 ps)
+     - 0
+     - +6.4, +6.1 (FF, flow)
+     - none
+     - 0 (router)
+     - 54,097 and 54,221
+     - not recorded
+     - s19-first-layouts-1-4.rst
+   * - S20
+     - 03f7f03, clean clone, ``make signoff SIGNOFF_ARGS=--record``
+     - sign-off at both grades with modes func, shift and capture: PASS, 28 checks each (record written); hold comparison and own checks pass
+     - +43.2 (800 ps), +152.2 (909 ps)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 (deck, 258 rules)
+     - 54,565
+     - 8,618.6, 60.6%
+     - s20-release-1-4.rst

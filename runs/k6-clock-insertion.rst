@@ -167,4 +167,45 @@ spread stayed at 18 to 23 ps. The SLVT buffers add about 25 uW of leakage at TT
 Result on the layout of release 1.4
 -----------------------------------
 
-See run S19 (``runs/s19-release-1-4.rst``).
+The layout of release 1.4 (run S20) has the SLVT tree and, from run S19 on, pads in front of
+the earliest leaves after the tree and again after routing (``scripts/clock_pad.tcl``), since
+routing widened the spread by 3 to 7 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure at SS
+     - Bar
+     - 1.3 (S17)
+     - 1.4 (S20)
+   * - Mean register insertion, sign-off's ``clock_latency_ns``
+     - at most 266 ps
+     - 314.8 ps
+     - 238.9 ps
+   * - Mean register insertion, flow's clock report
+     - reported
+     - 338.6 ps
+     - 256.6 ps
+   * - Register clock spread, flow's clock report
+     - at most 26.2 ps
+     - 22.6 ps
+     - 21.9 ps
+   * - Sign-off's ``clock_skew_ns``
+     - reported
+     - 23.3 ps
+     - 22.6 ps
+   * - Clock tree power at TT on the workload, 800 ps (``clock_power_mw``)
+     - reported
+     - 5.46 mW
+     - 5.42 mW
+   * - Clock buffers, of them pads
+     - reported
+     - 591
+     - 584, 32
+
+The flow's steps on S20: the tree 233.1 to 255.8 ps by the builder, spread 24.6 ps, then
+19.2 ps after 7 pads; 22.2 ps at global route; 26.4 ps after detailed routing (243.8 to
+270.2 ps) and 22.2 ps after 25 more pads on sign-off's extraction; 21.9 ps in ``make
+clock-report``. The flow's mean insertion at SS stayed within 2 ps of 256 ps from the tree
+to the final report.

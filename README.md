@@ -37,102 +37,91 @@ RTL of 1.1; release 1.3 serves both grades with the RTL frozen at b984873.
 
 ## Status
 
-**Release 1.3** is commit 8115cbf, which adds the record of run S17 to
-`runs/signoff.csv` to the RTL, constraints and flow of commit a346e3a. Run
-S17, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of a346e3a,
-built the layout, ran both sign-off configurations on it, compared the flow's
-hold with sign-off's, ran the project's own checks and built and read back
-the hand-off views: SIGNOFF PASS at both grades (28 checks each, the record written), the hold comparison (0.10 ps on the 100 worst ends), the own checks and the hand-off pass. Run S18, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of 8115cbf, rebuilt the layout and ran `signoff run --release` of both grades on it: 1.25 GHz SIGNOFF PASS with 29 checks (the record among them), 1.1 GHz SIGNOFF PASS, 29 checks; the hold comparison (0.10 ps), the own checks and the hand-off pass, and `make signoff` exits 0. The RTL adds three pipeline
-stages for the 1.25 GHz grade (specification, Speed grades), with a latency
-of 23 cycles, on the outline, pins, supply pins and macro places of release
-1.0, with the spare cells and the metal-only ECO flow of 1.2, rehearsed again
-at 800 ps in run E3. Every bar of the release holds; what stays open is
-listed under the weaknesses below. Figures come from run S17 on commit
-a346e3a, whose layout S18 rebuilt byte for byte from 8115cbf
-([runs/s17-release-1-3.rst](runs/s17-release-1-3.rst),
-[runs/index.rst](runs/index.rst)).
+**Release 1.4** is commit 12bd6de, which adds the record of run S20 to
+`runs/signoff.csv` to the RTL, constraints and flow of commit 03f7f03. It is a
+base-layer respin of 1.3 for test and hand-off, with the RTL of 1.3 under new
+port names (frozen at b15a550 and proven equal to the RTL of 1.3 by
+`make equivalence-1-3`). Run S20, `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of 03f7f03, built the layout and signed it off at both grades
+with modes `func`, `shift` and `capture`: SIGNOFF PASS at 1.25 GHz and at
+1.1 GHz, 28 checks each, the record written; the hold comparison (0.07 ps on
+the 100 worst ends) and the own checks pass. Run S21 is the release run,
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of 12bd6de (see the
+release table and [runs/s20-release-1-4.rst](runs/s20-release-1-4.rst)).
+Figures come from run S20 on commit 03f7f03 unless a row names another run.
+
+What 1.4 changes, against 1.3:
+
+- Mode `capture` at sign-off in both configurations: stuck-at capture on the
+  200 MHz test clock with `scan_en` free, so every path from `scan_en` is
+  timed at SS and FF (setup +840.3 ps, hold +6.0 ps at FF). The layout's
+  four-cycle multicycle on `scan_en` (2,750 ps against capture's 3,000 ps)
+  and its false path through the `scan_out` gates have capture as their
+  proof, and their wrong comment is corrected. The hand-off views carry the
+  capture SDCs.
+- The 58 spare flops stand on the eight scan chains (1,474 or 1,475 flops
+  each). The chains are now stitched after detailed placement, by the legal
+  places (run S19). The ECO mapper keeps a spare flop's chain link and takes
+  its spares from clusters whose loss keeps the spare reach (run E4).
+- The clock tree is built of SLVT buffers, with pads in front of the
+  earliest leaves after the tree and after routing. 1.3's insertion at SS,
+  314.8 ps against 250.1 ps for the same RTL with the spares laid as in 1.2,
+  came from the builder's first split, which sent the clock out and back to
+  the window's clock gates, whose registers lie three levels and 165 ps below
+  them ([runs/k6-clock-insertion.rst](runs/k6-clock-insertion.rst)). 1.4's is
+  238.9 ps.
+- The hand-off views time every register behind a clock gate in mode shift,
+  name sign-off's reference register, and are compared with sign-off's port
+  slacks by `make handoff-compare` ([runs/h2-handoff-views.rst](runs/h2-handoff-views.rst)).
+- The ports between units carry the stages of the specification's stage
+  table (`s10_pair_valid`, `s14_pair`, `s17_entry`, `s22_pixel` and the
+  like).
 
 | Target (statement of work, and the 1.25 GHz limits) | Limit | 1.25 GHz | 1.1 GHz | Run |
 |---|---|---|---|---|
-| Bench matches the model bit for bit | every east beat | 12 of 12 runs | 12 of 12 runs | S17 |
-| Sustained input rate, pixel rate | 2 pixels per clock; 2.47 Gpixel/s at 1.25 GHz | 2.0, 2.5 Gpixel/s | 2.0, 2.2 Gpixel/s | S17 |
-| Latency, constant | at most 40 cycles | 23 in every run (18.4 ns) | 23 (20.9 ns) | S17 |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | S17 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | S17 |
-| Setup at SS, hold at FF, both modes | no negative slack | +37.8 ps, +6.2 ps | +146.8 ps, +6.2 ps | S17 |
-| Port skew (sign-off's `port_skew_ns`), clock slew | 5% of the period or 30 ps (sign-off, ASAP7), 60 ps | 12.0 ps, 33.1 ps | 12.0 ps, 33.1 ps | S17 |
-| Gate-level bench, equivalence, RTL match | pass | pass | pass | S17 |
-| DRC, LVS, routing | clean | pass (the deck on 79 of 392 windows, as sign-off runs it), 0 router markers | same layout | S17 |
-| Static IR drop, worst rail | 2% per rail | 1.44% VDD, 1.20% VSS (at 800 ps) | 1.27% VDD, 1.05% VSS | S17 |
+| Bench matches the model bit for bit | every east beat | 12 of 12 runs | 12 of 12 runs | S20 |
+| Sustained input rate, pixel rate | 2 pixels per clock; 2.47 Gpixel/s at 1.25 GHz | 2.0, 2.5 Gpixel/s | 2.0, 2.2 Gpixel/s | S20 |
+| Latency, constant | at most 40 cycles | 23 in every run (18.4 ns) | 23 (20.9 ns) | S20 |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | S20 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | S20 |
+| Setup at SS, hold at FF, modes func, shift, capture | no negative slack | +43.2 ps; +6.0, +6.0, +6.0 ps | +152.2 ps; +6.0, +6.0, +6.0 ps | S20 |
+| Port skew (sign-off's `port_skew_ns`), clock slew | 5% of the period or 30 ps (sign-off, ASAP7), 60 ps | 14.6 ps, 33.9 ps | 14.6 ps, 33.9 ps | S20 |
+| Gate-level bench, equivalence, RTL match | pass | pass | pass | S20 |
+| DRC, LVS, routing | clean | pass (the deck's 258 rules), 0 router markers | same layout | S20 |
+| Static IR drop, worst rail | 2% per rail | 1.44% VDD, 1.17% VSS (at 800 ps) | 1.27% VDD, 1.03% VSS | S20 |
 | Taps per kernel | 16 planned, 12 to 16 accepted | 14 | 14 | T13 to T16 |
-| Placed cells | about 50,000 | 54,097 (53,425 without spares) | same layout | S17 |
-| Outline | 2:1, 54% at the freeze, 37,035 to 37,036 um2 | 272.16 x 136.08 um, 37,035.5 um2 | same | S17 |
-| SLVT share | at most 28% | 12.9% | same layout | own check, S17 |
-| Bit slices | every register within 1 um | all 5,454 on their sites | same layout | own check, S17 |
-| Scan chains, scan shift | eight, balanced, own columns; all flops, no SRAM enable | 1,467 to 1,468 flops each, all 11,741 shifted, pass | same layout | own check, S17 |
-| Control outputs known after reset | four-state | pass (RTL and netlist) | same | own check, S17 |
-| Footprint of release 1.0 | outline, pins, supply pins, macros | all 69 pins and 10 macros as in 1.0 | same | own check, S17 |
-| Spare cells | 400 to 600, at most 2% of cell area, every logic cell within 30 um of a cluster | 560 and 112 ties, 0.88%, farthest 28.2 um | same | own check, S17 |
+| Placed cells | about 50,000 | 54,565 (53,869 without spares) | same layout | S20 |
+| Outline | 2:1, 54% at the freeze, 37,035 to 37,036 um2 | 272.16 x 136.08 um, 37,035.5 um2 | same | S20 |
+| SLVT share | at most 28% | 14.9% | same layout | own check, S20 |
+| Bit slices | every register within 1 um | all 5,454 on their sites | same layout | own check, S20 |
+| Scan chains, scan shift | eight, balanced, own columns; all flops, no SRAM enable | 1,474 to 1,475 flops each, all 11,799 shifted, the 58 spare flops among them, pass | same layout | own check, S20 |
+| Control outputs known after reset | four-state | pass (RTL and netlist) | same | own check, S20 |
+| Footprint of release 1.0 | outline, pins, supply pins, macros | all 69 pins and 10 macros as in 1.0 | same | own check, S20 |
+| Spare cells | 400 to 600, at most 2% of cell area, every logic cell within 30 um of a cluster | 580 and 116 ties, 0.91%, farthest 28.1 um | same | own check, S20 |
 
-The port skew is sign-off's figure `port_skew_ns` under both grades: the
-largest distance, over every mode and corner, between the clock arrival at a
-register on a port path and the mean register clock arrival. Release 1.2's
-was 20.9 ps by that definition (runs S13 and S14); the 9.5 ps that its README
-gave was the func mode at SS alone.
+The port skew is sign-off's figure `port_skew_ns`: the largest distance, over
+every mode and corner, between the clock arrival at a register on a port path
+and the mean register clock arrival.
 
-Release 1.3 was held to these bars, against 1.2:
+Release 1.4 was held to these bars, against 1.3:
 
-| Figure | Bar | 1.2 (S13) | 1.3 (S17) |
+| Figure | Bar | 1.3 (S17) | 1.4 (S20) |
 |---|---|---|---|
-| Setup at SS, 1.25 GHz (sign-off) | at least +10 ps at 800 ps | (not run) | +37.8 ps |
-| Hold at FF, func and shift (sign-off) | at least +5 ps | +5.9 ps, +6.3 ps | +6.2 ps, +6.2 ps |
-| Hold buffers, of them on scan links | at most 500, 16 | 135, 6 | 176, 12 |
-| Flow's hold against sign-off, 100 worst ends | within 1 ps | 0.70 ps | 0.10 ps |
-| Register clock spread at SS | at most 26.2 ps | 31.8 ps | 22.6 ps |
-| SLVT share | at most 28% | 11.8% | 12.9% |
-| Leakage at TT | at most 1.68 mW | 1.40 mW | 1.41 mW |
-| Power at TT on the workload (estimate) | reported | 70.1 mW at 909 ps | 82.8 mW at 800 ps, 73.0 mW at 909 ps |
-| Placed cells with and without spares, utilization | reported | 49,850 and 49,166, 58.5% | 54,097 and 53,425, 60.9% |
-| Clock buffers | reported | 527 | 591 |
-
-The SLVT cells by unit on the layout of S17 (`make unit-report`), where the
-repair put them:
-
-| Unit | SLVT cells | Share | Why |
-|---|---|---|---|
-| `u_ktable` | 754 of 2,136 | 35.3% | the kernel entry register drives the 28 products of S18 through its buffers, the worst path of the block (+11 ps at placement) |
-| `u_tensor` | 1,717 of 11,265 | 15.2% | gradient products at S7 and the classifier's byte products at S11 |
-| `u_interp` | 1,580 of 10,805 | 14.6% | the products at S18, behind the entry and the taps |
-| `u_window` | 2,717 of 21,635 | 12.6% | the mean products at S8 after the reciprocal lookup, and the newest column's sums into the half sums |
-| `u_egress` | 12 of 99 | 12.1% | the east port's 450 ps output budget |
-| `u_linebuf`, `u_ingress`, `u_flags`, `u_config` | 202 of 6,739 | 3.0% | SRAM address and write paths with slack |
-| clock tree, spares, others | 16 of 1,418 | 1.1% | the tree and the spares are LVT |
-
-Leakage at TT is 1.41 mW on this layout, against 1.40 mW at 1.2 with a share
-of 11.8%: the added stages took the repair's SLVT share at placement from
-17.7% (run G1, the 1.2 RTL at 800 ps) to 10.5%, and the tree and routed
-repair added the rest.
-
-At 800 ps the RTL of release 1.2 placed 22.8 ps short with 17.7% SLVT, its
-200 worst paths all logic depth in the window's group sums, the tensor's
-column-sum update and classifier, and the multiply-accumulate
-([runs/g1-placement-800.rst](runs/g1-placement-800.rst)). Through the tree it
-ended 98 ps short, from `scan_en`, which the layout leaves free and timed at
-the functional period; it now has four cycles there, as sign-off's mode
-shift allows. Three stages (window, classifier, multiply-accumulate) and the
-column-sum half selected a beat ahead placed the 1.3 RTL at +11.2 ps
-([runs/g3-rtl-1-3.rst](runs/g3-rtl-1-3.rst)). The register clock spread,
-31.8 ps in 1.2, measured 20.4 ps on the 1.2 RTL routed at 800 ps and 22.6 ps
-on the release layout; placing the clock gates at their registers' centre
-(run K4) and a tighter skew bound (run K5) both made it worse
-([runs/g2-clock-spread-800.rst](runs/g2-clock-spread-800.rst)). The first
-whole sign-off (run S16) failed the 1.25 GHz grade's power check on a
-workload run at 909 ps, the spare reach by 0.7 um and the hand-off SDC of
-both grades; each was fixed ([runs/s16-first-signoff-1-3.rst](runs/s16-first-signoff-1-3.rst)).
-The mean register clock insertion at SS rose from 242 ps (1.2) to 315 ps at
-sign-off, with 591 clock buffers against 722 in run G4, which differs from
-S17 only in how the spares are laid; the cause was not traced, and it moves
-no bar.
+| Setup at SS, 1.25 GHz (sign-off) | at least +10 ps at 800 ps | +37.8 ps | +43.2 ps |
+| Hold at FF, func, shift and capture (sign-off) | at least +5 ps | +6.2, +6.2 ps, no capture mode | +6.0, +6.0, +6.0 ps |
+| Mean register clock insertion at SS (`clock_latency_ns`) | at most 266 ps | 314.8 ps | 238.9 ps |
+| Register clock spread at SS (`make clock-report`) | at most 26.2 ps | 22.6 ps | 21.9 ps |
+| Clock tree power at TT on the workload (`clock_power_mw`) | reported | 5.46 mW at 800 ps | 5.42 mW at 800 ps, 4.77 mW at 909 ps |
+| Hold buffers, of them on scan links | at most 500, 16 | 176, 12 | 160, see S20 |
+| Flow's hold against sign-off, 100 worst ends | within 1 ps | 0.10 ps | 0.07 ps |
+| Hand-off views' worst port slacks against sign-off's | at most 1 ps above | shift hold +2.3 ps above (S17, traced in H2) | see S21 |
+| SLVT share | at most 28% | 12.9% | 14.9% |
+| Leakage at TT | at most 1.68 mW | 1.41 mW | 1.43 mW |
+| Static IR drop at 800 ps, VDD and VSS | 2% | 1.44%, 1.20% | 1.44%, 1.17% |
+| Power at TT on the workload (estimate) | reported | 82.8 mW at 800 ps, 73.0 mW at 909 ps | 83.0 mW at 800 ps, 73.2 mW at 909 ps |
+| Placed cells with and without spares | reported | 54,097 and 53,425 | 54,565 and 53,869 |
+| Clock buffers | reported | 591 | 584, of them 32 pads |
+| Port skew, both grades | reported | 12.0 ps | 14.6 ps |
 
 Sign-off checks that had nothing to judge, with the reasons that signoff
 gives: `frozen` (the release configurations freeze nothing; the ECO
@@ -153,35 +142,21 @@ Open and known weaknesses:
   gradient, so the pairs around it are classed as a flat area and
   interpolated with the flat-area kernels (specification, Structure tensor;
   design review R18). The model case `edges` shows it.
-- The module ports between units keep the stage numbers of release 1.2
-  (`s9_pair_valid`, `s13_pair`, `s16_entry`, `s20_pixel`), because the unit
-  benches connect by name and may change only their depth constants; the
-  specification's stage table gives their stages in 1.3.
-- The clock insertion delay at SS rose by 73 ps from 1.2 (see above). The
-  port budgets count from the built tree, so the hand-off SDC and Liberty
-  views carry it, but a parent that balanced its tree to 1.2's insertion
-  must take the difference (integration guide, Changes from release 1.2).
-- Sign-off holds `scan_en` constant in both modes (0 in func, 1 in shift),
-  so no check times a change of it. The layout's constraints give its paths
-  four cycles of the functional clock (their comment says, wrongly, that
-  mode shift times them; the comment stays until the layout's inputs next
-  change), and its arc into the block is 295 ps at SS (102 ps in 1.2).
-  Change `scan_en` only with the clock stopped or that far ahead of an edge
-  (integration guide, Port timing). The multicycle has no proof or bench
-  assertion of its own.
-- The hand-off views of release 1.3 read back hold in mode shift at FF as
-  +8.5 ps where sign-off reads +6.2 ps on the same layout: holding `scan_en`
-  at 1 held the clock gates' test enable at 1, and the kit's clock gate then
-  passes no rising edge in OpenSTA, so every register behind a gate went
-  untimed. The views now hold those pins at 0 and read sign-off's port
-  slacks to 0.01 ps (run H2, integration guide, Hand-off views).
-- The spare flops stand on no scan chain and are not scan-tested.
-- Power (82.8 mW at 800 ps, 73.0 mW at 909 ps, run S17) is an estimate: the
+- At-speed capture is not timed: mode capture runs at 200 MHz, so a
+  launch-on-capture or launch-on-shift test at the functional period is
+  outside what sign-off covers (integration guide, Scan).
+- Hold at FF is +6.0 ps in every mode, 1.0 ps above the bar.
+- The padded Liberty models read port hold up to 2.8 ps below sign-off's,
+  which is on the safe side (integration guide, Hand-off views).
+- `make equivalence-1-3` ended without an answer (exit 2, after 15 minutes)
+  on a subtle planted fault in its trial of the checker, so only faults that
+  show within a few cycles are known to be refuted; the release netlist
+  itself is proven equal (exit 0).
+- Power (83.0 mW at 800 ps, 73.2 mW at 909 ps, run S20) is an estimate: the
   SRAMs' figures are the specification's assumed values on top of their
   models' typical views.
-- On the layout of an ECO the own scan checks fail, since a new register
-  stands on a spare flop on no chain, and the spare reach falls (60.7 um
-  after the seven clusters of run E3); both stay listed in run E3.
+- The early sign-off in CI runs three modes per grade, which lengthens CI
+  beyond its 20-minute aim on a loaded machine.
 
 ## Hand-off
 
