@@ -709,11 +709,13 @@ slices, 126 um apart, and their branches grew by 54 ps of insertion delay
    bound of 25 ps, and the SRAM clock lead (50 ps, three ``BUFx2`` stages)
    stays;
 3. the spread is read after the tree, after global route, after the routed
-   repair and on the final layout. Should a routed layout exceed 26.2 ps, the
-   branches at the early end are padded at their gate's clock input by the
-   smallest buffer that brings them within the bound without passing the
-   latest branch, before the scan chains are ordered, and hold at FF is read
-   again (design review R25, R26).
+   repair and on the final layout. Since release 1.4 the leaves at the early
+   end are padded at their driver's clock input by the smallest buffer that
+   brings them within an aim without passing the latest register: after the
+   tree, before the scan chains are ordered (aim 20 ps), and again after
+   routing on sign-off's extraction, before hold repair (aim 22 ps). Routing
+   had widened the spread by 3 to 7 ps to 26.4 and 26.6 ps (run S19); with
+   both pads it is 21.9 ps (run S20, design review R25, R26).
 
 Reset
 =====
@@ -944,7 +946,7 @@ logic, and in the rows that the slices crowd beside the kernel tables two of
 them spread over 11 to 14 um, so that one logic cell of the first 1.3 layout
 lay 30.7 um from a complete cluster (run S16). The rows end short of the SRAM
 halos, so no spare stands in one. Release 1.3 has 56 clusters, 560 spares and
-112 ties (run S17).
+112 ties (run S17), release 1.4 58 clusters, 580 spares and 116 ties (run S20).
 
 Ties and clocks
 ---------------
