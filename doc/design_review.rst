@@ -308,7 +308,7 @@ of the 1.3 RTL or layout that covers it.
      - high
      - The flow reports the spread after every timing step. On the 1.2 RTL at 800 ps it was 20.4 ps routed (run G2), and gates placed at their registers' centre made it 26.2 ps (run K4), so the plan keeps the gates where placement puts them and pads early branches only should the routed spread exceed the bar.
      - Runs G2, K4 and the release layout's clock report (``make clock-report``).
-     - 22.6 ps routed at SS on the release layout (run S17), no padding needed; 20.4 ps on the 1.2 RTL (run G2), 26.2 ps with gates at their registers (run K4), 28.9 ps with a 15 ps bound (run K5)
+     - 22.6 ps routed at SS on the release layout (run S17), no padding needed; 20.4 ps on the 1.2 RTL (run G2), 26.2 ps with gates at their registers (run K4), 28.9 ps with a 15 ps bound (run K5). Release 1.4 pads single leaves at their driver rather than whole branches, after the tree and after routing: 26.4 and 26.6 ps without the pads after routing (run S19), 21.9 ps with them (run S20)
    * - R26
      - Padding matched at SS shifts the branches again at FF, and pads
        after the scan order lose the links' hold; the SRAM lead shrinks at FF.
@@ -316,7 +316,7 @@ of the 1.3 RTL or layout that covers it.
      - No padding was needed; hold is repaired at both corners after the tree and on the routed layout with the open extractor, and the hold buffers are counted by path.
      - Hold buffers by path (``make hold-report``) and hold at FF in both
        modes on the release layout.
-     - hold at FF +6.2 ps in both modes at sign-off, 176 hold buffers, 12 on scan links (run S17)
+     - hold at FF +6.2 ps in both modes at sign-off, 176 hold buffers, 12 on scan links (run S17). In 1.4 the routed pads come before the routed hold repair, which reads sign-off's extraction at both corners: hold at FF +6.0 ps in modes func, shift and capture, 160 hold buffers, 12 on scan links (run S20)
    * - R27
      - The interface description still gave 21 cycles of latency, a last
        kernel read 15 cycles after the last pixel beat and a 909 ps clock,

@@ -76,10 +76,10 @@ the own checks on the same layout.
      - reported
      - 591
      - 584, 32
-   * - Hold buffers
-     - at most 500
-     - 176
-     - 160
+   * - Hold buffers, of them on scan links
+     - at most 500, 16
+     - 176, 12
+     - 160, 12
    * - Flow's hold against sign-off, 100 worst ends
      - within 1 ps
      - 0.10 ps
@@ -117,9 +117,13 @@ the own checks on the same layout.
      - 100/100%, 29 of 30 and 18 of 20
      - 100/100%, 29 of 30 and 18 of 20
 
-The SLVT share rose by 2 points, about 600 cells: the clock buffers are SLVT now, and the
-repair of the layout with the spare flops on the chains used more. Leakage rose by
-0.02 mW. The clock tree's own power at 800 ps fell by 0.04 mW with the SLVT buffers.
+The SLVT share rose from 12.9% to 14.9%, by 1,137 cells: 542 of them are the clock tree's
+SLVT buffers, and the share of the other cells rose from about 13.1% to 14.0%. Leakage rose
+by 0.02 mW. The clock tree's own power at 800 ps fell by 0.04 mW with the SLVT buffers.
+Of the 160 hold buffers, 12 are on scan links (``make hold-report``).
+
+.. image:: s20_routed.png
+   :alt: routed layout of run S20
 
 S21
 ---

@@ -112,7 +112,7 @@ Release 1.4 was held to these bars, against 1.3:
 | Mean register clock insertion at SS (`clock_latency_ns`) | at most 266 ps | 314.8 ps | 238.9 ps |
 | Register clock spread at SS (`make clock-report`) | at most 26.2 ps | 22.6 ps | 21.9 ps |
 | Clock tree power at TT on the workload (`clock_power_mw`) | reported | 5.46 mW at 800 ps | 5.42 mW at 800 ps, 4.77 mW at 909 ps |
-| Hold buffers, of them on scan links | at most 500, 16 | 176, 12 | 160, see S20 |
+| Hold buffers, of them on scan links | at most 500, 16 | 176, 12 | 160, 12 |
 | Flow's hold against sign-off, 100 worst ends | within 1 ps | 0.10 ps | 0.07 ps |
 | Hand-off views' worst port slacks against sign-off's | at most 1 ps above | shift hold +2.3 ps above (S17, traced in H2) | see S21 |
 | SLVT share | at most 28% | 12.9% | 14.9% |
@@ -122,6 +122,21 @@ Release 1.4 was held to these bars, against 1.3:
 | Placed cells with and without spares | reported | 54,097 and 53,425 | 54,565 and 53,869 |
 | Clock buffers | reported | 591 | 584, of them 32 pads |
 | Port skew, both grades | reported | 12.0 ps | 14.6 ps |
+
+The SLVT cells by unit on the layout of S20 (`make unit-report`), where the
+repair put them:
+
+| Unit | SLVT cells | Share | Why |
+|---|---|---|---|
+| clock tree | 542 of 622 | 87.1% | the tree's buffers are SLVT since 1.4 (run K6); the clock gates and the pads are LVT |
+| `u_ktable` | 610 of 1,803 | 33.8% | the kernel entry register drives the 28 products of S18 through its buffers |
+| `u_interp` | 1,961 of 10,847 | 18.1% | the products at S18, behind the entry and the taps |
+| `u_tensor` | 1,966 of 11,390 | 17.3% | gradient products at S7 and the classifier's byte products at S11 |
+| `u_window` | 2,852 of 21,872 | 13.0% | the mean products at S8 after the reciprocal lookup |
+| `u_linebuf`, `u_config`, `u_flags`, `u_ingress`, `u_egress`, `u_reset`, others | 184 of 8,031 | 2.3% | SRAM address and write paths with slack; spares are LVT |
+
+Of 8,115 SLVT cells, 542 are the clock tree's; the SLVT share of the
+other cells is 14.0% (about 13.1% in 1.3), and leakage at TT rose by 0.02 mW.
 
 Sign-off checks that had nothing to judge, with the reasons that signoff
 gives: `frozen` (the release configurations freeze nothing; the ECO
