@@ -129,4 +129,20 @@ S21
 ---
 
 Run S21 is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone of the
-release commit 12bd6de.
+release commit 12bd6de, which adds S20's record. It rebuilt the layout (its final DEF is
+byte-identical to S20's) and ran sign-off of both grades with the release bars on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/rmsc_1250mhz.toml --release``
+     - SIGNOFF PASS, 29 checks (``record`` 19 of 19), release true
+   * - ``signoff run signoff/rmsc.toml --release``
+     - SIGNOFF PASS, 29 checks, release true
+   * - ``make hold-terms``, ``make hold-terms-fails``
+     - 0.07 ps over the 100 worst ends (bound 1.0 ps); 3.15 ps on the router's extraction, as it must fail
+   * - ``make own-checks``
+     - OWN CHECKS PASS

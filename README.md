@@ -28,12 +28,15 @@ Each release is named by its commit. The repository carries no tags.
 | 1.1 | 3b16783 | 14 | S11 | S12 | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS | three `rmsc_ingress` mutants survive; power an estimate; 1,086 hold buffers |
 | 1.2 | 298f3ac | 14 | S14 | S15 | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS | register clock spread at SS 31.8 ps (bar 26.2 ps); three `rmsc_ingress` mutants survive; power an estimate |
 | 1.3 | 8115cbf | 14 | S17, S18 | S18 | 1.25 GHz: SIGNOFF PASS, 28 checks; 1.1 GHz: SIGNOFF PASS, 28 checks (S17); release runs (S18, `--release`): 1.25 GHz SIGNOFF PASS, 29 checks; 1.1 GHz SIGNOFF PASS, 29 checks | three `rmsc_ingress` mutants survive; power an estimate |
+| 1.4 | 12bd6de | 14 | S20 | S21 | 1.25 GHz: SIGNOFF PASS, 28 checks; 1.1 GHz: SIGNOFF PASS, 28 checks, modes func, shift and capture (S20); release runs (S21, `--release`): 1.25 GHz SIGNOFF PASS, 29 checks; 1.1 GHz SIGNOFF PASS, 29 checks | three `rmsc_ingress` mutants survive; power an estimate; at-speed capture not timed |
 
 To rebuild a release, clone the repository, check out the release's commit
 and run `make signoff` with an empty `build/`. For release 1.0 that is
 `git checkout da3f116`, then `make signoff`, which rebuilds the 12-tap layout
 of runs S7 and S8 and its views. Release 1.2 stays the 1.1 GHz release of the
-RTL of 1.1; release 1.3 serves both grades with the RTL frozen at b984873.
+RTL of 1.1; release 1.3 serves both grades with the RTL frozen at b984873,
+and release 1.4 takes its place on a new layout with the same footprint, the
+RTL renamed at b15a550.
 
 ## Status
 
@@ -45,9 +48,11 @@ port names (frozen at b15a550 and proven equal to the RTL of 1.3 by
 clean checkout of 03f7f03, built the layout and signed it off at both grades
 with modes `func`, `shift` and `capture`: SIGNOFF PASS at 1.25 GHz and at
 1.1 GHz, 28 checks each, the record written; the hold comparison (0.07 ps on
-the 100 worst ends) and the own checks pass. Run S21 is the release run,
-`make signoff SIGNOFF_ARGS=--release` on a clean checkout of 12bd6de (see the
-release table and [runs/s20-release-1-4.rst](runs/s20-release-1-4.rst)).
+the 100 worst ends) and the own checks pass. Run S21, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of 12bd6de, rebuilt the same
+layout (the DEF is identical to S20's) and passed sign-off with the release
+bars at both grades, 29 checks each (`record` 19 of 19); the hold comparison
+(0.07 ps) and the own checks pass ([runs/s20-release-1-4.rst](runs/s20-release-1-4.rst)).
 Figures come from run S20 on commit 03f7f03 unless a row names another run.
 
 What 1.4 changes, against 1.3:
