@@ -205,7 +205,7 @@ release in a `[frozen]` table (`ECO_CONFIG=signoff/rmsc-eco.toml` gives the
 changed layout, `make eco-slack-change` compares every end's slack at
 sign-off before and after, and `make eco-trace ECO_TRACE_ENDS=...` reports
 named hold paths arc by arc on both layouts. [doc/eco.rst](doc/eco.rst) is
-the guide. The rehearsal on the layout of release 1.3 (run E3, [runs/e3-eco-rehearsal-800.rst](runs/e3-eco-rehearsal-800.rst)) set the east packet flag after a stripe error with 13 spares from seven clusters (12 gates and a flop), moved and resized no cell, rerouted 39 nets with no router marker and kept the worst slacks of the release at 800 ps (+37.7 ps setup, +6.2 ps hold at sign-off). Its sign-off at 800 ps ended in SIGNOFF PARTIAL, 24 passed, leaving out `bench`, `gatesim`, `coverage`, `mutants` and `goals` by name, which judge the released function. Of every end, the worst did not move, the nets that the patch taps lost up to 84 ps of setup slack (over 187 ps left), and every input's hold fell by under 1 ps, because sign-off's reference register for the port budgets moved to another one as the mean arrival moved by 0.002 ps. The own checks on the changed layout passed five of eight: the scan checks miss the new register, which stands on a spare flop on no chain, and the spare reach is 60.7 um once seven clusters gave cells. The rehearsal on release 1.2 is run E2 ([runs/e1-eco-rehearsal.rst](runs/e1-eco-rehearsal.rst)).
+the guide. The rehearsal on the layout of release 1.4 (run E4, [runs/e4-eco-rehearsal-1-4.rst](runs/e4-eco-rehearsal-1-4.rst)) set the east packet flag after a stripe error with 11 spares from four clusters (10 gates and a flop), chosen so that every logic cell stays within 30 um of a complete cluster (29.4 um after the change), moved and resized no cell and rerouted 20 nets with no router marker. The new register stands on a spare flop that keeps its chain link, so the own checks on the changed layout pass all eight, the scan shift through 11,799 flops and the spare reach among them (run E3 on 1.3: five of eight). Its sign-off at 800 ps is in the run record. The rehearsals on releases 1.2 and 1.3 are runs E2 and E3 ([runs/e1-eco-rehearsal.rst](runs/e1-eco-rehearsal.rst), [runs/e3-eco-rehearsal-800.rst](runs/e3-eco-rehearsal-800.rst)).
 
 ## Building and testing
 
@@ -229,19 +229,24 @@ the placed layout, and proves the placed netlist equal to the RTL. It ends with 
 
 `make signoff` rebuilds everything from a clean checkout to the GDS
 (`make layout`, about 15 minutes on 8 threads), then runs the whole `signoff
-run` of both grades on it, `signoff/rmsc_1250mhz.toml` and then
-`signoff/rmsc.toml` (about 30 minutes each), the comparison of the flow's hold
+run` of both grades on it side by side, `signoff/rmsc_1250mhz.toml` and
+`signoff/rmsc.toml` (about an hour together, each with modes `func`, `shift`
+and `capture`), the comparison of the flow's hold
 with sign-off's on the 100 worst ends (`make hold-terms`, and
 `make hold-terms-fails`, which shows it failing on the router's own
 extraction) and the
 project's own checks (`make own-checks`: scan shift through every chain,
 four-state reset, SLVT share, bit slices, outline, pins and cell count,
 the footprint of release 1.0, and the spare cells' count, ties and reach;
-`make own-checks-fail` shows each check failing on a bad input). After a
+`make own-checks-fail` shows each check failing on a bad input), the
+hand-off views and their comparison with sign-off's port slacks
+(`make handoff-compare`, with `make handoff-compare-fails`). After a
 change that moves the main figures, `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which the `record` check compares against. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make early`, `make equivalence`,
+`make equivalence-1-3` (the synthesized netlist against the RTL of release
+1.3, with `make equivalence-1-3-fails`),
 `make floorplan-picture` (the picture above), `make pin-table` (the pin
 table of [doc/integration.rst](doc/integration.rst)), `make hold-report`
 (hold buffers by the path that each repairs), `make unit-report` (where the
