@@ -168,37 +168,36 @@ the DEF that the views were written from. A view may read at most 1 ps more
 slack than sign-off, and any number of ps less. ``make signoff`` runs the
 comparison on its own sign-off runs.
 
-The table gives run H2 on the layout of release 1.3 (run S17), in ps, with
-each view's slack less sign-off's in parentheses. Both grades' sign-off runs
-give the same figures in the scan modes.
+The table gives run S21 on the layout of release 1.4, in ps, with each
+view's slack less sign-off's in parentheses. Both grades' sign-off runs give
+the same figures in the scan modes. Run H2 on the layout of release 1.3 gave
+the same picture (runs/h2-handoff-views.rst).
 
-.. table:: Worst port slacks of the views against sign-off (run H2, layout of S17)
+.. table:: Worst port slacks of the views against sign-off (run S21)
    :widths: 8 7 6 8 14 15 8 13 13
 
    ========  =======  ======  ========  ==============  ===============  ========  =============  =============
    Grade     Mode     Corner  Setup,    Setup,          Setup,           Hold,     Hold,          Hold,
                               sign-off  netlist         model            sign-off  netlist        model
    ========  =======  ======  ========  ==============  ===============  ========  =============  =============
-   1.25 GHz  func     SS      90.54     90.54 (0.00)    90.54 (0.00)     43.37     43.36 (-0.01)  40.55 (-2.82)
-   1.25 GHz  func     FF      188.23    188.23 (0.00)   188.23 (0.00)    18.61     18.61 (0.00)   16.70 (-1.91)
-   1.1 GHz   func     SS      199.54    199.54 (0.00)   199.54 (0.00)    43.37     43.36 (-0.01)  40.55 (-2.82)
-   1.1 GHz   func     FF      297.23    297.23 (0.00)   297.23 (0.00)    18.61     18.61 (0.00)   16.70 (-1.91)
-   both      shift    SS      2740.54   2740.54 (0.00)  2740.54 (0.00)   43.37     43.36 (-0.01)  40.55 (-2.82)
-   both      shift    FF      2838.23   2838.23 (0.00)  2837.73 (-0.50)  18.61     18.61 (0.00)   16.70 (-1.91)
-   both      capture  SS      844.87    844.87 (0.00)   842.97 (-1.90)   23.79     23.78 (-0.01)  23.36 (-0.43)
-   both      capture  FF      902.68    902.68 (0.00)   899.17 (-3.51)   13.40     13.40 (0.00)   13.40 (0.00)
+   1.25 GHz  func     SS      96.87     96.87 (0.00)    95.95 (-0.92)    36.93     36.93 (0.00)   35.25 (-1.68)
+   1.25 GHz  func     FF      200.11    200.11 (0.00)   198.97 (-1.14)   18.11     18.11 (0.00)   16.12 (-1.99)
+   1.1 GHz   func     SS      205.87    205.87 (0.00)   204.95 (-0.92)   36.93     36.93 (0.00)   35.25 (-1.68)
+   1.1 GHz   func     FF      309.11    309.11 (0.00)   307.97 (-1.14)   18.11     18.11 (0.00)   16.12 (-1.99)
+   both      shift    SS      2746.87   2746.87 (0.00)  2745.95 (-0.92)  36.93     36.93 (0.00)   35.25 (-1.68)
+   both      shift    FF      2846.01   2846.01 (0.00)  2843.72 (-2.29)  18.11     18.11 (0.00)   16.12 (-1.99)
+   both      capture  SS      840.32    840.32 (0.00)   839.95 (-0.37)   13.34     13.33 (-0.01)  11.74 (-1.60)
+   both      capture  FF      891.10    891.10 (0.00)   890.93 (-0.17)   10.17     10.18 (+0.01)  8.34 (-1.83)
    ========  =======  ======  ========  ==============  ===============  ========  =============  =============
 
-The worst setup port is ``scan_in[7]`` in modes ``func`` and ``shift`` and
-``scan_en`` to ``scan_out[0]`` in mode ``capture``. The worst hold port is
-``scan_in[0]`` at SS, ``rst_n`` at FF, and ``scan_en`` into the scan flops'
-``SE`` in mode ``capture``. The netlist with SPEF and SDC reads sign-off's
-slacks to 0.01 ps, so time the block flat where the margin is thin. The
-models lie up to 3.5 ps below sign-off after their pads. Unpadded, they
-also read output hold 2.2 to 2.8 ps above the netlist, on ``e_stream`` and,
-in mode ``capture``, from ``scan_en`` to ``scan_out``. Worse input hold
-paths hid that from the worst port. Release 1.3's views
-read hold in mode ``shift`` at FF as +8.5 ps where sign-off reads +6.2 ps,
+The worst setup port is ``rst_n`` in modes ``func`` and ``shift`` (at FF in
+shift, a scan chain's last flop to ``scan_out[1]``) and ``scan_en`` to
+``scan_out`` in mode ``capture``. The worst hold port is ``scan_in[6]`` at
+SS, ``w_stream[8]`` at FF, and ``scan_en`` into the scan flops' ``SE`` in
+mode ``capture``. The netlist with SPEF and SDC reads sign-off's slacks to
+0.01 ps, so time the block flat where the margin is thin. The padded models
+lie up to 2.3 ps below sign-off, on the safe side. Release 1.3's views read
+hold in mode ``shift`` at FF as +8.5 ps where sign-off reads +6.2 ps,
 because they left every register behind a clock gate untimed (see above).
 
 Outline and placement

@@ -146,3 +146,9 @@ byte-identical to S20's) and ran sign-off of both grades with the release bars o
      - 0.07 ps over the 100 worst ends (bound 1.0 ps); 3.15 ps on the router's extraction, as it must fail
    * - ``make own-checks``
      - OWN CHECKS PASS
+   * - ``make handoff``, ``make handoff-compare``, ``make handoff-compare-fails``
+     - HANDOFF PASS (19 views, 1,206 s); HANDOFF COMPARE PASS, 48 view slacks, the netlist
+       within 0.01 ps of sign-off and the padded models 0.17 to 2.29 ps below it; the
+       comparison fails on its bad inputs
+   * - ``make signoff``
+     - exit 0

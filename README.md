@@ -119,7 +119,7 @@ Release 1.4 was held to these bars, against 1.3:
 | Clock tree power at TT on the workload (`clock_power_mw`) | reported | 5.46 mW at 800 ps | 5.42 mW at 800 ps, 4.77 mW at 909 ps |
 | Hold buffers, of them on scan links | at most 500, 16 | 176, 12 | 160, 12 |
 | Flow's hold against sign-off, 100 worst ends | within 1 ps | 0.10 ps | 0.07 ps |
-| Hand-off views' worst port slacks against sign-off's | at most 1 ps above | shift hold +2.3 ps above (S17, traced in H2) | see S21 |
+| Hand-off views' worst port slacks against sign-off's | at most 1 ps above | shift hold +2.3 ps above (S17, traced in H2) | netlist within 0.01 ps, models 0.2 to 2.3 ps below (S21) |
 | SLVT share | at most 28% | 12.9% | 14.9% |
 | Leakage at TT | at most 1.68 mW | 1.41 mW | 1.43 mW |
 | Static IR drop at 800 ps, VDD and VSS | 2% | 1.44%, 1.20% | 1.44%, 1.17% |
@@ -166,8 +166,8 @@ Open and known weaknesses:
   launch-on-capture or launch-on-shift test at the functional period is
   outside what sign-off covers (integration guide, Scan).
 - Hold at FF is +6.0 ps in every mode, 1.0 ps above the bar.
-- The padded Liberty models read port hold up to 2.8 ps below sign-off's,
-  which is on the safe side (integration guide, Hand-off views).
+- The padded Liberty models read port slacks up to 2.3 ps below sign-off's
+  (run S21), which is on the safe side (integration guide, Hand-off views).
 - `make equivalence-1-3` ended without an answer (exit 2, after 15 minutes)
   on a subtle planted fault in its trial of the checker, so only faults that
   show within a few cycles are known to be refuted; the release netlist
