@@ -373,20 +373,20 @@ grades. The constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input,
 10 fF on each ``e_stream`` pin and 5 fF on each ``scan_out`` pin. In scan
 shift every port has 2.0 ns outside the block.
 
-.. table:: Input timing in functional mode, from the Liberty views of run S17
+.. table:: Input timing in functional mode, from the Liberty views of run S21
    :widths: 18 10 12 14 14 12 12
 
    ====================  ========  ========  ===========  ===========  ========  ========
    Inputs                Budget    Setup,    Margin, SS,  Margin, SS,  Hold,     Margin,
                          outside   SS (ps)   800 ps (ps)  909 ps (ps)  FF (ps)   FF (ps)
    ====================  ========  ========  ===========  ===========  ========  ========
-   ``w_stream[23:0]``    380 ps    -98.4     151.7        260.7        140.8     24.8
-   ``rst_n``             450 ps    -143.2    126.5        235.5        145.6     19.9
-   ``scan_in[7:0]``      450 ps    -85.8     69.1         178.1        136.0     29.5
-   ``scan_en``           450 ps    294.9     -311.6       -202.6       158.4     7.1
+   ``w_stream[23:0]``    380 ps    -26.5     160.3        269.3        108.8     21.5
+   ``rst_n``             450 ps    -31.1     94.9         203.9        106.4     23.9
+   ``scan_in[7:0]``      450 ps    -50.5     114.4        223.4        100.9     29.3
+   ``scan_en``           450 ps    452.9     -389.1       -280.1       112.4     17.8
    ====================  ========  ========  ===========  ===========  ========  ========
 
-.. table:: Output timing in functional mode, from the Liberty views of run S17
+.. table:: Output timing in functional mode, from the Liberty views of run S21
    :widths: 18 10 12 14 14 12 12
 
    ====================  ========  ========  ===========  ===========  ========  ========
@@ -395,23 +395,23 @@ shift every port has 2.0 ns outside the block.
                                    max SS                              min FF
                                    (ps)                                (ps)
    ====================  ========  ========  ===========  ===========  ========  ========
-   ``e_stream[23:0]``    450 ps    468.4     188.3        297.3        237.4     55.8
-   ``scan_out[7:0]``     450 ps    498.8     158.0        267.0        258.5     77.0
+   ``e_stream[23:0]``    450 ps    394.8     181.3        290.3        203.5     57.2
+   ``scan_out[7:0]``     450 ps    424.8     151.4        260.4        209.6     63.4
    ====================  ========  ========  ===========  ===========  ========  ========
 
 The arcs count from the ``clk`` pin at 20 ps transitions, with 10 fF on each
 ``e_stream`` pin and 5 fF on each ``scan_out`` pin, and include the insertion
 delay. The margins are what the budget leaves: the period less the 30 ps
 uncertainty, the budget outside and the arc, counted from the clock of the
-reference register that the stand-alone SDC names (336.7 ps late at SS,
-173.5 ps early at FF), and for hold the same against the 8 ps uncertainty.
+reference register that the stand-alone SDC names (256.1 ps late at SS,
+138.2 ps early at FF), and for hold the same against the 8 ps uncertainty.
 ``port_timing.txt`` gives them at 800 ps. The SDCs of the two grades share
 the reference register, so every setup and clock-to-output margin is 109 ps
 larger at 909 ps and the hold margins are the same. These margins leave out
 the driver on ``clk`` and the OCV derates that your constraints apply to the
 model's arcs, so they are no slacks. Sign-off's port slacks differ from them
-by up to 46 ps, most on ``e_stream`` setup at SS, where sign-off reads
-142.6 ps against a margin of 188.3 ps. For slacks, read the models under the
+by up to 39 ps, most on ``e_stream`` setup at SS, where sign-off reads
+142.2 ps against a margin of 181.3 ps. For slacks, read the models under the
 stand-alone SDCs, as ``make handoff`` does (see Views against sign-off).
 
 ``scan_en`` is held by case analysis in modes ``func`` and ``shift``, and

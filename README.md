@@ -166,6 +166,9 @@ Open and known weaknesses:
   launch-on-capture or launch-on-shift test at the functional period is
   outside what sign-off covers (integration guide, Scan).
 - Hold at FF is +6.0 ps in every mode, 1.0 ps above the bar.
+- `scan_en`'s setup arc into the block is 452.9 ps at SS in the timing
+  model (1.3: 294.9 ps, 1.2: 102 ps). Mode capture times it with 2.3 ns to
+  spare at its clock gates, so no bar moves; its growth was not traced.
 - The padded Liberty models read port slacks up to 2.3 ps below sign-off's
   (run S21), which is on the safe side (integration guide, Hand-off views).
 - `make equivalence-1-3` ended without an answer (exit 2, after 15 minutes)
