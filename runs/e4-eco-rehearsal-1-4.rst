@@ -53,4 +53,44 @@ Own checks on the changed layout
 Sign-off
 --------
 
-See below.
+As for E2 and E3, a rehearsal is not a released ECO, so ``make eco-signoff`` ran with
+``ECO_SIGNOFF_ARGS=--record`` and its rows were not committed::
+
+   PASS  frozen       8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PARTIAL rmsc_1250mhz-eco (not signed off): 24 passed; not applicable: antenna, rebuilt,
+   levels, faults, record; not run: bench, coverage, mutants, gatesim, goals
+
+Every check that ran passed, modes ``func``, ``shift`` and ``capture`` included. ``bench``,
+``gatesim``, ``coverage``, ``mutants`` and ``goals`` were left out by name, since they judge
+the released function (doc/eco.rst). ``frozen`` found no change of ports, pins, pin order,
+outline, placement, base layers or clock tree. Setup at SS +43.2 ps and hold at FF +6.0 ps
+are those of the release (run S20), and so are the clock figures (insertion 238.9 ps,
+``clock_skew_ns`` 22.7 ps against 22.6 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - E3 (1.3)
+     - E4 (1.4)
+   * - Spares taken, clusters
+     - 13 from 7
+     - 11 from 4
+   * - Farthest logic cell from a complete cluster after the change
+     - 60.7 um
+     - 29.4 um
+   * - Own checks on the changed layout
+     - 5 of 8 (scan shift, chains and spares failed)
+     - 8 of 8
+   * - Nets rerouted, router markers
+     - 39, 0
+     - 20, 0
+   * - Sign-off
+     - PARTIAL, 24 passed
+     - PARTIAL, 24 passed
+
+Not run this time: ``make eco-slack-change`` and ``make eco-trace`` (run E3 shows their use).

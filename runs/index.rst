@@ -708,3 +708,25 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 54,565
      - 8,618.6, 60.6%
      - s20-release-1-4.rst
+   * - S21
+     - 12bd6de (release 1.4), clean clone, ``make signoff SIGNOFF_ARGS=--release``
+     - sign-off with release bars at both grades: PASS, 29 checks each; hold comparison, own checks, hand-off and its comparison pass, exit 0
+     - +43.2 (800 ps), +152.2 (909 ps)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 (deck, 258 rules)
+     - 54,565
+     - 8,618.6, 60.6%
+     - s20-release-1-4.rst
+   * - E4
+     - dffea5d's ``make eco`` on the layout of S20
+     - metal-only ECO at 800 ps on a chained spare flop, sign-off without bench checks: PARTIAL, every check run passes; own checks 8 of 8
+     - +43.2
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 (deck, 258 rules)
+     - 54,565
+     - 8,618.6, 60.6%
+     - e4-eco-rehearsal-1-4.rst

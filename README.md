@@ -208,7 +208,7 @@ release in a `[frozen]` table (`ECO_CONFIG=signoff/rmsc-eco.toml` gives the
 changed layout, `make eco-slack-change` compares every end's slack at
 sign-off before and after, and `make eco-trace ECO_TRACE_ENDS=...` reports
 named hold paths arc by arc on both layouts. [doc/eco.rst](doc/eco.rst) is
-the guide. The rehearsal on the layout of release 1.4 (run E4, [runs/e4-eco-rehearsal-1-4.rst](runs/e4-eco-rehearsal-1-4.rst)) set the east packet flag after a stripe error with 11 spares from four clusters (10 gates and a flop), chosen so that every logic cell stays within 30 um of a complete cluster (29.4 um after the change), moved and resized no cell and rerouted 20 nets with no router marker. The new register stands on a spare flop that keeps its chain link, so the own checks on the changed layout pass all eight, the scan shift through 11,799 flops and the spare reach among them (run E3 on 1.3: five of eight). Its sign-off at 800 ps is in the run record. The rehearsals on releases 1.2 and 1.3 are runs E2 and E3 ([runs/e1-eco-rehearsal.rst](runs/e1-eco-rehearsal.rst), [runs/e3-eco-rehearsal-800.rst](runs/e3-eco-rehearsal-800.rst)).
+the guide. The rehearsal on the layout of release 1.4 (run E4, [runs/e4-eco-rehearsal-1-4.rst](runs/e4-eco-rehearsal-1-4.rst)) set the east packet flag after a stripe error with 11 spares from four clusters (10 gates and a flop), chosen so that every logic cell stays within 30 um of a complete cluster (29.4 um after the change), moved and resized no cell and rerouted 20 nets with no router marker. The new register stands on a spare flop that keeps its chain link, so the own checks on the changed layout pass all eight, the scan shift through 11,799 flops and the spare reach among them (run E3 on 1.3: five of eight). Its sign-off at 800 ps ended in SIGNOFF PARTIAL, 24 passed, every check that ran passing, with `bench`, `gatesim`, `coverage`, `mutants` and `goals` left out by name, since they judge the released function. The rehearsals on releases 1.2 and 1.3 are runs E2 and E3 ([runs/e1-eco-rehearsal.rst](runs/e1-eco-rehearsal.rst), [runs/e3-eco-rehearsal-800.rst](runs/e3-eco-rehearsal-800.rst)).
 
 ## Building and testing
 
