@@ -288,4 +288,9 @@ every check that it ran passing. Three of the eight own checks failed on the
 changed layout, because the new register stood on no scan chain and the
 spare reach grew to 60.7 um where clusters gave cells. From release 1.4 the
 spare flops are on the chains, and ``eco-map`` keeps both the chain and the
-reach.
+reach. Run E4 made the change on the layout of release 1.4
+(runs/e4-eco-rehearsal-1-4.rst): 11 spares from four clusters, the new
+register on a spare flop that kept its chain link, 20 nets rerouted, all
+eight own checks passing on the changed layout (farthest logic cell 29.4 um
+from a complete cluster), and its sign-off PARTIAL with every check that it
+ran passing.
