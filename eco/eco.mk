@@ -3,10 +3,14 @@
 include tools/eco.mk
 
 # Change and folders
-# ECO_PATCH holds the change to rtl/, for patch -p1 from the project's root.
-ECO_PATCH ?= eco/late_fix.patch
+# ECO_PATCH holds the change to rtl/ and ECO_MODEL_PATCH the change to model/, for patch -p1 from the
+# project's root. The bench runs the cases of ECO_RUNS, from tests/cases.
+ECO_PATCH ?= eco/defect_column.patch
+ECO_MODEL_PATCH ?= eco/defect_column_model.patch
+ECO_RUNS ?= workload idle texture errors reset flat pdaf gaps boundaries edges masking defects
 ECO_BUILD := build/eco
 ECO_RTL := $(ECO_BUILD)/rtl
+ECO_MODEL := $(ECO_BUILD)/model
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
@@ -24,13 +28,15 @@ ECO_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(ECO_VARIANT)
 
 eco: eco-handoff
 
-# Copy rtl/ and apply the patch to the copy
+# Copy rtl/ and model/ and apply the patches to the copies
 eco-rtl: $(ECO_BUILD)/rtl.done
-$(ECO_BUILD)/rtl.done: $(ECO_PATCH) $(RTL_FILES) design.json eco/eco_design.py
-	rm -rf $(ECO_RTL) && mkdir -p $(ECO_BUILD)
+$(ECO_BUILD)/rtl.done: $(ECO_PATCH) $(ECO_MODEL_PATCH) $(RTL_FILES) $(wildcard model/*.py) design.json eco/eco_design.py
+	rm -rf $(ECO_RTL) $(ECO_MODEL) && mkdir -p $(ECO_BUILD)
 	cp -r rtl $(ECO_RTL)
+	cp -r model $(ECO_MODEL)
 	patch -p1 -d $(ECO_BUILD) --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 eco/eco_design.py --rtl $(ECO_RTL) --out $(ECO_DESIGN)
+	$(if $(ECO_MODEL_PATCH),patch -p1 -d $(ECO_BUILD) --no-backup-if-mismatch < $(ECO_MODEL_PATCH))
+	python3 eco/eco_design.py --rtl $(ECO_RTL) --model $(ECO_MODEL)/rmsc_model.py --runs $(ECO_RUNS) --out $(ECO_DESIGN)
 	touch $@
 
 # Synthesize the patched copy as the release was

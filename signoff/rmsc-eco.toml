@@ -14,7 +14,7 @@ gds = "build/rmsc/orfs/results/asap7/rmsc/eco/6_final.gds"
 [frozen]
 start = "build/eco/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_*_SDFHx1", "u_ingress.stripe_failed*"]
+except = ["spare_*_SDFHx1", "u_config.defect_*"]
 reason = "metal-only ECO on spare cells of the routed release; a spare flop that takes a new register bears its name"
 
 [[mode]]
