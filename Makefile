@@ -258,12 +258,29 @@ hold-terms-router:
 # Metal-only ECO on the routed release, from a patch in eco/
 include eco/eco.mk
 
-# Whole sign-off: the layout to GDS, then the sign-off command at both grades on the same layout,
+# Base layout of release 1.4, byte for byte the DEF of run S20
+# The failing demonstration compares a copy with one component line changed.
+BASE_DEF_SUM := runs/s20_def.sha256
+BASE_BAD := $(BUILD)/base_identity_bad
+.PHONY: base-identity base-identity-fails
+base-identity: $(BUILD)/final.done
+	@echo "base-identity: $(ORFS_RESULTS)/6_final.def against $(BASE_DEF_SUM) (run S20)"
+	cd $(ORFS_RESULTS) && sha256sum --check --strict $(abspath $(BASE_DEF_SUM))
+
+base-identity-fails: $(BUILD)/final.done
+	rm -rf $(BASE_BAD) && mkdir -p $(BASE_BAD)
+	awk '/^COMPONENTS / { edit = 1 } edit && / PLACED / { sub(/ PLACED \( [0-9]+/, "& 1"); edit = 0 } { print }' \
+	  $(ORFS_RESULTS)/6_final.def > $(BASE_BAD)/6_final.def
+	! cmp -s $(BASE_BAD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	! (cd $(BASE_BAD) && sha256sum --check --strict $(abspath $(BASE_DEF_SUM)))
+	@echo "base-identity-fails: a DEF with one cell moved fails the comparison, as it must"
+
+# Sign-off of release 1.4: the layout to GDS, then the sign-off command at both grades on the same layout,
 # the own checks, the hand-off views and their comparison with sign-off
 # The two grades run side by side, which peaks at about 22 GB, and each prints its log when it ends.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
-.PHONY: signoff
-signoff: layout
+.PHONY: signoff signoff-base
+signoff-base: layout
 	status=0; \
 	$(SIGNOFF) run signoff/rmsc_1250mhz.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1250mhz.log 2>&1 & first=$$!; \
 	sleep 60; \
@@ -276,4 +293,23 @@ signoff: layout
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-compare handoff-compare-fails || status=1; \
+	exit $$status
+
+# Sign-off of release 1.5: the base layout of 1.4, byte for byte that of run S20, then the metal-only
+# change on it, the sign-off command at both grades on the changed layout, its own checks, the slack
+# of the new paths, and its hand-off views against sign-off
+signoff: layout
+	status=0; \
+	$(MAKE) --no-print-directory base-identity base-identity-fails || status=1; \
+	$(MAKE) --no-print-directory eco || exit 1; \
+	$(SIGNOFF) run signoff/rmsc_1250mhz-eco.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1250mhz-eco.log 2>&1 & first=$$!; \
+	sleep 60; \
+	$(SIGNOFF) run signoff/rmsc-eco.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1100mhz-eco.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	cat build/signoff_1250mhz-eco.log; \
+	wait $$second || status=1; \
+	cat build/signoff_1100mhz-eco.log; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-changed-paths eco-changed-paths-fails || status=1; \
+	$(MAKE) --no-print-directory eco-handoff-compare eco-handoff-compare-fails || status=1; \
 	exit $$status

@@ -24,7 +24,8 @@ ECO_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(ECO_VARIANT)
 
-.PHONY: eco eco-rtl eco-synth eco-start eco-map eco-route eco-final eco-handoff eco-signoff eco-own-checks
+.PHONY: eco eco-rtl eco-synth eco-start eco-map eco-route eco-final eco-handoff eco-signoff eco-own-checks \
+  eco-changed-paths eco-changed-paths-fails eco-handoff-compare eco-handoff-compare-fails
 
 eco: eco-handoff
 
@@ -104,21 +105,15 @@ eco-handoff: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_BUILD)/handoff ORFS_RESULTS=$(ECO_RESULTS) \
 	  ECO_START_DIR=$(ECO_START_DIR) ECO_START_LOGS=$(ECO_START_LOGS)
 
-# Sign-off of the change
-# bench, gatesim, coverage and mutants compare with the released function and goals reads the
-# bench's figures, so they are left out and the verdict is SIGNOFF PARTIAL (doc/eco.rst).
-ECO_CHECK_LIST := lock design size equiv rtl structure crossings frozen placement macros grid routing antenna power ir \
-  drc lvs corners parasitics slack clocks electrical sdc constrained exceptions rebuilt levels faults record
-ECO_CHECKS := $(subst $(space),$(comma),$(strip $(ECO_CHECK_LIST)))
-# ECO_SIGNOFF_ARGS=--record writes the first row of figures of a new ECO into runs/signoff.csv.
-# The changed paths are timed at 800 ps, under the limits of the 1.25 GHz grade.
+# Sign-off of the change, every check
+# ECO_SIGNOFF_ARGS=--record writes the figures of a new ECO into runs/signoff.csv.
 ECO_SIGNOFF_ARGS ?=
 ECO_CONFIG ?= signoff/rmsc_1250mhz-eco.toml
-eco-signoff: eco
-	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_CHECKS) -j $(THREADS) $(ECO_SIGNOFF_ARGS)
+eco-signoff: $(ECO_RESULTS)/6_final.gds
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_ARGS)
 
 # Own checks on the changed layout, beside those of the release
-eco-own-checks: eco
+eco-own-checks: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory own-checks ORFS_RESULTS=$(ECO_RESULTS) SYNTH_NETLIST=$(ECO_NETLIST) \
 	  CHECKS=$(ECO_BUILD)/checks SPARE_USED=$(ECO_EDITS) ECO_START_DIR=$(ECO_START_DIR) ECO_START_LOGS=$(ECO_START_LOGS)
 
@@ -142,3 +137,20 @@ eco-trace:
 	  ,$(ECO_EDITS),$(ECO_BUILD)/trace_release.rpt,ECO_BEFORE=1 ECO_TRACE_ENDS='$(ECO_TRACE_ENDS)')
 	$(call run_eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final_rc.spef,$(ECO_RESULTS)/6_final.sdc,$(ECO_EDITS)\
 	  ,$(ECO_BUILD)/trace_changed.rpt,ECO_TRACE_ENDS='$(ECO_TRACE_ENDS)')
+
+# Slack of every path through the new logic at both grades, in every mode and corner
+# Setup at SS is held to 10 ps at 800 ps and hold at FF to 5 ps; the demonstration asks 2 ns of setup.
+ECO_SIGNOFF_RUNS ?= 1250=build/signoff/rmsc_1250mhz-eco 1100=build/signoff/rmsc-eco
+ECO_CHANGED_PATHS = python3 eco/changed_paths.py --edits $(ECO_EDITS) $(addprefix --signoff ,$(ECO_SIGNOFF_RUNS))
+eco-changed-paths:
+	$(ECO_CHANGED_PATHS) --setup-min 1250=10 > $(ECO_BUILD)/changed_paths.txt; status=$$?; \
+	  cat $(ECO_BUILD)/changed_paths.txt; exit $$status
+
+eco-changed-paths-fails:
+	! $(ECO_CHANGED_PATHS) --setup-min 1250=2000 > $(ECO_BUILD)/changed_paths_bad.txt
+	grep "^changed-paths: FAIL 1250: setup at SS" $(ECO_BUILD)/changed_paths_bad.txt
+
+# Hand-off views of the changed layout against its sign-off at both grades, after make eco
+ECO_HANDOFF_SETTINGS = HANDOFF_DIR=$(ECO_BUILD)/handoff ORFS_RESULTS=$(ECO_RESULTS) SIGNOFF_DIRS='$(ECO_SIGNOFF_RUNS)'
+eco-handoff-compare eco-handoff-compare-fails: eco-handoff-%:
+	$(MAKE) --no-print-directory handoff-$* $(ECO_HANDOFF_SETTINGS)

@@ -8,7 +8,7 @@ gds = "build/rmsc/orfs/results/asap7/rmsc/eco/6_final.gds"
 
 # The change may touch metal and vias only. The spare flops hang on the tree since the
 # placement of the release, so the tree keeps its cells, places and sinks as well.
-# The spare flop that takes the new register u_ingress.stripe_failed is renamed after it where
+# Each spare flop that takes a register of DEFECT (u_config.defect_*) is renamed after it where
 # it stands, so that equivalence pairs the two. Placement and the tree read that as a flop removed
 # and one added, while base_layers still holds every cell, renamed or not, in its place.
 [frozen]
@@ -68,3 +68,43 @@ reason = "scan flops are swapped in after the floorplan and stitched after detai
 # The bench takes the first period it is given, and the design's clock is the 1.1 GHz one.
 [power]
 workload = "case=workload +period_ns=0.8"
+
+# Targets of the change of release 1.5 (specification, section Release 1.5 change)
+# It rewires spares only: the eleven flops of DEFECT are renamed, and no cell moves or changes size.
+[[goal]]
+figure = "cells_added"
+max = 11
+
+[[goal]]
+figure = "cells_removed"
+max = 11
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Setup at SS with 10 ps to spare at 800 ps, and hold at FF with 5 ps in every mode.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_capture_FF_ns"
+min = 0.005
+
+# Leakage at TT, a bar of every release since 1.3
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.68
