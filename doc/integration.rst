@@ -536,9 +536,20 @@ port has 2.0 ns outside the block. For the chip this means:
 * change it only under the test clock, no later than 2.0 ns after a rising
   edge of ``clk``, and no earlier than the edge itself, since its hold is
   checked against the same edge;
-* run stuck-at capture on the 200 MHz test clock. At-speed capture is not
-  timed, so a launch-on-capture or launch-on-shift test at the functional
-  period is outside what sign-off covers.
+* run stuck-at capture on the 200 MHz test clock.
+
+For at-speed tests the block supports launch-on-capture only. Shift on the
+test clock, set ``scan_en`` low and leave it settled for at least one
+test-clock cycle, which mode ``capture`` times, and then give the launch and
+the capture pulse at the grade's period. With ``scan_en`` low the paths
+between the two pulses are the functional paths, and mode ``func`` times them
+at SS and FF. The ports are timed in ``func`` against their functional
+budgets only, so mask the ``e_stream`` outputs and hold the ``w_stream``
+inputs steady over the two pulses unless the chip meets those budgets in
+test. Launch-on-shift is not supported, because it needs ``scan_en`` to fall
+within one functional cycle after the last shift pulse, and the block times
+``scan_en`` over four functional cycles in the layout and over 5,000 ps in
+mode ``capture``.
 
 Shifting cannot write the tables, because each SRAM's enable is held low while
 ``scan_en`` is high. Capture cycles can write them, and scan leaves every

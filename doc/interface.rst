@@ -110,8 +110,8 @@ A header selects a target and an address. The data beats that follow fill the
 target's words from the least significant 16 bits up: a PDAF word takes 4 data
 beats and a kernel entry 16. When a word is complete it is written and the
 address advances by one, from 127 back to 0. For the register target each
-data beat writes one register and advances the index the same way; indexes 4
-to 127 are ignored.
+data beat writes one register and advances the index the same way; indexes 5
+to 127 are ignored (4 to 127 before release 1.5).
 
 The header stays in effect until the next header, the next pixel beat (taken
 or dropped) or reset. Data beats with no header in effect are ignored, and so
@@ -145,11 +145,19 @@ Registers
    1      ``FLOOR``        15:0  0x0100    least ``Sxx + Syy`` for high coherence
    2      ``ROW_PHASE``    5:1   0         pattern row of stripe row 0 (even)
    3      ``COL_PHASE``    5:1   0         pattern column of stripe column 0 (even)
+   4      ``DEFECT``       15,   0         from release 1.5: bit 15 enables, bits
+                           9:0             9:0 name the defective stripe column
    =====  ===============  ====  ========  ========================================
 
 Data bits that a register does not hold are ignored; bit 0 of both phases is
-always 0. A write goes to the register's shadow copy, which takes effect at the
-next frame flag. There is no read-back.
+always 0. A write to indexes 0 to 3 goes to the register's shadow copy, which
+takes effect at the next frame flag. ``DEFECT`` has no shadow copy and takes
+effect at once. Because every packet beat ends the active stripe, write it
+before the frame flag of the stripe that it is meant for, in the same packet
+as the other registers if you like. It stays in effect for every later stripe
+until it is written again or reset. Every pixel of the named column is then
+flagged like a PDAF pixel (specification, section Defective column). There is
+no read-back.
 
 What you see at the ports
 =========================
@@ -183,6 +191,8 @@ Where events meet
                                                  values apply to the new stripe
    register write during a stripe                takes effect at the next frame flag;
                                                  pairs of earlier stripes keep their values
+   ``DEFECT`` written in the packet right after  the stripe's last beats keep the old
+   a stripe's last pixel beat                    value; the next stripe takes the new one
    kernel-table write and a kernel read          never in one cycle (an entry needs 17
                                                  packet beats; the last read of a stripe
                                                  comes 16 cycles after its last pixel beat)

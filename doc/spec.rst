@@ -137,6 +137,12 @@ stripe pixel (``s``, ``x``) is the entry at (``py``, ``px``). A pixel is
 *flagged* when its class is not 0. The block uses no other property of the
 class.
 
+From release 1.5 a pixel is also flagged when ``DEFECT`` is enabled and names
+its stripe column ``x``, in every row of the stripe (section Defective
+column). The flags of both kinds are formed together at S4 and travel with
+the pixels through the line buffer, so the patch and the tensor treat them
+alike.
+
 Output region
 =============
 
@@ -509,6 +515,56 @@ follows the last data beat at once (design review R15).
 Reset clears the registers (shadow and in effect) to their defaults and leaves
 the tables unchanged. The tables must be loaded after power-up and again after
 any scan session (design review R6).
+
+Defective column
+----------------
+
+Release 1.5 adds the register ``DEFECT`` at index 4 (interface description,
+section Registers). Bit 15 enables it and bits 9 to 0 name a stripe column
+(0 to 1023). Every pixel of that column, in every row of the stripe, is
+flagged in addition to its PDAF class, and the patch replaces it by the mean
+of its group's unflagged pixels exactly as it does a phase-detection pixel. A
+group whose every pixel is then flagged keeps its own values. Reset clears
+``DEFECT`` (off), data bits 14 to 10 are ignored, and indexes 5 to 127 stay
+ignored.
+
+``DEFECT`` has one copy and takes effect at once. The change is made in metal
+on the layout of 1.4 (section Using a spare), and a shadow copy would take
+eleven spare flops more, from eleven more clusters, with a copy enable at each
+frame flag. No
+stripe can see a write while it takes pixels, because every packet beat ends
+the active stripe. The tightest case is the last pixel beat of a stripe
+followed at once by a register packet whose header starts at index 4:
+
+.. table:: Last pixel beat of a stripe and a write to ``DEFECT``
+   :widths: 14 43 43
+
+   ======  ==========================================  ===========================================
+   Edge    Pixel beat (on the west pins in cycle 0)    Packet (header in cycle 1, data in cycle 2)
+   ======  ==========================================  ===========================================
+   1       S1                                          
+   2       S2, PDAF read                               header at S1
+   3       S3, PDAF word; the column match is formed   data beat at S1, decoded
+           from S3 and the present ``DEFECT``
+   4       S4, flags taken                             ``DEFECT`` written
+   ======  ==========================================  ===========================================
+
+The flags of the beat and the new value of ``DEFECT`` are loaded by the same
+edge, so the beat is flagged with the old value as long as the match joins
+the flags before S4, as the PDAF class does at S3. A match taken from a
+register at S4 would see the new value, so the match must never be moved
+later than S3. Case ``defects`` writes ``DEFECT`` in exactly this cycle.
+
+Because a bin with a flagged pixel adds nothing to the structure tensor
+(section Bins, gradients and products), the bin column that holds the
+defective column (stripe column div 2) drops out of the gradients in every
+row, and its partner column with it. An edge that falls on the defective
+column is then invisible to the tensor: with the step at column 501 of case
+``masking``, ``DEFECT`` at 501 and no PDAF pixel flagged, the pairs at
+columns 494 to 506, whose tensor window holds that bin column, are classed
+as a flat area, as the class report of case ``defects`` shows. The patch still
+replaces the defective pixels, so the output is repaired while the edge's
+orientation is lost over those 13 pairs.
 
 Pipeline and latency
 ====================
@@ -887,7 +943,11 @@ clock gates' test enable, the SRAM enables and the ``scan_out`` gates. The
 layout times ``scan_en`` on the functional clock with four cycles, 2,750 ps
 after its 450 ps outside, which is stricter than the 3,000 ps that capture
 leaves. It leaves out the path through the ``scan_out`` gates, which capture
-times with 1,000 ps between the port budgets. At-speed capture is not timed.
+times with 1,000 ps between the port budgets. At-speed tests are supported as
+launch-on-capture, with ``scan_en`` settled low over a test-clock cycle, so
+that the launch-to-capture paths are those of mode ``func``. Launch-on-shift
+would need ``scan_en`` timed within one functional cycle and is not
+supported (integration guide, Scan).
 
 Spare cells
 ===========

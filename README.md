@@ -13,7 +13,7 @@ description [doc/interface.rst](doc/interface.rst) and the review of the plan
 
 ![Floorplan of the routed rmsc](doc/floorplan.png)
 
-*Floorplan of the routed layout of release 1.3 (run S17), written by `make floorplan-picture`
+*Floorplan of the routed layout of release 1.4 (run S20), the base layers of release 1.5, written by `make floorplan-picture`
 (`scripts/floorplan_picture.py`): SRAMs by instance, standard cells coloured
 by the unit that they belong to. Synthesis leaves most gates without their
 unit's name, so each such gate takes the unit of the cells it connects to.*
@@ -162,9 +162,11 @@ Open and known weaknesses:
   gradient, so the pairs around it are classed as a flat area and
   interpolated with the flat-area kernels (specification, Structure tensor;
   design review R18). The model case `edges` shows it.
-- At-speed capture is not timed: mode capture runs at 200 MHz, so a
-  launch-on-capture or launch-on-shift test at the functional period is
-  outside what sign-off covers (integration guide, Scan).
+- At-speed tests are supported as launch-on-capture only: `scan_en` settles
+  low over a 200 MHz test cycle (mode capture), and the launch-to-capture
+  paths at the grade's period are those of mode func. Launch-on-shift needs
+  `scan_en` within one functional cycle, which is not timed, so it is not
+  supported (integration guide, Scan).
 - Hold at FF is +6.0 ps in every mode, 1.0 ps above the bar.
 - `scan_en`'s setup arc into the block is 452.9 ps at SS in the timing
   model (1.3: 294.9 ps, 1.2: 102 ps). Mode capture times it with 2.3 ns to
