@@ -40,6 +40,27 @@ $(ECO_BUILD)/rtl.done: $(ECO_PATCH) $(ECO_MODEL_PATCH) $(RTL_FILES) $(wildcard m
 	python3 eco/eco_design.py --rtl $(ECO_RTL) --model $(ECO_MODEL)/rmsc_model.py --runs $(ECO_RUNS) --out $(ECO_DESIGN)
 	touch $@
 
+# Cases of 1.5 from the patched generator, against those in tests/cases
+ECO_CASES ?= defects
+ECO_CASES_DIR := $(ECO_BUILD)/cases
+.PHONY: eco-cases eco-edge-classes-fails
+eco-cases: $(ECO_BUILD)/rtl.done
+	python3 $(ECO_MODEL)/rmsc_model.py --self-test > $(ECO_BUILD)/self_test.log || (cat $(ECO_BUILD)/self_test.log; exit 1)
+	rm -rf $(ECO_CASES_DIR) $(ECO_CASES_DIR).committed && mkdir -p $(ECO_CASES_DIR) $(ECO_CASES_DIR).committed
+	python3 $(ECO_MODEL)/gen_cases.py --only $(ECO_CASES) --out $(ECO_CASES_DIR) > $(ECO_BUILD)/cases.log \
+	  || (cat $(ECO_BUILD)/cases.log; exit 1)
+	for name in $(ECO_CASES); do cp tests/cases/$$name.* $(ECO_CASES_DIR).committed/ || exit 1; done
+	diff -r $(ECO_CASES_DIR) $(ECO_CASES_DIR).committed
+	@echo "eco-cases: $(ECO_CASES) current in tests/cases"
+
+# The DEFECT class check must fail when the step stripe's write leaves bit 15 clear (--break)
+ECO_EDGE_CLASSES := $(ECO_BUILD)/edge_classes
+eco-edge-classes-fails: $(ECO_BUILD)/rtl.done
+	mkdir -p $(ECO_EDGE_CLASSES)
+	! python3 $(ECO_MODEL)/gen_cases.py --only defects --break --out $(ECO_EDGE_CLASSES) > $(ECO_EDGE_CLASSES)/defects.log
+	grep "^FAIL  defects: stripe 8 against stripe 7 differs at no column" $(ECO_EDGE_CLASSES)/defects.log
+	grep "^FAIL  defects: stripe 8 against stripe 9 differs at no column" $(ECO_EDGE_CLASSES)/defects.log
+
 # Synthesize the patched copy as the release was
 eco-synth: $(ECO_SYNTH_DIR)/done
 $(ECO_SYNTH_DIR)/done: $(ECO_BUILD)/rtl.done $(FUNC_SDC) tools/synth.tcl tools/tools.mk

@@ -12,7 +12,12 @@ STEPS = [
      " && cmp build/ci/rmsc_taps.svh rtl/rmsc_taps.svh && cmp build/ci/kernel_taps.rst doc/kernel_taps.rst"),
     ("cases and class reports are current",
      "python3 model/gen_cases.py --out build/ci/cases > build/ci/cases.log"
-     " && diff -r -x README.rst build/ci/cases tests/cases"),
+     " && diff -r -x README.rst -x defects.in.hex -x defects.out.hex -x defects.classes.txt"
+     " build/ci/cases tests/cases"),
+    ("cases of 1.5 are current", "make eco-cases"),
+    ("the DEFECT class check fails without its class difference", "make eco-edge-classes-fails"),
+    ("ECO design's RTL bench on every case of its run list",
+     "make eco-rtl && signoff run signoff/rmsc-eco.toml --only design,bench --out build/ci/eco-function -j 8"),
     ("edge cases fail without their class difference", "make edge-classes-fails"),
     ("unit benches", "make unit-benches"),
     ("lock, design, bench, coverage and mutants",
