@@ -90,8 +90,8 @@ clock of the register that lies nearest the mean arrival at that corner, so
 there is one file for each corner. It names the same register as sign-off,
 because it is written in the same timer. The two functional SDCs of a corner
 differ only in the period. Mode ``capture`` leaves ``scan_en`` free, so that
-its paths into the scan flops, the clock gates and the ``scan_out`` gates are
-timed at the 5,000 ps tester clock.
+its paths into the scan flops, the clock gates, the SRAM enables and the
+``scan_out`` gates are timed at the 5,000 ps tester clock.
 
 Mode ``shift`` holds ``scan_en`` at 1, and that reaches the test enable
 (``SE``) of all 70 clock gates. With ``SE`` held at 1, OpenSTA passes no
@@ -371,7 +371,7 @@ In functional mode the stripe sequencer has 380 ps of the cycle on
 ``w_stream``, and every other port has 450 ps outside the block, at both
 grades. The constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input,
 10 fF on each ``e_stream`` pin and 5 fF on each ``scan_out`` pin. In scan
-shift every port has 2.0 ns outside the block.
+shift and capture every port has 2.0 ns outside the block.
 
 .. table:: Input timing in functional mode, from the Liberty views of run S21
    :widths: 18 10 12 14 14 12 12
@@ -383,7 +383,17 @@ shift every port has 2.0 ns outside the block.
    ``w_stream[23:0]``    380 ps    -26.5     160.3        269.3        108.8     21.5
    ``rst_n``             450 ps    -31.1     94.9         203.9        106.4     23.9
    ``scan_in[7:0]``      450 ps    -50.5     114.4        223.4        100.9     29.3
-   ``scan_en``           450 ps    452.9     -389.1       -280.1       112.4     17.8
+   ====================  ========  ========  ===========  ===========  ========  ========
+
+.. table:: Input timing of ``scan_en`` in mode ``capture``, from the Liberty views of run S21
+   :widths: 18 10 12 14 14 12 12
+
+   ====================  ========  ========  ===========  ===========  ========  ========
+   Input                 Budget    Setup,    Margin, SS,  Margin, FF,  Hold,     Margin,
+                         outside   SS (ps)   5,000 ps     5,000 ps     FF (ps)   FF (ps)
+                                             (ps)         (ps)
+   ====================  ========  ========  ===========  ===========  ========  ========
+   ``scan_en``           2.0 ns    452.9     2,260.9      2,516.3      112.4     17.8
    ====================  ========  ========  ===========  ===========  ========  ========
 
 .. table:: Output timing in functional mode, from the Liberty views of run S21
@@ -405,7 +415,8 @@ delay. The margins are what the budget leaves: the period less the 30 ps
 uncertainty, the budget outside and the arc, counted from the clock of the
 reference register that the stand-alone SDC names (256.1 ps late at SS,
 138.2 ps early at FF), and for hold the same against the 8 ps uncertainty.
-``port_timing.txt`` gives them at 800 ps. The SDCs of the two grades share
+``port_timing.txt`` gives them at 800 ps, and those of ``scan_en`` at the
+5,000 ps test clock of mode ``capture``. The SDCs of the two grades share
 the reference register, so every setup and clock-to-output margin is 109 ps
 larger at 909 ps and the hold margins are the same. These margins leave out
 the driver on ``clk`` and the OCV derates that your constraints apply to the
@@ -414,10 +425,14 @@ by up to 39 ps, most on ``e_stream`` setup at SS, where sign-off reads
 142.2 ps against a margin of 181.3 ps. For slacks, read the models under the
 stand-alone SDCs, as ``make handoff`` does (see Views against sign-off).
 
-``scan_en`` is held by case analysis in modes ``func`` and ``shift``, and
-sign-off times its changes in mode ``capture`` on the 5,000 ps test clock,
-2.0 ns outside the block. Its setup arc does not fit one functional cycle
-after a 450 ps budget, so change it only under the test clock (see Scan).
+``scan_en`` is held by case analysis in modes ``func`` and ``shift``, so it
+has no functional margin. Its row counts against the budgets of mode
+``capture``, which times its changes on the 5,000 ps test clock with 2.0 ns
+outside the block, from the same reference register. At its worst end
+sign-off reads +2,276.8 ps at SS and +2,523.3 ps at FF (run S21), 15.9 and
+7.0 ps more than these margins, because of the driver on ``clk``. Its setup
+arc does not fit one functional cycle after a 450 ps budget, so change it
+only under the test clock (see Scan).
 
 Latency and throughput
 ======================
@@ -551,6 +566,25 @@ within one functional cycle after the last shift pulse, and the block times
 ``scan_en`` over four functional cycles in the layout and over 5,000 ps in
 mode ``capture``.
 
+The timing models give ``scan_en`` a setup arc of 452.9 ps at SS and
+294.9 ps at FF (run S21), the time that it needs before a clock edge. The
+layout gives ``scan_en`` four functional cycles, 2,750 ps after its 450 ps
+outside, because a single cycle at 800 ps would leave it about 64 ps. Its
+buffer tree, 552 cells in up to 14 levels, is therefore built for slew and
+load alone. The worst end is the chip enable of the line-buffer SRAM
+``u_linebuf.u_lb5.u_ram``, which its wrapper holds low while ``scan_en`` is
+high. At SS the path takes 416 ps through 11 buffers and inverters and 146 ps
+through the ``NOR2xp33_ASAP7_75t_L`` at the SRAM pin, and the SRAM clock
+arrives early, as the clock plan leads the SRAMs (see Clock). The arc was
+101.8 ps in release 1.2, whose layout timed ``scan_en`` in one 909 ps cycle,
+and 294.9 ps in release 1.3, the first with four cycles. In release 1.4 the
+SLVT tree clocks that SRAM 78.5 ps earlier at SS, and an earlier clock adds as
+much to the arc. The rest of the rise lies in the untimed data path (run K7).
+The arc is the real cost of the four cycles and not a fault of the model,
+whose arc matches the netlist's to 0.1 ps before padding. It leaves mode
+``capture`` 2.28 ns of setup slack at SS, and it rules out any change of
+``scan_en`` within a functional cycle.
+
 Shifting cannot write the tables, because each SRAM's enable is held low while
 ``scan_en`` is high. Capture cycles can write them, and scan leaves every
 register with test data. Before functional traffic after scan, set
@@ -590,7 +624,8 @@ units, proven equal to it. What changes for you:
 * Scan timing. Sign-off has a third mode, ``capture``, and the hand-off views
   carry its SDCs (``rmsc_capture_slow.sdc``, ``rmsc_capture_fast.sdc``).
   ``scan_en`` must be held low in functional operation and changed only under
-  the 200 MHz test clock, no later than 2.0 ns after its edge (see Scan).
+  the 200 MHz test clock, no later than 2.0 ns after its edge. Its setup arc
+  in the timing models rose from 294.9 to 452.9 ps at SS (see Scan).
 * Scan chains. The 58 spare flops stand on the chains, which now hold 11,799
   flops, 1,474 or 1,475 each. Your test patterns need the new chain lengths
   and order, from the netlist.

@@ -730,3 +730,14 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 54,565
      - 8,618.6, 60.6%
      - e4-eco-rehearsal-1-4.rst
+   * - K7
+     - 12bd6de's hand-off netlist, SPEF and Liberty views of S21, in OpenSTA
+     - scan_en's setup arc traced: a line-buffer SRAM enable behind the untimed four-cycle tree, its SRAM clock 78.5 ps earlier than in 1.3; the port timing table counts scan_en in mode capture
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - k7-scan-en-arc.rst

@@ -23,6 +23,11 @@ HANDOFF_SDC_capture = $(CAPTURE_SDC)
 # Loads and transition of the port timing table
 PORT_TIMING_ARGS := --slew 20 --load 'e_stream*=10' --load 'scan_out*=5'
 
+# Count scan_en against the budgets of mode capture
+# Modes func and shift hold it by case analysis, so it has no margin there, and the table fails
+# on a port that the SDC of its mode holds.
+PORT_TIMING_MODES = --mode capture scan_en $(HANDOFF_STEM)_capture_slow.sdc $(HANDOFF_STEM)_capture_fast.sdc
+
 HANDOFF_VIEWS = $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_physical.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).lib $(HANDOFF_STEM)_$(corner).spef \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STEM)_$(mode)_$(corner).sdc)) \
@@ -57,7 +62,7 @@ handoff-views: $(HANDOFF_VIEWS)
 handoff-read: handoff-views $(HANDOFF_READS)
 	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "missing view $$view"; exit 1; }; done
 	@python3 scripts/port_timing.py $(PORT_TIMING_ARGS) --slow $(HANDOFF_STEM)_slow.lib $(HANDOFF_STEM)_func1250_slow.sdc \
-	  --fast $(HANDOFF_STEM)_fast.lib $(HANDOFF_STEM)_func1250_fast.sdc > $(HANDOFF_DIR)/port_timing.txt 2>&1 \
+	  --fast $(HANDOFF_STEM)_fast.lib $(HANDOFF_STEM)_func1250_fast.sdc $(PORT_TIMING_MODES) > $(HANDOFF_DIR)/port_timing.txt 2>&1 \
 	  || (cat $(HANDOFF_DIR)/port_timing.txt; exit 1)
 	@cat $(HANDOFF_DIR)/port_timing.txt
 

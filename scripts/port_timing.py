@@ -116,7 +116,8 @@ def lookup(library, table, point):
 
 
 def read_sdc(path):
-    """Return the period, uncertainties, early and late clock arrival and each port's budgets of a mode's SDC."""
+    """Return the period, uncertainties, early and late clock arrival, each port's budgets and the ports held
+    constant of a mode's SDC."""
     text = open(path).read()
     period = re.search(r"create_clock .*-period ([0-9.]+)", text)
     setup = re.search(r"set_clock_uncertainty -setup ([0-9.]+)", text)
@@ -127,19 +128,43 @@ def read_sdc(path):
     arrival = {"min": float(arrival.group(1)), "max": float(arrival.group(2))}
     budgets = []
     for kind, side, value, ports in re.findall(
-            r"^set_(input|output)_delay -clock \S+ -(max|min) ([-0-9.]+) \[get_ports \{?([^}\]]+)\}?\]", text, re.M):
+            r"^set_(input|output)_delay -clock \S+ -(max|min) ([-0-9.]+) (.*)$", text, re.M):
         offset = arrival[side]
         budget = float(value) - offset if kind == "input" else float(value) + offset
-        for pattern in ports.split():
-            budgets.append((pattern, side, round(budget, 1)))
-    return float(period.group(1)), float(setup.group(1)), float(hold.group(1)), arrival, budgets
+        objects = ports.strip()
+        listed = re.fullmatch(r"\[get_ports (?:\{([^}]+)\}|([^\s\[\]{}]+))\]", objects)
+        every = re.fullmatch(r"\[all_(inputs|outputs)\]", objects)
+        but = re.fullmatch(r"\[delete_from_list \[all_(inputs|outputs)\] \[get_ports (?:\{([^}]+)\}|([^\s\[\]{}]+))\]\]", objects)
+        if listed:
+            patterns, left_out = (listed.group(1) or listed.group(2)).split(), []
+        elif every:
+            patterns, left_out = ["*"], []
+        elif but:
+            patterns, left_out = ["*"], (but.group(2) or but.group(3)).split()
+        else:
+            sys.exit(f"FAIL  {path}: cannot read the ports of 'set_{kind}_delay ... {ports}'")
+        for pattern in patterns:
+            budgets.append((kind, pattern, left_out, side, round(budget, 1)))
+    held = []
+    for line in re.findall(r"^set_case_analysis .*\[get_ports .*$", text, re.M):
+        ports = re.fullmatch(r"set_case_analysis \S+ \[get_ports (?:\{([^}]+)\}|([^\s\[\]{}]+))\]\s*", line)
+        if not ports:
+            sys.exit(f"FAIL  {path}: cannot read the ports of '{line}'")
+        held += (ports.group(1) or ports.group(2)).split()
+    return float(period.group(1)), float(setup.group(1)), float(hold.group(1)), arrival, budgets, held
 
 
-def budget_of(budgets, port, side):
-    for pattern, budget_side, budget in budgets:
-        if budget_side == side and fnmatch.fnmatchcase(port, pattern):
+def sdc_match(port, pattern):
+    """Match a port name to an SDC pattern, whose brackets are bus indices."""
+    return fnmatch.fnmatchcase(port, re.sub(r"([\[\]])", r"[\1]", pattern))
+
+
+def budget_of(budgets, port, direction, side, path):
+    for kind, pattern, left_out, budget_side, budget in budgets:
+        if kind == direction and budget_side == side and sdc_match(port, pattern) \
+                and not any(sdc_match(port, other) for other in left_out):
             return budget
-    sys.exit(f"FAIL  no {side} budget for {port}")
+    sys.exit(f"FAIL  {path}: no {side} budget for {port}")
 
 
 def port_checks(path, slew, loads):
@@ -201,14 +226,27 @@ def main():
     parser.add_argument("--slew", type=float, default=20.0, help="input and clock transition, ps")
     parser.add_argument("--load", action="append", default=[], metavar="PORTS=FF",
                         help="output load, such as 'e_stream*=10'")
+    parser.add_argument("--mode", nargs=4, action="append", default=[],
+                        metavar=("NAME", "GROUPS", "SLOW_SDC", "FAST_SDC"),
+                        help="count the margins of the port groups GROUPS (such as scan_en) in the mode that times "
+                             "them, against its SDC at each corner; the other groups count in --slow and --fast's")
     args = parser.parse_args()
     loads = [(item.split("=")[0], float(item.split("=")[1])) for item in args.load]
+    known = {group for group, direction in GROUPS}
+    mode_of = {}
+    for name, groups, slow, fast in args.mode:
+        for group in groups.split(","):
+            if group not in known:
+                sys.exit(f"FAIL  --mode {name}: no port group {group}")
+            if group in mode_of:
+                sys.exit(f"FAIL  --mode {name}: port group {group} already counts in mode {mode_of[group]}")
+            mode_of[group] = name
 
     # Read both corners
     corners = {}
     for corner, (liberty, sdc) in (("SS", args.slow), ("FF", args.fast)):
         library, cell, worst = port_checks(liberty, args.slew, loads)
-        period, setup, hold, arrival, budgets = read_sdc(sdc)
+        period, setup, hold, arrival, budgets, held = read_sdc(sdc)
         earliest, latest = tree(library, cell, args.slew)
         area = cell.attributes.get("area")
         leakage = cell.attributes.get("cell_leakage_power")
@@ -217,7 +255,16 @@ def main():
         print(f"{corner}: {liberty}, area {float(area):.1f} um2, leakage {float(leakage) * 1e-9:.3f} mW")
         print(f"{corner}: clock insertion {earliest:.1f} to {latest:.1f} ps, "
               f"budgets from {arrival['min']:.1f} ps early and {arrival['max']:.1f} ps late")
-        corners[corner] = (worst, period, setup, hold, arrival, budgets)
+        corners[corner] = (worst, period, setup, hold, arrival, budgets, held, sdc)
+
+    # Read the constraints of the modes that time some groups alone
+    timing = {}
+    for name, groups, slow, fast in args.mode:
+        for corner, sdc in (("SS", slow), ("FF", fast)):
+            period, setup, hold, arrival, budgets, held = read_sdc(sdc)
+            print(f"{corner}: mode {name} from {sdc}, period {period:g} ps, "
+                  f"budgets from {arrival['min']:.1f} ps early and {arrival['max']:.1f} ps late")
+            timing[(name, corner)] = (period, setup, hold, arrival, budgets, held, sdc)
 
     # Margin of each check against its budget
     # Budgets count from the clock arrival that the constraints name, late at setup and early at hold.
@@ -226,19 +273,25 @@ def main():
     for group, direction in GROUPS:
         checks = [("setup", "max", "Setup"), ("hold", "min", "Hold")] if direction == "input" else \
             [("max", "max", "Clock to output, max"), ("min", "min", "Clock to output, min")]
+        mode = mode_of.get(group, "func")
         for check, side, label in checks:
             cells = []
             margins = []
             budget = None
             for corner in ("SS", "FF"):
-                worst, period, setup, hold, arrival, budgets = corners[corner]
+                worst, period, setup, hold, arrival, budgets, held, sdc = corners[corner]
+                if group in mode_of:
+                    period, setup, hold, arrival, budgets, held, sdc = timing[(mode, corner)]
                 if (group, check) not in worst:
                     failed.append(f"{group} {check} at {corner}")
                     cells.append("none")
                     margins.append("")
                     continue
                 value, port = worst[(group, check)]
-                budget = budget_of(budgets, port, side)
+                # A port that the mode holds constant has no margin there, so its mode must be named.
+                if any(sdc_match(port, pattern) for pattern in held):
+                    sys.exit(f"FAIL  {sdc}: {port} is held by case analysis, give the mode that times it with --mode")
+                budget = budget_of(budgets, port, direction, side, sdc)
                 if check == "setup":
                     margin = period - setup - arrival["max"] - budget - value
                 elif check == "hold":
@@ -249,8 +302,8 @@ def main():
                     margin = value - arrival["min"] + budget - hold
                 cells.append(f"{value:.1f}")
                 margins.append(f"{margin:.1f}")
-            rows.append([group, label, "" if budget is None else f"{budget:g}", *cells, *margins])
-    header = ["Ports", "Timing", "Budget (ps)", "SS (ps)", "FF (ps)", "Margin SS (ps)", "Margin FF (ps)"]
+            rows.append([group, mode, label, "" if budget is None else f"{budget:g}", *cells, *margins])
+    header = ["Ports", "Mode", "Timing", "Budget (ps)", "SS (ps)", "FF (ps)", "Margin SS (ps)", "Margin FF (ps)"]
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print()
@@ -264,7 +317,9 @@ def main():
     if failed:
         sys.exit(f"FAIL  no arcs for {', '.join(failed)}")
     print(f"port timing: {len(rows)} checks at SS and FF, at {args.slew:g} ps transitions")
-    print("port timing: the models carry no OCV derate and no clock driver, which the parent adds")
+    # The timer writes the checks on inputs with the derates of the model's constraints, and the delay arcs without.
+    print("port timing: the checks on inputs carry the derates of the model's constraints, the clock-to-output arcs none;")
+    print("port timing: neither carries the clock driver, which the parent adds")
 
 
 if __name__ == "__main__":

@@ -169,8 +169,12 @@ Open and known weaknesses:
   supported (integration guide, Scan).
 - Hold at FF is +6.0 ps in every mode, 1.0 ps above the bar.
 - `scan_en`'s setup arc into the block is 452.9 ps at SS in the timing
-  model (1.3: 294.9 ps, 1.2: 102 ps). Mode capture times it with 2.3 ns to
-  spare at its clock gates, so no bar moves; its growth was not traced.
+  model (1.3: 294.9 ps, 1.2: 101.8 ps), set at a line-buffer SRAM enable.
+  The layout gives `scan_en` four functional cycles, so its buffer tree is
+  not timed, and the SLVT tree of 1.4 clocks that SRAM 78.5 ps earlier
+  ([runs/k7-scan-en-arc.rst](runs/k7-scan-en-arc.rst)). Mode capture, the
+  only mode that times it, leaves 2.28 ns at SS, so no bar moves, but
+  `scan_en` cannot change within a functional cycle.
 - The padded Liberty models read port slacks up to 2.3 ps below sign-off's
   (run S21), which is on the safe side (integration guide, Hand-off views).
 - `make equivalence-1-3` ended without an answer (exit 2, after 15 minutes)
