@@ -60,23 +60,48 @@ carries (equal or inverted signatures). A net that is 1 or 0 in fewer than 24
 patterns is never taken as a cut, because a rare net can share its signature
 with another function. Where every net of one polarity is driven by an
 inverter, the inverter's input is taken in the other polarity, because such
-inverters are often the smallest cells and a spare can stand far from them. What lies between the cuts and the registers is
+inverters are often the smallest cells and a spare can stand far from them.
+Synthesis can merge a new term deep into the cone of a changed register (the
+OR of the defect match into the PDAF flag is one), and the cut would then
+rebuild the old cone. So where a changed next state equals its routed next
+state ORed or ANDed with a net of the new cone, that routed net is taken as it
+stands and only the term is cut. A net of the term that depends on no new
+register and is constant wherever the join ignores the term is tied to that
+constant. What lies between the cuts and the registers is
 written as a small module and synthesized again with only the kinds of the
 free spares allowed.
 
-The spares are then chosen cluster by cluster. A spare gate is free when no
+The spares are then chosen. A spare gate is free when no
 output has a load. A spare flop stands on a scan chain, so it is free when its
 ``QN`` reaches nothing but the next link, which is an ``SI`` pin (directly or
 through hold buffers and inverters) or the ``A`` pin of a ``scan_out`` gate.
-The changed layout must still pass the spare check, so a cluster gives cells
-only if no logic cell depends on it alone, and a set of clusters is refused if
-a logic cell, or a spare that the change puts to use, then lies beyond the
-spare reach of every complete cluster outside the set. The reach is measured
-as the spare check measures it, to a cluster's farthest cell. Of the sets
-that remain, ``eco-map`` takes one with the fewest clusters, and among those
-the one whose spares lie nearest to where the gates want to be, after the
-gates have been drawn to the mean place of what they connect to. It stops
-with a message if no set can give every kind that the fix needs.
+``INVx2`` and ``INVx4``, and ``BUFx2`` and ``BUFx4``, stand in for each other.
+A remapped gate that drives four loads or more drives them through a spare
+``BUFx4``, because those loads lie in as many clusters.
+
+By default (``ECO_SPARE_RULE=nearest``) the change takes its spares from the
+clusters nearest to it, whatever spare reach that leaves. Wire is counted from
+each driver to its loads, weighted by 1/drive of the driver, and a routed net
+that feeds the change is charged only for the wire to its new loads. The gates
+are first drawn to the weighted mean place of what they connect to, five times
+over, with more weight each time on the nets of the longest paths. The
+clusters are ranked by their distance to these places, and nine pools are
+tried: the nearest clusters that hold every kind needed, and up to eight more.
+In each pool every kind is assigned at the least wire (Hungarian method),
+again from the spares just taken until nothing changes (at most 12 rounds),
+and single moves then shorten the longest path. The pool kept is the one that
+takes the fewest clusters of those whose longest path is within 2 um of the
+shortest. Its assignment is then annealed with 20,000 random moves at a fixed
+seed, so that a run repeats, and the result is kept if it shortens the longest
+path.
+
+``ECO_SPARE_RULE=reach`` keeps the spare check's rule instead: a cluster gives
+cells only if no logic cell depends on it alone, and a set of clusters is
+refused if a logic cell, or a spare that the change puts to use, then lies
+beyond the spare reach of every complete cluster outside the set. Of the sets
+with the fewest clusters (at most 2,000 of each size, nearest first), the one
+of least wire is kept and placed as above. ``eco-map`` stops with a message if
+no set can give every kind that the fix needs.
 
 A new register takes a spare flop, which is renamed after it where it stands,
 so that the equivalence check pairs the two by name. Only its ``D`` pin is
@@ -109,9 +134,12 @@ Before the layout, check the patched RTL and its cost:
   will fail on the runs whose outcome the change alters, and you must
   confirm that these are exactly the runs that you expect.
 - Run ``make eco-map`` and read ``build/eco/patch/map_spares.log``. It lists
-  the clusters taken and the spare reach after the change, each gate with the
-  spare that it took, how far that spare lies from where the gate wanted to
-  be, and the span of the patch.
+  the pools tried, the longest path stage by stage, the spares taken by kind
+  and by cluster, each gate with the spare that it took, the wire of every new
+  net and of every routed net to its new loads, the spares and complete
+  clusters left, the reach of those clusters with every logic cell beyond
+  30 um, and the span of the patch. The console leaves out the cells beyond
+  reach.
 
 Running it
 ==========
@@ -126,7 +154,14 @@ After ``make layout``::
 ``make eco-signoff`` runs ``signoff/rmsc_1250mhz-eco.toml``;
 ``ECO_CONFIG=signoff/rmsc-eco.toml`` gives the 1.1 GHz grade's.
 ``make eco-own-checks`` runs the project's own checks on the changed layout,
-where the spares that the change connects count as logic.
+where the spares that the change connects count as logic. The spare check then
+reports the reach of the complete clusters left, and lists every logic cell
+beyond 30 um as the capacity left for a later change, rather than failing on
+it. It still fails on a spare of the edits that the layout does not hold, on a
+cluster that is incomplete where the change took nothing, and on a free spare
+that is loaded, untied, off its chain or off the clock tree.
+``make eco-own-checks-fail`` shows each own check failing on a bad copy of the
+changed layout.
 ``make eco-slack-change`` compares the slack of every end at sign-off, setup
 at SS and hold at FF in mode ``func``, between the release's sign-off run
 (``build/signoff/rmsc_1250mhz``) and the change's, and lists the ends that
@@ -166,13 +201,15 @@ a complete cluster.
    ``SDFHx1`` (flop)                   1            56
    ==================================  ===========  =========
 
-A cluster that a change takes cells from is no longer complete, so only
-clusters whose logic is also covered by their neighbours can give cells.
-Many clusters are the only cover of some logic cell and give none, and
-``map_spares.log`` states how many can. A fix takes at least as many clusters
-as it needs gates of its most used kind, and its gates can stand tens of
-micrometres from their loads. The rehearsal below needed four NAND2 gates, so
-it took its 11 spares from four clusters.
+A cluster that a change takes cells from is no longer complete. While the
+reach holds, only clusters whose logic is also covered by their neighbours
+can give cells, and on release 1.4 that is 24 of the 58. A fix takes at least
+as many clusters as it needs gates of its most used kind, and its gates can
+stand tens of micrometres from their loads. The rehearsal below needed four
+NAND2 gates, so it took its 11 spares from four clusters and kept the reach.
+The DEFECT register of release 1.5 (``eco/defect_column.patch``) needs 18
+NAND2 gates and 11 flops, so it takes its spares from the nearest clusters
+and leaves logic cells beyond the reach, which ``map_spares.log`` lists.
 
 What the sign-off holds
 =======================
@@ -229,14 +266,15 @@ Limits
 - Only the spare kinds can be used. AND, OR, multiplexers and wide gates are
   built from NAND2, NOR2, AOI21 and OAI21, so a fix takes more gates than
   the same RTL costs in synthesis.
-- The remap does not buffer. A gate far from its loads drives the whole wire
-  with an x1 cell, and an existing net that feeds a far spare gets that
-  wire as extra load on all its paths. Read the changed registers' slack
-  and the worst slack that ``make eco`` prints, and prefer a patch whose
-  ends lie within a few clusters.
-- Spares are picked by the count of clusters and by distance, not by slack.
-  A gate goes farther when the near clusters are the only cover of their
-  logic or lack its kind.
+- The remap buffers only a gate with four loads or more. Any other gate far
+  from its loads drives the whole wire with an x1 cell, and an existing net
+  that feeds a far spare gets that wire as extra load on all its paths. Read
+  the changed registers' slack and the worst slack that ``make eco`` prints,
+  and prefer a patch whose ends lie within a few clusters.
+- Spares are picked by wire and by the longest path in wire, not by slack,
+  and the mapper does not know the slack of the routed nets that it loads. A
+  gate goes farther when the near clusters lack its kind, or, under the reach
+  rule, are the only cover of their logic.
 - The spare flop ``SDFHx1`` has no reset and only ``QN``. A reset is built
   into its ``D`` logic, and loads take the inverted output. Since ``QN`` is
   also the chain's next link, the register's loads see the shifted data in
@@ -287,9 +325,9 @@ rerouted, the worst slacks of the release kept, and its sign-off PARTIAL with
 every check that it ran passing. Three of the eight own checks failed on the
 changed layout, because the new register stood on no scan chain and the
 spare reach grew to 60.7 um where clusters gave cells. From release 1.4 the
-spare flops are on the chains, and ``eco-map`` keeps both the chain and the
-reach. Run E4 made the change on the layout of release 1.4
-(runs/e4-eco-rehearsal-1-4.rst): 11 spares from four clusters, the new
+spare flops are on the chains, and ``eco-map`` keeps the chain, and under
+``ECO_SPARE_RULE=reach`` the reach. Run E4 made the change on the layout of
+release 1.4 (runs/e4-eco-rehearsal-1-4.rst): 11 spares from four clusters, the new
 register on a spare flop that kept its chain link, 20 nets rerouted, all
 eight own checks passing on the changed layout (farthest logic cell 29.4 um
 from a complete cluster), and its sign-off PARTIAL with every check that it

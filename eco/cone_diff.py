@@ -14,6 +14,9 @@ WORDS = 256
 # because a rare net can share its signature with a different function.
 RARE = 24
 
+# Nets searched for the new term of a changed next state
+SPLIT_SEARCH = 4000
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -105,17 +108,25 @@ def main():
                     new_registers[pins[pin][0]] = (key, pin.endswith("N"))
     leaves = {}
     body = []
-    seen = set()
+    seen = {}
 
-    def cut(net):
-        if net in seen or net in leaves:
-            return
-        if net in ("0", "1"):
-            return
+    # Return whether the cut cone holds a net tied off for a split term
+    # Such a cone is only right under that term's join, so no other cone may share it.
+    def cut(net, constants=None):
+        constants = constants or {}
+        if net in constants:
+            return True
+        if net in leaves or net in ("0", "1"):
+            return False
+        if net in seen:
+            context, tied = seen[net]
+            if tied and context is not constants:
+                raise SystemExit(f"cone_diff: net {net} lies in a split term and in another cone")
+            return tied
         if net in new_registers:
             key, inverted = new_registers[net]
             leaves[net] = {"register": key, "inverted": inverted}
-            return
+            return False
         value = new_sim.value(net)
         count = gates.ones(value)
         if min(count, total - count) >= RARE:
@@ -128,19 +139,116 @@ def main():
             if groups:
                 polarity, found = groups[0]
                 leaves[net] = {"nets": sorted(found), "inverted": polarity}
-                return
+                return False
         kind, source = new_sim.driver.get(net, (None, None))
         if kind != None and kind not in ("port", "macro", "assign") and new.instances[kind][0] in cells \
                 and cells[new.instances[kind][0]].kind == "comb":
-            seen.add(net)
+            seen[net] = (constants, False)
             master, pins = new.instances[kind]
-            if (kind, master) not in body:
-                body.append((kind, master))
+            if all(item[0] != kind for item in body):
+                body.append((kind, master, constants))
+            tied = False
             for pin in cells[master].inputs:
                 if pins.get(pin):
-                    cut(pins[pin][0])
-            return
+                    tied |= cut(pins[pin][0], constants)
+            seen[net] = (constants, tied)
+            return tied
         raise SystemExit(f"cone_diff: net {net} of the new netlist has no match and no gate to rebuild")
+
+    # Mark the nets of the new netlist that depend on a new register
+    fresh = set()
+    todo = list(new_registers)
+    while todo:
+        net = todo.pop()
+        if net in fresh:
+            continue
+        fresh.add(net)
+        for inst, _ in new_sim.sinks.get(net, []):
+            master, pins = new.instances.get(inst, ("", {}))
+            if cells.get(master) and cells[master].kind == "comb":
+                todo += [pins[pin][0] for pin in cells[master].outputs if pins.get(pin)]
+
+    # Split a changed next state into its routed one and a new term, where an OR or an AND joins them
+    # Synthesis can merge the new term deep into the old cone, which would otherwise be rebuilt whole.
+    joins = {}
+
+    def fan_in(net):
+        kind, _ = new_sim.driver.get(net, (None, None))
+        if kind in new.instances and cells.get(new.instances[kind][0]) and \
+                cells[new.instances[kind][0]].kind == "comb":
+            master, pins = new.instances[kind]
+            return [pins[pin][0] for pin in cells[master].inputs if pins.get(pin)]
+        return []
+
+    def split(key):
+        net = new_sim.ends[key]
+        value = new_sim.value(net)
+        before = old_sim.value(old_sim.ends[key])
+        count = gates.ones(before)
+        if net in joins or min(count, total - count) < RARE:
+            return
+        if any(by_signature.get(gates.signature(look)) for look in (value, ~value)):
+            return
+        trivial = {gates.signature(value), gates.signature(~value)}
+        todo, visited = [net], set()
+        while todo and len(visited) < SPLIT_SEARCH:
+            current = todo.pop(0)
+            if current in visited:
+                continue
+            visited.add(current)
+            term = new_sim.value(current)
+            if term is not None and gates.signature(term) not in trivial:
+                for operator, inverted in (("|", False), ("|", True), ("&", False), ("&", True)):
+                    look = ~term if inverted else term
+                    joined = before | look if operator == "|" else before & look
+                    if gates.signature(joined) == gates.signature(value):
+                        joins[net] = {"key": key, "operator": operator, "term": current, "inverted": inverted}
+                        return
+            todo += fan_in(current)
+
+    # Hold a net of the routed logic at a constant where the join ignores the term
+    # The term only counts where the routed next state is 0 (OR) or 1 (AND). A net that depends on no
+    # new register and is constant there is tied off, so that its cone is not rebuilt.
+    def tie_offs(join, before):
+        care = ~before if join["operator"] == "|" else before
+        constants = {}
+        todo, visited = [join["term"]], set()
+        while todo and len(visited) < SPLIT_SEARCH:
+            net = todo.pop(0)
+            if net in visited or net in ("0", "1"):
+                continue
+            visited.add(net)
+            value = new_sim.value(net)
+            if net != join["term"] and net not in fresh and value is not None:
+                if not (value & care).any():
+                    constants[net] = "0"
+                    continue
+                if not (~value & care).any():
+                    constants[net] = "1"
+                    continue
+            todo += fan_in(net)
+        return constants
+
+    for key in changed:
+        split(key)
+    for net, join in list(joins.items()):
+        before = old_sim.value(old_sim.ends[join["key"]])
+        found = by_signature.get(gates.signature(before))
+        polarity = False
+        if not found or all(inverted_copy(other) for other in found):
+            opposite = by_signature.get(gates.signature(~before))
+            if opposite and not all(inverted_copy(other) for other in opposite):
+                found, polarity = opposite, True
+        if not found:
+            del joins[net]
+            continue
+        leaves["routed:" + join["key"]] = {"nets": sorted(found), "inverted": polarity}
+        seen[net] = ({}, False)
+        join["constants"] = tie_offs(join, before)
+        cut(join["term"], join["constants"])
+        print(f"cone_diff: {join['key']} is its routed next state {join['operator']} "
+              f"{'~' if join['inverted'] else ''}{join['term']}, {len(join['constants'])} nets of the routed "
+              f"logic tied off in the term")
 
     outputs = {}
     for key in changed + added:
@@ -178,13 +286,17 @@ def main():
     for net in sorted(leaves):
         leaf = leaves[net]
         lines.append(f"  assign {names[net]} = {'' if leaf['direct'] else '~'}{leaf['source']};")
-    for name, master in body:
+    for name, master, constants in body:
         pins = new.instances[name][1]
-        pin_names = {pin: names.get(pins[pin][0], pins[pin][0]) for pin in cells[master].inputs if pins.get(pin)}
+        pin_names = {pin: constants.get(pins[pin][0]) or names.get(pins[pin][0], pins[pin][0])
+                     for pin in cells[master].inputs if pins.get(pin)}
         pin_names = {pin: {"0": "1'b0", "1": "1'b1"}.get(value, value) for pin, value in pin_names.items()}
         for pin, function in cells[master].outputs.items():
             if pins.get(pin) and pins[pin][0] in names:
                 lines.append(f"  assign {names[pins[pin][0]]} = {gates.verilog_expression(function, pin_names)};")
+    for net, join in joins.items():
+        term = f"{'~' if join['inverted'] else ''}{names[join['term']]}"
+        lines.append(f"  assign {names[net]} = {names['routed:' + join['key']]} {join['operator']} {term};")
     for key, net in outputs.items():
         if net in leaves:
             raise SystemExit(f"cone_diff: {key} takes an existing net; rewire it by hand")

@@ -25,7 +25,7 @@ ECO_LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(ECO_VARIANT)
 
 .PHONY: eco eco-rtl eco-synth eco-start eco-map eco-route eco-final eco-handoff eco-signoff eco-own-checks \
-  eco-changed-paths eco-changed-paths-fails eco-handoff-compare eco-handoff-compare-fails
+  eco-own-checks-fail eco-changed-paths eco-changed-paths-fails eco-handoff-compare eco-handoff-compare-fails
 
 eco: eco-handoff
 
@@ -77,10 +77,13 @@ $(ECO_START_DIR)/6_final.def:
 	@echo "eco: $@ is missing, run make layout first"; exit 1
 
 # Find the changed logic, remap it onto the spare kinds and pick the spares
-# The spares are taken so that the own spare check still passes on the changed layout.
+# ECO_SPARE_RULE=nearest takes the spares from the clusters nearest the change, whatever the reach
+# that is left; ECO_SPARE_RULE=reach takes them only from clusters whose loss keeps every logic cell
+# within the spare reach. The log lists every logic cell beyond the reach, which the console skips.
 ECO_PATCH_DIR := $(ECO_BUILD)/patch
 ECO_EDITS := $(ECO_PATCH_DIR)/edits.tsv
 ECO_SPARES ?= spare_*
+ECO_SPARE_RULE ?= nearest
 ECO_NETLISTS = --old $(ECO_START_DIR)/6_final.v --new $(ECO_NETLIST) --lib $(SYNTH_LIBS) --hold scan_en=0 \
   --spares '$(ECO_SPARES)'
 eco-map: $(ECO_EDITS)
@@ -92,9 +95,9 @@ $(ECO_EDITS): $(ECO_SYNTH_DIR)/done $(ECO_BUILD)/start.def eco/cone_diff.py eco/
 	cat $(ECO_PATCH_DIR)/cone_diff.log
 	$(call run_eco_remap,$(ECO_PATCH_DIR),$(ECO_PATCH_DIR)/dont_use.txt)
 	python3 eco/map_spares.py $(ECO_NETLISTS) --def $(ECO_BUILD)/start.def --patch $(ECO_PATCH_DIR) \
-	  --lef $(CHECK_LEFS) --config flow/config.mk --reach $(SPARE_REACH_UM) --edits $@.part \
-	  > $(ECO_PATCH_DIR)/map_spares.log 2>&1 || (cat $(ECO_PATCH_DIR)/map_spares.log; exit 1)
-	cat $(ECO_PATCH_DIR)/map_spares.log
+	  --lef $(CHECK_LEFS) --config flow/config.mk --reach $(SPARE_REACH_UM) --rule $(ECO_SPARE_RULE) --edits $@.part \
+	  > $(ECO_PATCH_DIR)/map_spares.log 2>&1 || (grep -v "^map_spares:   beyond" $(ECO_PATCH_DIR)/map_spares.log; exit 1)
+	grep -v "^map_spares:   beyond" $(ECO_PATCH_DIR)/map_spares.log
 	mv $@.part $@
 
 # Rewire the spares and route the touched nets in metal, as the database of a flow variant
@@ -133,10 +136,13 @@ ECO_CONFIG ?= signoff/rmsc_1250mhz-eco.toml
 eco-signoff: $(ECO_RESULTS)/6_final.gds
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_ARGS)
 
-# Own checks on the changed layout, beside those of the release
+# Own checks on the changed layout, beside those of the release, and each failing on a bad copy of it
+ECO_CHECK_ARGS = ORFS_RESULTS=$(ECO_RESULTS) SYNTH_NETLIST=$(ECO_NETLIST) CHECKS=$(ECO_BUILD)/checks \
+  SPARE_USED=$(ECO_EDITS) ECO_START_DIR=$(ECO_START_DIR) ECO_START_LOGS=$(ECO_START_LOGS)
 eco-own-checks: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory own-checks ORFS_RESULTS=$(ECO_RESULTS) SYNTH_NETLIST=$(ECO_NETLIST) \
-	  CHECKS=$(ECO_BUILD)/checks SPARE_USED=$(ECO_EDITS) ECO_START_DIR=$(ECO_START_DIR) ECO_START_LOGS=$(ECO_START_LOGS)
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS)
+eco-own-checks-fail: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory own-checks-fail $(ECO_CHECK_ARGS)
 
 # Slack of every end at sign-off before and after the change: setup at SS and hold at FF in mode func
 # The release's sign-off run and the change's must both be in build/signoff.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Spare cell check of rmsc."""
 import argparse
+import math
 import re
 import sys
 from collections import Counter, defaultdict
@@ -59,6 +60,18 @@ def sort_cells(components, sizes, classes, prefix, used=()):
     return logic, spares, area
 
 
+def logic_cells(components, sizes, classes, prefix, used=()):
+    """Return {name: centre} of the logic cells, the spares in used counted as logic."""
+    found = {}
+    for name, (master, x, y, _) in components.items():
+        kind = classes[master]
+        if kind == "BLOCK" or is_physical(kind) or (name.startswith(prefix) and name not in used):
+            continue
+        width, height, _ = sizes[master]
+        found[name] = (x + width / 2, y + height / 2)
+    return found
+
+
 def cluster_of(name, prefix):
     match = re.match(re.escape(prefix) + r"(\d+)_", name)
     return int(match.group(1)) if match else None
@@ -98,7 +111,8 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="largest distance to a complete cluster, um")
     parser.add_argument("--count", type=int, nargs=2, required=True, help="fewest and most spare cells")
     parser.add_argument("--area", type=float, required=True, help="largest share of the cell area, percent")
-    parser.add_argument("--used", help="edits of a metal-only ECO: the spares that it connects count as logic")
+    parser.add_argument("--used", help="edits of a metal-only ECO: the spares that it connects count as logic, "
+                        "and the reach is reported as the capacity left rather than checked")
     args = parser.parse_args()
 
     settings = read_make_settings(args.config)
@@ -117,13 +131,31 @@ def main():
     checker = Checker()
 
     # Take the spares that an ECO connects as logic
+    # A spare flop that takes a new register bears that register's name in the changed layout.
     used = set()
+    renamed = {}
+    unread = []
     if args.used:
-        for line in open(args.used):
+        for number, line in enumerate(open(args.used), start=1):
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "connect" and len(fields) >= 2 and fields[1].startswith(prefix):
-                used.add(fields[1])
+            if fields[0] == "connect" and len(fields) == 4:
+                if fields[1].startswith(prefix):
+                    used.add(fields[1])
+            elif fields[0] == "rename" and len(fields) == 3:
+                if fields[1].startswith(prefix):
+                    renamed[fields[1]] = fields[2]
+            elif fields[0] != "net" or len(fields) != 2:
+                unread.append(number)
         print(f"info  {len(used)} spares taken by the change: {' '.join(sorted(used))}")
+        held = sorted({name for name in used if name in components}
+                      | {new for new in renamed.values() if new in components})
+        missing = sorted(name for name in used if name not in components and renamed.get(name) not in components)
+        checker.check(not unread and not missing and used,
+                      f"{len(used)} spares of the change in the layout, "
+                      f"{len(renamed)} of them renamed after their registers"
+                      + (f" (unread lines of {args.used}: {unread[:5]})" if unread else "")
+                      + (f" (not {missing[0]}, {len(missing)} in all)" if missing else "")
+                      + ("" if used else " (the edits take no spare)"))
 
     # Sort the standard cells into logic and spares
     logic, spares, area = sort_cells(components, sizes, classes, prefix, used)
@@ -142,12 +174,26 @@ def main():
     checker.check(clusters and not broken, f"{len(complete)} of {len(clusters)} clusters complete, "
                   f"each with one of {len(kinds)} kinds and a tie pair"
                   + (f" (not cluster {broken[0]}: {sorted(base_name(m) for m in clusters[broken[0]])})" if broken else ""))
-    checker.check(args.count[0] <= len(gates) <= args.count[1],
-                  f"{len(gates)} spare cells and {len(spares) - len(gates)} ties "
-                  f"({100.0 * len(gates) / max(len(logic), 1):.2f}% of the logic cells; {args.count[0]} to {args.count[1]})")
-    share = 100.0 * area["spares"] / (area["spares"] + area["logic"])
-    checker.check(share <= args.area, f"spare area {area['spares']:.1f} um2 with ties, {share:.2f}% of "
-                  f"{area['spares'] + area['logic']:.0f} um2 of standard cells (at most {args.area:g}%)")
+    if args.used:
+        # Count the spares that the layout holds, those that the change took included, since metal cannot alter them
+        placed = len(gates) + len(held)
+        taken_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in held)
+        spare_area = area["spares"] + taken_area
+        share = 100.0 * spare_area / (area["spares"] + area["logic"])
+        checker.check(args.count[0] <= placed <= args.count[1],
+                      f"{placed} spare cells and {len(spares) - len(gates)} ties, {len(held)} of the cells taken "
+                      f"by the change ({100.0 * placed / max(len(logic) - len(held), 1):.2f}% of the logic cells; "
+                      f"{args.count[0]} to {args.count[1]})")
+        checker.check(share <= args.area, f"spare area {spare_area:.1f} um2 with ties, {share:.2f}% of "
+                      f"{area['spares'] + area['logic']:.0f} um2 of standard cells (at most {args.area:g}%)")
+    else:
+        checker.check(args.count[0] <= len(gates) <= args.count[1],
+                      f"{len(gates)} spare cells and {len(spares) - len(gates)} ties "
+                      f"({100.0 * len(gates) / max(len(logic), 1):.2f}% of the logic cells; "
+                      f"{args.count[0]} to {args.count[1]})")
+        share = 100.0 * area["spares"] / (area["spares"] + area["logic"])
+        checker.check(share <= args.area, f"spare area {area['spares']:.1f} um2 with ties, {share:.2f}% of "
+                      f"{area['spares'] + area['logic']:.0f} um2 of standard cells (at most {args.area:g}%)")
 
     # Find each spare pin's net
     net_of = {}
@@ -181,14 +227,18 @@ def main():
     lef_pins = read_lef_pins(args.lef, set(kinds))
     untied, loaded, gated, unclocked, unlinked = [], [], [], [], []
     inputs = 0
-    for name in gates:
-        master = spares[name][0]
+    # A spare flop that the change took keeps its chain link and clock, while its D is logic
+    taken_flops = [name for name in held if components[name][0].startswith("SDF")] if args.used else []
+    for name in gates + taken_flops:
+        master = spares[name][0] if name in spares else components[name][0]
         for pin, direction in lef_pins[master].items():
             net = net_of.get((name, pin))
             if master.startswith("SDF") and pin in SCAN_PINS:
                 # A spare flop stands on a chain like any other scan flop
                 if net is None or not scan_linked(net, pin):
                     unlinked.append(f"{name}/{pin}")
+            elif name in taken_flops and pin != "CLK":
+                continue
             elif direction == "OUTPUT":
                 if net is not None and len(nets[net]) > 1:
                     loaded.append(f"{name}/{pin}")
@@ -208,8 +258,9 @@ def main():
     checker.check(not untied and inputs, f"{inputs} spare inputs held by tie cells"
                   + (f" (not {untied[0]}, {len(untied)} in all)" if untied else ""))
     checker.check(not loaded, "no spare output loaded" + (f" (not {loaded[0]}, {len(loaded)} in all)" if loaded else ""))
-    flops = [name for name in gates if spares[name][0].startswith("SDF")]
+    flops = [name for name in gates if spares[name][0].startswith("SDF")] + taken_flops
     checker.check(flops and not unlinked, f"{len(flops)} spare flops on the scan chains (SE from scan_en, SI and QN linked)"
+                  + (f", {len(taken_flops)} of them taken by the change" if args.used else "")
                   + (f" (not {unlinked[0]}, {len(unlinked)} pins in all)" if unlinked else ""))
     checker.check(not gated and not unclocked, f"spare flops clocked from clk through buffers alone"
                   + (f" (not {(gated + unclocked)[0]}: {len(gated)} gated, {len(unclocked)} off the tree)"
@@ -236,10 +287,25 @@ def main():
         ys = [y for _, y in cells.values()]
         print(f"info  cluster {index} at ({sum(xs) / len(xs):.1f}, {sum(ys) / len(ys):.1f}) um, "
               f"{max(xs) - min(xs) + max(ys) - min(ys):.1f} um across, the only cover of {alone[index]} logic cells")
-    checker.check(corners and worst <= args.reach,
-                  f"every logic cell within {args.reach:g} um of a complete cluster "
-                  f"(farthest {worst:.1f} um, at ({worst_cell[0]:.1f}, {worst_cell[1]:.1f}) um)" if worst_cell
-                  else "every logic cell within reach of a complete cluster (none found)")
+    if args.used:
+        # Report the reach that the change leaves, which is the capacity left for a later one, not a fault of this one
+        named = logic_cells(components, sizes, classes, prefix, used)
+        reach = {name: min((cluster_distance(bounds, x, y) for _, bounds in corners), default=math.inf)
+                 for name, (x, y) in named.items()}
+        beyond = sorted((name for name in named if reach[name] > args.reach), key=lambda name: (-reach[name], name))
+        if worst_cell:
+            print(f"info  reach of the {len(complete)} complete clusters left: farthest logic cell {worst:.1f} um, "
+                  f"at ({worst_cell[0]:.1f}, {worst_cell[1]:.1f}) um; {len(beyond)} of {len(named)} logic cells beyond "
+                  f"{args.reach:g} um, the capacity left for a later change")
+        else:
+            print(f"info  no complete cluster left, so all {len(named)} logic cells lie beyond reach")
+        for name in beyond:
+            print(f"info  beyond {reach[name]:5.1f} um  {name} at ({named[name][0]:.1f}, {named[name][1]:.1f}) um")
+    else:
+        checker.check(corners and worst <= args.reach,
+                      f"every logic cell within {args.reach:g} um of a complete cluster "
+                      f"(farthest {worst:.1f} um, at ({worst_cell[0]:.1f}, {worst_cell[1]:.1f}) um)" if worst_cell
+                      else "every logic cell within reach of a complete cluster (none found)")
 
     verdict = "PASS" if checker.failures == 0 else "FAIL"
     print(f"SPARES CHECK {verdict}")

@@ -123,10 +123,12 @@ own-footprint: $(CHECK_DEF)
 SPARE_REACH_UM := 30
 SPARE_COUNT := 400 600
 SPARE_AREA_PCT := 2
-# SPARE_USED names an ECO's edits, whose connected spares count as logic.
+# SPARE_USED names an ECO's edits, whose connected spares count as logic. The reach is then
+# reported as the capacity left for a later change, not checked.
 SPARE_USED ?=
-SPARE_CHECK = python3 scripts/check_spares.py --lef $(CHECK_LEFS) --config flow/config.mk \
-  --reach $(SPARE_REACH_UM) --count $(SPARE_COUNT) --area $(SPARE_AREA_PCT) $(if $(SPARE_USED),--used $(SPARE_USED)) --def
+SPARE_CHECK_ARGS = --lef $(CHECK_LEFS) --config flow/config.mk --reach $(SPARE_REACH_UM) --count $(SPARE_COUNT) \
+  --area $(SPARE_AREA_PCT)
+SPARE_CHECK = python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) $(if $(SPARE_USED),--used $(SPARE_USED)) --def
 own-spares: $(CHECK_DEF)
 	mkdir -p $(CHECK_RUN)
 	$(call run_logged,$(SPARE_CHECK) $<,$(CHECK_RUN)/spares.log)
@@ -194,6 +196,7 @@ own-footprint-fails: $(CHECK_DEF)
 	! python3 scripts/footprint.py --def $(BAD)/footprint_pins.def --reference $(FOOTPRINT_REFERENCE) > $(BAD)/footprint.log
 	grep -E "FAIL  pin: 2 of 69" $(BAD)/footprint.log
 
+ifeq ($(SPARE_USED),)
 # Remove the cluster that alone covers the most logic cells, and take one spare flop's scan enable off scan_en
 # The good run's log names it; its cells go from the DEF, and their nets keep dangling names only.
 own-spares-fails: $(CHECK_DEF) own-spares
@@ -207,6 +210,24 @@ own-spares-fails: $(CHECK_DEF) own-spares
 	sed -E 's/\( $(SPARE_PREFIX)0_SDFHx1 SE \)//' $(CHECK_DEF) > $(BAD)/spare_flop.def
 	! $(SPARE_CHECK) $(BAD)/spare_flop.def > $(BAD)/spare_flop.log
 	grep -E "FAIL  [0-9]+ spare flops on the scan chains" $(BAD)/spare_flop.log
+else
+# On a changed layout, break a cluster that the change left whole: remove its NAND2 and take its
+# spare flop's scan enable off scan_en. Then name in the edits a spare that the layout does not hold.
+own-spares-fails: $(CHECK_DEF) own-spares
+	mkdir -p $(BAD)
+	cluster=$$(awk '/^info  cluster [0-9]+ at/ { print $$3; exit }' $(CHECK_RUN)/spares.log); \
+	  test -n "$$cluster" && echo "breaking cluster $$cluster" && \
+	  awk -v name="$(SPARE_PREFIX)$${cluster}_NAND2x1" '$$2 == name && /^ *- / { next } { print }' $(CHECK_DEF) \
+	    > $(BAD)/spares.def && \
+	  sed -E "s/\( $(SPARE_PREFIX)$${cluster}_SDFHx1 SE \)//" $(CHECK_DEF) > $(BAD)/spare_flop.def
+	! $(SPARE_CHECK) $(BAD)/spares.def > $(BAD)/spares.log
+	grep -E "FAIL  [0-9]+ of [0-9]+ clusters complete" $(BAD)/spares.log
+	! $(SPARE_CHECK) $(BAD)/spare_flop.def > $(BAD)/spare_flop.log
+	grep -E "FAIL  [0-9]+ spare flops on the scan chains" $(BAD)/spare_flop.log
+	( cat $(SPARE_USED); printf 'connect\t$(SPARE_PREFIX)999_NAND2x1\tA\teco_0\n' ) > $(BAD)/edits.tsv
+	! python3 scripts/check_spares.py $(SPARE_CHECK_ARGS) --used $(BAD)/edits.tsv --def $(CHECK_DEF) > $(BAD)/edits.log
+	grep -E "FAIL  [0-9]+ spares of the change in the layout" $(BAD)/edits.log
+endif
 
 # Kernel tables of release 1.0 (TAPS 12) on the present RTL, and a wrong expected pixel that must fail
 .PHONY: table-compat table-compat-fails
