@@ -17,6 +17,113 @@ RARE = 24
 # Nets searched for the new term of a changed next state
 SPLIT_SEARCH = 4000
 
+# Start points up to which a cut is checked in every state of its cone, not by its signature alone
+# A net can match another's signature and differ where a rare term of it is on, such as a write enable
+# that needs a dozen register bits at once.
+EXACT_INPUTS = 20
+
+
+class Cone:
+    """Fan-in cones of single nets, evaluated over every state of their start points."""
+
+    def __init__(self, sim, netlist, cells, held):
+        self.sim, self.netlist, self.cells, self.held = sim, netlist, cells, held
+        self.compiled = {}
+
+    def source(self, net):
+        """Start key of a net, its fan-in nets and the cell that drives it."""
+        if net in ("0", "1"):
+            return "constant", [], None
+        kind, pin = self.sim.driver.get(net, (None, None))
+        if kind == "port":
+            return ("constant" if pin in self.held else "port:" + pin), [], None
+        if kind == "macro":
+            return pin, [], None
+        if kind == "assign":
+            return None, [pin], None
+        if kind in self.netlist.instances:
+            master, pins = self.netlist.instances[kind]
+            cell = self.cells.get(master)
+            if cell is not None and cell.kind == "flop":
+                return "reg:" + gates.register_key(kind), [], None
+            if cell is not None and cell.kind == "comb":
+                return None, [pins[name][0] if pins.get(name) else "0" for name in cell.inputs], (cell, pins, pin)
+        return "unknown", [], None
+
+    def support(self, net, limit):
+        """Start keys of a net's cone, or None beyond the limit or at a cell of no known function."""
+        keys, todo, seen = set(), [net], set()
+        while todo:
+            current = todo.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            key, inputs, _ = self.source(current)
+            if key == "unknown":
+                return None
+            if key and key != "constant":
+                keys.add(key)
+                if len(keys) > limit:
+                    return None
+            todo += inputs
+        return keys
+
+    def evaluate(self, net, starts, zero, memo):
+        if net in memo:
+            return memo[net]
+        if net == "1":
+            return ~zero
+        key, inputs, gate = self.source(net)
+        if net == "0" or (key == "constant" and net not in self.sim.driver):
+            value = zero
+        elif key == "constant":
+            kind, pin = self.sim.driver[net]
+            value = ~zero if self.held.get(pin) else zero
+        elif key:
+            value = starts[key]
+            kind, pin = self.sim.driver[net]
+            if kind in self.netlist.instances and pin.endswith("N"):
+                value = ~value
+        elif gate is None:
+            value = self.evaluate(inputs[0], starts, zero, memo)
+        else:
+            cell, pins, output = gate
+            scope = {"ZERO": zero, "ONE": ~zero}
+            for name, bit in zip(cell.inputs, inputs):
+                scope[name] = self.evaluate(bit, starts, zero, memo)
+            code = self.compiled.get((cell.name, output))
+            if code is None:
+                code = compile(gates.python_expression(cell.outputs[output]), cell.name, "eval")
+                self.compiled[(cell.name, output)] = code
+            value = eval(code, {}, scope)
+        memo[net] = value
+        return value
+
+
+def every_state(keys):
+    """Values of each start key over every combination of all of them."""
+    import numpy as np
+    count = 1 << len(keys)
+    index = np.arange(max(count, 64), dtype=np.uint64) % np.uint64(count)
+    weights = np.uint64(1) << np.arange(64, dtype=np.uint64)
+    starts = {}
+    for bit, key in enumerate(sorted(keys)):
+        column = (index >> np.uint64(bit)) & np.uint64(1)
+        starts[key] = (column.reshape(-1, 64) * weights).sum(axis=1, dtype=np.uint64)
+    return starts, np.zeros(len(index) // 64, dtype=np.uint64)
+
+
+def same_function(first, first_net, second, second_net, inverted):
+    """True or False where both cones are small enough to check in every state, else None."""
+    keys = first.support(first_net, EXACT_INPUTS)
+    more = second.support(second_net, EXACT_INPUTS) if keys is not None else None
+    if keys is None or more is None or len(keys | more) > EXACT_INPUTS:
+        return None
+    starts, zero = every_state(keys | more)
+    one = first.evaluate(first_net, starts, zero, {})
+    other = second.evaluate(second_net, starts, zero, {})
+    return bool(((one ^ other) if not inverted else (one ^ ~other)).any()) is False
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -84,6 +191,21 @@ def main():
         print("cone_diff: nothing changed", file=sys.stderr)
         return 1
 
+    # Cones of both netlists, for the cuts checked in every state
+    old_cones = Cone(old_sim, old, cells, held)
+    new_cones = Cone(new_sim, new, cells, held)
+    refused = []
+
+    def proven(net, found, polarity, cones=new_cones):
+        """Keep the routed nets that are not shown to differ from a net in some state."""
+        kept = []
+        for other in found:
+            if same_function(cones, net, old_cones, other, polarity) is False:
+                refused.append((net, other))
+            else:
+                kept.append(other)
+        return kept
+
     # Index the routed netlist's nets by signature
     by_signature = {}
     for net, value in old_sim.values.items():
@@ -132,7 +254,7 @@ def main():
         if min(count, total - count) >= RARE:
             # Inverters that synthesis left are often the smallest cells, and a spare can stand far from
             # them, so the net at an inverter's input is taken in the other polarity where it exists.
-            groups = [(polarity, by_signature.get(gates.signature(look), []))
+            groups = [(polarity, proven(net, by_signature.get(gates.signature(look), []), polarity))
                       for polarity, look in ((False, value), (True, ~value))]
             groups = [(polarity, found) for polarity, found in groups if found]
             groups.sort(key=lambda group: all(inverted_copy(other) for other in group[1]))
@@ -232,11 +354,12 @@ def main():
     for key in changed:
         split(key)
     for net, join in list(joins.items()):
-        before = old_sim.value(old_sim.ends[join["key"]])
-        found = by_signature.get(gates.signature(before))
+        end = old_sim.ends[join["key"]]
+        before = old_sim.value(end)
+        found = proven(end, by_signature.get(gates.signature(before), []), False, old_cones)
         polarity = False
         if not found or all(inverted_copy(other) for other in found):
-            opposite = by_signature.get(gates.signature(~before))
+            opposite = proven(end, by_signature.get(gates.signature(~before), []), True, old_cones)
             if opposite and not all(inverted_copy(other) for other in opposite):
                 found, polarity = opposite, True
         if not found:
@@ -313,6 +436,10 @@ def main():
         "new_gates": len(body),
     }
     (out / "patch.json").write_text(json.dumps(description, indent=1) + "\n")
+    print(f"cone_diff: {len(refused)} routed nets refused as cuts, since they differ in some state of "
+          f"their cone although their signatures match")
+    for net, other in refused[:20]:
+        print(f"  refused {other} for {net}")
     print(f"cone_diff: patch of {len(body)} gates from {len(sources)} sources to {len(outputs)} registers, "
           f"wrote {out / 'patch.v'}")
     for source, name in sources.items():

@@ -12,6 +12,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 import netlist as gates
+from cone_diff import EXACT_INPUTS, Cone, same_function
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
 from check_floorplan import read_def, read_lef_sizes, read_make_settings  # noqa: E402
@@ -938,6 +939,22 @@ def main():
         return 1
     print(f"map_spares: the patched netlist equals the new one at all {len(new_sim.ends)} end points "
           f"over {64 * 64} random states")
+
+    # Check the patched ends in every state of their cones, where the cones are small enough
+    patched_cones = Cone(patched_sim, old, cells, held)
+    new_cones = Cone(new_sim, new, cells, held)
+    keys = sorted(set(description["changed"]) | set(description["added"]))
+    verdicts = {key: same_function(new_cones, new_sim.ends[key], patched_cones, patched_sim.ends[key], False)
+                for key in keys}
+    wrong = [key for key, verdict in verdicts.items() if verdict is False]
+    checked = [key for key, verdict in verdicts.items() if verdict]
+    if wrong:
+        print(f"map_spares: FAIL the patched netlist differs from the new one in some state at {len(wrong)} "
+              f"end points: " + ", ".join(wrong[:5]), file=sys.stderr)
+        return 1
+    print(f"map_spares: {len(checked)} of the {len(keys)} patched end points equal the new netlist in every "
+          f"state of their cones; the other {len(keys) - len(checked)} have more than {EXACT_INPUTS} start "
+          f"points and rest on the simulation and on equivalence at sign-off")
     return 0
 
 
