@@ -118,12 +118,12 @@ routed-picture: $(BUILD)/routed.png
 $(BUILD)/routed.png: $(BUILD)/final.done scripts/picture.tcl
 	PICTURE_RESOLUTION=0.5 $(call run_picture,$(ORFS_RESULTS)/6_final.def,$@)
 
-# Floorplan picture of a DEF, cells coloured by unit: $(1) DEF, $(2) PNG
+# Floorplan picture of a DEF, cells coloured by unit: $(1) DEF, $(2) PNG, $(3) more options
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 define run_floorplan_picture
-	$(PICTURE_PYTHON) scripts/floorplan_picture.py --def $(1) --lef $(PICTURE_LEFS) --png $(2) > $(2).log 2>&1 \
+	$(PICTURE_PYTHON) scripts/floorplan_picture.py --def $(1) --lef $(PICTURE_LEFS) --png $(2) $(3) > $(2).log 2>&1 \
 	  || (tail $(2).log; exit 1)
-	grep -E "^(unit|Wrote)" $(2).log
+	grep -E "^(unit|wires|cells|Wrote)" $(2).log
 endef
 
 # Floorplan picture of the routed layout, cells coloured by unit

@@ -27,7 +27,7 @@ ECO_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(ECO_VARIANT)
 .PHONY: eco eco-rtl eco-synth eco-start eco-map eco-route eco-final eco-handoff eco-signoff eco-own-checks \
   eco-own-checks-fail eco-changed-paths eco-changed-paths-fails eco-handoff-compare eco-handoff-compare-fails
 
-eco: eco-handoff
+eco: eco-handoff eco-picture
 
 # Copy rtl/ and model/ and apply the patches to the copies
 eco-rtl: $(ECO_BUILD)/rtl.done
@@ -122,6 +122,14 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	  ,$(ECO_EDITS),$(ECO_REPORTS)/release_timing.rpt,ECO_BEFORE=1)
 	$(call run_eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final_rc.spef,$(ECO_RESULTS)/6_final.sdc,$(ECO_EDITS)\
 	  ,$(ECO_REPORTS)/changed_timing.rpt)
+
+# Picture of the changed layout: the rerouted nets and the spare cells in use over the dimmed layout
+ECO_PICTURE_TITLE ?= Release 1.5: metal-only ECO on the routed layout of release 1.4
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco.png
+$(ECO_BUILD)/eco.png: $(ECO_RESULTS)/6_final.gds $(ECO_EDITS) scripts/floorplan_picture.py
+	$(call run_floorplan_picture,$(ECO_RESULTS)/6_final.def,$@,--nets $(ECO_BUILD)/rerouted.txt \
+	  --cells $(ECO_EDITS) --spares '$(ECO_SPARES)' --title '$(ECO_PICTURE_TITLE)')
 
 # Hand-off views of the changed layout
 # The start stays the release's: the views' own make run sees ORFS_RESULTS pointing at the variant.
