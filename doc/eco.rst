@@ -58,7 +58,13 @@ differs is changed, and a register that only the new netlist has is new.
 Each such cone is then cut at the nets that the routed netlist already
 carries (equal or inverted signatures). A net that is 1 or 0 in fewer than 24
 patterns is never taken as a cut, because a rare net can share its signature
-with another function. Where every net of one polarity is driven by an
+with another function. A net can also match a signature and differ where a
+rare term of it is on, such as a write enable that needs a dozen register bits
+at once, which run E5 met: the enable of ``DEFECT`` was cut at a routed net
+that equals it except while a write is on, and sign-off's ``equiv`` failed the
+eleven registers. So every cut whose cone and the new net's cone together have
+at most 20 start points is checked in every state of those start points, and
+refused where the two differ. Where every net of one polarity is driven by an
 inverter, the inverter's input is taken in the other polarity, because such
 inverters are often the smallest cells and a spare can stand far from them.
 Synthesis can merge a new term deep into the cone of a changed register (the
@@ -113,7 +119,10 @@ new logic, and its old driver stays in place, unloaded.
 
 Before anything is routed, the edits are applied to a copy of the routed
 netlist and simulated against the new netlist again, with other patterns, and
-``eco-map`` stops if any end point differs.
+``eco-map`` stops if any end point differs. Each patched end whose cone has at
+most 20 start points is then compared in every state as well (the eleven
+``DEFECT`` registers of release 1.5), and the others rest on the simulation
+until ``equiv`` at sign-off.
 
 Preparing a change
 ==================

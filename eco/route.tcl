@@ -54,9 +54,12 @@ foreach edit $edits {
 puts "eco: $pins pins moved, [dict size $touched] nets touched"
 
 # Rename each spare flop that takes a new register after that register, where it stands
+# The database keeps a bus index in an instance name escaped, as synthesis wrote it; an unescaped
+# name reads back as another instance in the netlist, and its nets lose their parasitics.
 foreach edit $edits {
   lassign [split $edit "\t"] kind inst_name new_name
   if {$kind ne "rename"} continue
+  set new_name [string map [list "\[" "\\\[" "\]" "\\\]"] $new_name]
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || ![$inst rename $new_name]} { error "eco: $inst_name cannot be renamed $new_name" }
   puts "eco: $inst_name is now $new_name"
