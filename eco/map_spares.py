@@ -34,6 +34,10 @@ PATH_GAIN = 2.0
 # A spare gate with this many loads or more drives them through a spare buffer
 BUFFER_LOADS = 4
 
+# Wire that a gate of the routed logic ahead of a tap is worth, in um: about one x1 stage of delay
+# Run E6 tapped an address bit behind two weak inverters that cost 190 ps, where its register was near.
+STAGE_UM = 40.0
+
 # Passes of the placement before the spares are assigned, each with more weight on the nets of
 # the long paths
 PASSES = 5
@@ -160,8 +164,9 @@ class Patch:
     is charged only for the wire that joins the new loads to its pins.
     """
 
-    def __init__(self, nodes, cells, anchors, anchor_names, sources, routed):
+    def __init__(self, nodes, cells, anchors, anchor_names, sources, routed, depths):
         self.nodes = nodes
+        self.depths = depths
         self.anchors = anchors
         self.anchor_names = anchor_names
         self.sources = sources
@@ -250,7 +255,8 @@ class Patch:
             for net in self.sources[source]["nets"]:
                 if self.routed[net][1]:
                     self.choice[source] = net
-                    options.append((self.weight(source) * self.wire(source, place), net))
+                    options.append((self.weight(source) * self.wire(source, place)
+                                    + STAGE_UM * self.depths.get(net, 0), net))
             if not options:
                 raise SystemExit(f"map_spares: FAIL no routed net of {source} has a placed pin")
             self.choice[source] = min(options)[1]
@@ -648,11 +654,26 @@ def main():
                      if inst in places and (inst, pin) not in leaving]
             routed[net] = (old.instances[kind][0] if kind in old.instances else "", pins)
 
+    # Count the gates of the routed logic between each tapped net and the registers or ports
+    stages = {}
+
+    def depth(net):
+        if net not in stages:
+            stages[net] = 0
+            kind, _ = old_sim.driver.get(net, (None, None))
+            if kind in old.instances and cells.get(old.instances[kind][0]) and \
+                    cells[old.instances[kind][0]].kind == "comb":
+                master, pins = old.instances[kind]
+                stages[net] = 1 + max((depth(pins[pin][0]) for pin in cells[master].inputs
+                                       if pins.get(pin) and pins[pin][0] not in ("0", "1")), default=0)
+        return stages[net]
+    depths = {net: depth(net) for net in routed}
+
     # Pull each node to the weighted mean of what it connects to, then again with more weight on the long paths
     # The mean spreads a chain of gates evenly between its ends, so that no one x1 gate drives most
     # of the chain's wire. Each pass multiplies a net's weight by 1 + share**8, where share is its
     # longest path as a share of the longest of all, so that the gates of the long paths draw together.
-    patch = Patch(nodes, cells, anchors, anchor_names, description["sources"], routed)
+    patch = Patch(nodes, cells, anchors, anchor_names, description["sources"], routed, depths)
     where = patch.settle()
     for _ in range(PASSES):
         for net, share in patch.criticality(where).items():
