@@ -1040,6 +1040,43 @@ from several (the rehearsal in run E1 took ten spares from six clusters):
 #. Route the changed nets again, and check the result with sign-off's
    ``[frozen]`` table, keeping the base layers.
 
+The rule that every logic cell lies within 30 um of a complete cluster is the
+rule of the base layers, and every release layout must pass it. A real change
+takes its spares from the clusters nearest the logic that it changes,
+whatever reach that leaves, because a change of many flops would otherwise
+run out of clusters that can give cells (on release 1.4, 24 of the 58 can
+while the reach holds, and each gives one flop). The own spare check on the
+changed layout then reports the reach of the complete clusters left and lists
+every logic cell beyond 30 um, as the capacity left for a later fix. That
+figure is reported, not a bar of the change.
+
+Release 1.5 change
+------------------
+
+Release 1.5 adds ``DEFECT`` (section Defective column) in metal on the layout
+of release 1.4, so its base layers stay those of 1.4. Its own targets:
+
+.. table:: Targets of the change of release 1.5
+   :widths: 50 50
+
+   ==============================================  ================================
+   Target                                          Bar
+   ==============================================  ================================
+   Spare flops taken                               at most 11, one per register
+   Spare gates taken                               at most 80
+   Cells added, removed (renamed spare flops)      at most 11 each
+   Cells moved or resized                          none
+   Setup at SS through the new logic, at 800 ps    at least +10 ps
+   Hold at FF through the new logic, every mode    at least +5 ps
+   Clusters                                        the nearest to the change
+   ==============================================  ================================
+
+The cell counts are goals of the ECO configurations, where sign-off gives the
+figure, and the spares and the slack of every path through the new logic are
+checked by ``make eco-changed-paths`` on both sign-off runs. The new registers
+stand on spare flops that keep their chain links, so the chains keep their
+lengths and every new register is scan-tested.
+
 RTL freeze
 ==========
 
@@ -1053,6 +1090,10 @@ b984873: the three stages of the 1.25 GHz grade on the RTL of 1.1, with
 800 ps (run G3). On it the bench passes its twelve runs, covers 100% of the
 lines and branches, and catches 29 of 30 mutants over all modules and 18 of 20
 in control logic, the same three ``rmsc_ingress`` mutants surviving as at 1.1.
+
+The RTL of release 1.5 is the RTL of release 1.4 with ``eco/defect_column.patch``
+applied, and its model and cases those of 1.4 with
+``eco/defect_column_model.patch``; ``make eco-rtl`` builds both copies.
 
 The RTL of release 1.4 is frozen at commit b15a550. It renames the ports
 between units to the stages of the register that drives each one (pair valid

@@ -8,6 +8,17 @@ MODES = ("func", "shift", "capture")
 CORNERS = ("SS", "TT", "FF")
 
 
+def spares_taken(edits, prefix):
+    """Spare flops and spare gates that the change connects."""
+    taken = set()
+    for line in Path(edits).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "connect" and len(fields) == 4 and fields[1].startswith(prefix):
+            taken.add(fields[1])
+    flops = {name for name in taken if "SDF" in name.split("_")[-1]}
+    return flops, taken - flops
+
+
 def changed_ends(edits):
     """D pins of the registers that the change added or rewired, by their names after the change."""
     renames, ends = {}, []
@@ -53,12 +64,20 @@ def main():
     parser.add_argument("--setup-min", action="append", default=[],
                         help="NAME=least setup slack at SS in ps, in mode func")
     parser.add_argument("--hold-min", type=float, default=5.0, help="least hold slack at FF in ps, every mode")
+    parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--flops-max", type=int, required=True, help="most spare flops that the change may take")
+    parser.add_argument("--gates-max", type=int, required=True, help="most spare gates that the change may take")
     args = parser.parse_args()
 
+    failures = []
+    flops, spare_gates = spares_taken(args.edits, args.spare_prefix)
+    print(f"changed-paths: the change takes {len(flops)} spare flops (at most {args.flops_max}) and "
+          f"{len(spare_gates)} spare gates (at most {args.gates_max})")
+    if len(flops) > args.flops_max or len(spare_gates) > args.gates_max:
+        failures.append(f"{len(flops)} spare flops and {len(spare_gates)} spare gates taken")
     ends = changed_ends(args.edits)
     setup_bars = {name: float(value) for name, value in (item.split("=") for item in args.setup_min)}
     print(f"changed-paths: {len(ends)} register inputs behind the new logic")
-    failures = []
     for item in args.signoff:
         name, folder = item.split("=", 1)
         print(f"changed-paths: {name} ({folder})")

@@ -173,10 +173,14 @@ eco-trace:
 	$(call run_eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final_rc.spef,$(ECO_RESULTS)/6_final.sdc,$(ECO_EDITS)\
 	  ,$(ECO_BUILD)/trace_changed.rpt,ECO_TRACE_ENDS='$(ECO_TRACE_ENDS)')
 
-# Slack of every path through the new logic at both grades, in every mode and corner
+# The change's own targets: the spares that it takes, and the slack of every path through its logic
+# at both grades, in every mode and corner (specification, section Release 1.5 change)
 # Setup at SS is held to 10 ps at 800 ps and hold at FF to 5 ps; the demonstration asks 2 ns of setup.
 ECO_SIGNOFF_RUNS ?= 1250=build/signoff/rmsc_1250mhz-eco 1100=build/signoff/rmsc-eco
-ECO_CHANGED_PATHS = python3 eco/changed_paths.py --edits $(ECO_EDITS) $(addprefix --signoff ,$(ECO_SIGNOFF_RUNS))
+ECO_FLOPS_MAX ?= 11
+ECO_GATES_MAX ?= 80
+ECO_CHANGED_PATHS = python3 eco/changed_paths.py --edits $(ECO_EDITS) $(addprefix --signoff ,$(ECO_SIGNOFF_RUNS)) \
+  --flops-max $(ECO_FLOPS_MAX) --gates-max $(ECO_GATES_MAX)
 eco-changed-paths:
 	$(ECO_CHANGED_PATHS) --setup-min 1250=10 > $(ECO_BUILD)/changed_paths.txt; status=$$?; \
 	  cat $(ECO_BUILD)/changed_paths.txt; exit $$status
