@@ -160,6 +160,16 @@ After ``make layout``::
     make eco-own-checks
     make eco-slack-change
 
+For release 1.5, ``make signoff`` does all of it from a clean checkout: it
+builds the base layout, checks it byte for byte against run S20's DEF
+(``make base-identity``), runs ``make eco`` (with the hand-off views and
+``make eco-picture``, the picture of the changed nets and spares), signs off
+both ECO configurations side by side, and runs ``make eco-own-checks``,
+``make eco-changed-paths`` (the spares taken and the slack of every path
+through the new logic, against the change's targets) and
+``make eco-handoff-compare`` (the hand-off views of the changed layout
+against its sign-off at both grades), each with its failing demonstration.
+
 ``make eco-signoff`` runs ``signoff/rmsc_1250mhz-eco.toml``;
 ``ECO_CONFIG=signoff/rmsc-eco.toml`` gives the 1.1 GHz grade's.
 ``make eco-own-checks`` runs the project's own checks on the changed layout,
@@ -192,9 +202,9 @@ release, and ``ECO_SPARES`` gives the name pattern of the spare cells
 Spare budget
 ============
 
-A cluster holds one cell of each kind below, and release 1.3 has 56 clusters
-(specification, section Spare cells; release 1.2 had 57). Every logic cell lies within 30 um of
-a complete cluster.
+A cluster holds one cell of each kind below, and release 1.4 has 58 clusters
+(specification, section Spare cells; release 1.3 had 56). In the base layers
+every logic cell lies within 30 um of a complete cluster.
 
 .. table:: Spares of the release
    :widths: 40 20 20
@@ -202,12 +212,12 @@ a complete cluster.
    ==================================  ===========  =========
    Kind                                A cluster    In all
    ==================================  ===========  =========
-   ``INVx2``, ``INVx4``                2            112
-   ``BUFx2``, ``BUFx4``                2            112
-   ``NAND2x1``, ``NOR2x1``             2            112
-   ``AOI21x1``, ``OAI21x1``            2            112
-   ``XOR2x1``                          1            56
-   ``SDFHx1`` (flop)                   1            56
+   ``INVx2``, ``INVx4``                2            116
+   ``BUFx2``, ``BUFx4``                2            116
+   ``NAND2x1``, ``NOR2x1``             2            116
+   ``AOI21x1``, ``OAI21x1``            2            116
+   ``XOR2x1``                          1            58
+   ``SDFHx1`` (flop)                   1            58
    ==================================  ===========  =========
 
 A cluster that a change takes cells from is no longer complete. While the
@@ -257,17 +267,18 @@ both. The sign-off reports ``cells_added``, ``cells_removed``,
 change ``cells_resized`` and ``cells_moved`` are 0, and ``cells_added`` and
 ``cells_removed`` each count the renamed spare flops once.
 
-Five checks are left out, because they judge the released function or rest
-on the bench: ``bench``, ``gatesim``, ``coverage`` and ``mutants`` compare
-with the reference model, which the patch does not change, and ``goals``
-reads the bench's figures. The verdict is therefore SIGNOFF PARTIAL, and the
-changed function rests on ``equiv`` and ``rtl``. The ``record`` check compares
-the main figures with ``runs/signoff.csv``, which has no row for an ECO
-configuration until a first run writes it: run ``make eco-signoff
-ECO_SIGNOFF_ARGS=--record`` once for the ECO that is to be released, and
-commit the file. A change that is adopted
-for a release brings its model and bench change with it, and then the full
-sign-off applies.
+The configurations run every check. The ECO design's bench runs the cases
+of its own run list (``ECO_RUNS``: the eleven cases of release 1.4 that
+never write index 4, unchanged, and ``defects``) against the model with
+``eco/defect_column_model.patch``, so ``bench``, ``gatesim``, ``coverage``,
+``mutants`` and ``goals`` judge the changed function, and ``equiv`` and
+``rtl`` prove the changed layout against it. Goals hold the change's cell
+counts, setup at SS and hold at FF in every mode, and leakage. The ``record``
+check compares the main figures with the rows of ``runs/signoff.csv`` for
+the ECO configurations, which ``make signoff SIGNOFF_ARGS=--record`` renews
+(``make eco-signoff ECO_SIGNOFF_ARGS=--record`` for one grade). The
+rehearsals E1 to E4 changed no model, so they left those five checks out and
+ended in SIGNOFF PARTIAL.
 
 Limits
 ======
@@ -290,15 +301,71 @@ Limits
   scan shift, as the loads of every other scan flop do.
 - Cut points come from random simulation. A net that is rare in the
   patterns is rebuilt from its inputs rather than taken where it already
-  exists, which costs gates. A cut net can also differ from the cone that it
-  stands for in a state that no pattern reaches, and the simulation in
+  exists, which costs gates. A cut whose cones have more than 20 start
+  points is not checked in every state, so it can differ from the cone that
+  it stands for in a state that no pattern reaches, and the simulation in
   ``eco-map`` then passes. Only ``equiv`` and ``rtl`` at sign-off prove the
-  result (run E1 met such a case).
+  result (runs E1 and E5 met such cases).
+- The mapper charges a tapped routed net for the gates ahead of it, not for
+  their drive or slack, so a tap can still sit behind a slow gate.
 - The router may move wires of neighbouring nets and of the clock tree while
   it routes the changed nets (``nets_rerouted`` counts them).
 - The patch cannot change ports, SRAM connections or clock gating, and a
   change that adds a clock gate needs a new cell, which is not a metal-only
   change.
+
+Release 1.5: the defective column
+=================================
+
+Release 1.5 adds the register ``DEFECT`` (specification, section Defective
+column) in metal on the layout of release 1.4. The patch adds eleven
+registers in ``u_config`` and joins the column match to the S3 flags that
+the four flag registers of ``u_linebuf`` take at S4.
+
+.. table:: Registers of the change
+   :widths: 40 14 46
+
+   ======================================  ========  ====================================
+   Register                                Change    Next state
+   ======================================  ========  ====================================
+   ``u_config.defect_enable``              new       0 at reset, data bit 15 at a write
+                                                     to index 4, else held
+   ``u_config.defect_column[9:0]``         new       0 at reset, data bits 9 to 0 at a
+                                                     write to index 4, else held
+   ``u_linebuf.s4_even_flag[1:0]``,        changed   the S3 flag, ORed with the match of
+   ``u_linebuf.s4_odd_flag[1:0]``                    the beat's pixel with ``DEFECT``
+   ======================================  ========  ====================================
+
+The patch remapped to 66 gates and 11 flops, and ``eco-map`` took 77 spares
+from the 20 clusters nearest the change (run E7, runs/e5-defect-column-eco.rst):
+
+.. table:: Spares of the change and spares left (run E7)
+   :widths: 40 20 20
+
+   ==================================  ===========  =========
+   Kind                                Taken        Left
+   ==================================  ===========  =========
+   ``NAND2x1``                         18           40
+   ``OAI21x1``                         14           44
+   ``SDFHx1`` (flop)                   11           47
+   ``INVx2``, ``INVx4``                4, 10        54, 48
+   ``NOR2x1``                          8            50
+   ``XOR2x1``                          8            50
+   ``AOI21x1``                         2            56
+   ``BUFx2``, ``BUFx4``                0, 2         58, 56
+   ==================================  ===========  =========
+
+The clusters taken are 1 to 8, 17, 18, 35, 36, 42, 48 and 52 to 57, west and
+north of ``u_lb5``, between the input register at the west edge and the flag
+registers. The router rerouted 137 nets with no marker, the new registers
+kept their chain links, and the own checks pass on the changed layout.
+
+What a second change still has: 38 complete clusters and 503 free spares.
+The complete clusters left reach every logic cell within 88.6 um, and 10,463
+logic cells lie beyond 30 um of them, all between x = 34 and 170 um, among
+the line buffers, where this change took its cells. A second change there
+takes its spares from farther clusters, so its paths are longer than this
+change's, and a change of more than 47 flops cannot be made in metal.
 
 Rehearsal change: stripe error on the east port
 ================================================
