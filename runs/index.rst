@@ -741,3 +741,36 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - not run
      - not recorded
      - k7-scan-en-arc.rst
+   * - E5
+     - b12870f's ``make eco-final`` on the base layout of S20
+     - the DEFECT change in metal; sign-off stopped after ``equiv`` failed the 11 new registers and ``parasitics`` 44 of their nets
+     - +42.2 (flow)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 markers
+     - 54,565
+     - not recorded
+     - e5-defect-column-eco.rst
+   * - E6
+     - 92d94ee's ``make eco-final``
+     - cuts checked in every state; ``equiv`` passes; the write path to ``DEFECT`` +5.4 ps in the flow
+     - +5.4 (flow)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 markers
+     - 54,565
+     - not recorded
+     - e5-defect-column-eco.rst
+   * - E7
+     - 7613782's ``make eco-final``
+     - taps charged for the gates ahead of them; new paths +46.7 ps in the flow; own checks 8 of 8
+     - +42.2 (flow)
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 markers
+     - 54,565
+     - not recorded
+     - e5-defect-column-eco.rst
