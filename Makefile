@@ -298,13 +298,16 @@ signoff-base: layout
 # Sign-off of release 1.5: the base layout of 1.4, byte for byte that of run S20, then the metal-only
 # change on it, the sign-off command at both grades on the changed layout, its own checks, the slack
 # of the new paths, and its hand-off views against sign-off
+# The hand-off views are built while both sign-offs run, which they do not touch.
 signoff: layout
 	status=0; \
 	$(MAKE) --no-print-directory base-identity base-identity-fails || status=1; \
-	$(MAKE) --no-print-directory eco || exit 1; \
+	$(MAKE) --no-print-directory eco-final eco-picture || exit 1; \
 	$(SIGNOFF) run signoff/rmsc_1250mhz-eco.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1250mhz-eco.log 2>&1 & first=$$!; \
 	sleep 60; \
 	$(SIGNOFF) run signoff/rmsc-eco.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1100mhz-eco.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory eco-handoff > build/eco_handoff.log 2>&1 || status=1; \
+	tail -40 build/eco_handoff.log; \
 	wait $$first || status=1; \
 	cat build/signoff_1250mhz-eco.log; \
 	wait $$second || status=1; \
