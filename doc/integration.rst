@@ -472,6 +472,7 @@ formats are in the interface description, Packets.
    PDAF table      0       1 + 512      at once, word by word
    Kernel table    1       1 + 2,048    at once, entry by entry
    Registers       2       1 + 4        at the next frame flag
+   ``DEFECT``      2       1 + 1        at once (release 1.5; index 4)
    ==============  ======  ===========  =============================================
 
 The three loads may come in any order, 2,567 beats in all, and each header
@@ -484,6 +485,29 @@ stripe before, and register writes apply from the next frame flag
 
 After a reset alone, send the registers again, because reset returns them to
 their defaults. The tables keep their contents.
+
+Defective column
+----------------
+
+From release 1.5 you can name one stripe column whose pixels are defective,
+by writing ``DEFECT`` at register index 4 (interface description, Registers):
+bit 15 enables it and bits 9 to 0 give the stripe column, 0 to 1023. The block
+then flags every pixel of that column in every row, as it flags a PDAF pixel,
+and the patch replaces each by the mean of its group's unflagged pixels. A
+column of the 14 that two stripes share is a column of both, so name it in
+both stripes' coordinates.
+
+``DEFECT`` has no shadow copy. A write takes effect at once, and since every
+packet ends the active stripe, it applies from the next frame flag like the
+other registers, even when the packet follows the last pixel beat of a stripe
+at once. Write it with the other registers before each stripe whose defect
+differs from the last one's, and write 0 to turn it off. Reset clears it.
+
+Because the flagged column's bins drop out of the structure tensor, an edge
+that runs along the defective column loses its orientation over the 13 pairs
+around it, which are then interpolated as a flat area (specification, section
+Defective column). Columns 0 to 7 and 1018 to 1023 lie outside the output
+region, and column 0 reaches no output pair at all.
 
 Kernel tables
 =============
