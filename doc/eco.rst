@@ -336,10 +336,14 @@ the four flag registers of ``u_linebuf`` take at S4.
    ``u_linebuf.s4_odd_flag[1:0]``                    the beat's pixel with ``DEFECT``
    ======================================  ========  ====================================
 
-The patch remapped to 66 gates and 11 flops, and ``eco-map`` took 77 spares
-from the 20 clusters nearest the change (run E7, runs/e5-defect-column-eco.rst):
+The patch remapped to 66 gates and 11 flops, and ``eco-map`` took them from
+the 20 clusters nearest the change. The write enable and its inverse each
+reach the eleven register muxes, so each is driven by a spare ``BUFx4``
+that drives one spare buffer near each group of muxes (five and four
+groups), which keeps the slew at the muxes within the limit. That gives 86
+spares (runs E8 and S23, runs/e5-defect-column-eco.rst):
 
-.. table:: Spares of the change and spares left (run E7)
+.. table:: Spares of the change and spares left (run S23)
    :widths: 40 20 20
 
    ==================================  ===========  =========
@@ -349,19 +353,19 @@ from the 20 clusters nearest the change (run E7, runs/e5-defect-column-eco.rst):
    ``OAI21x1``                         14           44
    ``SDFHx1`` (flop)                   11           47
    ``INVx2``, ``INVx4``                4, 10        54, 48
+   ``BUFx2``, ``BUFx4``                5, 6         53, 52
    ``NOR2x1``                          8            50
    ``XOR2x1``                          8            50
    ``AOI21x1``                         2            56
-   ``BUFx2``, ``BUFx4``                0, 2         58, 56
    ==================================  ===========  =========
 
 The clusters taken are 1 to 8, 17, 18, 35, 36, 42, 48 and 52 to 57, west and
 north of ``u_lb5``, between the input register at the west edge and the flag
-registers. The router rerouted 137 nets with no marker, the new registers
+registers. The router rerouted 146 nets with no marker, the new registers
 kept their chain links, and the own checks pass on the changed layout.
 
-What a second change still has: 38 complete clusters and 503 free spares.
-The complete clusters left reach every logic cell within 88.6 um, and 10,463
+What a second change still has: 38 complete clusters and 494 free spares.
+The complete clusters left reach every logic cell within 88.6 um, and 10,472
 logic cells lie beyond 30 um of them, all between x = 34 and 170 um, among
 the line buffers, where this change took its cells. A second change there
 takes its spares from farther clusters, so its paths are longer than this

@@ -13,15 +13,18 @@ cells 696 are spare and tie cells kept for late fixes, and the design takes
 the other 53,869. The function is in the specification and the beat, packet
 and register formats in the interface description.
 
-This guide describes release 1.4. Its figures come from run S20, ``make
-signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of commit 03f7f03.
-That run built the layout once, signed it off at both grades in modes
-``func``, ``shift`` and ``capture``, ran the project's own checks and the hold
-comparison, and wrote the hand-off views. Run S21, ``make signoff
-SIGNOFF_ARGS=--release`` on a clean clone of the release commit 12bd6de,
-rebuilt the layout and ran sign-off with the release bars at both grades, the
-hand-off views and their comparison with sign-off. Releases 1.0 to 1.3 fit
-the same footprint, and the last sections list what changed.
+This guide describes release 1.5, which adds the register ``DEFECT`` (see
+Defective column) as a metal-only change on the layout of release 1.4: every
+cell, the clock tree, the pins and the footprint are those of 1.4, and only
+the wiring of 86 spare cells and 146 nets differs. Its figures come from run
+S23, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+commit ff862d8, which rebuilt the base layout of 1.4 byte for byte, made the
+change, signed it off at both grades in modes ``func``, ``shift`` and
+``capture``, ran the project's own checks on it and wrote its hand-off views.
+Run S24 signed the same layout off with the release bars at both grades.
+Where a figure of 1.4 is unchanged, it comes from run S20, the sign-off of
+release 1.4. Releases 1.0 to 1.4 fit the same footprint, and the last
+sections list what changed.
 
 Speed grades
 ============
@@ -168,27 +171,27 @@ the DEF that the views were written from. A view may read at most 1 ps more
 slack than sign-off, and any number of ps less. ``make signoff`` runs the
 comparison on its own sign-off runs.
 
-The table gives run S21 on the layout of release 1.4, in ps, with each
-view's slack less sign-off's in parentheses. Both grades' sign-off runs give
-the same figures in the scan modes. Run H2 on the layout of release 1.3 gave
-the same picture (runs/h2-handoff-views.rst).
+The table gives run S23 on the changed layout of release 1.5, in ps, with
+each view's slack less sign-off's in parentheses. Both grades' sign-off runs
+give the same figures in the scan modes. Runs S21 on the layout of 1.4 and
+H2 on that of 1.3 gave the same picture (runs/h2-handoff-views.rst).
 
-.. table:: Worst port slacks of the views against sign-off (run S21)
+.. table:: Worst port slacks of the views against sign-off (run S23)
    :widths: 8 7 6 8 14 15 8 13 13
 
-   ========  =======  ======  ========  ==============  ===============  ========  =============  =============
-   Grade     Mode     Corner  Setup,    Setup,          Setup,           Hold,     Hold,          Hold,
-                              sign-off  netlist         model            sign-off  netlist        model
-   ========  =======  ======  ========  ==============  ===============  ========  =============  =============
-   1.25 GHz  func     SS      96.87     96.87 (0.00)    95.95 (-0.92)    36.93     36.93 (0.00)   35.25 (-1.68)
-   1.25 GHz  func     FF      200.11    200.11 (0.00)   198.97 (-1.14)   18.11     18.11 (0.00)   16.12 (-1.99)
-   1.1 GHz   func     SS      205.87    205.87 (0.00)   204.95 (-0.92)   36.93     36.93 (0.00)   35.25 (-1.68)
-   1.1 GHz   func     FF      309.11    309.11 (0.00)   307.97 (-1.14)   18.11     18.11 (0.00)   16.12 (-1.99)
-   both      shift    SS      2746.87   2746.87 (0.00)  2745.95 (-0.92)  36.93     36.93 (0.00)   35.25 (-1.68)
-   both      shift    FF      2846.01   2846.01 (0.00)  2843.72 (-2.29)  18.11     18.11 (0.00)   16.12 (-1.99)
-   both      capture  SS      840.32    840.32 (0.00)   839.95 (-0.37)   13.34     13.33 (-0.01)  11.74 (-1.60)
-   both      capture  FF      891.10    891.10 (0.00)   890.93 (-0.17)   10.17     10.18 (+0.01)  8.34 (-1.83)
-   ========  =======  ======  ========  ==============  ===============  ========  =============  =============
+   ========  =======  ======  ========  ===============  ===============  ========  =============  =============
+   Grade     Mode     Corner  Setup,    Setup,           Setup,           Hold,     Hold,          Hold,
+                              sign-off  netlist          model            sign-off  netlist        model
+   ========  =======  ======  ========  ===============  ===============  ========  =============  =============
+   1.25 GHz  func     SS      91.93     91.93 (0.00)     90.94 (-0.99)    37.54     37.53 (-0.01)  35.86 (-1.68)
+   1.25 GHz  func     FF      197.33    197.33 (0.00)    195.94 (-1.39)   18.17     18.17 (0.00)   16.19 (-1.98)
+   1.1 GHz   func     SS      200.93    200.93 (0.00)    199.94 (-0.99)   37.54     37.53 (-0.01)  35.86 (-1.68)
+   1.1 GHz   func     FF      306.33    306.33 (0.00)    304.94 (-1.39)   18.17     18.17 (0.00)   16.19 (-1.98)
+   both      shift    SS      2741.93   2741.93 (0.00)   2740.94 (-0.99)  37.54     37.53 (-0.01)  35.86 (-1.68)
+   both      shift    FF      2845.37   2845.36 (-0.01)  2843.06 (-2.31)  18.17     18.17 (0.00)   16.19 (-1.98)
+   both      capture  SS      840.30    840.30 (0.00)    839.93 (-0.37)   13.94     13.94 (0.00)   12.34 (-1.60)
+   both      capture  FF      891.10    891.10 (0.00)    890.93 (-0.17)   10.22     10.22 (0.00)   8.38 (-1.84)
+   ========  =======  ======  ========  ===============  ===============  ========  =============  =============
 
 The worst setup port is ``rst_n`` in modes ``func`` and ``shift`` (at FF in
 shift, a scan chain's last flop to ``scan_out[1]``) and ``scan_en`` to
@@ -373,19 +376,19 @@ grades. The constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input,
 10 fF on each ``e_stream`` pin and 5 fF on each ``scan_out`` pin. In scan
 shift and capture every port has 2.0 ns outside the block.
 
-.. table:: Input timing in functional mode, from the Liberty views of run S21
+.. table:: Input timing in functional mode, from the Liberty views of run S23
    :widths: 18 10 12 14 14 12 12
 
    ====================  ========  ========  ===========  ===========  ========  ========
    Inputs                Budget    Setup,    Margin, SS,  Margin, SS,  Hold,     Margin,
                          outside   SS (ps)   800 ps (ps)  909 ps (ps)  FF (ps)   FF (ps)
    ====================  ========  ========  ===========  ===========  ========  ========
-   ``w_stream[23:0]``    380 ps    -26.5     160.3        269.3        108.8     21.5
-   ``rst_n``             450 ps    -31.1     94.9         203.9        106.4     23.9
-   ``scan_in[7:0]``      450 ps    -50.5     114.4        223.4        100.9     29.3
+   ``w_stream[23:0]``    380 ps    -26.4     160.7        269.7        108.8     21.5
+   ``rst_n``             450 ps    -26.2     90.5         199.5        104.1     26.2
+   ``scan_in[7:0]``      450 ps    -50.5     114.9        223.9        100.9     29.4
    ====================  ========  ========  ===========  ===========  ========  ========
 
-.. table:: Input timing of ``scan_en`` in mode ``capture``, from the Liberty views of run S21
+.. table:: Input timing of ``scan_en`` in mode ``capture``, from the Liberty views of run S23
    :widths: 18 10 12 14 14 12 12
 
    ====================  ========  ========  ===========  ===========  ========  ========
@@ -393,10 +396,10 @@ shift and capture every port has 2.0 ns outside the block.
                          outside   SS (ps)   5,000 ps     5,000 ps     FF (ps)   FF (ps)
                                              (ps)         (ps)
    ====================  ========  ========  ===========  ===========  ========  ========
-   ``scan_en``           2.0 ns    452.9     2,260.9      2,516.3      112.4     17.8
+   ``scan_en``           2.0 ns    452.9     2,261.5      2,516.0      112.4     17.9
    ====================  ========  ========  ===========  ===========  ========  ========
 
-.. table:: Output timing in functional mode, from the Liberty views of run S21
+.. table:: Output timing in functional mode, from the Liberty views of run S23
    :widths: 18 10 12 14 14 12 12
 
    ====================  ========  ========  ===========  ===========  ========  ========
@@ -405,24 +408,25 @@ shift and capture every port has 2.0 ns outside the block.
                                    max SS                              min FF
                                    (ps)                                (ps)
    ====================  ========  ========  ===========  ===========  ========  ========
-   ``e_stream[23:0]``    450 ps    394.8     181.3        290.3        203.5     57.2
-   ``scan_out[7:0]``     450 ps    424.8     151.4        260.4        209.6     63.4
+   ``e_stream[23:0]``    450 ps    394.8     180.8        289.8        203.5     57.2
+   ``scan_out[7:0]``     450 ps    424.8     150.8        259.8        209.6     63.3
    ====================  ========  ========  ===========  ===========  ========  ========
 
 The arcs count from the ``clk`` pin at 20 ps transitions, with 10 fF on each
 ``e_stream`` pin and 5 fF on each ``scan_out`` pin, and include the insertion
 delay. The margins are what the budget leaves: the period less the 30 ps
 uncertainty, the budget outside and the arc, counted from the clock of the
-reference register that the stand-alone SDC names (256.1 ps late at SS,
-138.2 ps early at FF), and for hold the same against the 8 ps uncertainty.
+reference register that the stand-alone SDC names (255.6 ps late at SS,
+138.3 ps early at FF), and for hold the same against the 8 ps uncertainty.
 ``port_timing.txt`` gives them at 800 ps, and those of ``scan_en`` at the
 5,000 ps test clock of mode ``capture``. The SDCs of the two grades share
 the reference register, so every setup and clock-to-output margin is 109 ps
 larger at 909 ps and the hold margins are the same. These margins leave out
 the driver on ``clk`` and the OCV derates that your constraints apply to the
-model's arcs, so they are no slacks. Sign-off's port slacks differ from them
-by up to 39 ps, most on ``e_stream`` setup at SS, where sign-off reads
-142.2 ps against a margin of 181.3 ps. For slacks, read the models under the
+model's arcs, so they are no slacks. In run S21 on the layout of 1.4,
+sign-off's port slacks differed from them by up to 39 ps, most on
+``e_stream`` setup at SS, where sign-off read 142.2 ps against a margin of
+181.3 ps. For slacks, read the models under the
 stand-alone SDCs, as ``make handoff`` does (see Views against sign-off).
 
 ``scan_en`` is held by case analysis in modes ``func`` and ``shift``, so it
@@ -551,7 +555,7 @@ Scan
    ============================  ===================================================
    Chains                        8, from ``scan_in[n]`` to ``scan_out[n]``
    Flip-flops                    11,799, the 58 spare flops among them, with 1,474
-                                 or 1,475 in each chain (run S20)
+                                 or 1,475 in each chain (runs S20 and S23)
    Shift and capture clock       5,000 ps (200 MHz) at both grades
    ``scan_en``                   high in shift, low in functional mode, free in
                                  capture
@@ -625,8 +629,9 @@ instance names start with ``spare_`` and the cluster's number
 ``spare_<n>_low``. Every spare gate input is tied and no spare gate output is
 connected. A chip-level netlist or LVS flow sees these cells, and a netlist
 check will report their outputs as unloaded. The spares and ties take
-78.6 um2, 0.91% of the 8,619 um2 of standard cells, and are all LVT. Every
-logic cell lies within 28.1 um of a complete cluster. The kinds of cell and
+78.6 um2, 0.91% of the 8,619 um2 of standard cells, and are all LVT. In the
+base layers of release 1.4 every logic cell lies within 28.1 um of a complete
+cluster. The kinds of cell and
 their placement are given in the specification, Spare cells.
 
 The 58 spare flops (``SDFHx1``) are ungated sinks of the clock tree, balanced
@@ -634,6 +639,53 @@ with the registers, so a fix that uses one changes no clock wiring. Each
 stands on a scan chain: ``SE`` on ``scan_en``, ``SI`` and ``QN`` links of its
 chain, ``D`` tied low. A fix with the spares changes only the metal layers,
 and the ECO procedure is described in doc/eco.rst.
+
+In release 1.5 the ``DEFECT`` change takes 86 of the spares, the eleven flops
+renamed after the registers that they hold (``u_config.defect_enable``,
+``u_config.defect_column[9:0]``), so your netlist check sees 494 idle spares
+and 38 complete clusters. The other cells' names are unchanged.
+
+Changes from release 1.4
+========================
+
+Release 1.5 takes the place of release 1.4 without a change to your
+floorplan or your chip-level netlist beyond the block's own: every cell
+stands where it stood in 1.4, with the same name except the eleven spare
+flops that now hold ``DEFECT``, and the outline, pins, supply pins, macros
+and clock tree are those of 1.4 (sign-off's ``[frozen]`` table and
+``make own-footprint`` on the layout of run S23). What changes for you:
+
+* Function. Register index 4 is ``DEFECT`` (see Defective column). A
+  sequencer that never writes index 4 gets the output of release 1.4 on
+  every stripe. One that wrote 0xFFFF there for no reason, as the case
+  ``packets`` of 1.4 does, now flags column 1023, which lies outside the
+  output region.
+* Wiring. 146 nets are routed anew, so the hand-off views, SPEF and GDS are
+  new, and their port timing moves by at most 4.9 ps of setup at the ports (see the table
+  below).
+* Scan. The chains keep their lengths and order, the eleven new registers
+  on the spare flops that they took, so your patterns need only the new
+  function's expected values.
+
+.. table:: Release 1.4 against release 1.5
+   :widths: 40 30 30
+
+   ============================================  ===================  ===================
+   Figure                                        1.4 (run S20)        1.5 (run S23)
+   ============================================  ===================  ===================
+   Setup slack at SS, 800 ps and 909 ps          +43.2, +152.2 ps     +43.2, +152.2 ps
+   Hold slack at FF, ``func``, ``shift``,        +6.0, +6.0, +6.0 ps  +6.0, +6.0, +6.0 ps
+   ``capture``
+   Paths through the new logic, setup at SS      no such path         +87.6, +41.8 ps
+   at 800 ps, hold at FF
+   Mean clock insertion at SS, FF                238.9, 148.5 ps      239.0, 148.5 ps
+   Port skew (``port_skew_ns``)                  14.6 ps              14.6 ps
+   Worst port setup slack at SS, 800 ps          +96.87 ps (S21)      +91.93 ps
+   Placed standard cells, spares in use          54,565, none         54,565, 86
+   Flip-flops on the scan chains                 11,799               11,799
+   SLVT share, leakage at TT                     14.9%, 1.43 mW       14.9%, 1.43 mW
+   Power at TT, 800 ps and 909 ps (estimate)     83.0, 73.2 mW        83.0, 73.2 mW
+   ============================================  ===================  ===================
 
 Changes from release 1.3
 ========================

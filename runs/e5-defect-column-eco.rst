@@ -1,5 +1,5 @@
 =====================================================================
-E5 to E7: the DEFECT register in metal on the layout of release 1.4
+E5 to E8: the DEFECT register in metal on the layout of release 1.4
 =====================================================================
 
 Runs E5, E6 and E7 made the change of release 1.5 (``eco/defect_column.patch``: the register
@@ -8,7 +8,7 @@ Runs E5, E6 and E7 made the change of release 1.5 (``eco/defect_column.patch``: 
 ``make eco-map`` and ``make eco-final`` at 8 threads: E5 at commit b12870f, E6 and E7 in a
 clone with that base layout copied in, at commits 92d94ee and 7613782. E5 also ran most of
 both ECO sign-offs before it was stopped; E6 ran ``equiv`` and ``frozen`` alone; E7 ran the
-own checks, and its layout is the one that runs S22 and S23 sign off.
+own checks, and run S22 signed it off. E8 split the write enable's loads after S22.
 
 Mapping
 -------
@@ -132,10 +132,41 @@ beyond 30 um of a complete cluster as the capacity left.
 *The changed layout of E7 (``make eco-picture``): the 137 rerouted nets in red and the 77
 spare cells in use in blue over the dimmed layout of release 1.4.*
 
+S22 and E8: the slew of the write enable
+----------------------------------------
+
+Run S22 signed off E7's layout in that clone with both ECO configurations and ``--record``
+(its rows were not committed). Each ended in SIGNOFF FAIL with 28 checks passed and one
+failed, ``electrical``: the bench (12 runs), the gate-level bench on both netlists, coverage,
+mutants, ``equiv``, ``rtl``, ``frozen``, DRC, LVS, IR drop and the goals all passed::
+
+   FAIL  electrical   10 of 19 items passed
+           fail slew/func/SS: 11 pins over; worst spare_6_OAI21x1/A2 0.4031 ns (at most 0.32)
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        15 of 15 items passed
+
+The eleven muxes of ``DEFECT`` take the write enable and its inverse, each from one spare
+``BUFx4`` that drove its eleven loads over about 250 um. The mapper now splits the loads of a
+spare buffer whose wire tree would pass 90 um into groups by place, each behind a spare
+buffer near it, the first buffer driving them. Run E8 (commit 2e6cf9b) split the two nets
+into five and four groups, for 86 spares (11 flops, 75 gates) from the same 20 clusters and
+146 nets rerouted with no marker. Its worst new path has +87.4 ps in the flow's report
+(E7: +46.7 ps), since the muxes now see a sharp edge, and sign-off's ``electrical``,
+``parasitics``, ``equiv`` and ``frozen`` pass at 800 ps::
+
+   PASS  electrical   19 of 19 items passed
+           slew/func/SS: 0 pins over; worst spare_6_OAI21x1/A1 0.3148 ns (at most 0.32)
+
+The worst slew left, 0.315 ns at SS, is on a payload bit that the input register at the west
+edge drives to a mux about 150 um away (``u_ingress.s1_beat[0]``), within 5 ps of the limit.
+
 Not run
 -------
 
 E5's sign-offs were stopped after about 35 minutes, before ``drc``, ``mutants``, ``ir``,
 ``power``, ``goals`` and ``record``. E6's ``rtl`` check was stopped before it ended. E6 ran no
-timing at sign-off and E7 none at all; runs S22 and S23 sign off E7's layout. The flow's timing here is the router's extraction at 800 ps,
+timing at sign-off, E7 only through S22, and E8 only ``electrical``, ``parasitics``,
+``equiv`` and ``frozen`` at 800 ps; run S23 signs off E8's layout in full. The flow's timing here is the router's extraction at 800 ps,
 not sign-off's.

@@ -774,3 +774,47 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 54,565
      - not recorded
      - e5-defect-column-eco.rst
+   * - S22
+     - 7613782's sign-off of E7's layout, both ECO configurations
+     - SIGNOFF FAIL at both grades, 28 passed: ``electrical`` failed 11 pins of slew (0.40 ns at SS, limit 0.32 ns) behind the write enable's buffers
+     - +43.2 (800 ps), +152.2 (909 ps)
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 (deck, 258 rules)
+     - 54,565
+     - 8,618.6, 60.6%
+     - e5-defect-column-eco.rst
+   * - E8
+     - 2e6cf9b's ``make eco-final``
+     - buffered loads split by place; new paths +87.4 ps in the flow; sign-off's ``electrical`` passes (worst slew 0.315 ns)
+     - +42.2 (flow)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 markers
+     - 54,565
+     - not recorded
+     - e5-defect-column-eco.rst
+   * - S23
+     - ff862d8's ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+     - release 1.5: base DEF byte-identical to S20's; SIGNOFF PASS at both ECO configurations, 29 checks each; own checks, change targets, ECO hand-off and comparison pass
+     - +43.2 (800 ps), +152.2 (909 ps)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 (deck, 258 rules)
+     - 54,565
+     - 8,618.6, 60.6%
+     - s23-release-1-5.rst
+   * - S24
+     - 90ee5b4's ``signoff run --release`` of both ECO configurations on S23's layout
+     - release 1.5: SIGNOFF PASS at both grades with the release bars, 30 checks each (``record`` passing)
+     - +43.2 (800 ps), +152.2 (909 ps)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 (deck, 258 rules)
+     - 54,565
+     - 8,618.6, 60.6%
+     - s23-release-1-5.rst
