@@ -7,7 +7,9 @@ output pixel interpolated by a kernel chosen from the local structure tensor.
 It is one flat ASAP7 hard macro with ten SRAM macros, signed off on one layout
 at two speed grades: 1.1 GHz (909 ps, `signoff/rmsc.toml`) and 1.25 GHz
 (800 ps, `signoff/rmsc_1250mhz.toml`) for the sensor's 12-frame-per-second
-mode. The specification is [doc/spec.rst](doc/spec.rst), the port-level
+mode. Release 1.5 adds a defective-column register as a metal-only change
+on the layout of release 1.4, signed off as `signoff/rmsc-eco.toml` and
+`signoff/rmsc_1250mhz-eco.toml`. The specification is [doc/spec.rst](doc/spec.rst), the port-level
 description [doc/interface.rst](doc/interface.rst) and the review of the plan
 [doc/design_review.rst](doc/design_review.rst).
 
@@ -29,6 +31,7 @@ Each release is named by its commit. The repository carries no tags.
 | 1.2 | 298f3ac | 14 | S14 | S15 | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS | register clock spread at SS 31.8 ps (bar 26.2 ps); three `rmsc_ingress` mutants survive; power an estimate |
 | 1.3 | 8115cbf | 14 | S17, S18 | S18 | 1.25 GHz: SIGNOFF PASS, 28 checks; 1.1 GHz: SIGNOFF PASS, 28 checks (S17); release runs (S18, `--release`): 1.25 GHz SIGNOFF PASS, 29 checks; 1.1 GHz SIGNOFF PASS, 29 checks | three `rmsc_ingress` mutants survive; power an estimate |
 | 1.4 | 12bd6de | 14 | S20 | S21 | 1.25 GHz: SIGNOFF PASS, 28 checks; 1.1 GHz: SIGNOFF PASS, 28 checks, modes func, shift and capture (S20); release runs (S21, `--release`): 1.25 GHz SIGNOFF PASS, 29 checks; 1.1 GHz SIGNOFF PASS, 29 checks | three `rmsc_ingress` mutants survive; power an estimate; at-speed capture not timed |
+| 1.5 | 90ee5b4 | 14 | S23 | S24 | metal-only on the layout of 1.4, base DEF byte-identical to S20's; 1.25 GHz (`rmsc_1250mhz-eco`): SIGNOFF PASS, 29 checks (S23); 1.1 GHz (`rmsc-eco`): SIGNOFF PASS, 29 checks (S23); release runs (S24, `--release`): 1.25 GHz SIGNOFF PASS, 30 checks; 1.1 GHz SIGNOFF PASS, 30 checks | three `rmsc_ingress` mutants survive; power an estimate; 10,472 logic cells beyond 30 um of a complete spare cluster |
 
 To rebuild a release, clone the repository, check out the release's commit
 and run `make signoff` with an empty `build/`. For release 1.0 that is
@@ -36,9 +39,91 @@ and run `make signoff` with an empty `build/`. For release 1.0 that is
 of runs S7 and S8 and its views. Release 1.2 stays the 1.1 GHz release of the
 RTL of 1.1; release 1.3 serves both grades with the RTL frozen at b984873,
 and release 1.4 takes its place on a new layout with the same footprint, the
-RTL renamed at b15a550.
+RTL renamed at b15a550. Release 1.5 is a metal-only change on the base
+layers of 1.4: at its commit, `make signoff` rebuilds the base layout of 1.4,
+checks that its DEF is byte for byte that of run S20 (`make base-identity`),
+makes the change with `make eco` and signs the changed layout off at both
+grades, and `make signoff-base` signs off the base layout as release 1.4, as
+`make signoff` did at 12bd6de.
 
 ## Status
+
+**Release 1.5** is commit 90ee5b4, which adds the record of run S23 to
+`runs/signoff.csv` to the RTL patch, model patch, cases, constraints and flow
+of commit ff862d8. It adds the register `DEFECT` at index 4 (specification,
+section Defective column; interface description, Registers): every pixel of
+one named stripe column is flagged like a PDAF pixel and patched from its
+group. It is made in metal on the layout of release 1.4: the RTL and scripts
+of 1.4 stay as they are, and the change is `eco/defect_column.patch` (RTL)
+with `eco/defect_column_model.patch` (model and case generator), which
+`make eco` applies to copies. Run S23, `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of ff862d8, rebuilt the base layout (its DEF
+byte-identical to S20's), mapped the change onto 86 spares (11 flops, 75
+gates) from the 20 clusters nearest it, rerouted 146 nets, and signed the
+changed layout off at both grades with modes `func`, `shift` and `capture`:
+SIGNOFF PASS at 1.25 GHz and at 1.1 GHz, 29 checks each with none left out, the record written; the own checks on the changed layout, the change's targets
+(`make eco-changed-paths`), the hand-off views and their comparison with
+sign-off pass. Run S24 signed the same layout off with `--release`:
+SIGNOFF PASS at both grades with the release bars, 30 checks each (`record` passing) ([runs/s23-release-1-5.rst](runs/s23-release-1-5.rst)).
+Figures of 1.5 come from run S23 on commit ff862d8 unless a row names another
+run.
+
+What 1.5 changes, against 1.4:
+
+- `DEFECT`, index 4: bit 15 enables it and bits 9 to 0 name a stripe
+  column. It has one copy and takes effect at once; every packet ends the
+  active stripe, so no stripe that takes pixels can see a write, and the
+  column match joins the flags at S3, the latest stage at which the last
+  pixel beat of a stripe still sees the old value (design review D4). A
+  defective column's bins drop out of the structure tensor, so an edge
+  along it is classed flat over 13 pairs (design review D1, case
+  `defects`).
+- The ECO design's bench runs the eleven cases of 1.4 that never write
+  index 4, unchanged, and the new case `defects` (design review D2); the
+  model and the case generator of 1.5 are the patched copies.
+- The mapper assigns each kind of spare by the Hungarian method over
+  bounded pools of the nearest clusters (design review D3; `make eco-map`
+  takes 2 to 3 minutes), checks each cut and each patched end in every
+  state of its cone where that has at most 20 start points, charges a tap
+  for the gates ahead of it, and splits a buffered net that would reach
+  beyond 90 um ([runs/e5-defect-column-eco.rst](runs/e5-defect-column-eco.rst)).
+- A real change takes its spares from the clusters nearest it, whatever
+  spare reach is left; the own spare check on the changed layout reports
+  that reach (88.6 um) and lists the 10,472 logic cells beyond 30 um as the
+  capacity left for a later fix, which is not a bar of the change.
+- The hand-off's port timing table gives `scan_en`'s margins in mode
+  capture, the only mode that times it, and the growth of its setup arc is
+  traced to an untimed four-cycle buffer tree and an earlier SRAM clock
+  ([runs/k7-scan-en-arc.rst](runs/k7-scan-en-arc.rst)). The integration
+  guide states the at-speed scheme: launch-on-capture only.
+
+Every bar below holds at both grades, and no item is pending.
+
+Release 1.5 was held to these bars on the changed layout, against the base
+layout of 1.4:
+
+| Figure | Bar | 1.4 (S20) | 1.5 (S23, S24) |
+|---|---|---|---|
+| Base layout against run S20 | DEF byte-identical | the same DEF | identical (`make base-identity`) |
+| Sign-off, both grades, every check | SIGNOFF PASS | PASS, 28 checks (frozen not applicable) | PASS, 29 checks; `--release`: PASS, 30 checks |
+| Setup at SS, 1.25 GHz (sign-off) | at least +10 ps at 800 ps | +43.2 ps | +43.2 ps (909 ps: +152.2 ps) |
+| Hold at FF, func, shift and capture (sign-off) | at least +5 ps | +6.0, +6.0, +6.0 ps | +6.0, +6.0, +6.0 ps |
+| Paths through the new logic: setup at SS, hold at FF, every mode (`make eco-changed-paths`) | +10 ps at 800 ps, +5 ps | no such path | +87.6 ps, +41.8 ps |
+| Spares taken: flops, gates | at most 11, 80 | none | 11, 75 from 20 clusters |
+| Cells added and removed (renamed flops), moved, resized (sign-off goals) | 11, 11, 0, 0 | not applicable | 11, 11, 0, 0 |
+| Nets rerouted (sign-off's `nets_rerouted`) | reported | not applicable | 148 (146 routed by the change) |
+| DRC, LVS, router markers | clean | pass (258 rules), pass, 0 | pass (258 rules), pass, 0 |
+| Static IR drop at 800 ps, VDD and VSS | 2% per rail | 1.44%, 1.17% | 1.44%, 1.17% |
+| SLVT share, leakage at TT | at most 28%, 1.68 mW | 14.9%, 1.43 mW | 14.9%, 1.43 mW |
+| Bit slices | every register within 1 um | all 5,454 on their sites | all 5,454 on their sites |
+| Footprint of release 1.0, control outputs known after reset | as 1.0; four-state | pass, pass | pass, pass |
+| Scan chains, scan shift | all flops, no SRAM enable | 11,799, pass | 11,799, the 11 new registers among them, pass |
+| Bench, gate-level bench | every run | 12 of 12; pass | 12 of 12 (`defects` for `packets`); pass on both netlists |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 29, 18 | 100%, 100%; 29, 18 |
+| Hand-off views against sign-off's port slacks | at most 1 ps above | netlist 0.01 ps, models 0.2 to 2.3 ps below (S21) | netlist 0.01 ps, models 0.17 to 2.31 ps below |
+| Spare reach left (reported, not a bar) | none for a change | 28.1 um | 88.6 um, 10,472 logic cells beyond 30 um |
+| Clock insertion at SS, sign-off skew, port skew | reported | 238.9, 22.6, 14.6 ps | 239.0, 22.7, 14.6 ps |
+| Power at TT on the workload (estimate) | reported | 83.0 mW at 800 ps, 73.2 mW at 909 ps | 83.0 mW, 73.2 mW |
 
 **Release 1.4** is commit 12bd6de, which adds the record of run S20 to
 `runs/signoff.csv` to the RTL, constraints and flow of commit 03f7f03. It is a
@@ -184,8 +269,29 @@ Open and known weaknesses:
 - Power (83.0 mW at 800 ps, 73.2 mW at 909 ps, run S20) is an estimate: the
   SRAMs' figures are the specification's assumed values on top of their
   models' typical views.
-- The early sign-off in CI runs three modes per grade, which lengthens CI
-  beyond its 20-minute aim on a loaded machine.
+- Release 1.5's change took 20 of the 58 spare clusters, so the complete
+  clusters left reach every logic cell only within 88.6 um, and 10,472
+  logic cells, all among the line buffers, lie beyond 30 um of one. A
+  second metal-only change there takes farther spares and longer paths, and
+  one of more than 47 flops cannot be made in metal (ECO guide, Release 1.5).
+- The worst slew of the changed layout is 0.315 ns at SS against the limit
+  of 0.32 ns, at a spare mux that the input register at the west edge drives
+  about 150 um away (run E8).
+- The mapper checks a cut in every state only where its cones have at most
+  20 start points; the four flag registers' cones are larger and rest on
+  random simulation until `equiv` at sign-off, which proves them. It weighs
+  wire and the gates ahead of a tap, not slack.
+- Case `defects` sees each column of the output region's edges through 1 to
+  4 pairs, and the write in the packet right after a stripe's last pixel
+  beat through exactly one pair; its generator raises the case length
+  limit to 85,000 cycles for its nine stripes.
+- One mutant of the 50 drawn lies in the new logic (bit 8 of
+  `u_config.defect_column` stuck at 0 in its reset mux), and case `defects`
+  catches it (run S24); the match and the flag OR drew none, so their
+  mutants rest on the bench's runs alone.
+- CI, with the early sign-off of both base grades and the ECO design's RTL
+  bench on its twelve cases, took 18.1 minutes on an idle machine (17 steps
+  passing at commit 90ee5b4) and 32.7 minutes beside a sign-off run.
 
 ## Hand-off
 
@@ -203,18 +309,27 @@ bring-up and scan. `make signoff` ends with `make handoff` and the comparison.
 ## Metal-only ECO
 
 A late fix can be made on the spare cells of a routed release without
-touching its base layers. The change is an RTL patch in `eco/`; after
-`make layout`, `make eco` applies it to a copy of `rtl/`, synthesizes the
-copy, maps the changed logic onto free spares, reroutes only the touched
-nets and writes the DEF, GDS and hand-off views of a flow variant `eco`, and
-`make eco-signoff` runs `signoff/rmsc_1250mhz-eco.toml`, which times the
-change at 800 ps under the 1.25 GHz limits and holds the layout to the
-release in a `[frozen]` table (`ECO_CONFIG=signoff/rmsc-eco.toml` gives the
-1.1 GHz one). `make eco-own-checks` runs the project's own checks on the
-changed layout, `make eco-slack-change` compares every end's slack at
-sign-off before and after, and `make eco-trace ECO_TRACE_ENDS=...` reports
-named hold paths arc by arc on both layouts. [doc/eco.rst](doc/eco.rst) is
-the guide. The rehearsal on the layout of release 1.4 (run E4, [runs/e4-eco-rehearsal-1-4.rst](runs/e4-eco-rehearsal-1-4.rst)) set the east packet flag after a stripe error with 11 spares from four clusters (10 gates and a flop), chosen so that every logic cell stays within 30 um of a complete cluster (29.4 um after the change), moved and resized no cell and rerouted 20 nets with no router marker. The new register stands on a spare flop that keeps its chain link, so the own checks on the changed layout pass all eight, the scan shift through 11,799 flops and the spare reach among them (run E3 on 1.3: five of eight). Its sign-off at 800 ps ended in SIGNOFF PARTIAL, 24 passed, every check that ran passing, with `bench`, `gatesim`, `coverage`, `mutants` and `goals` left out by name, since they judge the released function. The rehearsals on releases 1.2 and 1.3 are runs E2 and E3 ([runs/e1-eco-rehearsal.rst](runs/e1-eco-rehearsal.rst), [runs/e3-eco-rehearsal-800.rst](runs/e3-eco-rehearsal-800.rst)).
+touching its base layers. The change is an RTL patch in `eco/`, with a patch
+to the model and the case generator when it changes the function; after
+`make layout`, `make eco` applies them to copies of `rtl/` and `model/`,
+synthesizes the copy, maps the changed logic onto free spares, reroutes only
+the touched nets and writes the DEF, GDS, picture and hand-off views of a
+flow variant `eco`. `make eco-signoff` runs `signoff/rmsc_1250mhz-eco.toml`
+(`ECO_CONFIG=signoff/rmsc-eco.toml` for the 1.1 GHz grade), which holds the
+layout to the release in a `[frozen]` table and, since release 1.5, runs
+every check with the ECO design's own bench. `make eco-own-checks`,
+`make eco-changed-paths` and `make eco-handoff-compare` judge the changed
+layout, and `make eco-slack-change` and `make eco-trace` compare it with the
+release. [doc/eco.rst](doc/eco.rst) is the guide. Release 1.5 is the first
+change that the flow carries to SIGNOFF PASS (runs E5 to E8, S23 and S24);
+the rehearsals E1 to E4 on releases 1.1 to 1.4 ended in SIGNOFF PARTIAL, by
+design, without the bench checks ([runs/e4-eco-rehearsal-1-4.rst](runs/e4-eco-rehearsal-1-4.rst)).
+
+![Changed layout of release 1.5](runs/s23_eco.png)
+
+*The changed layout of release 1.5 (run S23, `make eco-picture`): the 146
+rerouted nets in red and the 86 spare cells in use in blue, over the dimmed
+layout of release 1.4.*
 
 ## Building and testing
 
@@ -223,7 +338,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test, checks that the generated tap table, the table
-of taps by kernel entry and the cases are current, shows the class checks of
+of taps by kernel entry and the cases are current, that the cases of 1.5 are
+those of the patched generator (`make eco-cases`), shows the class check of
+case `defects` failing without its class difference, runs the ECO design's
+RTL bench on its twelve cases, shows the class checks of
 the edge cases (design review R18, R19) failing without their class
 difference, runs the unit benches (`make unit-benches`; each bench holds its
 unit's pipeline depth and fails with another), runs `signoff run
@@ -236,20 +354,24 @@ targets, runs early sign-off of both grades on the synthesized netlist and
 the placed layout, and proves the placed netlist equal to the RTL. It ends with a line
 `N passed, N failed`.
 
-`make signoff` rebuilds everything from a clean checkout to the GDS
-(`make layout`, about 15 minutes on 8 threads), then runs the whole `signoff
-run` of both grades on it side by side, `signoff/rmsc_1250mhz.toml` and
-`signoff/rmsc.toml` (about an hour together, each with modes `func`, `shift`
-and `capture`), the comparison of the flow's hold
-with sign-off's on the 100 worst ends (`make hold-terms`, and
-`make hold-terms-fails`, which shows it failing on the router's own
-extraction) and the
-project's own checks (`make own-checks`: scan shift through every chain,
-four-state reset, SLVT share, bit slices, outline, pins and cell count,
-the footprint of release 1.0, and the spare cells' count, ties and reach;
-`make own-checks-fail` shows each check failing on a bad input), the
-hand-off views and their comparison with sign-off's port slacks
-(`make handoff-compare`, with `make handoff-compare-fails`). After a
+`make signoff` rebuilds everything from a clean checkout to the GDS of
+release 1.5: the base layout (`make layout`, about 10 minutes on 8 threads),
+its byte-for-byte check against run S20 (`make base-identity`, with
+`make base-identity-fails`), the change (`make eco-final eco-picture`), then
+the whole `signoff run` of both ECO configurations side by side,
+`signoff/rmsc_1250mhz-eco.toml` and `signoff/rmsc-eco.toml` (each with modes
+`func`, `shift` and `capture`), with the hand-off views of the changed layout
+built meanwhile, then the project's own checks on the changed layout
+(`make eco-own-checks`: scan shift through every chain, four-state reset,
+SLVT share, bit slices, outline, pins and cell count, the footprint of
+release 1.0, and the spare cells, with the reach left reported), the
+change's targets (`make eco-changed-paths`: the spares taken and the slack
+of every path through the new logic in every mode and corner, with
+`make eco-changed-paths-fails`) and the views' comparison with sign-off
+(`make eco-handoff-compare`, with `make eco-handoff-compare-fails`).
+`make signoff-base` does for the base layout what `make signoff` did for
+release 1.4: both base configurations, the hold comparison (`make
+hold-terms`), the own checks, the hand-off views and their comparison. After a
 change that moves the main figures, `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, which the `record` check compares against. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`,
@@ -262,7 +384,7 @@ table of [doc/integration.rst](doc/integration.rst)), `make hold-report`
 classifier and the patch lie, what feeds them, and the wire by unit),
 `make table-compat` (kernel tables of release 1.0 on the present RTL),
 `make handoff`, `make unit-benches`, and `make eco`, `make eco-signoff`,
-`make eco-own-checks` and `make eco-slack-change` (the metal-only ECO). The
+`make eco-own-checks`, `make eco-own-checks-fail`, `make eco-changed-paths`, `make eco-cases`, `make eco-edge-classes-fails`, `make eco-picture`, `make eco-handoff-compare` and `make eco-slack-change` (the metal-only ECO), and `make base-identity`. The
 layout is timed at 800 ps (`constraints/rmsc_1250mhz_func.sdc`, which sets
 the period and reads `constraints/rmsc_func.sdc`, the 1.1 GHz grade's). Every result
 goes to `build/`, and a stage runs again only when the content of its inputs
@@ -284,10 +406,10 @@ names them lives in `tools/`.
 | `rtl/` | SystemVerilog RTL, one module per file; `rmsc_taps.svh` is generated |
 | `tb/` | testbench, unit benches, own SRAM models, clock-gate cell model for own simulations |
 | `model/` | reference model, case generator, tap-table generator |
-| `tests/` | generated stripe cases and unit checks |
+| `tests/` | generated stripe cases (`defects` from the generator of 1.5) and unit checks |
 | `constraints/` | SDC by mode (`func` of each grade, `shift`) and the layout's SDC |
 | `flow/`, `scripts/` | layout settings and scripts (floorplan, pins, macros, grid, scan) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface description, integration guide with its pin table, review table, floorplan picture |
-| `eco/` | ECO patch and the scripts that map it onto spares and reroute it |
-| `runs/` | run table and records |
+| `eco/` | the change of release 1.5 (`defect_column.patch`, `defect_column_model.patch`), the rehearsal's `late_fix.patch`, and the scripts that map a patch onto spares, reroute it and check its paths |
+| `runs/` | run table and records, the sign-off record `signoff.csv`, the checksum of run S20's DEF, layout pictures |
