@@ -12,9 +12,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import rmsc_model as model  # noqa: E402
 
-GENERATOR = "model/gen_cases.py"
-CASE_LIMIT = 60000
-TOTAL_LIMIT = 520000
+GENERATOR = "model/gen_cases.py with eco/defect_column_model.patch"
+# The case defects needs nine stripes. packets and defects are never run by one bench, whose twelve
+# runs stay near 535,000 cycles.
+CASE_LIMIT = 85000
+TOTAL_LIMIT = 600000
 TAIL_IDLE = 48
 
 
@@ -144,6 +146,7 @@ class Case:
         self.losses = []
         self.stripe_labels = []
         self.contrasts = []
+        self.probes = []
 
     def mark(self, label):
         self.marks[label] = len(self.cycles)
@@ -198,6 +201,10 @@ class Case:
     def contrast(self, first, second, columns):
         """Expect the classes of two stripes to differ at exactly these pair columns, in every output row."""
         self.contrasts.append((first, second, list(columns)))
+
+    def probe(self, label, start, rule, kind="differ"):
+        """Expect the pairs from the packet beat at start to here to change (or not) under another DEFECT rule."""
+        self.probes.append((label, start, len(self.cycles), rule, kind))
 
     def loss(self, label, start, kind):
         """Expect the pairs to change if the beats from start to here were lost."""
@@ -616,6 +623,157 @@ def case_masking(taps):
     return case
 
 
+# Defective column
+DEFECT_STRIPE_HEIGHT = 16
+DEFECT_STEP_HEIGHT = 18
+EDGE_ROW_PHASE = 48
+
+
+def defect_packet(first_index, values):
+    return [model.header_beat(model.TARGET_REGISTERS, first_index)] + [model.data_beat(value) for value in values]
+
+
+def defect_image(rng, height):
+    """Noise at both ends, where the columns near the output region's edges lie, and textures between."""
+    segments = [(32, uniform_noise())] + rich_segments(rng, 300, 40, texture_sources(rng))[:15]
+    segments.append((32, uniform_noise()))
+    return compose(height, segments, rng)
+
+
+def last_bin_image(rng, height):
+    """defect_image whose last 32 columns are constant within each bin, but for a step inside the last bin."""
+    image = defect_image(rng, height)
+    for s in range(height):
+        for x in range(model.WIDTH - 32, model.WIDTH):
+            image[s][x] = image[s - s % 2][x - x % 2]
+    last = height - 2
+    level = image[last][model.WIDTH - 2]
+    bright = level + 500 if level < 512 else level - 500
+    image[last][model.WIDTH - 1] = image[last + 1][model.WIDTH - 1] = bright
+    return image
+
+
+def mark_group(classes, row_phase, col_phase, top, left, flagged):
+    """Set the classes of the 4x4 group at stripe row top and column left; flagged lists (row, column) offsets."""
+    for i in range(4):
+        for j in range(4):
+            value = 1 + (i + j) % 3 if (i, j) in flagged else 0
+            classes[(top + i + row_phase) % 64][(left + j + col_phase) % 64] = value
+
+
+def columns_except(skip):
+    return [(i, j) for i in range(4) for j in range(4) if j != skip]
+
+
+def defect_pdaf(rng):
+    """Groups of the tap colors around columns 7, 8, 1017, 1018 and 1023; pattern rows 48 to 2 stay clear."""
+    classes = empty_pdaf()
+    for _ in range(60):
+        classes[rng.randrange(3, 48)][rng.randrange(64)] = rng.randint(1, 3)
+
+    # Output row 8 of a 16-row stripe takes G and R taps, which rows 8 to 11 hold at these row phases.
+    # column 7, phases 0 and 42: every other pixel of its group flagged
+    mark_group(classes, 0, 42, 8, 6, columns_except(1))
+
+    # column 8, phases 16 and 40: one pixel of its group left
+    mark_group(classes, 16, 40, 8, 8, [offset for offset in columns_except(0) if offset != (2, 2)])
+
+    # columns 1017 and 1023, phases 32 and 8
+    mark_group(classes, 32, 8, 8, 1016, [(0, 0), (1, 1), (2, 3), (3, 2)])
+    mark_group(classes, 32, 8, 8, 1020, columns_except(3))
+    mark_group(classes, 32, 8, 4, 1020, [(1, 1), (2, 3), (3, 0)])
+    mark_group(classes, 32, 8, 12, 1020, [(0, 0), (1, 2)])
+
+    # column 1018, phases 0 and 10
+    mark_group(classes, 0, 10, 8, 1018, [(0, 1), (1, 2), (2, 3), (3, 0)])
+
+    # step stripes see no PDAF pixel
+    for s in range(DEFECT_STEP_HEIGHT + 1):
+        assert not any(classes[(s + EDGE_ROW_PHASE) % 64])
+    return classes
+
+
+def case_defects(taps):
+    case = Case("defects", 1313, taps)
+    rng = case.rng
+
+    def section(first_index, values, more=()):
+        packets = len(case.cycles)
+        case.send(defect_packet(first_index, values) + list(more))
+        return packets
+
+    def column_stripe(label, column, image, packets):
+        start = len(case.cycles)
+        case.labelled(label)
+        case.rows(image)
+        if column == 0:
+            case.probe(f"{label}, off", packets, {"window": (start, len(case.cycles), None)}, "same")
+            return
+        case.probe(f"{label}, off", packets, {"window": (start, len(case.cycles), None)})
+        for other in (column - 1, column + 1):
+            if other < model.WIDTH:
+                case.probe(f"{label}, column {other} instead", packets, {"window": (start, len(case.cycles), other)})
+
+    case.reset(4)
+    case.idle(2)
+    case.tables(defect_pdaf(rng), kernel_table(rng, taps))
+
+    # index 4 right after the four shadowed registers
+    packets = section(0, [0x40, 1000, 0, 42, 0x8007])
+    column_stripe("DEFECT 0x8007, column 7", 7, defect_image(rng, DEFECT_STRIPE_HEIGHT), packets)
+
+    # new phases and DEFECT right after the last pixel beat, frame flag in the next cycle
+    packets = section(2, [16, 40, 0xFC08])
+    column_stripe("DEFECT 0xFC08, column 8", 8, defect_image(rng, DEFECT_STRIPE_HEIGHT), packets)
+    case.probe("DEFECT 0xFC08, bits 14:10 read as column bits", packets, {"wide_column": True})
+    packets = section(2, [32, 8, 0x83F9])
+    column_stripe("DEFECT 0x83F9, column 1017", 1017, defect_image(rng, DEFECT_STRIPE_HEIGHT), packets)
+
+    # indexes 5 to 127 written with 0, which would turn DEFECT off
+    packets = section(2, [0, 10, 0x83FA] + [0] * 123)
+    column_stripe("DEFECT 0x83FA, column 1018", 1018, last_bin_image(rng, DEFECT_STRIPE_HEIGHT), packets)
+    case.probe("DEFECT 0x83FA, writes to indexes 5 to 127 reaching DEFECT", packets, {"any_index": True})
+
+    # The packet right after the last pixel beat flags column 1023, which that beat carries.
+    last_beat = len(case.cycles) - 1
+    case.probe("DEFECT 0x83FA, last pixel beat flagged with the next write's column 1023", packets,
+               {"window": (last_beat, last_beat + 1, 1023)})
+    packets = section(4, [0xFFFF], defect_packet(2, [32, 8]))
+    column_stripe("DEFECT 0xFFFF, column 1023", 1023, defect_image(rng, DEFECT_STRIPE_HEIGHT), packets)
+    case.probe("DEFECT 0xFFFF, bits 14:10 read as column bits", packets, {"wide_column": True})
+    packets = section(2, [0, 22, 0x8000])
+    column_stripe("DEFECT 0x8000, column 0", 0, defect_image(rng, DEFECT_STRIPE_HEIGHT), packets)
+
+    # step at column 501 with DEFECT off by a write that keeps the column, then on, then cleared by reset
+    step = step_image(501)
+    packets = section(0, [0x40, 0x100, EDGE_ROW_PHASE, 42, 0x7DF5])
+    case.labelled("step at column 501, DEFECT 0x7DF5")
+    case.rows(step, 0, DEFECT_STEP_HEIGHT)
+    case.probe("step at column 501, DEFECT 0x7DF5, bit 15 ignored", packets, {"ignore_enable": True})
+    enable = 0x7DF5 if BROKEN["edges"] else 0xFDF5
+    enabled = section(4, [enable])
+    case.labelled(f"step at column 501, DEFECT 0x{enable:04X}")
+    case.rows(step, 0, DEFECT_STEP_HEIGHT)
+    case.probe(f"step at column 501, DEFECT 0x{enable:04X}, bits 14:10 read as column bits", enabled,
+               {"wide_column": True})
+
+    # reset in mid-row with DEFECT on, then a register header in the first cycle after it
+    case.mark("reset in mid-row")
+    case.row(step[DEFECT_STEP_HEIGHT], beats=400)
+    case.reset(3, junk=True)
+    packets = section(0, [0x40, 0x100, EDGE_ROW_PHASE, 42], defect_packet(5, [0x81F5] * 123))
+    case.labelled("step at column 501, DEFECT after reset")
+    case.rows(step, 0, DEFECT_STEP_HEIGHT)
+    case.probe("step at column 501 after reset, DEFECT kept through reset", enabled, {"keep_on_reset": True})
+    case.probe("step at column 501 after reset, writes to indexes 5 to 127 reaching DEFECT", packets,
+               {"any_index": True})
+
+    case.contrast(6, 7, bin_reach(501))
+    case.contrast(8, 7, bin_reach(501))
+    case.contrast(6, 8, [])
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -629,6 +787,7 @@ CASES = {
     "boundaries": case_boundaries,
     "edges": case_edges,
     "masking": case_masking,
+    "defects": case_defects,
 }
 
 
@@ -758,6 +917,76 @@ def check_classes(case, directory):
     (directory / f"{case.name}.classes.txt").write_text("\n".join(lines) + "\n")
 
 
+# Strength of the DEFECT sections
+
+class DefectProbe(model.Model):
+    """Reference model with one DEFECT rule changed, started from a copy of the reference's state."""
+
+    def __init__(self, state, rule):
+        self.__dict__.update(state)
+        for name in ("pdaf", "kernel", "shadow"):
+            setattr(self, name, list(state[name]))
+        self.pairs = []
+        self.rule = rule
+
+    def reset(self):
+        defect = self.defect
+        super().reset()
+        if self.rule.get("keep_on_reset"):
+            self.defect = defect
+
+    def write_register(self, index, value):
+        if self.rule.get("any_index") and index > model.DEFECT:
+            index = model.DEFECT
+        if self.rule.get("wide_column") and index == model.DEFECT:
+            self.defect = value
+            return
+        super().write_register(index, value)
+
+    def defective_column(self, cycle):
+        window = self.rule.get("window")
+        if window and window[0] <= cycle < window[1]:
+            return window[2]
+        if self.rule.get("ignore_enable"):
+            return self.defect & 0x7FFF
+        if self.rule.get("wide_column"):
+            return self.defect & 0x7FFF if self.defect & model.DEFECT_ENABLE else None
+        return super().defective_column(cycle)
+
+
+def snapshots(case, cycles):
+    """State of the reference model after each of these cycles, each a packet beat."""
+    reference = model.Model(case.taps)
+    states = {}
+    for index, (rst_n, word) in enumerate(case.cycles):
+        reference.step(rst_n, word)
+        if index in cycles:
+            assert word & model.PACKET and reference.stripe is None
+            state = dict(reference.__dict__)
+            for name in ("pdaf", "kernel", "shadow"):
+                state[name] = list(state[name])
+            states[index] = state
+    return states
+
+
+def check_defects(case, pairs):
+    """Fail when a DEFECT section would pass on a block that gets its rule wrong."""
+    if not case.probes:
+        return
+    states = snapshots(case, {start for _, start, _, _, _ in case.probes})
+    expected = [(cycle, value) for cycle, value, _ in pairs]
+    for label, start, end, rule, kind in case.probes:
+        probe = DefectProbe(states[start], rule)
+        probe.run(case.cycles[start + 1:end])
+        reference = {pair for pair in expected if start <= pair[0] < end}
+        other = {(cycle, value) for cycle, value, _ in probe.pairs}
+        differing = len(reference - other) + max(0, len(other) - len(reference))
+        print(f"  {label}: {differing} of {len(reference)} pairs differ")
+        if (kind == "differ") != (differing > 0):
+            raise SystemExit(f"{case.name}: {label}: {differing} pairs differ, "
+                             f"{'some' if kind == 'differ' else 'none'} expected")
+
+
 # Output
 
 def write_case(directory, case, pairs):
@@ -828,6 +1057,7 @@ def main():
         check_flat(case, pairs)
         check_strength(case, pairs)
         check_classes(case, directory)
+        check_defects(case, pairs)
         low, high = saturation(pairs)
         print(f"  classes {class_histogram(pairs)}")
         print(f"  saturated pixels: {low} at 0, {high} at 1023")

@@ -45,6 +45,11 @@ RATIO, FLOOR, ROW_PHASE, COL_PHASE = range(4)
 REGISTER_DEFAULTS = (0x40, 0x0100, 0, 0)
 REGISTER_MASKS = (0xFF, 0xFFFF, 0x3E, 0x3E)
 
+# DEFECT has no shadow copy, so it lives beside the four shadowed registers
+DEFECT = 4
+DEFECT_ENABLE = 1 << 15
+DEFECT_COLUMN = 0x3FF
+
 PDAF_WORDS = 128
 PDAF_BEATS = 4
 KERNEL_ENTRIES = 128
@@ -53,7 +58,7 @@ KERNEL_BEATS = 16
 TAP_TABLE = gen_taps.table()
 
 # Set by --break to show that the self-test catches a wrong rule
-BROKEN = {"mean": False}
+BROKEN = {"mean": False, "defect": False}
 
 
 # Beat encoding
@@ -215,6 +220,7 @@ class Model:
     def reset(self):
         self.shadow = list(REGISTER_DEFAULTS)
         self.in_effect = tuple(REGISTER_DEFAULTS)
+        self.defect = 0
         self.stripe = None
         self.end_header()
 
@@ -274,8 +280,7 @@ class Model:
             return
         value = payload & 0xFFFF
         if self.target == TARGET_REGISTERS:
-            if self.address < 4:
-                self.shadow[self.address] = value & REGISTER_MASKS[self.address]
+            self.write_register(self.address, value)
             self.address = (self.address + 1) % 128
             return
         self.word |= value << (16 * self.word_beats)
@@ -290,6 +295,19 @@ class Model:
         self.word = 0
         self.word_beats = 0
 
+    def write_register(self, index, value):
+        if index < 4:
+            self.shadow[index] = value & REGISTER_MASKS[index]
+        elif index == DEFECT:
+            self.defect = value & (DEFECT_ENABLE | DEFECT_COLUMN)
+
+    def defective_column(self, cycle):
+        """Stripe column that DEFECT flags for the beat taken in this cycle, or None."""
+        if not self.defect & DEFECT_ENABLE:
+            return None
+        column = self.defect & DEFECT_COLUMN
+        return column + 1 if BROKEN["defect"] else column
+
     def pdaf_class(self, py, px):
         return (self.pdaf[2 * py + px // 32] >> (2 * (px % 32))) & 3
 
@@ -299,10 +317,11 @@ class Model:
         row = stripe.row
         column = 2 * beat
         py = (row + stripe.row_phase) % 64
+        defective = self.defective_column(cycle)
         for pixel in (0, 1):
             px = (column + pixel + stripe.col_phase) % 64
             stripe.pixels[row][column + pixel] = (word >> (10 * pixel)) & 0x3FF
-            stripe.flags[row][column + pixel] = self.pdaf_class(py, px) != 0
+            stripe.flags[row][column + pixel] = self.pdaf_class(py, px) != 0 or column + pixel == defective
         if row % 2 == 1:
             stripe.add_bin(beat)
         if row >= 15 and beat >= 7:
@@ -428,6 +447,22 @@ def balanced_weights(rng, used):
     return weights + [0] * (16 - used)
 
 
+def defect_flags(writes, reset_after=False):
+    """Flagged columns of every row of a 16-row stripe after these register writes, with no PDAF pixel."""
+    cycles = [(0, 0)] * 3
+    cycles += [(1, beat) for beat in table_packets([0] * PDAF_WORDS, [])]
+    for index, values in writes:
+        cycles += [(1, header_beat(TARGET_REGISTERS, index))] + [(1, data_beat(value)) for value in values]
+    if reset_after:
+        cycles += [(0, 0)] * 2
+    rng = random.Random(len(writes))
+    image = [[rng.randrange(1024) for _ in range(WIDTH)] for _ in range(16)]
+    cycles += [(1, beat) for beat in stripe_beats(image)]
+    block = Model(TAPS_DEFAULT)
+    block.run(cycles)
+    return [sorted(x for x in range(WIDTH) if block.stripe.flags[s][x]) for s in range(16)]
+
+
 def self_test():
     failures = []
 
@@ -488,6 +523,22 @@ def self_test():
         misplaced += orientation(a_signed, b_signed) != sector
     check("orientation is the 45-degree sector of (A, B)", misplaced == 0, f"{misplaced} misplaced")
 
+    # DEFECT flags its column in every row
+    print("checking the DEFECT column")
+    for column in (0, 7, 501, 1018, 1023):
+        rows = defect_flags([(DEFECT, [0x8000 | column])])
+        check(f"DEFECT at column {column} flags that column in all 16 rows", rows == [[column]] * 16,
+              f"row 0 flags {rows[0][:4]}")
+    rows = defect_flags([(DEFECT, [0xFC00 | 517])])
+    check("data bits 14:10 are ignored", rows == [[517]] * 16, f"row 0 flags {rows[0][:4]}")
+    rows = defect_flags([(DEFECT, [0x7FFF])])
+    check("bit 15 clear flags nothing", rows == [[]] * 16, f"row 0 flags {rows[0][:4]}")
+    rows = defect_flags([(0, [0x40, 0x100, 0, 0, 0x8000 | 300, 0x8000 | 301]), (5, [0] * 123)])
+    check("index 4 follows index 3, and indexes 5 to 127 leave DEFECT", rows == [[300]] * 16,
+          f"row 0 flags {rows[0][:4]}")
+    rows = defect_flags([(DEFECT, [0x8000 | 300])], reset_after=True)
+    check("reset clears DEFECT", rows == [[]] * 16, f"row 0 flags {rows[0][:4]}")
+
     # flat fields
     print("running flat fields through the cycle model")
     for taps in (16, 12):
@@ -511,12 +562,14 @@ def main():
     parser = argparse.ArgumentParser(description="Sundial-RMSC reference model")
     parser.add_argument("--self-test", action="store_true", help="check the model's own rules")
     parser.add_argument("--break", dest="broken", action="store_true",
-                        help="truncate the patch mean, so that the self-test must fail")
+                        help="truncate the patch mean and move the DEFECT column by one, so that the self-test "
+                             "must fail")
     parser.add_argument("--input", help="west stream in the in.hex format")
     parser.add_argument("--output", help="write the east pairs in the out.hex format")
     parser.add_argument("--taps", type=int, default=TAPS_DEFAULT)
     arguments = parser.parse_args()
     BROKEN["mean"] = arguments.broken
+    BROKEN["defect"] = arguments.broken
 
     if arguments.self_test:
         sys.exit(0 if self_test() else 1)

@@ -30,6 +30,8 @@ module rmsc (
   logic               kt_write;
   logic [6:0]         kt_write_entry;
   logic [255:0]       kt_write_data;
+  logic               defect_enable;
+  logic [9:0]         defect_column;
 
   // Taken pixel beat at S2 and its flags at S3
   logic               s2_valid;
@@ -119,7 +121,9 @@ module rmsc (
     .pdaf_write_data    (pdaf_write_data),
     .kt_write           (kt_write),
     .kt_write_entry     (kt_write_entry),
-    .kt_write_data      (kt_write_data)
+    .kt_write_data      (kt_write_data),
+    .defect_enable      (defect_enable),
+    .defect_column      (defect_column)
   );
 
   rmsc_pdaf u_flags (
@@ -151,6 +155,8 @@ module rmsc (
     .s2_pattern_column (s2_pattern_column),
     .s2_pixel          (s2_pixel),
     .s3_flag           (s3_flag),
+    .defect_enable     (defect_enable),
+    .defect_column     (defect_column),
     .lb_beat           (lb_beat),
     .lb_column         (lb_column),
     .lb_column_flag    (lb_column_flag),

@@ -24,7 +24,11 @@ module rmsc_config (
   // Kernel table write
   output logic                       kt_write,
   output logic [6:0]                 kt_write_entry,
-  output logic [255:0]               kt_write_data
+  output logic [255:0]               kt_write_data,
+
+  // Defective column, in effect at once
+  output logic                       defect_enable,
+  output logic [9:0]                 defect_column
 );
 
   import rmsc_pkg::*;
@@ -170,6 +174,18 @@ module rmsc_config (
 
   always_ff @(posedge register_clk[3]) begin
     shadow_col_phase <= rst ? 5'd0 : packet_payload[5:1];
+  end
+
+  // Write DEFECT with no shadow copy
+  // A packet ends every stripe, so no stripe that takes pixels sees the write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      defect_enable <= 1'b0;
+      defect_column <= '0;
+    end else if (register_data & (address == 7'd4)) begin
+      defect_enable <= packet_payload[15];
+      defect_column <= packet_payload[9:0];
+    end
   end
 
   // Put the shadow copies into effect when a frame flag is taken

@@ -20,6 +20,10 @@ module rmsc_linebuf (
   // Flags of the beat at S3
   input  logic [1:0]                        s3_flag,
 
+  // Defective column
+  input  logic                              defect_enable,
+  input  logic [9:0]                        defect_column,
+
   // Beat at S4, to the newest column
   output rmsc_pkg::beat_t                   lb_beat,
   output rmsc_pkg::pixel_t [14:0][1:0]      lb_column,
@@ -53,6 +57,8 @@ module rmsc_linebuf (
   pixel_t [1:0]     s4_odd_pixel;
   logic [1:0]       s4_even_flag;
   logic [1:0]       s4_odd_flag;
+  logic             defect_beat;
+  logic [1:0]       s3_pixel_flag;
   pixel_t [3:0]     new_pixel;
   logic [3:0]       new_flag;
   logic             s4_read;
@@ -148,6 +154,11 @@ module rmsc_linebuf (
     s4_rotate <= s3_row + 4'd1;
   end
 
+  // Flag the pixels of the defective column with their PDAF classes
+  // The match must join at S3, since a write to DEFECT can land on the edge that takes these flags.
+  assign defect_beat = defect_enable & (s3_info.beat == defect_column[9:1]);
+  assign s3_pixel_flag = s3_flag | {defect_beat & defect_column[0], defect_beat & !defect_column[0]};
+
   // Keep the pixels and flags of the two beats of a group
   for (genvar parity = 0; parity < 2; parity++) begin : g_beat
     rmsc_clkgate u_gate (
@@ -160,12 +171,12 @@ module rmsc_linebuf (
 
   always_ff @(posedge beat_clk[0]) begin
     s4_even_pixel <= s3_pixel;
-    s4_even_flag <= s3_flag;
+    s4_even_flag <= s3_pixel_flag;
   end
 
   always_ff @(posedge beat_clk[1]) begin
     s4_odd_pixel <= s3_pixel;
-    s4_odd_flag <= s3_flag;
+    s4_odd_flag <= s3_pixel_flag;
   end
 
   assign new_pixel = {s4_odd_pixel, s4_even_pixel};
