@@ -49,11 +49,12 @@ endef
 # keeps slack in hand at ends that meet it, which added about 700 buffers at global route.
 REPAIR_TIMING_ARGS := -hold_missed_only
 ORFS_WORK = $(abspath $(BUILD)/orfs)
-ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
-ORFS_LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
-ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
+FLOW_VARIANT ?= base
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
+ORFS_LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   PROJECT_ROOT=$(PROJECT_ROOT) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/eco_routed.tcl \
