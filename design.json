@@ -55,7 +55,7 @@
       "+case=gaps",
       "+case=boundaries",
       "+case=edges",
-      "+case=masking"
+      "+case=defects"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,9 +12,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import rmsc_model as model  # noqa: E402
 
-GENERATOR = "model/gen_cases.py with eco/defect_column_model.patch"
-# The case defects needs nine stripes. packets and defects are never run by one bench, whose twelve
-# runs stay near 535,000 cycles.
+GENERATOR = "model/gen_cases.py"
+# The case defects needs nine stripes. Every case is one of the bench's twelve runs, which must stay
+# within TOTAL_LIMIT together to keep the bench's time.
 CASE_LIMIT = 85000
 TOTAL_LIMIT = 600000
 TAIL_IDLE = 48
@@ -373,17 +373,22 @@ def case_packets(taps):
     for address in list(range(100, 128)) + list(range(0, 100)):
         case.send(model.data_beat(words[address] >> (16 * k)) for k in range(model.PDAF_BEATS))
 
-    # kernel word cut short by a register header; indexes 4 and up are ignored
+    # kernel word cut short by a register header; index 4 turns DEFECT on at column 1023, 5 and up are ignored
     case.send([model.header_beat(model.TARGET_KERNEL, 7)])
     case.send(model.data_beat(rng.randrange(1 << 16)) for _ in range(9))
+    packets = len(case.cycles)
     case.send([model.header_beat(model.TARGET_REGISTERS, 2), model.data_beat(30), model.data_beat(28),
                model.data_beat(0xFFFF), model.data_beat(0x1234)])
     case.send([model.header_beat(model.TARGET_REGISTERS, 0), model.data_beat(0x28), model.data_beat(900)])
+
+    # Bins of 2x2 equal pixels leave column 1023 the only gradient in the last pair's tensor window, so
+    # DEFECT at 1023 changes that pair's class, and the blocks under its taps change its output.
     image = compose(25, [(256, uniform_noise())] + rich_segments(rng, 300, 300, texture_sources(rng))[:8] +
-                    [(256, grating(60, 12, 400))], rng)
-    case.mark("stripe 3 (24 rows and part of row 24)")
+                    [(224, grating(60, 12, 400)), (31, blocks(2, 200, 600)), (1, flat(1000))], rng)
+    case.mark("stripe 3 (24 rows and part of row 24, DEFECT at column 1023)")
     case.rows(image, 0, 24)
     case.row(image[24], beats=150)
+    case.probe("DEFECT 0xFFFF at index 4, off", packets, {"window": (packets, len(case.cycles), None)})
 
     # frame flag inside a row starts the next stripe at once
     case.mark("stripe 4 (24 rows, frame flag inside a row)")
@@ -593,21 +598,11 @@ def bin_reach(column):
 def case_edges(taps):
     case = Case("edges", 1111, taps)
     rng = case.rng
-    case.prologue(empty_pdaf(), kernel_table(rng, taps), (0x40, 0x100, 56, 42))
+    col_phase = 42
+    case.prologue(empty_pdaf(), kernel_table(rng, taps), (0x40, 0x100, 56, col_phase))
     for column in (501 if BROKEN["edges"] else 500, 501):
         case.labelled(f"step at column {column}")
         case.rows(step_image(column))
-    case.contrast(0, 1, bin_reach(501))
-    return case
-
-
-def case_masking(taps):
-    case = Case("masking", 1212, taps)
-    rng = case.rng
-    col_phase = 42
-    case.prologue(empty_pdaf(), kernel_table(rng, taps), (0x40, 0x100, 56, col_phase))
-    case.labelled("step at column 501")
-    case.rows(step_image(501))
 
     # flag column 501 on every even row, which puts one flagged pixel in every bin of its bin column
     classes = empty_pdaf()
@@ -620,6 +615,7 @@ def case_masking(taps):
     case.labelled("step at column 501, flagged on even rows")
     case.rows(step_image(501))
     case.contrast(0, 1, bin_reach(501))
+    case.contrast(1, 2, bin_reach(501))
     return case
 
 
@@ -786,7 +782,6 @@ CASES = {
     "gaps": case_gaps,
     "boundaries": case_boundaries,
     "edges": case_edges,
-    "masking": case_masking,
     "defects": case_defects,
 }
 

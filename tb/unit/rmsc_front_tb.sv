@@ -28,6 +28,13 @@ module rmsc_front_tb;
     coherence_t value;
   } expected_coherence_t;
 
+  // DEFECT in effect from a cycle on
+  typedef struct {
+    int         cycle;
+    logic       enable;
+    logic [9:0] column;
+  } expected_defect_t;
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic [23:0] w_stream = '0;
@@ -52,6 +59,8 @@ module rmsc_front_tb;
   logic                kt_write;
   logic [6:0]          kt_write_entry;
   logic [255:0]        kt_write_data;
+  logic                defect_enable;
+  logic [9:0]          defect_column;
   logic                s2_valid;
   logic                s2_row_start;
   logic                s2_stripe_start;
@@ -79,6 +88,8 @@ module rmsc_front_tb;
   coherence_t          effect_coherence;
   int                  effect_row_phase;
   int                  effect_col_phase;
+  bit                  model_defect_enable;
+  int                  model_defect_column;
   bit                  active;
   int                  row;
   int                  beat;
@@ -95,10 +106,14 @@ module rmsc_front_tb;
   expected_kernel_t    expected_kernel[$];
   expected_coherence_t expected_coherence[$];
   coherence_t          coherence_now;
+  expected_defect_t    expected_defect[$];
+  logic                defect_enable_now;
+  logic [9:0]          defect_column_now;
   int                  errors = 0;
   int                  checked_beats = 0;
   int                  checked_columns = 0;
   int                  checked_kernels = 0;
+  int                  defect_pixels = 0;
   bit                  checking = 1'b0;
 
   // Front units as the top connects them
@@ -152,7 +167,9 @@ module rmsc_front_tb;
     .pdaf_write_data    (pdaf_write_data),
     .kt_write           (kt_write),
     .kt_write_entry     (kt_write_entry),
-    .kt_write_data      (kt_write_data)
+    .kt_write_data      (kt_write_data),
+    .defect_enable      (defect_enable),
+    .defect_column      (defect_column)
   );
 
   rmsc_pdaf u_flags (
@@ -184,6 +201,8 @@ module rmsc_front_tb;
     .s2_pattern_column (s2_pattern_column),
     .s2_pixel          (s2_pixel),
     .s3_flag           (s3_flag),
+    .defect_enable     (defect_enable),
+    .defect_column     (defect_column),
     .lb_beat           (lb_beat),
     .lb_column         (lb_column),
     .lb_column_flag    (lb_column_flag),
@@ -224,6 +243,18 @@ module rmsc_front_tb;
     return |word[2 * (px % 32) +: 2];
   endfunction
 
+  // Flag the defective column
+  function automatic logic defect_flag(input int stripe_column);
+    return model_defect_enable && stripe_column == model_defect_column;
+  endfunction
+
+  // Write DEFECT, in effect at once
+  task automatic model_defect(input logic enable, input logic [9:0] column);
+    model_defect_enable = enable;
+    model_defect_column = column;
+    expected_defect.push_back('{cycle: cycle + 2, enable: enable, column: column});
+  endtask
+
   // Model a reset seen on the pin in this cycle
   task automatic model_reset();
     while (expected.size() > 0 && expected[$].cycle >= cycle + 2) begin
@@ -231,6 +262,9 @@ module rmsc_front_tb;
     end
     while (expected_coherence.size() > 0 && expected_coherence[$].cycle >= cycle + 2) begin
       void'(expected_coherence.pop_back());
+    end
+    while (expected_defect.size() > 0 && expected_defect[$].cycle >= cycle + 2) begin
+      void'(expected_defect.pop_back());
     end
     active = 1'b0;
     header = 1'b0;
@@ -243,6 +277,7 @@ module rmsc_front_tb;
     effect_row_phase = 0;
     effect_col_phase = 0;
     expected_coherence.push_back('{cycle: cycle + 2, value: effect_coherence});
+    model_defect(1'b0, 10'd0);
   endtask
 
   // Model a packet beat
@@ -278,6 +313,7 @@ module rmsc_front_tb;
             1: shadow_floor = payload[15:0];
             2: shadow_row_phase_model = payload[5:0] & 6'h3E;
             3: shadow_col_phase_model = payload[5:0] & 6'h3E;
+            4: model_defect(payload[15], payload[9:0]);
             default: ;
           endcase
           address = (address + 1) % 128;
@@ -317,7 +353,8 @@ module rmsc_front_tb;
     item.info.pair_px = 6'((2 * beat - 6 + effect_col_phase + 64) % 64);
     for (int side = 0; side < 2; side++) begin
       item.pixel[side] = payload[10 * side +: 10];
-      item.flag[side] = class_flag(row, 2 * beat + side);
+      item.flag[side] = class_flag(row, 2 * beat + side) | defect_flag(2 * beat + side);
+      defect_pixels += defect_flag(2 * beat + side);
       model_pixel[slot][2 * beat + side] = item.pixel[side];
       model_flag[slot][2 * beat + side] = item.flag[side];
     end
@@ -430,13 +467,13 @@ module rmsc_front_tb;
   endtask
 
   task automatic write_registers(input logic [7:0] ratio, input logic [15:0] floor_value,
-                                 input int row_phase, input int col_phase_value);
+                                 input int row_phase, input int col_phase_value, input logic [15:0] defect);
     header_beat(2, 0);
     data_beat({8'($urandom), ratio});
     data_beat(floor_value);
     data_beat(16'(row_phase) | 16'h0001);
     data_beat(16'(col_phase_value));
-    data_beat(16'hFFFF);
+    data_beat(defect);
   endtask
 
   task automatic load_pdaf(input int start, input int count, input int percent);
@@ -535,6 +572,18 @@ module rmsc_front_tb;
         fail($sformatf("stripe_coherence %h, expected %h", stripe_coherence, coherence_now));
       end
 
+      // DEFECT
+      while (expected_defect.size() > 0 && expected_defect[0].cycle <= cycle) begin
+        expected_defect_t change;
+        change = expected_defect.pop_front();
+        defect_enable_now = change.enable;
+        defect_column_now = change.column;
+      end
+      if (defect_enable !== defect_enable_now || defect_column !== defect_column_now) begin
+        fail($sformatf("DEFECT enable %b column %0d, expected %b %0d", defect_enable, defect_column,
+                       defect_enable_now, defect_column_now));
+      end
+
       // Line-buffer SRAMs only on a beat at S3
       // A beat at S3 in the reset cycle still reaches its SRAMs, and reset then drops it.
       if ({u_linebuf.u_lb0.u_ram.ce_in, u_linebuf.u_lb1.u_ram.ce_in, u_linebuf.u_lb2.u_ram.ce_in,
@@ -554,6 +603,8 @@ module rmsc_front_tb;
     shadow_ratio = 8'h40;
     shadow_floor = 16'h0100;
     coherence_now = '{ratio: 8'h40, floor: 16'h0100};
+    defect_enable_now = 1'b0;
+    defect_column_now = '0;
     for (int index = 0; index < 16; index++) begin
       model_known[index] = 1'b0;
     end
@@ -568,17 +619,17 @@ module rmsc_front_tb;
     checking = 1'b1;
     idle(3);
 
-    $display("load the PDAF table, registers and kernel entries");
+    $display("load the PDAF table, registers and kernel entries, DEFECT 0xFC25 (column 37)");
     load_pdaf(0, 128, 30);
-    write_registers(8'h55, 16'h1234, 56, 38);
+    write_registers(8'h55, 16'h1234, 56, 38, 16'hFC25);
     load_kernels(126, 3);
     idle(20);
 
     $display("stripe 1: 20 rows at full rate");
     rows(20, 1'b1, 0);
 
-    $display("packet in the cycle after the last beat, frame flag in the cycle after the packet");
-    write_registers(8'h12, 16'hBEEF, 6, 2);
+    $display("packet in the cycle after the last beat, frame flag in the cycle after the packet, DEFECT 0x8000");
+    write_registers(8'h12, 16'hBEEF, 6, 2, 16'h8000);
     rows(18, 1'b1, 25, 512, 1'b0);
 
     $display("errors: early row flag, 513th beat, packet inside a row, row flag while waiting");
@@ -592,7 +643,7 @@ module rmsc_front_tb;
     packet(20'h00123);
     rows(2, 1'b0, 0);
 
-    $display("incomplete words, target 3, ignored indexes and address wrap");
+    $display("incomplete words, target 3, DEFECT 0x7777 (off), ignored indexes and address wrap");
     header_beat(0, 5);
     data_beat(16'h1111);
     data_beat(16'h2222);
@@ -604,6 +655,7 @@ module rmsc_front_tb;
     header_beat(2, 3);
     data_beat(16'h0010);
     data_beat(16'h7777);
+    data_beat(16'h83FF);
     header_beat(1, 127);
     for (int index = 0; index < 20; index++) begin
       data_beat(16'($urandom));
@@ -619,8 +671,14 @@ module rmsc_front_tb;
     rows(3, 1'b1, 0, 200);
     rows(19, 1'b1, 40);
 
-    $display("reset in mid-stripe, frame flag in the first cycle after reset ends");
-    write_registers(8'h77, 16'h0042, 20, 60);
+    // The new column lies in the last beat, which must keep the old flags.
+    $display("DEFECT 0xFFFE (column 1022) in the cycle after the last beat, frame flag in the next cycle");
+    header_beat(2, 4);
+    data_beat(16'hFFFE);
+    rows(16, 1'b1, 0, 512, 1'b0);
+
+    $display("reset in mid-stripe with DEFECT 0x8155 (column 341), frame flag in the first cycle after reset");
+    write_registers(8'h77, 16'h0042, 20, 60, 16'h8155);
     rows(17, 1'b1, 10, 77);
     put({1'b1, 1'b0, 2'b10, 20'h12345}, 1'b0);
     put({1'b1, 1'b0, 2'b10, 20'h12345}, 1'b0);
@@ -628,9 +686,9 @@ module rmsc_front_tb;
     put(24'h0, 1'b0);
     rows(16, 1'b1, 0);
 
-    $display("long stripe over the pattern and row-counter wrap");
+    $display("long stripe over the pattern and row-counter wrap, DEFECT 0x8259 (column 601)");
     load_pdaf(0, 128, 20);
-    write_registers(8'h01, 16'h0002, 62, 30);
+    write_registers(8'h01, 16'h0002, 62, 30, 16'h8259);
     rows_sent = 0;
     rows(1, 1'b1, 0);
     while (rows_sent < 69) begin
@@ -642,8 +700,8 @@ module rmsc_front_tb;
     end
     idle(10);
 
-    $display("%0d beats, %0d column rows and %0d kernel writes checked, %0d errors",
-             checked_beats, checked_columns, checked_kernels, errors);
+    $display("%0d beats (%0d defective pixels), %0d column rows and %0d kernel writes checked, %0d errors",
+             checked_beats, defect_pixels, checked_columns, checked_kernels, errors);
     if (errors == 0 && expected.size() == 0 && expected_kernel.size() == 0) begin
       $display("PASS");
     end else begin
