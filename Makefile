@@ -4,6 +4,8 @@ DESIGN := rmsc
 PROJECT_ROOT := $(CURDIR)
 BUILD := build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
+# Release 2.0 is the compact derivative; releases 1.0 to 1.5 build the variant base from their own commits.
+FLOW_VARIANT := compact
 
 include tools/tools.mk
 
@@ -146,13 +148,13 @@ $(BUILD)/pins.rst: $(BUILD)/final.done scripts/pin_table.py
 # Floorplan and scan targets on the placed design
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS)
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --netlist $(SYNTH_NETLIST) --config flow/config.mk \
-  --limits signoff/rmsc.limits.toml --lef $(LEFS) --def
+  --limits signoff/rmsc_compact.limits.toml --lef $(LEFS) --def
 check-floorplan: $(BUILD)/place.done
 	$(CHECK_FLOORPLAN) $(ORFS_RESULTS)/3_place.def
 
-# Show the check failing on a copy with u_kt0 turned by 90 degrees
-# Move the scan flops of the westmost 30 um by 230 um to the east
-MOVE_COLUMN := /^ *- [^ ]+ SDFH.*PLACED \( [0-9]+ / && $$(NF-4) < 30000 { $$(NF-4) += 230000 } { print }
+# Show the check failing on a copy with u_kt0 turned by 90 degrees, on one with the scan flops of
+# the westmost 30 um moved by 200 um to the east, and on one in the outline of release 1.x
+MOVE_COLUMN := /^ *- [^ ]+ SDFH.*PLACED \( [0-9]+ / && $$(NF-4) < 30000 { $$(NF-4) += 200000 } { print }
 check-floorplan-fails: $(BUILD)/place.done
 	sed -E 's/^( *- \S*u_kt0\S* fakeram7_64x256 .*\) )N ;/\1W ;/' $(ORFS_RESULTS)/3_place.def > $(BUILD)/turned_kt0.def
 	grep -q "u_kt0.* W ;" $(BUILD)/turned_kt0.def
@@ -162,39 +164,22 @@ check-floorplan-fails: $(BUILD)/place.done
 	awk '$(MOVE_COLUMN)' $(ORFS_RESULTS)/3_place.def > $(BUILD)/moved_column.def
 	! $(CHECK_FLOORPLAN) $(BUILD)/moved_column.def > $(BUILD)/moved_column.log
 	grep "FAIL  chains in their own columns" $(BUILD)/moved_column.log
+	sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 272160 136080 ) ;/' $(ORFS_RESULTS)/3_place.def > $(BUILD)/outline_1x.def
+	! $(CHECK_FLOORPLAN) $(BUILD)/outline_1x.def > $(BUILD)/outline_1x.log
+	grep "FAIL  die area 37035.5 um2" $(BUILD)/outline_1x.log
+	grep "FAIL  die is the largest 2:1 die" $(BUILD)/outline_1x.log
 
 # Early sign-off on the synthesized netlist and on the placed layout
-# Both grades: 1.25 GHz (rmsc_1250mhz) and 1.1 GHz (rmsc)
+# Both grades of the compact derivative: 1.25 GHz (rmsc_compact_1250mhz) and 1.1 GHz (rmsc_compact)
 early: $(BUILD)/place.done
-	$(SIGNOFF) run signoff/rmsc_1250mhz.toml --early $(SYNTH_NETLIST) --out build/signoff/early_1250mhz_synth
-	$(SIGNOFF) run signoff/rmsc_1250mhz.toml --early $(ORFS_RESULTS)/3_place.def --out build/signoff/early_1250mhz_place
-	$(SIGNOFF) run signoff/rmsc.toml --early $(SYNTH_NETLIST) --out build/signoff/early_1100mhz_synth
-	$(SIGNOFF) run signoff/rmsc.toml --early $(ORFS_RESULTS)/3_place.def --out build/signoff/early_1100mhz_place
+	$(SIGNOFF) run signoff/rmsc_compact_1250mhz.toml --early $(SYNTH_NETLIST) --out build/signoff/early_1250mhz_synth
+	$(SIGNOFF) run signoff/rmsc_compact_1250mhz.toml --early $(ORFS_RESULTS)/3_place.def --out build/signoff/early_1250mhz_place
+	$(SIGNOFF) run signoff/rmsc_compact.toml --early $(SYNTH_NETLIST) --out build/signoff/early_1100mhz_synth
+	$(SIGNOFF) run signoff/rmsc_compact.toml --early $(ORFS_RESULTS)/3_place.def --out build/signoff/early_1100mhz_place
 
 # Equivalence of the placed netlist with the RTL, in the build's real folder
 equivalence: $(BUILD)/place.done
 	$(call run_equivalence,$(realpath $(BUILD))/equivalence)
-
-# Equivalence of the synthesized netlist with the RTL of release 1.3, written from its commit
-# The list of RTL files and the include folders come from design.json at that commit.
-RELEASE_1_3 := 8115cbf
-release_list = $(shell git show $(1):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["$(2)"]))')
-write_release = rm -rf $(2) && mkdir -p $(2) && \
-  git archive $(1) $(call release_list,$(1),files) $(call release_list,$(1),inc) | tar -x -C $(2)
-RELEASE_1_3_FILES = $(addprefix $(1)/,$(call release_list,$(RELEASE_1_3),files))
-.PHONY: equivalence-1-3 equivalence-1-3-fails
-equivalence-1-3: $(SYNTH_DIR)/done
-	$(call write_release,$(RELEASE_1_3),$(realpath $(BUILD))/release_1_3)
-	$(call run_release_equivalence,$(realpath $(BUILD))/equivalence_1_3, \
-	  $(call RELEASE_1_3_FILES,$(realpath $(BUILD))/release_1_3),0)
-
-# Show the check failing on release 1.3's RTL with the reset inverted
-equivalence-1-3-fails: $(SYNTH_DIR)/done
-	$(call write_release,$(RELEASE_1_3),$(realpath $(BUILD))/release_1_3_bad)
-	sed -i 's/  assign rst = !rst_n_q;/  assign rst = rst_n_q;/' $(BUILD)/release_1_3_bad/rtl/rmsc_reset.sv
-	grep -q "  assign rst = rst_n_q;" $(BUILD)/release_1_3_bad/rtl/rmsc_reset.sv
-	$(call run_release_equivalence,$(realpath $(BUILD))/equivalence_1_3_fails, \
-	  $(call RELEASE_1_3_FILES,$(realpath $(BUILD))/release_1_3_bad),1)
 
 # Picture of the placed layout
 picture: $(BUILD)/placed.png
@@ -211,15 +196,14 @@ FORCE:
 ci:
 	python3 scripts/ci.py
 
-# Show the class checks of the edge cases failing with the even step moved to column 501 and no pixel flagged
+# Show both class checks of case edges failing with the even step moved to column 501 and no pixel flagged
 EDGE_CLASSES := $(BUILD)/edge_classes
 .PHONY: edge-classes-fails
 edge-classes-fails:
 	mkdir -p $(EDGE_CLASSES)
 	! python3 model/gen_cases.py --only edges --break --out $(EDGE_CLASSES) > $(EDGE_CLASSES)/edges.log
 	grep "^FAIL  edges: stripe 2 against stripe 1 differs at no column" $(EDGE_CLASSES)/edges.log
-	! python3 model/gen_cases.py --only masking --break --out $(EDGE_CLASSES) > $(EDGE_CLASSES)/masking.log
-	grep "^FAIL  masking: stripe 2 against stripe 1 differs at no column" $(EDGE_CLASSES)/masking.log
+	grep "^FAIL  edges: stripe 3 against stripe 2 differs at no column" $(EDGE_CLASSES)/edges.log
 
 # Unit benches, each on every RTL file, the SRAM models and the clock-gate model
 # Each bench holds its unit's pipeline depth, so a re-pipelined unit changes only that constant.
@@ -237,12 +221,15 @@ unit-benches:
 # Own checks: scan shift, reset X, SLVT share, bit slices, outline, cells and spares
 include scripts/checks.mk
 
+# RTL freeze of release 2.0 against the patched RTL of release 1.5
+include scripts/freeze.mk
+
 # Hand-off views: GDS, abstract, timing models, netlists, parasitics, constraints and slices
 include scripts/handoff.mk
 
 # Hold at FF against sign-off, term by term, after a whole sign-off run
 # The failing demonstration compares the router's own extraction, which reads up to 3.8 ps better.
-SIGNOFF_OUT := build/signoff/$(DESIGN)_1250mhz
+SIGNOFF_OUT := build/signoff/$(DESIGN)_compact_1250mhz
 .PHONY: hold-terms hold-terms-fails
 hold-terms:
 	$(call run_hold_terms,$(ORFS_RESULTS)/6_final_rc.spef,$(BUILD)/hold_terms)
@@ -258,33 +245,16 @@ hold-terms-router:
 # Metal-only ECO on the routed release, from a patch in eco/
 include eco/eco.mk
 
-# Base layout of release 1.4, byte for byte the DEF of run S20
-# The failing demonstration compares a copy with one component line changed.
-BASE_DEF_SUM := runs/s20_def.sha256
-BASE_BAD := $(BUILD)/base_identity_bad
-.PHONY: base-identity base-identity-fails
-base-identity: $(BUILD)/final.done
-	@echo "base-identity: $(ORFS_RESULTS)/6_final.def against $(BASE_DEF_SUM) (run S20)"
-	cd $(ORFS_RESULTS) && sha256sum --check --strict $(abspath $(BASE_DEF_SUM))
-
-base-identity-fails: $(BUILD)/final.done
-	rm -rf $(BASE_BAD) && mkdir -p $(BASE_BAD)
-	awk '/^COMPONENTS / { edit = 1 } edit && / PLACED / { sub(/ PLACED \( [0-9]+/, "& 1"); edit = 0 } { print }' \
-	  $(ORFS_RESULTS)/6_final.def > $(BASE_BAD)/6_final.def
-	! cmp -s $(BASE_BAD)/6_final.def $(ORFS_RESULTS)/6_final.def
-	! (cd $(BASE_BAD) && sha256sum --check --strict $(abspath $(BASE_DEF_SUM)))
-	@echo "base-identity-fails: a DEF with one cell moved fails the comparison, as it must"
-
-# Sign-off of release 1.4: the layout to GDS, then the sign-off command at both grades on the same layout,
-# the own checks, the hand-off views and their comparison with sign-off
+# Sign-off of release 2.0: the layout to GDS, then the sign-off command at both grades on the same layout,
+# the own checks, the hold comparison, the hand-off views and their comparison with sign-off
 # The two grades run side by side, which peaks at about 22 GB, and each prints its log when it ends.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
-.PHONY: signoff signoff-base
-signoff-base: layout
+.PHONY: signoff
+signoff: layout
 	status=0; \
-	$(SIGNOFF) run signoff/rmsc_1250mhz.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1250mhz.log 2>&1 & first=$$!; \
+	$(SIGNOFF) run signoff/rmsc_compact_1250mhz.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1250mhz.log 2>&1 & first=$$!; \
 	sleep 60; \
-	$(SIGNOFF) run signoff/rmsc.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1100mhz.log 2>&1 & second=$$!; \
+	$(SIGNOFF) run signoff/rmsc_compact.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1100mhz.log 2>&1 & second=$$!; \
 	wait $$first || status=1; \
 	cat build/signoff_1250mhz.log; \
 	wait $$second || status=1; \
@@ -293,26 +263,4 @@ signoff-base: layout
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-compare handoff-compare-fails || status=1; \
-	exit $$status
-
-# Sign-off of release 1.5: the base layout of 1.4, byte for byte that of run S20, then the metal-only
-# change on it, the sign-off command at both grades on the changed layout, its own checks, the slack
-# of the new paths, and its hand-off views against sign-off
-# The hand-off views are built while both sign-offs run, which they do not touch.
-signoff: layout
-	status=0; \
-	$(MAKE) --no-print-directory base-identity base-identity-fails || status=1; \
-	$(MAKE) --no-print-directory eco-final eco-picture || exit 1; \
-	$(SIGNOFF) run signoff/rmsc_1250mhz-eco.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1250mhz-eco.log 2>&1 & first=$$!; \
-	sleep 60; \
-	$(SIGNOFF) run signoff/rmsc-eco.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_1100mhz-eco.log 2>&1 & second=$$!; \
-	$(MAKE) --no-print-directory eco-handoff > build/eco_handoff.log 2>&1 || status=1; \
-	tail -40 build/eco_handoff.log; \
-	wait $$first || status=1; \
-	cat build/signoff_1250mhz-eco.log; \
-	wait $$second || status=1; \
-	cat build/signoff_1100mhz-eco.log; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-changed-paths eco-changed-paths-fails || status=1; \
-	$(MAKE) --no-print-directory eco-handoff-compare eco-handoff-compare-fails || status=1; \
 	exit $$status

@@ -22,12 +22,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/scripts/layer_rc.tcl
 
 # Floorplan
-# The outline was fixed at the RTL freeze of release 1.0 (commit 11dba70), where the synthesized
-# cells and the macros filled 54% of the core. It is sized from that cell area, so that later
-# netlists keep the same die and a chip can take them in place of 1.0.
+# Release 2.0 fits a slot of at most 31,000 um2. The die is the largest 2:1 rectangle inside
+# it whose core is a whole number of row pairs, rounded down: 248.40 x 124.20 um.
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/scripts/outline.tcl
-export FLOORPLAN_UTILIZATION = 54
-export FROZEN_CELL_AREA = 6204.3
+export FLOORPLAN_SLOT_AREA = 31000
 export FLOORPLAN_ASPECT = 2
 export FLOORPLAN_MARGIN = 1.08
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/scripts/pins.tcl
@@ -43,18 +41,29 @@ export SCAN_CHAINS = 8
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/scripts/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/scripts/check_macros.tcl
 export LINEBUF_CHANNEL = 10.8
+# u_pdaf stands a halo's width from u_lb0, with no row between them, as u_cs stands from u_lb5.
+# The ingress sits north of u_pdaf, beside the west stream pins.
+export PDAF_GAP = 2.16
 
 # Taps and keep-outs
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # Power grid
+# Each net's straps on M6 to M9 repeat every 10.8 um, so that every SRAM has both nets on M7
+# above it, and the pattern is centred in the core.
 export PDN_TCL = $(PROJECT_ROOT)/scripts/pdn.tcl
+export PDN_PITCH = 10.8
 export POST_PDN_TCL = $(PROJECT_ROOT)/scripts/check_supplies.tcl
 
 # Bit slices
-# The sliced registers take at most half of each band row, so that the logic between them still fits.
-export SLICE_FILL = 0.5
+# The bands span the 40 um between u_cs and the kernel tables. At half of each row the 24 bands
+# would stack 19 rows a band, higher than the core. At 60% they stack 16 rows, 103.7 um of the
+# 122.0 um core (run F2).
+export SLICE_FILL = 0.6
+# Registers of 1.35 um spread evenly at 60% leave 0.9 um between them. Two columns side by side
+# leave 1.8 um, which takes a spare flop or most logic cells.
+export SLICE_GROUP = 2
 export SLICE_SITES = $(RESULTS_DIR)/3_slices.tsv
 
 # Spare cells

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Floorplan and scan check of rmsc."""
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
 
-UTILIZATION = 54.0
-UTILIZATION_TOLERANCE = 1.0
+ROW_PAIR = 0.54
+UTILIZATION_RANGE = (60.0, 70.0)
 ASPECT = 2.0
 STREAM_BITS = 24
 CHAINS = 8
@@ -115,22 +116,43 @@ def macro_box(components, sizes, name):
     return x, y, x + width, y + height
 
 
-def check_outline(checker, die, core_margin):
+def slot_ceiling(limits):
+    """Return the locked ceiling on the die area."""
+    text = Path(limits).read_text()
+    match = re.search(r'figure\s*=\s*"die_area_um2"\s*\n(?:\s*\w+\s*=.*\n)*?\s*max\s*=\s*([0-9.]+)', text)
+    return float(match.group(1)) if match else None
+
+
+def check_outline(checker, die, core_margin, slot, ceiling):
     width, height = die[2] - die[0], die[3] - die[1]
     checker.check(abs(width / height - ASPECT) < 0.005,
                   f"outline {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {ASPECT})")
-    return (die[0] + core_margin, die[1] + core_margin, die[2] - core_margin, die[3] - core_margin)
+    checker.check(ceiling is not None and width * height <= ceiling and slot <= ceiling,
+                  f"die area {width * height:.1f} um2 and the flow's slot of {slot:g} um2 within the locked "
+                  f"ceiling of {ceiling} um2")
+
+    # The largest die of the aspect in the slot, with the core height rounded down to whole row pairs
+    core_height = math.floor((math.sqrt(slot / ASPECT) - 2 * core_margin) / ROW_PAIR + 1e-9) * ROW_PAIR
+    expected = (ASPECT * (core_height + 2 * core_margin), core_height + 2 * core_margin)
+    checker.check(abs(width - expected[0]) < 0.01 and abs(height - expected[1]) < 0.01,
+                  f"die is the largest {ASPECT:g}:1 die of the {slot:g} um2 slot on the row grid "
+                  f"({expected[0]:.2f} x {expected[1]:.2f} um)")
+    core = (die[0] + core_margin, die[1] + core_margin, die[2] - core_margin, die[3] - core_margin)
+    pairs = (core[3] - core[1]) / ROW_PAIR
+    checker.check(abs(pairs - round(pairs)) < 1e-3,
+                  f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_margin} um inside the die, "
+                  f"{round(pairs)} row pairs")
+    return core
 
 
-def check_utilization(checker, core, components, sizes, synth_area, frozen_area):
+def check_utilization(checker, core, components, sizes, synth_area):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values() if sizes[m][2] == "BLOCK")
-    utilization = 100.0 * (frozen_area + macro_area) / core_area
-    checker.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"outline sized at the RTL freeze to {utilization:.1f}% of the core "
-                  f"(frozen cells {frozen_area:.0f} um2, macros {macro_area:.0f} um2; target {UTILIZATION}%)")
-    print(f"info  starting utilization of this netlist {100.0 * (synth_area + macro_area) / core_area:.1f}% "
-          f"(synthesized cells {synth_area:.0f} um2)")
+    utilization = 100.0 * (synth_area + macro_area) / core_area
+    low, high = UTILIZATION_RANGE
+    checker.check(low <= utilization <= high,
+                  f"starting utilization {utilization:.1f}% of the core, {low:g}% to {high:g}% "
+                  f"(synthesized cells {synth_area:.0f} um2, macros {macro_area:.0f} um2)")
     cell_area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values()
                     if sizes.get(m, (0, 0, "BLOCK"))[2] == "CORE")
     print(f"info  utilization after placement {100.0 * (cell_area + macro_area) / core_area:.1f}%, "
@@ -183,6 +205,18 @@ def check_macros(checker, components, sizes, die, core):
         near = core[3] - box[3] < 1.0 if edge == "north" else box[1] - core[1] < 1.0
         checker.check(near and core[2] - box[2] < 1.0 and components[names[level]][3] == "N",
                       f"{level} in the {edge}-east corner with its pins west")
+
+
+def check_pdaf_gap(checker, components, sizes, gap):
+    flag = find_macro(components, "fakeram7_128x64", "u_pdaf")
+    first = find_macro(components, "fakeram_256x128", "u_lb0")
+    if flag is None or first is None:
+        checker.check(False, "u_pdaf and u_lb0 found")
+        return
+    flag_box, first_box = macro_box(components, sizes, flag), macro_box(components, sizes, first)
+    space = first_box[0] - flag_box[2]
+    checker.check(abs(space - gap) < 0.01 and first_box[1] <= flag_box[1] and flag_box[3] <= first_box[3],
+                  f"u_pdaf in the SRAM row, {space:.2f} um west of u_lb0 (PDAF_GAP {gap:g} um)")
 
 
 def check_keepouts(checker, components, sizes, halo):
@@ -298,8 +332,8 @@ def check_settings(checker, settings, limits):
     top = re.search(r'top_layer\s*=\s*"(\S+)"', Path(limits).read_text())
     checker.check(top is not None and top.group(1) == layers[1],
                   f"flow's top routing layer matches the limits ({top.group(1) if top else 'none'})")
-    checker.check(settings.get("FLOORPLAN_UTILIZATION") == f"{UTILIZATION:g}",
-                  f"flow sizes the outline at {settings.get('FLOORPLAN_UTILIZATION')}%")
+    checker.check(settings.get("FLOORPLAN_ASPECT") == f"{ASPECT:g}",
+                  f"flow lays the outline at an aspect of {settings.get('FLOORPLAN_ASPECT')}")
     checker.check(settings.get("SCAN_CHAINS") == str(CHAINS), f"flow stitches {settings.get('SCAN_CHAINS')} chains")
 
 
@@ -322,10 +356,11 @@ def main():
         print(f"FAIL  masters without a LEF size: {missing[:5]}")
         return 1
 
-    core = check_outline(checker, die, float(settings["FLOORPLAN_MARGIN"]))
-    check_utilization(checker, core, components, sizes, netlist_area(args.netlist, sizes),
-                      float(settings["FROZEN_CELL_AREA"]))
+    core = check_outline(checker, die, float(settings["FLOORPLAN_MARGIN"]), float(settings["FLOORPLAN_SLOT_AREA"]),
+                         slot_ceiling(args.limits))
+    check_utilization(checker, core, components, sizes, netlist_area(args.netlist, sizes))
     check_macros(checker, components, sizes, die, core)
+    check_pdaf_gap(checker, components, sizes, float(settings["PDAF_GAP"]))
     check_keepouts(checker, components, sizes, float(settings["MACRO_ROWS_HALO_X"]))
     check_pins(checker, pins, die)
     check_chains(checker, components, nets, settings["SCAN_FLOP_MASTER"], settings["SPARE_PREFIX"])

@@ -5,8 +5,8 @@ import re
 import sys
 from pathlib import Path
 
-from check_floorplan import (UTILIZATION, UTILIZATION_TOLERANCE, Checker, check_outline, check_pins,
-                             netlist_area, read_def, read_lef_sizes, read_make_settings)
+from check_floorplan import (UTILIZATION_RANGE, Checker, check_outline, check_pins, netlist_area, read_def,
+                             read_lef_sizes, read_make_settings, slot_ceiling)
 from lef_classes import is_physical, read_lef_classes
 
 
@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--config", required=True, help="flow settings (make)")
+    parser.add_argument("--limits", required=True, help="locked limits")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--cells", type=int, required=True, help="planned placed cells")
     parser.add_argument("--tolerance", type=float, required=True, help="allowed distance from the plan in percent")
@@ -37,8 +38,9 @@ def main():
     checker.check(declared is not None and int(declared.group(1)) == len(components),
                   f"{len(components)} placed components of {declared.group(1) if declared else 'none'} declared")
 
-    # Judge the outline and the utilization that sized it
-    core = check_outline(checker, die, float(settings["FLOORPLAN_MARGIN"]))
+    # Judge the outline in the slot and the starting utilization
+    core = check_outline(checker, die, float(settings["FLOORPLAN_MARGIN"]), float(settings["FLOORPLAN_SLOT_AREA"]),
+                         slot_ceiling(args.limits))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = {"BLOCK": 0.0, "cells": 0.0, "taps": 0.0}
     cells = 0
@@ -49,14 +51,12 @@ def main():
             continue
         area[group or "cells"] += sizes[master][0] * sizes[master][1]
         cells += group is None
-    frozen_area = float(settings["FROZEN_CELL_AREA"])
-    utilization = 100.0 * (frozen_area + area["BLOCK"]) / core_area
-    checker.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"outline sized at the RTL freeze to {utilization:.1f}% of the core "
-                  f"(frozen cells {frozen_area:.0f} um2, macros {area['BLOCK']:.0f} um2; target {UTILIZATION}%)")
     synth_area = netlist_area(args.netlist, sizes)
-    print(f"info  starting utilization of this netlist {100.0 * (synth_area + area['BLOCK']) / core_area:.1f}% "
-          f"(synthesized cells {synth_area:.0f} um2)")
+    utilization = 100.0 * (synth_area + area["BLOCK"]) / core_area
+    low, high = UTILIZATION_RANGE
+    checker.check(low <= utilization <= high,
+                  f"starting utilization {utilization:.1f}% of the core, {low:g}% to {high:g}% "
+                  f"(synthesized cells {synth_area:.0f} um2, macros {area['BLOCK']:.0f} um2)")
     print(f"info  utilization in this DEF {100.0 * sum(area.values()) / core_area:.1f}% of the core "
           f"(cells {area['cells']:.0f} um2, taps {area['taps']:.0f} um2, macros {area['BLOCK']:.0f} um2; "
           "no fill or decap)")

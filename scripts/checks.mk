@@ -106,14 +106,15 @@ own-slices: $(CHECK_DEF)
 
 # Outline, utilization, pins and placed cells
 OUTLINE_CHECK = python3 scripts/check_outline.py --netlist $(SYNTH_NETLIST) --config flow/config.mk \
+  --limits signoff/rmsc_compact.limits.toml \
   --lef $(CHECK_LEFS) --cells $(PLANNED_CELLS) --tolerance $(CELL_TOLERANCE_PCT) --def
 own-outline: $(CHECK_DEF)
 	mkdir -p $(CHECK_RUN)
 	$(call run_logged,$(OUTLINE_CHECK) $<,$(CHECK_RUN)/outline.log)
 
-# Footprint against release 1.0: outline, every pin shape and layer, macro places
-# runs/footprint-1.0.txt is written by scripts/footprint.py from the DEF of run S7.
-FOOTPRINT_REFERENCE := runs/footprint-1.0.txt
+# Footprint against release 2.0: outline, every pin shape and layer, macro places
+# runs/footprint-2.0.txt is written by scripts/footprint.py from the DEF of run S25.
+FOOTPRINT_REFERENCE := runs/footprint-2.0.txt
 own-footprint: $(CHECK_DEF)
 	mkdir -p $(CHECK_RUN)
 	$(call run_logged,python3 scripts/footprint.py --def $< --reference $(FOOTPRINT_REFERENCE),$(CHECK_RUN)/footprint.log)

@@ -10,18 +10,15 @@ STEPS = [
     ("tap table and taps by kernel entry are current",
      "mkdir -p build/ci && python3 model/gen_taps.py build/ci/rmsc_taps.svh --entries build/ci/kernel_taps.rst"
      " && cmp build/ci/rmsc_taps.svh rtl/rmsc_taps.svh && cmp build/ci/kernel_taps.rst doc/kernel_taps.rst"),
+    ("RTL of record equals 1.5's patched RTL", "make rtl-freeze rtl-freeze-fails"),
     ("cases and class reports are current",
-     "python3 model/gen_cases.py --out build/ci/cases > build/ci/cases.log"
-     " && diff -r -x README.rst -x defects.in.hex -x defects.out.hex -x defects.classes.txt"
-     " build/ci/cases tests/cases"),
-    ("cases of 1.5 are current", "make eco-cases"),
-    ("the DEFECT class check fails without its class difference", "make eco-edge-classes-fails"),
-    ("ECO design's RTL bench on every case of its run list",
-     "make eco-rtl && signoff run signoff/rmsc-eco.toml --only design,bench --out build/ci/eco-function -j 8"),
+     "rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases > build/ci/cases.log"
+     " && diff -r -x README.rst build/ci/cases tests/cases"),
+    ("the DEFECT class check fails without its class difference", "make defect-classes-fails"),
     ("edge cases fail without their class difference", "make edge-classes-fails"),
     ("unit benches", "make unit-benches"),
     ("lock, design, bench, coverage and mutants",
-     "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8"),
+     "signoff run signoff/rmsc_compact.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8"),
     ("broken RTL copies fail the design-review cases", "make review-faults"),
     ("kernel tables of release 1.0 match on the present RTL", "make table-compat"),
     ("a wrong expected pixel fails the table check", "make table-compat-fails"),

@@ -168,7 +168,7 @@ $(HANDOFF_DIR)/slice_sites.tsv: $(ORFS_RESULTS)/3_slices.tsv
 
 # Compare the views' port slacks with sign-off's on the same layout
 # Each grade's sign-off runs are named GRADE=FOLDER, and the first that times a mode serves it.
-SIGNOFF_DIRS ?= 1250=build/signoff/rmsc_1250mhz 1100=build/signoff/rmsc
+SIGNOFF_DIRS ?= 1250=build/signoff/rmsc_compact_1250mhz 1100=build/signoff/rmsc_compact
 HANDOFF_MODEL_MODES := $(HANDOFF_MODES)
 HANDOFF_COMPARE = python3 scripts/handoff_compare.py --layout $(ORFS_RESULTS)/6_final.def \
   $(addprefix --signoff ,$(SIGNOFF_DIRS)) $(addprefix --model ,$(HANDOFF_MODEL_MODES))

@@ -8,10 +8,6 @@ lassign [master_size fakeram7_64x256] table_width table_height
 lassign [master_size fakeram7_128x64] flag_width flag_height
 set channel $::env(LINEBUF_CHANNEL)
 
-# Gaps between a macro and logic are 16.2 um, so that the rows left between the halos are
-# at least 14 um long and still get taps.
-set logic_gap 16.2
-
 # Place the PDAF table
 set band [expr {12 * [stream_pitch]}]
 set flag_y [snap [expr {$mid - $band - 2.16 - $flag_height}] $::row_height]
@@ -19,7 +15,7 @@ place_macro -macro_name [[find_macro fakeram7_128x64 u_pdaf] getName] \
   -location [list $xl $flag_y] -orientation MY
 
 # Place the line buffers in mirrored pairs
-set x [expr {$xl + $flag_width + $logic_gap}]
+set x [expr {$xl + $flag_width + $::env(PDAF_GAP)}]
 set buffer_y [snap [expr {$mid - $buffer_height / 2}] $::row_height]
 foreach {west east} {u_lb0 u_lb1 u_lb2 u_lb3 u_lb4 u_lb5} {
   place_macro -macro_name [[find_macro fakeram_256x128 $west] getName] \

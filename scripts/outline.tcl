@@ -15,19 +15,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Solve (aspect * H - 2m) (H - 2m) = area / utilization for the die height H
-# The cell area is the one frozen with the outline, not this netlist's.
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
+# Take the largest die of the aspect inside the slot
+# The core height is rounded down to whole row pairs, so that both rails end alike and the
+# die stays inside the slot.
 set aspect $::env(FLOORPLAN_ASPECT)
 set margin $::env(FLOORPLAN_MARGIN)
-set core_target [expr {($::env(FROZEN_CELL_AREA) + $macro_area) / $utilization}]
-set b [expr {-2.0 * $margin * ($aspect + 1)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-# Round the core to whole row pairs, so that both rails end alike
 set row_pair [expr {2 * 0.27}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_pair) * $row_pair}]
+set die_height [expr {sqrt($::env(FLOORPLAN_SLOT_AREA) / $aspect)}]
+set core_height [expr {floor(($die_height - 2 * $margin) / $row_pair + 1e-9) * $row_pair}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {$aspect * $die_height}]
 set core_width [expr {$die_width - 2 * $margin}]
@@ -35,7 +30,7 @@ set core_width [expr {$die_width - 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-puts [format "Outline: frozen cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
-  $::env(FROZEN_CELL_AREA) $macro_area $die_width $die_height]
-puts [format "Outline: this netlist's cells %.1f um2, starting utilization %.1f%%" \
-  $cell_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Outline: slot %.1f um2, die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um" \
+  $::env(FLOORPLAN_SLOT_AREA) $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, starting utilization %.1f%%" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

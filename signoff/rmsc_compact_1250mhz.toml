@@ -1,14 +1,14 @@
-include = "signoff/rmsc.limits.toml"
+include = "signoff/rmsc_compact_1250mhz.limits.toml"
 design = "design.json"
 
 [files]
 synth = "build/rmsc/synth/rmsc.v"
-def = "build/rmsc/orfs/results/asap7/rmsc/base/6_final.def"
-gds = "build/rmsc/orfs/results/asap7/rmsc/base/6_final.gds"
+def = "build/rmsc/orfs/results/asap7/rmsc/compact/6_final.def"
+gds = "build/rmsc/orfs/results/asap7/rmsc/compact/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rmsc_func.sdc"]
+sdc = ["constraints/rmsc_1250mhz_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -52,3 +52,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after detailed placement"
+
+# Power of the grade: the workload run at its own period
+# The bench takes the first period it is given, and the design's clock is the 1.1 GHz one.
+[power]
+workload = "case=workload +period_ns=0.8"
