@@ -3,11 +3,12 @@
 include tools/eco.mk
 
 # Change and folders
-# ECO_PATCH holds the change to rtl/ and ECO_MODEL_PATCH the change to model/, for patch -p1 from the
-# project's root. The bench runs the cases of ECO_RUNS, from tests/cases.
-ECO_PATCH ?= eco/defect_column.patch
-ECO_MODEL_PATCH ?= eco/defect_column_model.patch
-ECO_RUNS ?= workload idle texture errors reset flat pdaf gaps boundaries edges masking defects
+# ECO_PATCH holds the change to rtl/ and ECO_MODEL_PATCH any change to model/, for patch -p1 from the
+# project's root. The bench runs the cases of ECO_RUNS from tests/cases, or those of design.json when
+# it is empty.
+ECO_PATCH ?= eco/late_fix.patch
+ECO_MODEL_PATCH ?=
+ECO_RUNS ?=
 ECO_BUILD := build/eco
 ECO_RTL := $(ECO_BUILD)/rtl
 ECO_MODEL := $(ECO_BUILD)/model
@@ -19,7 +20,7 @@ ECO_FILES = $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FILES))
 # Release database and the variant that takes the change
 ECO_START_DIR = $(ORFS_RESULTS)
 ECO_START_LOGS = $(ORFS_LOGS)
-ECO_VARIANT := eco
+ECO_VARIANT := compact_eco
 ECO_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(ECO_VARIANT)
@@ -37,29 +38,9 @@ $(ECO_BUILD)/rtl.done: $(ECO_PATCH) $(ECO_MODEL_PATCH) $(RTL_FILES) $(wildcard m
 	cp -r model $(ECO_MODEL)
 	patch -p1 -d $(ECO_BUILD) --no-backup-if-mismatch < $(ECO_PATCH)
 	$(if $(ECO_MODEL_PATCH),patch -p1 -d $(ECO_BUILD) --no-backup-if-mismatch < $(ECO_MODEL_PATCH))
-	python3 eco/eco_design.py --rtl $(ECO_RTL) --model $(ECO_MODEL)/rmsc_model.py --runs $(ECO_RUNS) --out $(ECO_DESIGN)
+	python3 eco/eco_design.py --rtl $(ECO_RTL) --model $(ECO_MODEL)/rmsc_model.py $(if $(ECO_RUNS),--runs $(ECO_RUNS)) \
+	  --out $(ECO_DESIGN)
 	touch $@
-
-# Cases of 1.5 from the patched generator, against those in tests/cases
-ECO_CASES ?= defects
-ECO_CASES_DIR := $(ECO_BUILD)/cases
-.PHONY: eco-cases eco-edge-classes-fails
-eco-cases: $(ECO_BUILD)/rtl.done
-	python3 $(ECO_MODEL)/rmsc_model.py --self-test > $(ECO_BUILD)/self_test.log || (cat $(ECO_BUILD)/self_test.log; exit 1)
-	rm -rf $(ECO_CASES_DIR) $(ECO_CASES_DIR).committed && mkdir -p $(ECO_CASES_DIR) $(ECO_CASES_DIR).committed
-	python3 $(ECO_MODEL)/gen_cases.py --only $(ECO_CASES) --out $(ECO_CASES_DIR) > $(ECO_BUILD)/cases.log \
-	  || (cat $(ECO_BUILD)/cases.log; exit 1)
-	for name in $(ECO_CASES); do cp tests/cases/$$name.* $(ECO_CASES_DIR).committed/ || exit 1; done
-	diff -r $(ECO_CASES_DIR) $(ECO_CASES_DIR).committed
-	@echo "eco-cases: $(ECO_CASES) current in tests/cases"
-
-# The DEFECT class check must fail when the step stripe's write leaves bit 15 clear (--break)
-ECO_EDGE_CLASSES := $(ECO_BUILD)/edge_classes
-eco-edge-classes-fails: $(ECO_BUILD)/rtl.done
-	mkdir -p $(ECO_EDGE_CLASSES)
-	! python3 $(ECO_MODEL)/gen_cases.py --only defects --break --out $(ECO_EDGE_CLASSES) > $(ECO_EDGE_CLASSES)/defects.log
-	grep "^FAIL  defects: stripe 8 against stripe 7 differs at no column" $(ECO_EDGE_CLASSES)/defects.log
-	grep "^FAIL  defects: stripe 8 against stripe 9 differs at no column" $(ECO_EDGE_CLASSES)/defects.log
 
 # Synthesize the patched copy as the release was
 eco-synth: $(ECO_SYNTH_DIR)/done
@@ -124,7 +105,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	  ,$(ECO_REPORTS)/changed_timing.rpt)
 
 # Picture of the changed layout: the rerouted nets and the spare cells in use over the dimmed layout
-ECO_PICTURE_TITLE ?= Release 1.5: metal-only ECO on the routed layout of release 1.4
+ECO_PICTURE_TITLE ?= Run E9: the stripe-error rehearsal in metal on the routed layout of release 2.0
 .PHONY: eco-picture
 eco-picture: $(ECO_BUILD)/eco.png
 $(ECO_BUILD)/eco.png: $(ECO_RESULTS)/6_final.gds $(ECO_EDITS) scripts/floorplan_picture.py
@@ -140,7 +121,7 @@ eco-handoff: $(ECO_RESULTS)/6_final.gds
 # Sign-off of the change, every check
 # ECO_SIGNOFF_ARGS=--record writes the figures of a new ECO into runs/signoff.csv.
 ECO_SIGNOFF_ARGS ?=
-ECO_CONFIG ?= signoff/rmsc_1250mhz-eco.toml
+ECO_CONFIG ?= signoff/rmsc_compact_1250mhz-eco.toml
 eco-signoff: $(ECO_RESULTS)/6_final.gds
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_ARGS)
 
@@ -155,7 +136,7 @@ eco-own-checks-fail: $(ECO_RESULTS)/6_final.gds
 # Slack of every end at sign-off before and after the change: setup at SS and hold at FF in mode func
 # The release's sign-off run and the change's must both be in build/signoff.
 ECO_SIGNOFF_NAME = $(notdir $(basename $(ECO_CONFIG)))
-RELEASE_SIGNOFF_NAME ?= rmsc_1250mhz
+RELEASE_SIGNOFF_NAME ?= rmsc_compact_1250mhz
 ECO_CHANGED_ENDS = $(shell awk -F'\t' '$$1 == "connect" && $$3 == "D" { print $$2 "/D" }' $(ECO_EDITS) 2>/dev/null)
 .PHONY: eco-slack-change eco-trace eco-own-checks
 eco-slack-change:
@@ -176,7 +157,7 @@ eco-trace:
 # The change's own targets: the spares that it takes, and the slack of every path through its logic
 # at both grades, in every mode and corner (specification, section Release 1.5 change)
 # Setup at SS is held to 10 ps at 800 ps and hold at FF to 5 ps; the demonstration asks 2 ns of setup.
-ECO_SIGNOFF_RUNS ?= 1250=build/signoff/rmsc_1250mhz-eco 1100=build/signoff/rmsc-eco
+ECO_SIGNOFF_RUNS ?= 1250=build/signoff/rmsc_compact_1250mhz-eco 1100=build/signoff/rmsc_compact-eco
 ECO_FLOPS_MAX ?= 11
 ECO_GATES_MAX ?= 80
 ECO_CHANGED_PATHS = python3 eco/changed_paths.py --edits $(ECO_EDITS) $(addprefix --signoff ,$(ECO_SIGNOFF_RUNS)) \

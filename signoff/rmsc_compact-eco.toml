@@ -1,25 +1,25 @@
-include = "signoff/rmsc_1250mhz.limits.toml"
+include = "signoff/rmsc_compact.limits.toml"
 design = "build/eco/design.json"
 
 [files]
 synth = "build/eco/synth/rmsc.v"
-def = "build/rmsc/orfs/results/asap7/rmsc/eco/6_final.def"
-gds = "build/rmsc/orfs/results/asap7/rmsc/eco/6_final.gds"
+def = "build/rmsc/orfs/results/asap7/rmsc/compact_eco/6_final.def"
+gds = "build/rmsc/orfs/results/asap7/rmsc/compact_eco/6_final.gds"
 
 # The change may touch metal and vias only. The spare flops hang on the tree since the
 # placement of the release, so the tree keeps its cells, places and sinks as well.
-# Each spare flop that takes a register of DEFECT (u_config.defect_*) is renamed after it where
+# The spare flop that takes the new register u_ingress.stripe_failed is renamed after it where
 # it stands, so that equivalence pairs the two. Placement and the tree read that as a flop removed
 # and one added, while base_layers still holds every cell, renamed or not, in its place.
 [frozen]
 start = "build/eco/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_*_SDFHx1", "u_config.defect_*"]
+except = ["spare_*_SDFHx1", "u_ingress.stripe_failed*"]
 reason = "metal-only ECO on spare cells of the routed release; a spare flop that takes a new register bears its name"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rmsc_1250mhz_func.sdc"]
+sdc = ["constraints/rmsc_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -64,20 +64,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after detailed placement"
 
-# Power of the grade: the workload run at its own period
-# The bench takes the first period it is given, and the design's clock is the 1.1 GHz one.
-[power]
-workload = "case=workload +period_ns=0.8"
-
-# Targets of the change of release 1.5 (specification, section Release 1.5 change)
-# It rewires spares only: the eleven flops of DEFECT are renamed, and no cell moves or changes size.
+# Targets of the rehearsal change (eco/late_fix.patch), as for the change of release 1.5
+# It rewires spares only: the one flop of stripe_failed is renamed, and no cell moves or changes size.
 [[goal]]
 figure = "cells_added"
-max = 11
+max = 1
 
 [[goal]]
 figure = "cells_removed"
-max = 11
+max = 1
 
 [[goal]]
 figure = "cells_moved"
@@ -87,7 +82,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Setup at SS with 10 ps to spare at 800 ps, and hold at FF with 5 ps in every mode.
+# Setup at SS with 10 ps to spare (the 800 ps configuration holds the grade's bar), and hold at FF
+# with 5 ps in every mode.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.010
