@@ -41,8 +41,8 @@ $(BUILD)/place.sha: $(BUILD)/floorplan.sha FORCE
 	  scripts/report_placed.tcl $(SHIFT_SDC)
 
 $(BUILD)/cts.sha: $(BUILD)/place.sha FORCE
-	@$(STAMP) $@ $< scripts/cts_pre.tcl scripts/cts_post.tcl scripts/sram_clocks.tcl scripts/clock_spread.tcl scripts/scan_order.tcl scripts/clock_pad.tcl scripts/report_corners.tcl \
-	  tools/estimates.tcl
+	@$(STAMP) $@ $< scripts/cts_pre.tcl scripts/cts_post.tcl scripts/sram_clocks.tcl scripts/clock_spread.tcl scripts/scan_order.tcl scripts/clock_pad.tcl scripts/clock_groups.tcl \
+	  scripts/report_corners.tcl tools/estimates.tcl
 
 $(BUILD)/grt.sha: $(BUILD)/cts.sha FORCE
 	@$(STAMP) $@ $< scripts/grt_post.tcl scripts/report_congestion.tcl scripts/report_corners.tcl scripts/clock_spread.tcl

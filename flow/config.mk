@@ -123,6 +123,20 @@ export CLOCK_SPREAD_AIM = 20
 export CLOCK_ROUTED_AIM = 22
 export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
 
+# Clock gate groups
+# The seven stages of the tap shift in u_interp sit behind their own gates, 1 to 12 um apart,
+# and the tree split them at the root. Timed early at launch and late at capture over the
+# whole tree, with 3 ps of pessimism taken back, each of the 280 links from s14 to s15 missed
+# hold and took a buffer, 600 hold buffers in all against the bar of 500 (run S25). After the
+# tree, gates within CLOCK_GATE_REACH um of each other whose registers share at least
+# CLOCK_GATE_LINKS direct links, and whose clock pins the tree reaches within
+# CLOCK_GATE_SPREAD ps of each other, go onto the net of the earliest. Its driver is then
+# sized from CLOCK_GROUP_DRIVERS to keep that gate's arrival (302 hold buffers, run K8).
+export CLOCK_GATE_LINKS = 32
+export CLOCK_GATE_REACH = 20
+export CLOCK_GATE_SPREAD = 6
+export CLOCK_GROUP_DRIVERS = BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
 # Scan order by the tree
 # After the tree, each chain is walked leaf by leaf so that a capturing flop's late clock
 # comes at most SCAN_ORDER_SKEW after the launching flop's early clock, once the shared part

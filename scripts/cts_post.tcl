@@ -11,6 +11,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_spread tree
 
+# Put the gates of linked stages on one clock net
+source [file join [file dirname [info script]] clock_groups.tcl]
+group_linked_gates $::env(CLOCK_GATE_LINKS) $::env(CLOCK_GATE_REACH) $::env(CLOCK_GATE_SPREAD)
+estimate_parasitics -placement
+report_clock_spread grouped
+
 # Pad the earliest leaves, before the chains are ordered
 source [file join [file dirname [info script]] clock_pad.tcl]
 pad_early_leaves $::env(CLOCK_SPREAD_AIM) clock_pad
