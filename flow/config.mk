@@ -108,8 +108,10 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_
   -root_buf BUFx12_ASAP7_75t_SL -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repair aims past zero at both checks. The tree's topology moves with small changes of the
-# placement, and a run that aimed setup at zero ended 6 ps above it (run C2).
-export SETUP_SLACK_MARGIN = 30
+# placement, and a run that aimed setup at zero ended 6 ps above it (run C2). On the layout of
+# 2.0 an aim of 30 ps ended 48.7 ps above 800 ps, with 56,371 placed cells; 15 ps ends 29.8 ps
+# above it, against the bar of 10 ps, with 709 cells fewer (run C5).
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 6
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/rmsc_flow.sdc
 
