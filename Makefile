@@ -246,7 +246,8 @@ hold-terms-router:
 include eco/eco.mk
 
 # Sign-off of release 2.0: the layout to GDS, then the sign-off command at both grades on the same layout,
-# the own checks, the hold comparison, the hand-off views and their comparison with sign-off
+# the own checks, the RTL freeze and its proof, the hold comparison, the hand-off views and their comparison
+# with sign-off
 # The two grades run side by side, which peaks at about 22 GB, and each prints its log when it ends.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
 .PHONY: signoff
@@ -261,6 +262,7 @@ signoff: layout
 	cat build/signoff_1100mhz.log; \
 	$(MAKE) --no-print-directory hold-terms hold-terms-fails || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory rtl-freeze rtl-freeze-equivalence rtl-freeze-equivalence-fails || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-compare handoff-compare-fails || status=1; \
 	exit $$status

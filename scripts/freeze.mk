@@ -47,3 +47,18 @@ defect-classes-fails:
 	! python3 model/gen_cases.py --only defects --break --out $(DEFECT_CLASSES) > $(DEFECT_CLASSES)/defects.log
 	grep "^FAIL  defects: stripe 8 against stripe 7 differs at no column" $(DEFECT_CLASSES)/defects.log
 	grep "^FAIL  defects: stripe 8 against stripe 9 differs at no column" $(DEFECT_CLASSES)/defects.log
+
+# Prove the synthesized netlist of 2.0 equal to the patched RTL of 1.5
+.PHONY: rtl-freeze-equivalence rtl-freeze-equivalence-fails
+rtl-freeze-equivalence: release-1-5-patched $(SYNTH_DIR)/done
+	$(call run_release_equivalence,$(realpath $(BUILD))/freeze_equivalence, \
+	  $(addprefix $(realpath $(FREEZE_RELEASE))/,$(RTL_FILES)),0)
+
+# Show the proof failing on that RTL with the reset inverted
+FREEZE_BAD := $(FREEZE_BUILD)/release_1_5_bad
+rtl-freeze-equivalence-fails: release-1-5-patched $(SYNTH_DIR)/done
+	rm -rf $(FREEZE_BAD) && cp -r $(FREEZE_RELEASE) $(FREEZE_BAD)
+	sed -i 's/  assign rst = !rst_n_q;/  assign rst = rst_n_q;/' $(FREEZE_BAD)/rtl/rmsc_reset.sv
+	grep -q "  assign rst = rst_n_q;" $(FREEZE_BAD)/rtl/rmsc_reset.sv
+	$(call run_release_equivalence,$(realpath $(BUILD))/freeze_equivalence_fails, \
+	  $(addprefix $(realpath $(dir $(FREEZE_BUILD)))/freeze/release_1_5_bad/,$(RTL_FILES)),1)
