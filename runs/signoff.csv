@@ -65,3 +65,36 @@ rmsc_1250mhz-eco,setup_slack_ns,0.043238
 rmsc_1250mhz-eco,synth_cells,49958
 rmsc_1250mhz-eco,timed_endpoints,87259
 rmsc_1250mhz-eco,wire_length_um,544961
+rmsc_compact,bench_cycles,47677
+rmsc_compact,bench_latency_cycles,23
+rmsc_compact,bench_sustained_px_per_clk,2
+rmsc_compact,cell_area_um2,8666.51
+rmsc_compact,core_area_um2,30051.1
+rmsc_compact,die_area_um2,30851.3
+rmsc_compact,excepted_endpoints,0
+rmsc_compact,exceptions,2
+rmsc_compact,hold_slack_ns,0.006071
+rmsc_compact,latency_spread_cycles,0
+rmsc_compact,period_ns,0.909
+rmsc_compact,power_mw,73.7278
+rmsc_compact,setup_slack_ns,0.139966
+rmsc_compact,synth_cells,49958
+rmsc_compact,timed_endpoints,87271
+rmsc_compact,wire_length_um,568708
+rmsc_compact_1250mhz,bench_cycles,47677
+rmsc_compact_1250mhz,bench_latency_cycles,23
+rmsc_compact_1250mhz,bench_sustained_px_per_clk,2
+rmsc_compact_1250mhz,cell_area_um2,8666.51
+rmsc_compact_1250mhz,core_area_um2,30051.1
+rmsc_compact_1250mhz,die_area_um2,30851.3
+rmsc_compact_1250mhz,excepted_endpoints,0
+rmsc_compact_1250mhz,exceptions,2
+rmsc_compact_1250mhz,hold_slack_ns,0.006071
+rmsc_compact_1250mhz,latency_spread_cycles,0
+rmsc_compact_1250mhz,period_ns,0.8
+rmsc_compact_1250mhz,pixel_rate_gpx_per_s,2.5
+rmsc_compact_1250mhz,power_mw,83.6489
+rmsc_compact_1250mhz,setup_slack_ns,0.030966
+rmsc_compact_1250mhz,synth_cells,49958
+rmsc_compact_1250mhz,timed_endpoints,87271
+rmsc_compact_1250mhz,wire_length_um,568708
