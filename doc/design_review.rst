@@ -23,7 +23,10 @@ specification before the RTL of release 1.3; the status column gives the run
 of the 1.3 RTL or layout that covers it.
 D1 to D4 come from reading the plan of release 1.5, the ``DEFECT`` register
 made in metal on the layout of 1.4, for faults before the RTL patch was
-written.
+written. C1 to C4 come from reading the plan of release 2.0, the compact
+derivative, against its budgets. The slot was 29,300 um2 when the plan was
+read, and C2 made it 31,000 um2. C5 comes from reading the bench of release
+2.0, whose RTL takes the change of 1.5 into the base layers.
 
 .. list-table::
    :header-rows: 1
@@ -219,14 +222,17 @@ written.
        and products) derives the gradients inside the bin from the 15x15-pixel
        window and the 14-column stripe overlap of the statement of work, and
        states the consequence.
-     - Case ``edges`` (steps at columns 500 and 501): the generator writes the
-       classes around the step (``tests/cases/edges.classes.txt``) and stops
-       unless they differ at exactly the pairs whose tensor window holds the
-       step's bins; ``make edge-classes-fails``; bench run ``edges``.
+     - Case ``edges``, stripes 1 and 2 (steps at columns 500 and 501): the
+       generator writes the classes around the step
+       (``tests/cases/edges.classes.txt``) and stops unless they differ at
+       exactly the pairs whose tensor window holds the step's bins; ``make
+       edge-classes-fails``; bench run ``edges``.
      - classes differ at columns 494 to 506 in 5 of 5 output rows (o1h0
        against o0h1); the class check fails with the even step moved to 501;
-       bench run ``edges`` passes, and fails against outputs modelled with
-       bins anchored one column east (32 pairs at columns 496 to 502 differ)
+       bench run ``edges`` passes on the RTL of 2.0. Stripes 1 and 2 repeat
+       the two-stripe case of 1.4 cycle for cycle, which failed against
+       outputs modelled with bins anchored one column east (32 pairs at
+       columns 496 to 502 differ)
    * - R19
      - With the step at column 501 and column 501 flagged on every even row,
        every bin of the edge holds a flagged pixel and is dropped, so the pairs
@@ -236,11 +242,13 @@ written.
        with a flagged pixel instead of reading patched values, because a
        patched value needs rows that have not arrived or have been
        overwritten, and the column sums would not stay exact.
-     - Case ``masking`` (the step at column 501 without and with the flagged
-       column): class report and check as for R18; bench run ``masking``.
+     - Case ``edges``, stripes 2 and 3 (the step at column 501 without and
+       with the flagged column): class report and check as for R18; bench run
+       ``edges``.
      - classes differ at columns 494 to 506 in 5 of 5 output rows; the class
-       check fails with no pixel flagged; bench run ``masking`` passes, and
-       fails against outputs modelled with a tensor that reads flagged bins
+       check fails with no pixel flagged; bench run ``edges`` passes on the
+       RTL of 2.0. The case ``masking`` of 1.4, which stripes 2 and 3 replace,
+       failed against outputs modelled with a tensor that reads flagged bins
        (20 pairs at columns 496 to 504 differ)
    * - R20
      - The statement of work sums the products over a 15x15-pixel window, but
@@ -394,29 +402,46 @@ written.
      - high
      - The specification states it as a property of the change (section
        Defective column); the patch still repairs the pixels.
-     - Case ``defects``: the step at column 501 of case ``masking`` with
-       ``DEFECT`` at 501 and no PDAF pixel flagged, whose class report must
-       differ from the same stripe with ``DEFECT`` off at exactly the pairs
-       494 to 506; ``make eco-edge-classes-fails`` shows that check failing.
-     - the classes differ at exactly 494 to 506 in every output row; the
-       bench passes ``defects`` on the ECO RTL and the changed layout (run S23)
+     - Case ``defects``, which the bench of 2.0 runs among its twelve runs:
+       the step at column 501 of case ``edges`` with ``DEFECT`` at 501 and no
+       PDAF pixel flagged, whose class report must differ from the same stripe
+       with ``DEFECT`` off at exactly the pairs 494 to 506;
+       ``make defect-classes-fails`` shows that check failing.
+     - the classes differ at exactly 494 to 506 in every output row; at
+       release 1.5 the bench passed ``defects`` on the ECO RTL and the changed
+       layout (run S23); on the RTL of 2.0 it passes at both grades and on
+       both netlists (run S26), and ``make defect-classes-fails`` shows the
+       check failing with bit 15 of the write clear
    * - D2
      - The bench has twelve runs at most and release 1.4 lists twelve, and
        the locked testbench reads its cases only from ``tests/cases``.
      - high
-     - The ECO design's run list is the eleven cases of 1.4 that never write
-       index 4 and one new case, ``defects``, generated by the patched model
-       and committed in ``tests/cases``; ``packets`` stays in 1.4's list.
-     - ``make eco-cases`` and CI's ECO RTL bench.
-     - 12 of 12 runs pass on the ECO RTL and on both netlists (run S23)
+     - At release 1.5 the ECO design's run list was the eleven cases of 1.4
+       that never write index 4 and one new case, ``defects``, generated by
+       the patched model and committed in ``tests/cases``, while ``packets``
+       stayed in the list of 1.4. From 2.0 the model holds the change, and the
+       bench of the RTL runs ``defects`` and ``packets`` within its twelve
+       runs (C5).
+     - At 1.5, the ECO flow's case generation and CI's bench on the ECO RTL.
+       At 2.0, bench run ``defects`` among the twelve in CI's function checks,
+       CI's check that the cases are current, and ``make rtl-freeze``, which
+       fails unless ``rtl/`` and the model equal the patched copy of 1.5.
+     - 12 of 12 runs passed on the ECO RTL and on both netlists (run S23);
+       12 of 12 runs pass on the RTL of 2.0 at both grades (run S26), and
+       ``make rtl-freeze`` passes
    * - D3
      - The spare mapper tried every order of the spares of a kind for each
        set of clusters, and eleven flops give 11! orders a set.
      - high
      - An assignment per kind at the least total wire length (Hungarian
        method), over a bounded number of cluster pools nearest the change.
-     - ``make eco-map`` on ``eco/defect_column.patch``, timed.
-     - 2 to 3 minutes for 76 to 86 spares from 18 to 20 clusters (runs E5 to E8)
+     - ``make eco-map`` on the ``DEFECT`` patch of release 1.5, timed. That
+       patch stands at commit 90ee5b4 and is no longer in ``eco/``, because
+       2.0 takes the change into the RTL. The same mapper runs on
+       ``eco/late_fix.patch`` in the rehearsal on the layout of 2.0 (run E9).
+     - 2 to 3 minutes for 76 to 86 spares from 18 to 20 clusters (runs E5 to
+       E8); about 22 s for 10 spares from 4 clusters on the layout of 2.0
+       (run E9, by the times of its files)
    * - D4
      - ``DEFECT`` has one copy and takes effect at once, and a change of 11
        flops takes 11 of the about 24 clusters that could give cells while
@@ -427,6 +452,99 @@ written.
        change: the clusters nearest the change, whatever the reach, with the
        reach left reported as capacity, not a bar.
      - Case ``defects`` (``DEFECT`` written in the packet right after a
-       stripe's last pixel beat); the own spare check on the ECO layout.
-     - the case passes on the ECO RTL (run S23); reach of the complete
-       clusters left 88.6 um, 10,472 logic cells beyond 30 um (run S23)
+       stripe's last pixel beat); the own spare check on the ECO layout. At
+       2.0 also the front unit bench (``make unit-benches``), which writes
+       ``DEFECT`` in the cycle after a stripe's last beat over that beat's
+       column.
+     - the case passes on the ECO RTL (run S23) and on the RTL of 2.0
+       (sign-off's function checks of ``rmsc_compact``); reach of the complete
+       clusters left 88.6 um, 10,472 logic cells beyond 30 um (run S23); the
+       front unit bench passes on the RTL of 2.0 and fails on a copy whose
+       defect match puts column bit 0 on the wrong pixel
+   * - C1
+     - The plan sized the outline as 1.x does, from the cell area, with the
+       core height rounded to the nearest row pair. Its 2:1 core of 238.7 x
+       119.4 um with the 1.08 um inset gives a die of 1.98:1, and a 2:1 die
+       around that core is 29,554 um2, over the slot of 29,300 um2 that the
+       plan had. In the slot of 31,000 um2, rounding to the nearest pair
+       takes 227 pairs, a die of 249.48 x 124.74 um and 31,120.1 um2, again
+       over the slot.
+     - medium
+     - The outline is the largest 2:1 die inside the slot on the row grid,
+       with the core height rounded down to whole row pairs: 226 pairs, a die
+       of 248.40 x 124.20 um, 30,851.3 um2 (specification, Outline).
+     - The floorplan check (``make check-floorplan``) and its failing
+       demonstration on the outline of 1.x (``make check-floorplan-fails``);
+       the locked ceiling, ``die_area_um2`` at most 31,000 in
+       ``signoff/rmsc_compact.limits.toml`` and
+       ``signoff/rmsc_compact_1250mhz.limits.toml``, a goal of sign-off.
+     - the floorplan check passes (run F2): aspect 2:1, the largest 2:1 die
+       of the slot, 226 row pairs; on the outline of 1.x it stops with
+       ``FAIL die area 37035.5`` and ``FAIL die is the largest 2:1 die``;
+       sign-off's goal passes at both grades on the layout of 2.0, 30,851 um2
+       against 31,000 (run S26)
+   * - C2
+     - The plan took 7,600 um2 of placed cells, 1,000 um2 below the
+       8,618.6 um2 that the layout of 1.4 placed (run S20). In the slot of
+       29,300 um2 the rows would then be 65% full on average, and the column
+       east of ``u_cs`` 97% full with 60% of the cells there as in 1.4.
+     - high
+     - The budget takes 8,618.6 um2, the slot becomes 31,000 um2, and the
+       logic is placed in regions sized by unit, so that no region is above
+       about 70% full (specification, Floorplan of release 2.0).
+     - The density by region of each trial placement
+       (``scripts/report_density.py``) and its global-route overflow (runs F1
+       to F3).
+     - F2, the chosen floorplan: all rows 56.5%, every region from 29.1% to
+       57.0% except the bands, which stay at 77.4%, above the aim (open);
+       overflow 290, against 736 in F1 and 532 in F3
+   * - C3
+     - ``u_pdaf`` with its halos needs 18.9 um of width and 22.7 um of
+       height. It fits neither in the strip of about 19 um below ``u_lb0``
+       nor in the 13 um gap west of the row, and it must keep R0 or MY (R10).
+     - high
+     - It stays in the SRAM row at the west edge, 2.16 um (two halos, no
+       row) west of ``u_lb0``, with its pins escaping north and south through
+       the gap on M3 and M5. The ingress sits north of it, and the column
+       east of ``u_cs`` is 75.8 um wide with it.
+     - The floorplan check (``u_pdaf in the SRAM row, 2.16 um west of
+       u_lb0``) and the macro placement log.
+     - the check passes (run F2); the west column is 29.1% full (run F2)
+   * - C4
+     - The slice script gives every band rows in proportion to the widest
+       band of each stage over the span from ``u_cs`` to the kernel tables.
+       At the span of 40.3 um and the fill of 1.x (0.5) the 24 bands need 19
+       rows each, 123.1 um against the core's 122.04 um, and the script stops.
+     - high
+     - The fill and the grouping change until the bands fit: ``SLICE_FILL``
+       0.6 and ``SLICE_GROUP`` 2 give 16 rows a band, 103.7 um, with 9.18 um
+       of rows above and below, and gaps of 1.8 um between column pairs for
+       a spare flop or a logic cell (specification, Bit slices).
+     - The slice script's band report on each trial (runs F1 to F3); the
+       bit-slice checks, the flow's after detailed placement
+       (``scripts/check_slices.tcl``) and the own one on the routed layout
+       (``make own-slices``, which ``make signoff`` runs).
+     - F1 14 rows (90.7 um), F2 and F3 16 rows (103.7 um, y 10.26 to
+       113.94 um); on the routed layout of 2.0 all 5,454 sliced registers
+       lie on their sites (own check, run S26)
+   * - C5
+     - The bench of release 1.5 dropped ``packets`` to run ``defects`` within
+       twelve runs, and ``packets`` is the only run of R5. Target 3, a PDAF
+       reload that wraps from word 127 to word 0 and a kernel word cut short
+       by a register header were then in no run. That was acceptable while
+       the base layers were those of 1.4, whose bench ran ``packets`` (D2),
+       but the RTL of 2.0 is built again from the base layers up.
+     - high
+     - ``packets`` runs again, regenerated. Its write of 0xFFFF to index 4,
+       which 1.4 ignored, now turns ``DEFECT`` on at column 1023, and the last
+       32 columns of stripe 3 are 2x2 blocks with a bright column 1023, so that
+       column is the only gradient in the last pair's tensor window. The
+       generator stops unless some pair changes with ``DEFECT`` off.
+       ``masking`` is merged into ``edges`` (three stripes, both class checks),
+       which keeps the bench at twelve runs.
+     - Bench run ``packets``; the generator's ``DEFECT`` check of
+       ``packets``; CI's check that the cases are current.
+     - bench run ``packets`` passes on the RTL of 2.0, 12 of 12 runs pass
+       at both grades and on both netlists (run S26); 9 of the 4,688 pairs
+       from the write to the end of stripe 3 change with ``DEFECT`` off, and
+       the check stops with none changed on the stripe of 1.5

@@ -8,17 +8,19 @@ released RTL and scripts stay as they are, so that ``make layout`` still
 rebuilds the release. The change is written as a patch to the RTL in
 ``eco/``, and ``make eco`` turns it into a new routed database on the
 release's own cells: it rewires spares and routes the changed nets again,
-and it adds, moves, resizes or removes no cell. The result has its own
-sign-off configurations: ``signoff/rmsc_1250mhz-eco.toml`` times it at 800 ps
-under the limits of the 1.25 GHz grade, and ``signoff/rmsc-eco.toml`` at
-909 ps under those of the 1.1 GHz grade.
+and it adds, moves, resizes or removes no cell. On the compact layout of
+release 2.0 the result has its own sign-off configurations:
+``signoff/rmsc_compact_1250mhz-eco.toml`` times it at 800 ps under the limits
+of the 1.25 GHz grade, and ``signoff/rmsc_compact-eco.toml`` at 909 ps under
+those of the 1.1 GHz grade.
 
 How the flow works
 ==================
 
 ``make eco`` starts from the routed database that ``make layout`` left in
-``build/rmsc/orfs/results/asap7/rmsc/base`` and writes a flow variant
-``eco`` beside it. Its steps, each a make target of its own:
+``build/rmsc/orfs/results/asap7/rmsc/compact`` (flow variant ``compact``) and
+writes a flow variant ``compact_eco`` beside it. Its steps, each a make target
+of its own:
 
 .. table:: Steps of ``make eco``
    :widths: 16 84
@@ -26,9 +28,12 @@ How the flow works
    ===============  ==========================================================
    Target           Step
    ===============  ==========================================================
-   ``eco-rtl``      copies ``rtl/`` to ``build/eco/rtl``, applies
-                    ``ECO_PATCH`` (default ``eco/late_fix.patch``) and writes
+   ``eco-rtl``      copies ``rtl/`` and ``model/`` to ``build/eco``, applies
+                    ``ECO_PATCH`` (default ``eco/late_fix.patch``) and
+                    ``ECO_MODEL_PATCH`` (default none), and writes
                     ``build/eco/design.json``, which lists the patched files
+                    and the bench runs (``ECO_RUNS``, by default those of
+                    ``design.json``)
    ``eco-synth``    synthesizes the patched copy exactly as ``make synth``
                     does the release, into ``build/eco/synth/rmsc.v``
    ``eco-start``    copies the release DEF to ``build/eco/start.def``, the
@@ -128,18 +133,21 @@ Preparing a change
 ==================
 
 You write the change as a unified diff of files under ``rtl/`` (``git diff``
-output, applied with ``patch -p1`` from the project's root). Keep every
-change of a release in the one patch, because the ECO always starts from the
-release database: a second fix is added to the same patch and the whole ECO
-is run again. The patch can change the next-state logic of registers and add
-registers. ``eco-map`` stops on any change at a port, an SRAM input or a
+output, applied with ``patch -p1`` from the project's root). A change of the
+reference model or the case generator goes in a second diff of files under
+``model/``, given as ``ECO_MODEL_PATCH``. Keep every change of a release in
+the one patch, because the ECO always starts from the release database: a
+second fix is added to the same patch and the whole ECO is run again. The
+patch can change the next-state logic of registers and add registers.
+``eco-map`` stops on any change at a port, an SRAM input or a
 clock-gate enable, and on a change that leaves a register driven straight
 from an existing net with no gate between.
 
 Before the layout, check the patched RTL and its cost:
 
-- Run the bench on the patched RTL with ``signoff run signoff/rmsc-eco.toml
-  --only design,bench --out build/so-eco-bench`` after ``make eco-rtl``. It
+- Run the bench on the patched RTL with ``signoff run
+  signoff/rmsc_compact_1250mhz-eco.toml --only design,bench --out
+  build/so-eco-bench`` after ``make eco-rtl``. It
   will fail on the runs whose outcome the change alters, and you must
   confirm that these are exactly the runs that you expect.
 - Run ``make eco-map`` and read ``build/eco/patch/map_spares.log``. It lists
@@ -170,8 +178,8 @@ through the new logic, against the change's targets) and
 ``make eco-handoff-compare`` (the hand-off views of the changed layout
 against its sign-off at both grades), each with its failing demonstration.
 
-``make eco-signoff`` runs ``signoff/rmsc_1250mhz-eco.toml``;
-``ECO_CONFIG=signoff/rmsc-eco.toml`` gives the 1.1 GHz grade's.
+``make eco-signoff`` runs ``signoff/rmsc_compact_1250mhz-eco.toml``;
+``ECO_CONFIG=signoff/rmsc_compact-eco.toml`` gives the 1.1 GHz grade's.
 ``make eco-own-checks`` runs the project's own checks on the changed layout,
 where the spares that the change connects count as logic. The spare check then
 reports the reach of the complete clusters left, and lists every logic cell
@@ -183,8 +191,8 @@ that is loaded, untied, off its chain or off the clock tree.
 changed layout.
 ``make eco-slack-change`` compares the slack of every end at sign-off, setup
 at SS and hold at FF in mode ``func``, between the release's sign-off run
-(``build/signoff/rmsc_1250mhz``) and the change's, and lists the ends that
-lost most. ``make eco-trace ECO_TRACE_ENDS='pin ...'`` then reports those
+(``build/signoff/rmsc_compact_1250mhz``) and the change's, and lists the ends
+that lost most. ``make eco-trace ECO_TRACE_ENDS='pin ...'`` then reports those
 ends' hold paths arc by arc on the release and on the changed layout.
 
 ``make eco`` prints the slack of the release and of the changed layout at both
@@ -192,8 +200,8 @@ corners, and the setup and hold slack at each changed register, on the
 changed layout and on the release (where a spare flop's tied input has no
 path). Router
 markers are counted as ``router_markers`` and must be 0. The variant's files
-lie in ``build/rmsc/orfs/results/asap7/rmsc/eco`` and its logs and reports
-beside those of the release.
+lie in ``build/rmsc/orfs/results/asap7/rmsc/compact_eco`` and its logs and
+reports beside those of the release.
 
 ``ECO_START_DIR`` and ``ECO_START_LOGS`` point the flow at another routed
 release, and ``ECO_SPARES`` gives the name pattern of the spare cells
@@ -226,18 +234,19 @@ can give cells, and on release 1.4 that is 24 of the 58. A fix takes at least
 as many clusters as it needs gates of its most used kind, and its gates can
 stand tens of micrometres from their loads. The rehearsal below needed four
 NAND2 gates, so it took its 11 spares from four clusters and kept the reach.
-The DEFECT register of release 1.5 (``eco/defect_column.patch``) needs 18
-NAND2 gates and 11 flops, so it takes its spares from the nearest clusters
-and leaves logic cells beyond the reach, which ``map_spares.log`` lists.
+The DEFECT register of release 1.5 needed 18 NAND2 gates and 11 flops, so it
+took its spares from the nearest clusters and left logic cells beyond the
+reach, which ``map_spares.log`` lists.
 
 What the sign-off holds
 =======================
 
-``signoff/rmsc_1250mhz-eco.toml`` and ``signoff/rmsc-eco.toml`` include the
-locked limits of a grade, run its power workload at its period, judge
-the changed layout against the resynthesized netlist (``equiv``) and against
-the patched RTL (``rtl``, through ``build/eco/design.json``), and holds the
-layout to the release database in its ``[frozen]`` table:
+``signoff/rmsc_compact_1250mhz-eco.toml`` and ``signoff/rmsc_compact-eco.toml``
+include the locked limits of a grade of the compact derivative, run its power
+workload at its period, judge the changed layout against the resynthesized
+netlist (``equiv``) and against the patched RTL (``rtl``, through
+``build/eco/design.json``), and hold the layout to the release database in
+their ``[frozen]`` table:
 
 .. table:: Items kept by ``[frozen]``
    :widths: 18 82
@@ -265,20 +274,24 @@ there. The netlist and the logic are not kept, since the change alters
 both. The sign-off reports ``cells_added``, ``cells_removed``,
 ``cells_resized``, ``cells_moved`` and ``nets_rerouted``. For a metal-only
 change ``cells_resized`` and ``cells_moved`` are 0, and ``cells_added`` and
-``cells_removed`` each count the renamed spare flops once.
+``cells_removed`` each count the renamed spare flops once. The rehearsal
+renames one spare flop, so the configurations of 2.0 hold both to at most 1.
 
 The configurations run every check. The ECO design's bench runs the cases
-of its own run list (``ECO_RUNS``: the eleven cases of release 1.4 that
-never write index 4, unchanged, and ``defects``) against the model with
-``eco/defect_column_model.patch``, so ``bench``, ``gatesim``, ``coverage``,
-``mutants`` and ``goals`` judge the changed function, and ``equiv`` and
-``rtl`` prove the changed layout against it. Goals hold the change's cell
+of its own run list (``ECO_RUNS``, by default the twelve runs of
+``design.json``) against the copied model with ``ECO_MODEL_PATCH`` applied,
+so with a model patch ``bench``, ``gatesim``, ``coverage``, ``mutants`` and
+``goals`` judge the changed function, and ``equiv`` and ``rtl`` prove the
+changed layout against it. Goals hold the change's cell
 counts, setup at SS and hold at FF in every mode, and leakage. The ``record``
 check compares the main figures with the rows of ``runs/signoff.csv`` for
 the ECO configurations, which ``make signoff SIGNOFF_ARGS=--record`` renews
 (``make eco-signoff ECO_SIGNOFF_ARGS=--record`` for one grade). The
 rehearsals E1 to E4 changed no model, so they left those five checks out and
-ended in SIGNOFF PARTIAL.
+ended in SIGNOFF PARTIAL. On the RTL of 2.0 the bench of the rehearsal
+(``--only design,bench`` after ``make eco-rtl``) fails ``case=errors`` alone,
+on the packet flag of the east beats after the stripe error, and passes the
+other eleven runs, as in run E1.
 
 Limits
 ======
@@ -370,6 +383,26 @@ logic cells lie beyond 30 um of them, all between x = 34 and 170 um, among
 the line buffers, where this change took its cells. A second change there
 takes its spares from farther clusters, so its paths are longer than this
 change's, and a change of more than 47 flops cannot be made in metal.
+
+Release 2.0: the change of 1.5 in the base layers
+==================================================
+
+From release 2.0 the ``DEFECT`` register is no longer a metal-only change. At
+the RTL freeze of 2.0 (commit 04331e3), ``eco/defect_column.patch`` was folded
+into ``rtl/`` and ``eco/defect_column_model.patch`` into ``model/``, so the
+register is synthesized and placed in the base layers of 2.0 like any other.
+Both patches therefore leave the flow of 2.0. Release 1.5 itself is rebuilt
+from its own commit 90ee5b4 (doc/releases.rst, Rebuilding a release).
+
+The spares of 2.0 are kept for a later metal-only change on its layout. The
+flow was rehearsed there with ``eco/late_fix.patch``, the stripe-error change
+of the next section, in run E9 (runs/e9-eco-rehearsal-2-0.rst). The change
+took 10 spares from 4 of the 50 clusters (one flop, nine gates), with 9 new
+nets of 282.4 um and the longest path 133.4 um, to ``e_stream[22]``. The
+router left no marker, and the timing of the release held. The 46 complete
+clusters left reach every logic cell within 40.8 um, and 783 logic cells lie
+beyond 30 um of one, so a second change near the ingress takes farther
+spares.
 
 Rehearsal change: stripe error on the east port
 ================================================

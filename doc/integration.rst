@@ -2,21 +2,26 @@
 Sundial-RMSC integration guide
 ==============================
 
-``rmsc`` is a flat ASAP7 hard macro of 272.160 x 136.080 um that turns the
-Tetra2 stripes from the stripe sequencer into Bayer pixels for the packer. It
-has one clock, ``clk``, and one layout that is signed off at two speed grades,
-1.1 GHz (909 ps) and 1.25 GHz (800 ps). It takes two pixels in every cycle on
-the west edge and gives out two Bayer pixels per cycle on the east edge, 23
-cycles after the beat that completes their window. It holds ten SRAM macros
-and 54,565 placed standard cells, with 14 taps per output pixel. Of these
-cells 696 are spare and tie cells kept for late fixes, and the design takes
-the other 53,869. The function is in the specification and the beat, packet
-and register formats in the interface description.
+``rmsc`` is a flat ASAP7 hard macro that turns the Tetra2 stripes from the
+stripe sequencer into Bayer pixels for the packer. It has one clock, ``clk``,
+and one layout for two speed grades, 1.1 GHz (909 ps) and 1.25 GHz
+(800 ps). It takes two pixels in every cycle on the west edge and
+gives out two Bayer pixels per cycle on the east edge, 23 cycles after the
+beat that completes their window. It holds ten SRAM macros and computes 14
+taps per output pixel. The function is in the specification and the beat,
+packet and register formats in the interface description.
 
-This guide describes release 1.5, which adds the register ``DEFECT`` (see
-Defective column) as a metal-only change on the layout of release 1.4: every
-cell, the clock tree, the pins and the footprint are those of 1.4, and only
-the wiring of 86 spare cells and 146 nets differs. Its figures come from run
+The current release is 2.0, a compact derivative of 248.40 x 124.20 um with
+the function of release 1.5. The next section gives what a chip that placed a
+1.x release must change to take it. The sections after it describe the 1.x
+releases and say so in their first lines. Latency and throughput, Bring-up
+and Kernel tables describe the function, which release 2.0 keeps.
+
+Release 1.5 adds the register ``DEFECT`` (see Defective column) as a
+metal-only change on the layout of release 1.4: every cell, the clock tree,
+the pins and the footprint are those of 1.4, and only the wiring of 86 spare
+cells and 146 nets differs. It holds 54,565 placed standard cells, of which
+696 are spare and tie cells kept for late fixes. Its figures come from run
 S23, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
 commit ff862d8, which rebuilt the base layout of 1.4 byte for byte, made the
 change, signed it off at both grades in modes ``func``, ``shift`` and
@@ -26,8 +31,186 @@ Where a figure of 1.4 is unchanged, it comes from run S20, the sign-off of
 release 1.4. Releases 1.0 to 1.4 fit the same footprint, and the last
 sections list what changed.
 
+Release 2.0
+===========
+
+Release 2.0 fits a slot of at most 31,000 um2. It is a base-layer respin of
+the function of release 1.5, with the RTL frozen at commit 04331e3, so the
+``DEFECT`` register stands in the base layers and no spare cell is in use. It
+keeps the ports, their bit order and their edges, the beat, packet and
+register formats, the ten SRAMs, the 14 taps, the latency of 23 cycles, both
+speed grades and the modes ``func``, ``shift`` and ``capture``. It is signed
+off with ``signoff/rmsc_compact.toml`` (909 ps) and
+``signoff/rmsc_compact_1250mhz.toml`` (800 ps), whose limits are those of each
+grade with the slot as a ceiling on the die area.
+
+Release 2.0 is not a drop-in for 1.x. Its outline, pin places and macro places
+are new, so a chip that placed a 1.x release must place 2.0 afresh. The
+figures of 2.0 in this table follow from the floorplan settings
+(specification, Floorplan and clocking), and the footprint of run S26 agrees
+with them. Those of 1.x come from runs S10 and S20.
+
+.. table:: Footprint of release 2.0 against releases 1.0 to 1.5
+   :widths: 40 30 30
+
+   ==================================  ======================  ======================
+   Figure                              1.0 to 1.5              2.0
+   ==================================  ======================  ======================
+   Die, width by height                272.16 x 136.08 um      248.40 x 124.20 um
+   Die area                            37,035.5 um2            30,851.3 um2
+   Core (1.08 um inset)                270.00 x 133.92 um      246.24 x 122.04 um
+   Stream pin pitch                    1.35 um                 1.08 um
+   Stream pins centred at              y = 68.04 um            y = 62.10 um
+   M9 straps of each net               25                      23
+   First M9 strap                      x = 6.48 um             x = 2.70 um
+   Space from ``u_pdaf`` to ``u_lb0``  16.2 um, with rows      2.16 um, no row
+   ==================================  ======================  ======================
+
+A chip that placed a 1.x release must change the following:
+
+* Slot. Reserve 248.40 x 124.20 um in place of 272.16 x 136.08 um. Place the
+  block in R0, so that ``w_stream`` faces the stripe sequencer on the west and
+  ``e_stream`` the packer on the east. MX, MY and R180 stay legal, and a turn
+  by 90 degrees does not, because it would turn the SRAMs' fins.
+* Stream pins. The 24 pins of each stream stand 1.08 um apart on M4, bit 0
+  lowest, centred at y = 62.10 um on the west and east edges. The
+  sequencer's and the packer's wires to them must move to the new pitch and
+  height.
+* South-edge pins. ``clk``, ``rst_n``, ``scan_en`` and the eight pairs of
+  ``scan_in[n]`` and ``scan_out[n]`` stay on M5 on the south edge, at new
+  positions. ``clk`` stands at the middle of the edge.
+* Supply pins. The M9 straps end in the block's supply pins at the north and
+  south edges, 1.6 um wide, every 10.8 um for each net with the nets 5.4 um
+  apart, as in 1.x. The pattern is now centred in the core, so the straps lie
+  at new positions and there are 23 of each net.
+* Power grid connection. Feed the M9 straps from the parent's grid at the
+  north edge, the south edge or both, at the new positions, and share out
+  the 2% IR-drop limit again against the block's own drop of 2.0, because the
+  two drops add.
+* Timing views. The netlist, clock tree and parasitics are new, so take every
+  view of ``make handoff`` anew, the LEF abstract included, and time the ports
+  and the clock insertion again from the views of 2.0.
+* Scan. The chains are stitched anew on the new placement, so test patterns
+  need the chain lengths and order of the netlist of 2.0.
+* Spare cells. No spare is in use in 2.0, so a netlist check sees 500 idle
+  spares in 50 clusters, with 100 ties (run S26), in place of the 494 idle
+  spares of 1.5.
+
+``runs/footprint-2.0.txt`` records the outline of 2.0, every pin with its
+shapes and layer, and the macro places. ``scripts/footprint.py`` wrote it
+from the DEF of run S25, and ``make own-footprint`` holds every later layout
+of 2.0 to it, as ``runs/footprint-1.0.txt`` held releases 1.0 to 1.5.
+
+The pin table, port timing and power of 2.0 below come from run S26, the
+sign-off of the release layout.
+
+Pins of release 2.0
+-------------------
+
+The stream pins keep their layer, their bit order and their place at
+mid-height, at the pitch of 1.08 um. ``clk`` stands at the middle of the
+south edge, with ``rst_n`` and ``scan_en`` beside it, and each
+``scan_in[n]`` beside its ``scan_out[n]``. The tables are generated from the
+routed DEF of run S26 by ``make pin-table``, and doc/pins-2.0.rst is the
+committed copy.
+
+.. include:: pins-2.0.rst
+
+Port timing of release 2.0
+--------------------------
+
+The port budgets, drivers and loads are those of 1.x (see Port timing). The
+table gives the margins that the Liberty views of run S26 leave against the
+budgets, from ``port_timing.txt`` of ``make handoff``, at 800 ps in mode
+``func`` and at the 5,000 ps test clock in mode ``capture``. Every setup and
+clock-to-output margin is 109 ps larger at 909 ps, and the hold margins are
+the same.
+
+.. table:: Port margins of release 2.0 at 800 ps (run S26)
+   :widths: 12 10 22 10 10 10 13 13
+
+   ============  =======  ====================  ======  =======  =======  ==========  ==========
+   Ports         Mode     Timing                Budget  SS (ps)  FF (ps)  Margin SS   Margin FF
+                                                (ps)                      (ps)        (ps)
+   ============  =======  ====================  ======  =======  =======  ==========  ==========
+   ``w_stream``  func     Setup                 380     -32.7    -43.5    172.5       278.0
+   ``w_stream``  func     Hold                  0       131.1    98.6     77.8        28.9
+   ``e_stream``  func     Clock to output, max  450     451.7    263.6    118.5       211.9
+   ``e_stream``  func     Clock to output, min  0       331.0    203.3    106.1       59.8
+   ``scan_in``   func     Setup                 450     -22.8    -35.6    92.6        200.2
+   ``scan_in``   func     Hold                  0       171.2    103.2    37.7        24.3
+   ``scan_en``   capture  Setup                 2000    451.4    280.4    2268.4      2534.1
+   ``scan_en``   capture  Hold                  0       164.3    112.5    44.6        15.0
+   ``rst_n``     func     Setup                 450     -29.4    -36.5    99.2        201.0
+   ``rst_n``     func     Hold                  0       158.5    107.6    50.3        19.9
+   ``scan_out``  func     Clock to output, max  450     472.8    273.5    97.4        201.9
+   ``scan_out``  func     Clock to output, min  0       377.3    222.8    152.4       79.3
+   ============  =======  ====================  ======  =======  =======  ==========  ==========
+
+The budgets count from the clock of the reference register that the
+stand-alone SDCs name, 250.2 ps late at SS and 135.5 ps early at FF, where
+1.x had 255.6 ps and 138.3 ps, so a parent that balanced its clock to 1.x
+must move its port budgets by the difference. These margins leave out the clock driver and the derates that the
+parent applies, so they are no slacks.
+
+The read-backs of the views against sign-off (``make handoff-compare``) gave
+the table below, in ps, with each view's slack less sign-off's in
+parentheses. No view reads more than sign-off, and the netlist with its SPEF
+reads it to 0.01 ps. The padded models read up to 23 ps less on ``e_stream``
+setup at SS, on the safe side.
+
+.. table:: Worst port slacks of the views against sign-off (run S26)
+   :widths: 8 7 6 8 14 15 8 13 13
+
+   ========  =======  ======  ========  ===============  ===============  ========  =============  =============
+   Grade     Mode     Corner  Setup,    Setup,           Setup,           Hold,     Hold,          Hold,
+                              sign-off  netlist          model            sign-off  netlist        model
+   ========  =======  ======  ========  ===============  ===============  ========  =============  =============
+   1.25 GHz  func     SS      82.23     82.22 (-0.01)    59.22 (-23.01)   22.59     22.59 (0.00)   21.89 (-0.70)
+   1.25 GHz  func     FF      194.22    194.21 (-0.01)   183.05 (-11.17)  16.68     16.68 (0.00)   16.00 (-0.68)
+   1.1 GHz   func     SS      191.22    191.22 (0.00)    168.22 (-23.00)  22.59     22.59 (0.00)   21.89 (-0.70)
+   1.1 GHz   func     FF      303.22    303.21 (-0.01)   292.05 (-11.17)  16.68     16.68 (0.00)   16.00 (-0.68)
+   both      shift    SS      2699.41   2699.41 (0.00)   2698.17 (-1.24)  22.59     22.59 (0.00)   21.89 (-0.70)
+   both      shift    FF      2828.28   2828.28 (0.00)   2827.30 (-0.98)  16.68     16.68 (0.00)   16.00 (-0.68)
+   both      capture  SS      838.36    838.35 (0.00)    837.88 (-0.48)   22.59     22.59 (0.00)   21.89 (-0.70)
+   both      capture  FF      890.94    890.94 (0.00)    890.60 (-0.34)   9.54      9.54 (0.00)    9.15 (-0.39)
+   ========  =======  ======  ========  ===============  ===============  ========  =============  =============
+
+Power of release 2.0
+--------------------
+
+The grid keeps the layers and pitch of 1.x, with rails on M1 and M2 and
+straps on M5 to M9. The M9 straps, which are the supply pins, are centred in
+the core, 23 of each net. Sign-off analysed the static drop at 0.70 V with
+every M9 pin an ideal supply and the SRAMs at the specification's assumed
+power, and estimated power at TT on the workload case.
+
+.. table:: Power and static IR drop of release 2.0 (run S26)
+   :widths: 40 30 30
+
+   ==================================  ====================  ====================
+   Figure                              1.1 GHz (909 ps)      1.25 GHz (800 ps)
+   ==================================  ====================  ====================
+   Power at TT on the workload         73.7 mW               83.6 mW
+   Of it in the SRAMs                  47.9 mW               54.3 mW
+   Of it in the clock network          5.1 mW                5.8 mW
+   Leakage at TT                       1.42 mW               1.42 mW
+   Static IR drop, VDD                 1.13% (7.91 mV)       1.28% (8.97 mV)
+   Static IR drop, VSS                 0.88% (6.19 mV)       1.00% (7.02 mV)
+   Left to the parent's grid, VDD      0.87%                 0.72%
+   Left to the parent's grid, VSS      1.12%                 1.00%
+   ==================================  ====================  ====================
+
+The worst drop of both rails lies on ``u_pdaf`` at the west edge, at
+(9.44, 36.2) um.
+The 1.x figures were 83.0 mW and 73.2 mW at the same periods, with a drop
+of 1.44% and 1.17% at 800 ps (run S20).
+
 Speed grades
 ============
+
+This section applies to releases 1.3 to 1.5. For release 2.0 see Release
+2.0.
 
 You choose the grade by the clock that you deliver. Both grades use the same
 GDS, LEF, netlists, SPEF and Liberty views, and only the functional
@@ -61,6 +244,9 @@ the bench's workload run at that grade's period.
 
 Hand-off views
 ==============
+
+The figures of this section are those of releases 1.3 to 1.5. For release
+2.0 see Release 2.0.
 
 ``make handoff`` writes the views of the routed layout to
 ``build/rmsc/handoff/``.
@@ -206,6 +392,9 @@ because they left every register behind a clock gate untimed (see above).
 Outline and placement
 =====================
 
+This section applies to releases 1.0 to 1.5. For release 2.0 see Release
+2.0.
+
 The block is a rectangle of 272.160 x 136.080 um (37,035.5 um2, run S20),
 long side west to east. Its core is inset by 1.08 um on every side. Place it in R0, so
 that ``w_stream`` faces the stripe sequencer on the west and ``e_stream`` the
@@ -247,6 +436,9 @@ as they were in release 1.0.
 
 Power
 =====
+
+This section applies to releases 1.4 and 1.5. For release 2.0 see Power of
+release 2.0.
 
 The block's grid has rails on M1 and M2 and straps on M5 to M9, each layer
 joined only to its neighbours (``scripts/pdn.tcl``). Its supply pins are the
@@ -313,6 +505,9 @@ S17). Release 1.4 has 696 of them and was not measured so.
 Clock
 =====
 
+This section applies to releases 1.4 and 1.5. For release 2.0 see Release
+2.0.
+
 Deliver one clock at ``clk``, with a period of 909 ps (1.1 GHz) or 800 ps
 (1.25 GHz) in functional mode and 5,000 ps (200 MHz) in scan shift. The block
 was closed with a clock uncertainty of 30 ps for setup and 8 ps for hold, and
@@ -369,6 +564,9 @@ mode ``func`` it is 7.9 ps. Sign-off bounds it to 5% of the period in mode
 
 Port timing
 ===========
+
+This section applies to releases 1.4 and 1.5. For release 2.0 see Port
+timing of release 2.0.
 
 In functional mode the stripe sequencer has 380 ps of the cycle on
 ``w_stream``, and every other port has 450 ps outside the block, at both
@@ -547,6 +745,9 @@ RTL's tap table, and CI checks that the committed copy is current.
 Scan
 ====
 
+The figures of this section are those of releases 1.4 and 1.5. For release
+2.0 see Release 2.0.
+
 .. table:: Scan
    :widths: 40 60
 
@@ -621,6 +822,9 @@ after power-up.
 
 Spare cells
 ===========
+
+This section applies to releases 1.4 and 1.5. For release 2.0 see Release
+2.0.
 
 The netlists hold 580 spare cells in 58 clusters and one tie pair
 (``TIEHIx1``, ``TIELOx1``) in each cluster, 696 cells in all (run S20). Their

@@ -309,8 +309,9 @@ tensor. A step from 200 to 800 whose first bright column is even (500) gives
 above 0). The same step at column 501 gives ``gx = 1200`` in the bins of
 column 500, and the pairs at columns 494 to 506, whose windows hold those
 bins, are classed as an edge (``o`` = 0, ``h`` = 1, whatever the thresholds).
-A step between an odd and an even row is lost in the same way. The case
-``edges`` prints the classes of both steps (design review R18).
+A step between an odd and an even row is lost in the same way. Stripes 1
+and 2 of case ``edges`` hold both steps, and its class report prints their
+classes (design review R18).
 
 The products are truncated to 18 bits:
 
@@ -331,7 +332,7 @@ so the column sums stay exact. The cost is that an edge through flagged
 pixels is weakened or lost. With the step at column 501 and column 501
 flagged on every even row, every bin of the edge holds a flagged pixel, and
 the pairs at columns 494 to 506 are classed as a flat area instead of an edge
-(case ``masking``, design review R19).
+(case ``edges``, stripe 3 against stripe 2, design review R19).
 
 The block that a pair belongs to is anchored at the even row ``r0`` (``r`` or
 ``r-1``) and column ``c``. Its tensor window is the 7x7 bins, 14x14 pixels,
@@ -560,7 +561,7 @@ Because a bin with a flagged pixel adds nothing to the structure tensor
 defective column (stripe column div 2) drops out of the gradients in every
 row, and its partner column with it. An edge that falls on the defective
 column is then invisible to the tensor: with the step at column 501 of case
-``masking``, ``DEFECT`` at 501 and no PDAF pixel flagged, the pairs at
+``edges``, ``DEFECT`` at 501 and no PDAF pixel flagged, the pairs at
 columns 494 to 506, whose tensor window holds that bin column, are classed
 as a flat area, as the class report of case ``defects`` shows. The patch still
 replaces the defective pixels, so the output is repaired while the edge's
@@ -791,36 +792,89 @@ a frame flag, and the registers must be sent again (design review R7).
 Floorplan and clocking
 ======================
 
-The figures of this section are those of the layout flow (``make layout``);
-the run records in runs/ give the measured values of each run.
+The figures of this section are those of the layout flow of release 2.0
+(``make layout``, flow variant ``compact``), derived from its settings in
+``flow/config.mk``. The run records in runs/ give the measured values of each
+run.
 
 Outline
 -------
 
-The die is a 2:1 rectangle, long side west to east, sized so that standard
-cells and macros fill 54% of the core at the floorplan (statement of work,
-Requirements). The script ``scripts/outline.tcl`` takes the cell and macro
-areas of the synthesized netlist and solves for the outline; the core is
-inset by 1.08 um and has a whole number of row pairs.
+Release 2.0 must fit a slot of at most 31,000 um2, and its die is a 2:1
+rectangle with the long side west to east (statement of work, Requirements).
+``scripts/outline.tcl`` takes the largest such die inside the slot
+(``FLOORPLAN_SLOT_AREA``, ``FLOORPLAN_ASPECT``) whose core, inset by 1.08 um
+(``FLOORPLAN_MARGIN``), holds a whole number of row pairs. A 2:1 die of
+31,000 um2 is sqrt(31,000 / 2) = 124.50 um tall. Its core would then be
+124.50 - 2 x 1.08 = 122.34 um tall, which is rounded down to 226 row pairs of
+0.54 um, 122.04 um. One pair more would give a die of 249.48 x 124.74 um,
+31,120.1 um2, over the slot, and a core height rounded to the nearest pair
+takes that pair (design review C1).
+
+.. table:: Outline of release 2.0
+   :widths: 55 45
+
+   ===========================================  ====================
+   Figure                                       Value
+   ===========================================  ====================
+   Slot                                         at most 31,000 um2
+   Die, width by height                         248.40 x 124.20 um
+   Die area                                     30,851.3 um2
+   Core (1.08 um inset), width by height        246.24 x 122.04 um
+   Core area                                    30,051.7 um2
+   Standard cells at the floorplan (run F2)     7,401.2 um2
+   Macros                                       13,304.7 um2
+   Starting utilization (run F2)                68.9%
+   Utilization after placement (run F2)         72.9%
+   Rows filled after placement (run F2)         56.5%
+   ===========================================  ====================
+
+Because the slot fixes the die, the netlist alone sets the starting
+utilization, and the 54% of the statement of work cannot be reached in the
+slot. The floorplan check (``make check-floorplan``) holds the start between
+60% and 70% and the die within the locked ceiling of 31,000 um2
+(``die_area_um2``). After placement the scan flops, taps and repair bring the
+standard cells to 8,613 um2 on 15,233 um2 of rows (run F2). Release 1.x had a
+die of 272.16 x 136.08 um (37,035.5 um2), sized at the RTL freeze of 1.0 to
+54% (section RTL freeze).
 
 Macros
 ------
 
-.. table:: Macro placement
-   :widths: 22 18 60
+.. table:: Macro placement of release 2.0
+   :widths: 30 14 56
 
-   =================  ===========  ==========================================
-   Instance           Orientation  Place
-   =================  ===========  ==========================================
-   ``u_pdaf``         MY           west edge, below the west stream pins
-   ``u_lb0`` (even)   MY           SRAM row at mid-height, west to east; each
-   ``u_lb1`` (odd)    R0           pair faces a 10.8 um channel with its pins
-   ``u_lb2`` ..       MY, R0       and back-to-back macros abut
-   ``u_lb5``
-   ``u_cs``           MY           east end of the SRAM row, pins east
-   ``u_kt0``          R0           north-east corner, pins west
-   ``u_kt1``          R0           south-east corner, pins west
-   =================  ===========  ==========================================
+   ===============================  ===========  ==========================================
+   Instance                         Orientation  Place
+   ===============================  ===========  ==========================================
+   ``u_pdaf``                       MY           west core edge, in the SRAM row below the
+                                                 west stream pins, 2.16 um west of
+                                                 ``u_lb0`` with no row between them
+   ``u_lb0``, ``u_lb2``, ``u_lb4``  MY           SRAM row at mid-height from x = 19.96 um,
+                                                 west to east, in mirrored pairs that face
+                                                 a 10.8 um channel with their pins, and
+                                                 back-to-back macros abut
+   ``u_lb1``, ``u_lb3``, ``u_lb5``  R0           the east macro of each pair
+   ``u_cs``                         MY           2.16 um east of ``u_lb5``, ending at
+                                                 x = 171.56 um, pins east
+   ``u_kt0``                        R0           north-east corner at the east edge, pins
+                                                 west
+   ``u_kt1``                        R0           south-east corner at the east edge, pins
+                                                 west
+   ===============================  ===========  ==========================================
+
+With its halos ``u_pdaf`` needs 18.9 um of width and 22.7 um of height. It
+fits neither in the strip below ``u_lb0``, which is about 19 um tall, nor in
+the 13 um gap that the plan left west of the row, and it must keep R0 or MY
+(design review R10, C3). It therefore stays in the row at the west edge, as
+in 1.x, but ``PDAF_GAP`` = 2.16 um from ``u_lb0``, as ``u_cs`` stands from
+``u_lb5``, so that the gap holds the two halos and no row. Its 140 pins lie
+on its east edge and escape north and south through the gap, which has room
+for 60 tracks on M3 and 45 on M5. The ingress is placed north of ``u_pdaf``,
+beside the west stream pins, and the west column (x 0 to 18.9 um) is 29.1%
+full (run F2). The row ends at x = 171.56 um, which leaves 75.8 um east of
+``u_cs``, the kernel tables' 33.25 um included. Release 1.x kept 16.2 um of
+rows between ``u_pdaf`` and ``u_lb0``.
 
 Each line-buffer channel holds its pair's read registers, write-back merge and
 address drivers, so only the read data of the beat's two columns crosses east
@@ -834,49 +888,162 @@ degrees, whatever its pins allow: in a FinFET process all fins run one way,
 so a turned macro would have its bit cells and periphery in the forbidden
 direction, which an abstract view cannot show (design review R17). Only R0,
 MY, MX and R180 are legal, and the floorplan check fails on any other
-orientation. Macros have a 1.08 um halo, and
-logic keeps 16.2 um from a macro edge so that rows beside macros are long
-enough for taps.
+orientation. Macros have a 1.08 um halo, and the rows end at the halos.
 
 Pins
 ----
 
-``w_stream`` and ``e_stream`` sit in bit order, bit 0 lowest, centred at
-mid-height on the west and east edges, on M4. ``clk``, ``rst_n``, ``scan_en``
-and the scan pins sit on the south edge on M5, with ``scan_in[n]`` and
-``scan_out[n]`` side by side.
+``w_stream`` and ``e_stream`` sit on M4 in bit order, bit 0 lowest, centred
+at mid-height of the west and east edges, y = 62.10 um. The east pins must
+lie between the kernel tables, and both edges take the same pitch, so that a
+bit enters and leaves at one height. The pitch is the room between the tables
+and their halos, 122.04 - 2 x 46.80 - 2 x 1.08 = 26.28 um, divided by 24 and
+rounded down to whole rows of 0.27 um (``scripts/floorplan_geometry.tcl``).
+26.28 / 24 = 1.095 um gives four rows, a pitch of 1.08 um. Bit ``k`` is placed
+at y = 62.10 + (k - 11.5) x 1.08 um, from 49.68 um for bit 0 to 74.52 um for
+bit 23, and the placer puts each pin on the nearest M4 track. Release 1.x had
+a pitch of 1.35 um, five rows, in a core 11.88 um taller.
+
+``clk``, ``rst_n``, ``scan_en`` and the scan pins sit on the south edge on M5.
+``clk`` is placed at the middle of the core's width (x = 124.20 um), with
+``rst_n`` 2.16 um west and ``scan_en`` 2.16 um east of it. The width west of
+the kernel tables is divided into eight equal columns, one for each chain, and
+each ``scan_in[n]`` sits 0.54 um west and its ``scan_out[n]`` 0.54 um east of
+the middle of its chain's column. A pair that would fall within 6 um of
+``clk`` moves 6 um west.
 
 Bit slices
 ----------
 
 ``scripts/slices.tcl`` places the window registers, the column and row sum
-registers and the interpolator tap pipeline in 24 bands at mid-height after
-a first global placement. Band ``k`` holds every register bit that port bit ``k``
-carries: pixel bit ``n`` of column parity or lane ``p`` goes to band
-``10p + n``, and bit ``k`` of a sum to band ``k`` (bits above 23 to band 23).
-Within the bands, pipeline stages run west to east from the line-buffer SRAMs
-towards the east port. The script writes the chosen sites to
-``3_slices.tsv`` in the flow's results and fixes the registers; every one must
-end within 1 um of its site. All other cells are then placed again from the
-start around the fixed registers. Refined from the first placement instead,
-the classifier stayed about 100 um west of the row sums and kernel tables that
-it joins (runs/r4-unit-regions.rst).
+registers and the interpolator tap pipeline in 24 bands, centred at
+mid-height, after a first global placement. Band ``k`` holds every register
+bit that port bit ``k`` carries: pixel bit ``n`` of column parity or lane
+``p`` goes to band ``10p + n``, and bit ``k`` of a sum to band ``k`` (bits
+above 23 to band 23). Within the bands, pipeline stages run west to east from
+the line-buffer SRAMs towards the east port. The script writes the chosen
+sites to ``3_slices.tsv`` in the flow's results and fixes the registers; every
+one must end within 1 um of its site. All other cells are then placed again
+from the start around the fixed registers. Refined from the first placement
+instead, the classifier stayed about 100 um west of the row sums and kernel
+tables that it joins (runs/r4-unit-regions.rst).
+
+The bands span the rows between ``u_cs`` and the kernel tables, up to the
+macros' halos, x 172.69 to 212.98 um, 40.3 um. Every band gets the same
+number of rows, enough that the fullest band of each stage, laid end to end,
+fills ``SLICE_FILL`` of the rows' length. Those bands hold 272 registers of
+1.35 um together, 367.2 um, so a band needs
+
+``rows = ceil(367.2 / (SLICE_FILL x 40.3))``
+
+and the 24 bands stack 24 x ``rows`` x 0.27 um high, against the core's
+122.04 um.
+
+.. table:: Height of the bands against the fill
+   :widths: 14 12 20 54
+
+   ======  ======  ===========  ============================================
+   Fill    Rows    24 bands     Result
+   ======  ======  ===========  ============================================
+   0.5     19      123.1 um     higher than the core, the script stops
+   0.6     16      103.7 um     release 2.0, y 10.26 to 113.94 um (run F2)
+   0.7     14      90.7 um      run F1
+   ======  ======  ===========  ============================================
+
+Release 1.x had a fill of 0.5 over a wider span. At the 40.3 um span of 2.0
+that fill no longer fits (design review C4), so ``SLICE_FILL`` is 0.6, which
+leaves 9.18 um of rows above the bands and as much below them.
+
+Within a stage of a band, ``SLICE_GROUP`` columns stand side by side, so that
+the logic and the spare cells between them find gaps wider than a cell.
+Spread evenly at a fill of 0.6, registers of 1.35 um leave 0.9 um between
+columns. In pairs (``SLICE_GROUP`` = 2) they leave 1.8 um, which takes a spare
+flop (1.35 um) or most logic cells. In the first attempt of run F1, at 0.7
+with the columns spread evenly, the gaps were 0.4 um and the spare script
+stopped (``no room for cluster 49 near 172.692 um``), and F1 was then placed
+with groups of four.
 
 Power grid
 ----------
 
 Rails on M1 and M2 follow the rows, and M5 straps at a 5.4 um pitch join
 them. Above them, straps on M6 (0.288 um), M7 (0.544 um), M8 and M9 (1.6 um)
-repeat every 10.8 um for each net, so that every SRAM has straps of both nets
-on M7 above it. The SRAMs draw about two thirds of the block's power (47.7 of
-70.4 mW in run S3), and at a 21.6 um pitch their current crowded onto one M6
-strap and one via stack each (runs S2 and S3). Each layer connects only to its
-neighbours: a via
-stack from M5 straight to M8 would leave pads on M6 and M7 that break the
-deck's width and enclosure rules (run S1). The M9 straps end in the block's
-supply pins at the north and south edges, where the parent grid feeds them.
-The SRAMs are strapped on M5 over their M4 supply pins and join the core grid
-on M6. Signals route on M2 to M7.
+repeat every ``PDN_PITCH`` = 10.8 um for each net, with the other net half a
+pitch on. M7 and M9 run north to south, M6 and M8 west to east. The SRAMs
+draw about two thirds of the block's power (47.7 of 70.4 mW in run S3), and at
+a 21.6 um pitch their current crowded onto one M6 strap and one via stack
+each (runs S2 and S3). At 10.8 um any 10.8 + 0.544 = 11.34 um of width holds
+a whole M7 strap of each net, and the narrowest SRAM is 16.72 um wide (the
+kernel tables 33.25 um), so every SRAM has both nets on M7 above it wherever
+the pattern starts. Release 2.0 keeps this pitch.
+
+The pattern is centred in the core, so that the first strap and the last
+stand equally far from the core's edges. For a core length ``L`` and the
+pitch ``P``, ``scripts/pdn.tcl`` fits ``n = floor((L - P/2) / P) + 1``
+straps of each net and places the first at ``(L - (n - 1) P - P/2) / 2`` from
+the edge, rounded to 18 nm:
+
+.. table:: Strap pattern of release 2.0
+   :widths: 34 22 14 30
+
+   ==========================  ===========  ========  ======================
+   Straps                      Core length  ``n``     First strap from the
+                                                      core edge
+   ==========================  ===========  ========  ======================
+   M7 and M9, from the west    246.24 um    23        1.620 um
+   M6 and M8, from the south   122.04 um    11        4.320 um
+   ==========================  ===========  ========  ======================
+
+Release 1.x started the pattern 5.4 um from the core's west and south edges.
+
+Each layer connects only to its neighbours: a via stack from M5 straight to
+M8 would leave pads on M6 and M7 that break the deck's width and enclosure
+rules (run S1). The M9 straps end in the block's supply pins at the north and
+south edges, where the parent grid feeds them. The SRAMs are strapped on M5
+over their M4 supply pins and join the core grid on M6. Signals route on M2
+to M7.
+
+Floorplan of release 2.0
+------------------------
+
+The placed layout is read in the regions of the table below, which
+``scripts/report_density.py`` finds from the macros and the slice sites. A
+region's density is the area of the standard cells whose centres lie in it
+over the area of its rows. The aim is at most about 70% in every region
+(design review C2).
+
+.. table:: Row density by region (run F2, placed)
+   :widths: 28 52 20
+
+   ==========================  ======================================  ========
+   Region                      Extent                                  Density
+   ==========================  ======================================  ========
+   West                        west of ``u_lb0``'s halo, x 0 to        29.1%
+                               18.9 um (``u_pdaf``, the ingress)
+   Channels 0, 1 and 2         between the macros of each              52.2%,
+                               line-buffer pair                        53.7%,
+                                                                       57.0%
+   North strip                 above the SRAM row, to ``u_cs``         49.7%
+   South strip                 below the SRAM row, to ``u_cs``         52.8%
+   East, north of the bands    from ``u_cs`` to the kernel tables,     54.2%
+                               above y = 113.4 um
+   East, bands                 the same, y 10.3 to 113.4 um            77.4%
+   East, south of the bands    the same, below y = 10.3 um             56.4%
+   Between the tables          east of the kernel tables' halos        52.1%
+   All rows                                                            56.5%
+   ==========================  ======================================  ========
+
+Three floorplans were placed and globally routed in the slot: F1 at a fill of
+0.7 in groups of four, F2 at 0.6 in pairs, and F3 as F2 with a placement
+density (``PLACE_DENSITY``) of 0.55 in place of 0.60
+(runs/f1-compact-floorplan.rst). Release 2.0
+takes F2, because it has the least global-route overflow of the three (290,
+against 736 in F1, 532 in F3 and 312 on the layout of 1.4 rebuilt in run S23)
+with setup and hold at global route as good as those of 1.4.
+
+The bands region stays at 77.4%, above the aim, because the sliced registers
+alone take 48% of its rows (run F2). F3 brought it down to 75.5% at the cost
+of an overflow of 532. This remains an open weakness of release 2.0.
 
 Clock tree
 ----------
@@ -900,6 +1067,23 @@ wires from the extraction rules, so the tree balanced on estimates stays
 balanced once routed. After the tree the SDC is read again, so port budgets
 count from the built tree, and setup and hold are repaired at the slow and
 fast corners. ``scan_en`` has its own buffer tree.
+
+The tap shift of ``u_interp`` runs through seven stages, each of 280
+registers behind its own clock gate, and the gates stand within 12 um of each
+other. On the layout of 2.0 the tree split the gates of ``s14`` and ``s15``
+at the root. A hold check times the launch early and the capture late over
+the part of the tree that the two do not share, and 3 ps of pessimism was
+taken back, so each of the 280 links from ``s14`` to ``s15`` came within
+1 ps of failing and took a hold buffer, 600 in all against the bar of 500
+(run S25).
+After the tree, gates within 20 um of each other whose registers share at
+least 32 direct links, and whose clock pins the tree reaches within 6 ps of
+each other at SS, are moved onto the clock net of the earliest of them. That
+net's driver is then sized so that the earliest gate keeps its arrival. The
+pessimism of the shared part, about 10 ps at FF, is taken back, and the
+layout of 2.0 needs 302 hold buffers (run K8). Eight gates of the
+interpolator and the window's last stage form one group, and six pairs in the
+line buffer, the tensor and the window the others.
 
 Scan
 ----
@@ -952,13 +1136,16 @@ supported (integration guide, Scan).
 Spare cells
 ===========
 
-Release 1.2 adds spare cells to the layout of 1.1, with the same outline, pins
-and macros, so that a late fix can be made in the metal layers alone.
-``scripts/spares.tcl`` adds them after global placement, once the bit slices
-are fixed, and before the chains are stitched and the clock tree is built. The spares must
-number 400 to 600 cells (about 1% of the placed cells, ties not counted) and
-take at most 2% of the standard-cell area. Every logic cell must lie within
-30 um (Manhattan) of every cell of one complete cluster.
+The layout holds spare cells, so that a late fix can be made in the metal
+layers alone. ``scripts/spares.tcl`` adds them after global placement, once
+the bit slices are fixed, and before the chains are stitched and the clock
+tree is built. The spares must number 400 to 600 cells (about 1% of the
+placed cells, ties not counted) and take at most 2% of the standard-cell
+area. Every logic cell must lie within 30 um (Manhattan) of every cell of one
+complete cluster. Release 2.0 has 500 spares in 50 clusters, with 100 ties,
+67.8 um2 in all, 0.78% of the 8,667 um2 of standard cells on the release
+layout (run S26), and every logic cell lies within 23.7 um of a complete
+cluster. Spare cells came in with release 1.2.
 
 Each cluster holds one of each of these cells, all LVT, and a tie pair
 (``TIEHIx1``, ``TIELOx1``). Their names start with ``spare_`` and the
@@ -1005,8 +1192,9 @@ logic's legalization. In release 1.2 the clusters were legalized with the
 logic, and in the rows that the slices crowd beside the kernel tables two of
 them spread over 11 to 14 um, so that one logic cell of the first 1.3 layout
 lay 30.7 um from a complete cluster (run S16). The rows end short of the SRAM
-halos, so no spare stands in one. Release 1.3 has 56 clusters, 560 spares and
-112 ties (run S17), release 1.4 58 clusters, 580 spares and 116 ties (run S20).
+halos, so no spare stands in one. In the band rows a cluster's cells can take the
+gaps that the column groups of the slices leave (section Bit slices). Release
+1.4 had 58 clusters, 580 spares and 116 ties (run S20).
 
 Ties and clocks
 ---------------
@@ -1092,21 +1280,26 @@ lines and branches, and catches 29 of 30 mutants over all modules and 18 of 20
 in control logic, the same three ``rmsc_ingress`` mutants surviving as at 1.1.
 
 The RTL of release 1.5 is the RTL of release 1.4 with ``eco/defect_column.patch``
-applied, and its model and cases those of 1.4 with
-``eco/defect_column_model.patch``; ``make eco-rtl`` builds both copies.
+applied, and its model and cases are those of 1.4 with
+``eco/defect_column_model.patch``. Both patches stand at commit 90ee5b4 and
+are no longer in ``eco/``. At 2.0, ``make rtl-freeze`` writes the patched copy
+of 1.5 from that commit (section RTL freeze of release 2.0), and
+``make eco-rtl`` of the ECO flow copies ``rtl/`` and applies ``ECO_PATCH``, by
+default ``eco/late_fix.patch``.
 
 The RTL of release 1.4 is frozen at commit b15a550. It renames the ports
 between units to the stages of the register that drives each one (pair valid
 S10, the classifier's outputs S14, the kernel entry S17, the output pixels
 S22), with the registers behind them, and changes nothing else: the
 equivalence checker proves its synthesized netlist equal to the RTL of
-release 1.3 (``make equivalence-1-3``).
+release 1.3 (``make equivalence-1-3`` at the commits of releases 1.4 and 1.5).
 
 The outline was fixed at the freeze of release 1.0 (commit 11dba70, ``TAPS`` =
 12), sized so that that netlist's standard cells and the macros filled 54% of
 the core, and release 1.1 keeps it, with the pins and macros of 1.0, so that a
-chip that placed 1.0 can take 1.1 unchanged. ``scripts/outline.tcl`` sizes the
-die from the frozen cell area (``FROZEN_CELL_AREA`` in the flow settings):
+chip that placed 1.0 can take 1.1 unchanged. Up to release 1.5,
+``scripts/outline.tcl`` sized the die from that frozen cell area. Release 2.0
+sizes it from the slot (section Outline):
 
 .. table:: Frozen outline
    :widths: 50 50
@@ -1123,6 +1316,32 @@ die from the frozen cell area (``FROZEN_CELL_AREA`` in the flow settings):
    Standard-cell area synthesized at 14 taps    6,622.7 um2
    Starting utilization, 1.1                    55.1%
    ===========================================  ====================
+
+RTL freeze of release 2.0
+-------------------------
+
+Release 2.0 is a respin of the base layers, so the function that release 1.5
+made in metal belongs in the RTL. The RTL of release 2.0 is frozen at
+commit 04331e3. It is the RTL of release 1.4 with ``eco/defect_column.patch``
+applied, and its reference model is that of 1.4 with
+``eco/defect_column_model.patch``, exactly the copies that ``make eco-rtl``
+made for release 1.5. ``make rtl-freeze`` writes ``rtl/``, ``model/`` and both
+patches as they stand at commit 90ee5b4 (release 1.5), applies the patches and
+fails unless ``rtl/`` and the reference model equal the result. The case
+generator is not compared, because the cases of 2.0 differ from those of 1.5:
+``masking`` is merged into ``edges``, so that ``packets`` runs again within the
+bench's twelve runs (design review C5). On the frozen RTL with these cases,
+sign-off's function checks of ``rmsc_compact`` pass all twelve runs, cover
+100% of the 741 lines and 199 branches, and catch 29 of 30 mutants over all
+modules and 18 of 20 in control logic, the same three ``rmsc_ingress``
+mutants surviving as at 1.3.
+
+The equivalence checker proves the synthesized netlist of 2.0 equal to the
+RTL of release 1.5 with its patch applied (``make rtl-freeze-equivalence``,
+exit 0, EQUIVALENT), with ``scan_en`` held at 0 and the scan outputs left out,
+as in the proof of the placed netlist. On that RTL with the reset inverted the
+same proof ends NOT-EQUIVALENT (``make rtl-freeze-equivalence-fails``, exit
+1). ``make signoff`` runs the comparison and both proofs.
 
 A later change of the RTL needs a reason from a report, a review or a failing
 test.
