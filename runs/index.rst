@@ -818,3 +818,124 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - 54,565
      - 8,618.6, 60.6%
      - s23-release-1-5.rst
+   * - F1
+     - f0228b9's ``make grt``, ``SLICE_FILL`` 0.7, ``SLICE_GROUP`` 4
+     - release 2.0 floorplan trial: bands of 14 rows (90.7 um), fullest region 80.2%
+     - +48.7 (GRT, 800 ps)
+     - 0
+     - +5.8 (FF, GRT)
+     - 736
+     - not routed
+     - not recorded
+     - not recorded
+     - f1-compact-floorplan.rst
+   * - F2
+     - f0228b9's ``make grt``, ``SLICE_FILL`` 0.6, ``SLICE_GROUP`` 2
+     - release 2.0 floorplan trial, chosen: bands of 16 rows (103.7 um), fullest region 77.4%
+     - +39.0 (GRT, 800 ps)
+     - 0
+     - +6.2 (FF, GRT)
+     - 290
+     - not routed
+     - not recorded
+     - 8,613 (rows after placement), 56.5% of the rows
+     - f1-compact-floorplan.rst
+   * - F3
+     - F2 with ``PLACE_DENSITY`` 0.55
+     - release 2.0 floorplan trial: fullest region 75.5%
+     - +37.2 (GRT, 800 ps)
+     - 0
+     - +6.3 (FF, GRT)
+     - 532
+     - not routed
+     - not recorded
+     - not recorded
+     - f1-compact-floorplan.rst
+   * - S25
+     - c56afcc's layout (F2 routed), ``signoff run`` of the 1.25 GHz configuration in place
+     - first sign-off of 2.0: 28 checks pass, ``record`` fails on 1.5's figures; 600 hold buffers, 56,095 cells
+     - +48.9 (800 ps)
+     - 0
+     - +6.3 (FF)
+     - none
+     - 0 (deck)
+     - 56,095
+     - 8,695.4, 73.6%
+     - s25-compact-closure.rst
+   * - K8
+     - 5b3f979's ``make layout`` (clock gate groups)
+     - 302 hold buffers, 10 on scan links; insertion 252.7 ps, spread 20.7 ps
+     - +48.7 (flow)
+     - 0
+     - +6.1 (FF)
+     - none
+     - 0 markers
+     - 56,371
+     - not recorded
+     - s25-compact-closure.rst
+   * - P6
+     - K8's settings with the placer's buffering taken back
+     - stopped at placement: -157 ns TNS in global placement, ``scan_en`` without its tree
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not reached
+     - not reached
+     - s25-compact-closure.rst
+   * - C4
+     - K8 with ``set_opt_config -spend_slack 1``
+     - cell-count trial, not taken
+     - +44.8 (flow)
+     - 0
+     - +6.1 (FF)
+     - none
+     - 0 markers
+     - 56,278
+     - not recorded
+     - s25-compact-closure.rst
+   * - C5
+     - 381398f's ``make layout`` (``SETUP_SLACK_MARGIN`` 15)
+     - cell-count trial, taken: 340 hold buffers, SLVT share 12.9%
+     - +29.8 (flow)
+     - 0
+     - +6.1 (FF)
+     - none
+     - 0 markers
+     - 55,662
+     - not recorded
+     - s25-compact-closure.rst
+   * - E9
+     - 7706b58's ``make eco-final``, ``eco-own-checks`` and ``eco-signoff`` on S26's layout
+     - rehearsal on 2.0: 10 spares from 4 clusters, 25 nets rerouted; own checks 7 of 8 (cell count); SIGNOFF PARTIAL, 24 passed, 5 left out
+     - +29.8 (flow)
+     - 0
+     - +6.1 (FF)
+     - none
+     - 0 markers
+     - 55,662
+     - 8,666.5, 73.5%
+     - e9-eco-rehearsal-2-0.rst
+   * - S26
+     - 381398f's ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+     - release 2.0: SIGNOFF PASS at both grades, 28 checks each; hold comparison, hand-off and comparison pass; own checks fail on the cell count
+     - +31.0 (800 ps), +140.0 (909 ps)
+     - 0
+     - +6.1 (FF)
+     - none
+     - 0 (deck)
+     - 55,662
+     - 8,666.5, 73.5%
+     - s26-release-2-0.rst
+   * - S27
+     - 5ccdefa's ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
+     - release 2.0 with the release bars: SIGNOFF PASS at both grades, 29 checks each (``record`` passing), the same DEF as S26; RTL freeze and its proof pass; own checks fail on the cell count
+     - +31.0 (800 ps), +140.0 (909 ps)
+     - 0
+     - +6.1 (FF)
+     - none
+     - 0 (deck)
+     - 55,662
+     - 8,666.5, 73.5%
+     - s26-release-2-0.rst
