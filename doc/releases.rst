@@ -930,3 +930,7 @@ Open at release:
   inverters at this density (runs S25, P6, C4, C5).
 - The slice bands are 77.4% full, above the aim of about 70% (run F2).
 - The three ``rmsc_ingress`` mutants survive, and power is an estimate.
+- CI, with the early sign-off of both compact grades, the floorplan check
+  of the compact outline and the equivalence of the placed netlist, took 9.8
+  minutes on an idle machine (16 steps passing on a clean clone of commit
+  b4e192d).
