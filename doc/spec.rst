@@ -1338,10 +1338,10 @@ mutants surviving as at 1.3.
 
 The equivalence checker proves the synthesized netlist of 2.0 equal to the
 RTL of release 1.5 with its patch applied (``make rtl-freeze-equivalence``,
-exit 0, EQUIVALENT), with ``scan_en`` held at 0 and the scan outputs left out,
-as in the proof of the placed netlist. On that RTL with the reset inverted the
-same proof ends NOT-EQUIVALENT (``make rtl-freeze-equivalence-fails``, exit
-1). ``make signoff`` runs the comparison and both proofs.
+exit 0), with ``scan_en`` held at 0 and the scan outputs left out, as in the
+proof of the placed netlist. On that RTL with the reset inverted the same
+proof finds a difference (``make rtl-freeze-equivalence-fails``, exit 1).
+``make signoff`` runs the comparison and both proofs.
 
 A later change of the RTL needs a reason from a report, a review or a failing
 test.

@@ -885,7 +885,7 @@ SRAMs against the core. Where a run's record gave neither, the row says so.
      - not reached
      - s25-compact-closure.rst
    * - C4
-     - K8 with ``set_opt_config -spend_slack 1``
+     - K8 with the repair giving slack beyond its aim back for area
      - cell-count trial, not taken
      - +44.8 (flow)
      - 0

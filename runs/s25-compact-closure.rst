@@ -56,8 +56,8 @@ period. Three attempts were made at the cell count:
 * P6 took the placer's own buffering back (``-keep_resize_below_overflow 0`` in both
   global placements). Placement ended with -157 ns of total negative slack, and
   ``scan_en`` had no buffer tree, so chain stitching stopped. Not pursued.
-* C4 added ``set_opt_config -spend_slack 1`` to K8, so that slack beyond the aim goes
-  for area. It gave 56,278 cells and +44.8 ps of setup.
+* C4 set the repair on K8 to give slack beyond its aim back for area, an option of the
+  router's own (tools/README.rst, Notes). It gave 56,278 cells and +44.8 ps of setup.
 * C5 lowered ``SETUP_SLACK_MARGIN`` from 30 to 15 ps on K8 (commit 381398f). It gave
   55,662 cells, +29.8 ps of setup at 800 ps and an SLVT share of 12.9%.
 

@@ -86,13 +86,12 @@ signed it off with the release bars::
    SIGNOFF PASS rmsc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every figure equals S26's. The steps after sign-off gave what S26 gave, with
-the RTL freeze added::
+the RTL freeze added. The proof against 1.5's patched RTL ended with exit
+0 and its failing demonstration with exit 1, each as expected::
 
    PASS: largest slack difference 0.06 ps over 100 ends, bound 1.0 ps      (hold-terms)
    OWN CHECKS FAIL: own-outline                                            (55,662 placed cells)
    rtl-freeze PASS: rtl/ and the reference model equal commit 90ee5b4 with its eco/defect_column.patch eco/defect_column_model.patch
-   eqcheck exit 0, expected 0                                              (rtl-freeze-equivalence)
-   eqcheck exit 1, expected 1                                              (rtl-freeze-equivalence-fails)
    HANDOFF COMPARE PASS
 
 ``make signoff`` ended with status 2, from ``own-outline`` alone, after every
