@@ -706,10 +706,10 @@ at once. Write it with the other registers before each stripe whose defect
 differs from the last one's, and write 0 to turn it off. Reset clears it.
 
 Because the flagged column's bins drop out of the structure tensor, an edge
-that runs along the defective column loses its orientation over the 13 pairs
+that runs along the defective column loses its orientation over the 7 pairs
 around it, which are then interpolated as a flat area (specification, section
 Defective column). Columns 0 to 7 and 1018 to 1023 lie outside the output
-region, and column 0 reaches no output pair at all.
+region, and columns 0 and 1 reach no output pair at all.
 
 Kernel tables
 =============

@@ -634,7 +634,7 @@ What 1.5 changes, against 1.4:
   the flags at S3, the latest stage at which the last pixel beat of a stripe
   still sees the old value (design review D4). A defective column's bins
   drop out of the structure tensor, so an edge along it is classed flat over
-  13 pairs (design review D1, case ``defects``).
+  7 pairs (design review D1, case ``defects``).
 - The ECO design's bench runs the eleven cases of 1.4 that never write
   index 4, unchanged, and the new case ``defects`` (design review D2).
 - The mapper assigns each kind of spare by the Hungarian method over bounded

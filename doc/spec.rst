@@ -271,7 +271,7 @@ of its group, rounded half up:
 
 ``mean = floor((2 * S + n) / (2 * n))``
 
-where ``S`` is the sum and ``n`` (1 to 16) the number of the group's unflagged
+where ``S`` is the sum and ``n`` (1 to 15) the number of the group's unflagged
 pixels. A group with no unflagged pixel keeps its own values. Unflagged tap
 pixels are never changed. The groups that the taps touch lie inside the
 window, because the taps lie within rows ``r-4`` to ``r+4`` and columns
@@ -565,7 +565,7 @@ column is then invisible to the tensor: with the step at column 501 of case
 columns 494 to 506, whose tensor window holds that bin column, are classed
 as a flat area, as the class report of case ``defects`` shows. The patch still
 replaces the defective pixels, so the output is repaired while the edge's
-orientation is lost over those 13 pairs.
+orientation is lost over those 7 pairs.
 
 Pipeline and latency
 ====================
